@@ -1,0 +1,559 @@
+Interface of cotillion_mc
+=========================
+
+cotillion_mc takes block jobs on ``s_job``, fetches reference words over
+``ref_req`` and ``ref_rsp``, and sends 4x4 prediction units on ``m_pred``.
+Configuration and status are on the AXI4-Lite slave ``s_axil``. This page
+gives every port and register, the formats carried on them, and the outcome
+wherever two requests can meet on one address or resource. Arithmetic is in
+the specification.
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``. Every port but
+``axil_clk``, ``axil_rst_n`` and the AXI4-Lite group is timed on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - rst_n
+     - in
+     - 1
+     - clk
+     - core reset, asserted asynchronously, released synchronously inside
+   * - axil_clk
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, clk divided by two, rising edges aligned
+   * - axil_rst_n
+     - in
+     - 1
+     - axil_clk
+     - AXI4-Lite reset, asserted asynchronously, released synchronously inside
+   * - ref_req_valid
+     - out
+     - 1
+     - clk
+     - reference request valid
+   * - ref_req_ready
+     - in
+     - 1
+     - clk
+     - reference request accepted
+   * - ref_req_addr
+     - out
+     - 48
+     - clk
+     - reference request (format below)
+   * - ref_rsp_valid
+     - in
+     - 1
+     - clk
+     - reference word valid
+   * - ref_rsp_data
+     - in
+     - 320
+     - clk
+     - 32 samples of 10 bits
+   * - ref_rsp_credit
+     - out
+     - 1
+     - clk
+     - one credit returned to the cache
+   * - s_job_tvalid
+     - in
+     - 1
+     - clk
+     - descriptor beat valid
+   * - s_job_tready
+     - out
+     - 1
+     - clk
+     - descriptor beat accepted
+   * - s_job_tdata
+     - in
+     - 128
+     - clk
+     - descriptor beat (format below)
+   * - s_job_tlast
+     - in
+     - 1
+     - clk
+     - last beat of a descriptor
+   * - s_axil_awvalid, s_axil_awready
+     - in, out
+     - 1, 1
+     - axil_clk
+     - write address handshake
+   * - s_axil_awaddr
+     - in
+     - 12
+     - axil_clk
+     - write byte address
+   * - s_axil_wvalid, s_axil_wready
+     - in, out
+     - 1, 1
+     - axil_clk
+     - write data handshake
+   * - s_axil_wdata, s_axil_wstrb
+     - in
+     - 32, 4
+     - axil_clk
+     - write data and byte strobes
+   * - s_axil_bvalid, s_axil_bready
+     - out, in
+     - 1, 1
+     - axil_clk
+     - write response handshake
+   * - s_axil_bresp
+     - out
+     - 2
+     - axil_clk
+     - OKAY (0) or SLVERR (2)
+   * - s_axil_arvalid, s_axil_arready
+     - in, out
+     - 1, 1
+     - axil_clk
+     - read address handshake
+   * - s_axil_araddr
+     - in
+     - 12
+     - axil_clk
+     - read byte address
+   * - s_axil_rvalid, s_axil_rready
+     - out, in
+     - 1, 1
+     - axil_clk
+     - read data handshake
+   * - s_axil_rdata, s_axil_rresp
+     - out
+     - 32, 2
+     - axil_clk
+     - read data, OKAY (0) or SLVERR (2)
+   * - irq
+     - out
+     - 1
+     - axil_clk
+     - level interrupt, ``|(ERROR & IRQ_ENABLE)``
+   * - m_pred_tvalid
+     - out
+     - 1
+     - clk
+     - prediction unit valid
+   * - m_pred_tready
+     - in
+     - 1
+     - clk
+     - prediction unit accepted
+   * - m_pred_tdata
+     - out
+     - 160
+     - clk
+     - 16 samples of 10 bits (format below)
+   * - m_pred_tuser
+     - out
+     - 32
+     - clk
+     - tag of the job that the unit belongs to
+   * - m_pred_tlast
+     - out
+     - 1
+     - clk
+     - last unit of the job
+   * - scan_en
+     - in
+     - 1
+     - clk
+     - scan shift enable, 0 in functional mode
+   * - test_mode
+     - in
+     - 1
+     - clk
+     - holds clock gates open and bypasses reset synchronizers, 0 in
+       functional mode
+   * - scan_in
+     - in
+     - 16
+     - clk, axil_clk
+     - scan chain inputs (chain 15 is the axil_clk chain)
+   * - scan_out
+     - out
+     - 16
+     - clk, axil_clk
+     - scan chain outputs, 0 in the RTL
+
+Job descriptors
+---------------
+
+A descriptor is one AXI4-Stream packet of 128-bit beats with ``s_job_tlast``
+on its last beat. The first beat is the header, and every later beat is a
+motion beat. Reserved bits are ignored and should be zero.
+
+Header beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - tag
+     - returned on ``m_pred_tuser`` with every unit of the job
+   * - 32
+     - codec
+     - 0 AV1, 1 VP9
+   * - 33
+     - depth
+     - 0 for 8-bit samples, 1 for 10-bit samples
+   * - 35:34
+     - plane
+     - 0 luma, 1 Cb, 2 Cr (4:2:0); 3 is invalid
+   * - 48:36
+     - x
+     - left column of the block in samples of the plane, unsigned
+   * - 61:49
+     - y
+     - top row of the block in samples of the plane, unsigned
+   * - 64:62
+     - width code
+     - width is ``4 << code`` samples (4 to 128); 6 and 7 are invalid
+   * - 67:65
+     - height code
+     - height is ``4 << code`` samples; 6 and 7 are invalid
+   * - 68
+     - compound
+     - two references are averaged
+   * - 69
+     - distance
+     - compound average is distance-weighted (AV1 only)
+   * - 74:70
+     - weight
+     - weight of reference 0 in sixteenths (0 to 16); reference 1 gets
+       16 minus it
+   * - 75
+     - obmc
+     - overlapped block motion compensation
+   * - 78:76
+     - above count
+     - number of above-neighbor motion beats
+   * - 81:79
+     - left count
+     - number of left-neighbor motion beats
+   * - 82
+     - pieces
+     - AV1 chroma of an 8x8 luma area predicted in pieces
+   * - 84:83
+     - piece count
+     - number of pieces minus one
+
+Motion beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 17:0
+     - mv x
+     - horizontal motion in sixteenths of a sample of the plane, signed
+   * - 35:18
+     - mv y
+     - vertical motion in sixteenths of a sample of the plane, signed
+   * - 38:36
+     - slot
+     - reference slot (0 to 7)
+   * - 40:39
+     - horizontal filter
+     - 0 regular, 1 smooth, 2 sharp, 3 bilinear
+   * - 42:41
+     - vertical filter
+     - as the horizontal filter
+   * - 50:43
+     - offset
+     - neighbor beats: start along the edge in samples from the block's
+       left column (above) or top row (left)
+   * - 58:51
+     - length
+     - neighbor beats: extent along the edge in samples
+   * - 59
+     - piece column
+     - piece beats: the piece starts at column 2 of the unit
+   * - 60
+     - piece row
+     - piece beats: the piece starts at row 2 of the unit
+   * - 61
+     - piece width
+     - piece beats: 4 columns wide, else 2
+   * - 62
+     - piece height
+     - piece beats: 4 rows tall, else 2
+
+The beats after the header come in this order: the center motion (one beat,
+or two for compound with reference 0 first), or in place of it the piece
+beats when ``pieces`` is set; then ``above count`` above-neighbor beats from
+left to right; then ``left count`` left-neighbor beats from top to bottom.
+The packet therefore has ``1 + center + above count + left count`` beats,
+where ``center`` is the piece count, or 2 for compound, or 1.
+
+Neighbor beats carry the neighbor's own first motion vector, slot and
+filters. The front end lists only inter neighbors, at most four per edge, in
+the order that AV1 scans them. A span of the edge that no beat covers (an
+intra neighbor, or past the fourth) is not blended.
+
+Descriptor checks
+~~~~~~~~~~~~~~~~~
+
+Every descriptor is checked when its header and motion beats have been
+accepted. A failing descriptor sets a bit in ``ERROR``, and its units are
+still produced, in the usual number and order, as stated below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ERROR bit
+     - failure
+     - how the job is then predicted
+   * - 0 (field)
+     - plane 3; a size code above 5; weight above 16 with distance set;
+       distance with VP9; pieces on luma, on VP9, with compound, or on a
+       block other than 4x4
+     - plane 3 reads as 0; a size code above 5 reads as 5; weight reads as
+       16; distance reads as 0; pieces read as 0, and the first piece beat
+       serves as the center motion
+   * - 1 (obmc)
+     - obmc with VP9, with compound, with pieces, on a luma block with a
+       side under 8; a
+       count above 4; a neighbor beat whose offset or length is not a
+       multiple of 8 (luma) or 4 (chroma), whose length is 0, that runs past
+       its edge, or that starts before the end of the previous one
+     - without overlap; neighbor beats are read and ignored
+   * - 2 (length)
+     - ``s_job_tlast`` on a beat before the last, or missing on the last
+     - missing beats read as zero (motion 0, slot 0, regular filters);
+       beats after the expected last one are discarded up to and including
+       the one with ``s_job_tlast``
+   * - 3 (blend)
+     - a blend found a park span not ready (an internal fault)
+     - the unit is sent blended with whatever the span held
+
+Checks apply in the order of the table, so a job can set several bits.
+``CONTROL.obmc_enable`` at 0 turns overlap off for every job without an
+error.
+
+ERROR bit 1 is raised whatever the value of ``CONTROL.obmc_enable``.
+Piece beats are not checked for geometry. A sample of a pieces unit that no
+piece covers is 0, and where pieces overlap the later beat wins.
+
+A chroma block of an OBMC luma block of at least 8x8 can be 4x4, 4x8 or 8x4.
+Such a block is blended with its left neighbors only, with an overlap two
+samples deep where it is four wide, and its above beats are read and
+ignored without an error, as the AV1 specification does.
+
+Reference requests
+------------------
+
+One request is sent for each strip row. The cache returns the 32 samples of
+the named reference row starting at the named column, with the frame edges
+extended on its side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - slot
+     - reference slot
+   * - 4:3
+     - plane
+     - 0 luma, 1 Cb, 2 Cr
+   * - 19:5
+     - row
+     - reference row, signed
+   * - 30:20
+     - column
+     - first column divided by 16, signed
+   * - 47:31
+     -
+     - zero
+
+Sample ``k`` of a word (0 to 31, column ``16 * column + k``) is
+``ref_rsp_data[10*k+9 : 10*k]``. Eight-bit samples have their upper two bits
+zero.
+
+Requests leave in the order of the jobs' strip rows. For a strip whose first
+output column is ``c`` and first output row ``r`` in a region predicted at
+``(X, Y)`` with motion ``(mvx, mvy)``, strip row ``k`` (0 to height + 6)
+requests row ``Y + r + (mvy >>> 4) - 3 + k`` and column
+``(X + c + (mvx >>> 4) - 3) >>> 4``, where ``>>>`` is an arithmetic shift.
+
+Credits
+~~~~~~~
+
+The cache holds 8 credits after each ``rst_n`` and sends a word with
+``ref_rsp_valid`` only while it holds one. cotillion_mc never stalls a word:
+a word in cycle ``t`` has its credit returned by ``ref_rsp_credit`` high in
+cycle ``t + 7`` exactly, and the cache may use the credit from cycle
+``t + 8``. Words come back in request order. A word that arrives with no request outstanding is a fault of the cache.
+It is discarded, its credit is still returned seven cycles later, and no
+ERROR bit is set.
+
+Predictions
+-----------
+
+Sample ``(row, col)`` of a unit (0 to 3 each) is
+``m_pred_tdata[10*(4*row+col)+9 : 10*(4*row+col)]``, clipped to the bit
+depth, with the upper two bits zero for 8-bit samples. ``m_pred_tuser`` is the
+job's tag, and ``m_pred_tlast`` marks the last unit of the job.
+
+The units of a job leave in this order: 64x64 quadrants in raster order;
+within a quadrant, prediction units of at most 16x16 in raster order; within
+a prediction unit, strips of four columns from left to right; within a strip,
+4x4 units from top to bottom. A block of pieces gives one unit. Jobs leave in
+the order that their descriptors arrived.
+
+AXI4-Lite registers
+-------------------
+
+Addresses are byte addresses, and every register is 32 bits wide. Byte
+strobes are honored on writable registers. A read or write of an address not
+in the table, or a write to a read-only register, has response SLVERR and no
+effect, and such a read returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - domain
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x434D0104
+     -
+     - bits 7:0 are the lane count
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x00000003
+     - axil_clk
+     - bit 0 job_enable, bit 1 obmc_enable
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x00000800
+     - clk
+     - bit 0 busy (a job accepted and not all of its units sent); bits 11:8
+       credits held by the cache
+   * - 0x00C
+     - ERROR
+     - RW1C
+     - 0
+     - clk
+     - bits 3:0 as in the descriptor checks
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - axil_clk
+     - bits 3:0 enable the matching ERROR bits onto ``irq``
+   * - 0x014
+     - JOB_COUNT
+     - RO
+     - 0
+     - clk
+     - descriptors accepted, modulo 2^32
+   * - 0x018
+     - UNIT_COUNT
+     - RO
+     - 0
+     - clk
+     - units sent on ``m_pred``, modulo 2^32
+   * - 0x01C
+     - ERROR_TAG
+     - RO
+     - 0
+     - clk
+     - tag of the descriptor that set an ERROR bit while ERROR was zero
+
+Registers in the clk domain are read through the AXI4-Lite slave, since the
+two clocks are synchronous.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a write and a read pending in the same ``axil_clk`` cycle
+     - the read is served first and returns the old value
+   * - ``s_axil_awvalid`` and ``s_axil_wvalid`` in different cycles
+     - the write waits for both; ``awready`` and ``wready`` rise together
+       for one cycle
+   * - an ERROR bit set by a job in the cycle that a W1C write clears it
+     - the bit stays set
+   * - a write to CONTROL
+     - takes effect for every descriptor whose header is accepted four or
+       more ``clk`` cycles after the write response; a packet under way is
+       finished first
+   * - job_enable cleared in the middle of a packet
+     - the packet is taken to its ``s_job_tlast``, then ``s_job_tready``
+       stays low
+   * - two neighbor jobs on one park span
+     - the second waits until the span is free; the order of units on
+       ``m_pred`` does not change
+   * - a bank's single port wanted for a park write and a blend read
+     - writes of a neighbor job drain before the first read of the next
+       center job; the order of units does not change
+   * - a credit returned in the cycle that the cache sends a word
+     - both take effect; the cache's count is unchanged
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - behaviour
+   * - ``rst_n`` low
+     - ``s_job_tready``, ``ref_req_valid``, ``ref_rsp_credit`` and
+       ``m_pred_tvalid`` fall at once. Jobs under way, units not yet sent and
+       the packet being received are discarded. ERROR, ERROR_TAG, JOB_COUNT
+       and UNIT_COUNT clear. The cache must empty this pipe's request queue
+       and return path and restore its 8 credits. Reference words that
+       arrive during reset are dropped with no credit. The AXI4-Lite slave
+       keeps working.
+   * - ``rst_n`` low for less than 4 ``clk`` cycles
+     - not allowed; the reset must last at least 4 cycles of a running clock
+   * - ``rst_n`` released
+     - ``s_job_tready`` rises within 16 ``clk`` cycles. The first beat
+       accepted is a header.
+   * - ``axil_rst_n`` low
+     - the ready and valid outputs of ``s_axil`` and ``irq`` fall at once; a
+       transfer under way is dropped. CONTROL and IRQ_ENABLE return to their
+       reset values. The core keeps running on the configuration it last
+       loaded.
+   * - ``axil_rst_n`` released
+     - the slave accepts a transfer within 8 ``axil_clk`` cycles, and the
+       core loads CONTROL again.

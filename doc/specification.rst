@@ -1,0 +1,1017 @@
+Specification of cotillion_mc
+=============================
+
+cotillion_mc is the inter-prediction pipe of an AV1 and VP9 decoder. It takes
+block jobs from the mode-info front end, fetches reference rows from the
+decoder's reference cache, filters them in a separable 8-tap array of four
+lanes, averages two references where a block is compound, blends AV1
+overlapped block motion compensation (OBMC) from neighbor predictions parked
+in SRAM, and sends 4x4 prediction units to reconstruction. It is one flat
+ASAP7 macro that closes at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, with
+about 50,000 placed cells and six SRAM macros.
+
+Ports, descriptor and request formats, registers and the outcome of requests
+that meet on one resource are given in Interface of cotillion_mc. This
+document gives the design behind them. Every output sample is bit-exact to
+the reference model, which follows the AV1 Bitstream and Decoding Process
+Specification and the VP9 Bitstream and Decoding Process Specification.
+
+Operation
+---------
+
+Work flows north to south through the filter array and then east to the
+output. A descriptor is accepted on ``s_job``, checked, and expanded by the
+job queue into pass jobs, each a rectangle predicted with one motion vector.
+The reference fetch unit sends one request per strip row. Each returning
+32-sample word passes the input register and the reference shuffle, which
+rotates it to the strip's column offset and spreads it into every lane's
+8-tap window. Each lane filters horizontally, rounds, writes a 7-row delay
+line, filters vertically and rounds again. Rows of a compound job are
+combined in the compound unit. Rows of an OBMC neighbor job are written to
+the park banks. Rows of every other job pass the blend lanes, where an OBMC
+center row is blended with the parked above and left predictions. The output
+unit assembles 4x4 units into a FIFO and sends them on ``m_pred``.
+
+The datapath from ``ref_rsp_valid`` to the output FIFO never stalls. Flow
+control is applied only where requests are issued, so every reference word
+that arrives is consumed in the cycle it arrives.
+
+Pipeline units
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - job queue
+     - job_queue
+     - AXI4-Stream intake, four-descriptor FIFO, descriptor checks,
+       expansion into pass jobs (quadrants, neighbor jobs, units, strips,
+       pieces), filter table and phase selection
+   * - scoreboard
+     - scoreboard
+     - state and reader count of every park span, ready bit of every block
+       in flight, span allocation, blend issue
+   * - reference fetch
+     - ref_fetch
+     - request walker, data-side sequencer that labels each returning word,
+       credit return, label pipeline beside the datapath
+   * - reference shuffle
+     - ref_shuffle
+     - input register, coarse and fine rotation by the strip's column
+       offset, spread into each lane's window
+   * - filter lanes
+     - filter_lane (LANES copies)
+     - horizontal 8-tap filter and first rounding, 7-row delay line, vertical
+       8-tap filter and second rounding
+   * - coefficients
+     - filter_coeff
+     - AV1 and VP9 filter tables, a set for each compound pass in each
+       direction, selected by the pass bit of the row being filtered
+   * - compound unit
+     - compound
+     - plain or distance-weighted average of two passes, one-strip buffer
+       for the first pass
+   * - park control
+     - park_ctrl
+     - write packing, read prefetch and bank sequencing for the six SRAMs
+   * - blend lanes
+     - blend_lane (LANES copies)
+     - above blend, then left blend, with the AV1 overlap masks
+   * - output
+     - pred_out
+     - 4x4 unit assembly, holding a unit across chroma pieces, output FIFO,
+       AXI4-Stream master
+   * - registers
+     - csr
+     - AXI4-Lite slave, configuration, status, error and interrupt
+   * - wrappers
+     - sram_256x128, sram_256x64, clock_gate, reset_sync
+     - SRAM macros, clock gates and reset synchronizers
+
+LANES is a parameter from 3 to 5, and the design is built at 4. It sets the
+number of filter lanes and blend lanes and the strip width. Every value in
+that range must elaborate.
+
+Filter schedule
+---------------
+
+A prediction unit of at most 16x16 samples is processed in strips LANES
+columns wide. Each strip runs the unit's height plus seven priming rows, and
+each strip row costs one reference word and one cycle. Vertical output row
+``k`` of a strip (0 to height minus 1) is produced by strip row ``k + 7``. The
+vertical results of rows 0 to 6 are discarded. Every strip runs its priming
+rows, even with integer vertical motion, so that the timing of results is the
+same for every job.
+
+A pass job of ``w`` x ``h`` therefore costs the sum over its units of
+``ceil(unit_w / LANES) * (unit_h + 7)`` cycles, and a compound center job
+costs twice that. A 16x16 single-reference block takes 4 strips of 23 rows,
+which is 92 cycles. In general a 16x16 unit takes
+``ceil(16 / LANES) * 23`` cycles, and the requirement is
+``ceil(368 / LANES)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - strips
+     - cycles per 16x16 unit
+     - requirement ``ceil(368 / LANES)``
+   * - 3
+     - 6
+     - 138
+     - 123
+   * - 4
+     - 4
+     - 92
+     - 92
+   * - 5
+     - 4
+     - 92
+     - 74
+
+A reference word passes the horizontal filter once and can feed only the
+LANES outputs of its own row, so each of the ``16 + 7`` reference rows of a
+16-wide unit must be fetched ``ceil(16 / LANES)`` times. No schedule does
+better, and only 4 lanes meets the requirement. LANES therefore stays at 4,
+and the cell budget is set for 4 lanes.
+
+The pipe sustains one strip row per cycle across strip, unit, job and
+descriptor boundaries while the cache returns a word per cycle,
+``m_pred_tready`` is high and no park span is busy.
+
+Job expansion
+-------------
+
+The job queue turns a descriptor into a sequence of pass jobs. Sizes are in
+samples of the descriptor's plane.
+
+Quadrants
+   Every block is walked in 64x64 quadrants in raster order. A block of at
+   most 64x64 is one quadrant. This bounds the park space of an OBMC block
+   to one 64x64 block per bank set.
+
+Neighbor jobs
+   For an OBMC block, each quadrant's neighbor jobs come first, then the
+   quadrant's center job. The above neighbors run from left to right, then
+   the left neighbors from top to bottom. A quadrant takes only the
+   neighbors inside it that lie on the block's own top or left edge, so the
+   first quadrant of a 128x128 block has both kinds, the second only above
+   neighbors, the third only left neighbors and the fourth none. Neighbors
+   are chosen by the front end over the whole edge (at most four per edge,
+   as AV1 allows), and each quadrant uses the whole block's overlap depth
+   and masks.
+
+Overlap depths
+   For a block of width ``W`` and height ``H`` (the whole block), the above
+   depth is ``d_a = min(H / 2, 32)`` for luma and ``min(H / 2, 16)`` for
+   chroma, and the left depth is ``d_l = min(W / 2, 32)`` for luma and
+   ``min(W / 2, 16)`` for chroma. An above neighbor with offset ``o`` and
+   length ``L`` predicts columns ``[o, o + L)`` (clipped to the quadrant) and
+   rows ``[0, d_a)`` of the block with the neighbor's motion vector, slot and
+   filters. A left neighbor predicts columns ``[0, d_l)`` and rows
+   ``[o, o + L)``.
+
+Units and strips
+   Each pass job is split into prediction units of at most 16x16 in raster
+   order, and each unit into strips of LANES columns from left to right. The
+   last strip of a unit can be narrower than LANES, and its spare lanes are
+   masked.
+
+Compound order
+   A compound center job runs its two passes strip by strip, in the order
+   reference 0 strip 0, reference 1 strip 0, reference 0 strip 1, and so
+   on. Both passes'
+   coefficient sets are loaded at the start of the job, and a pass bit
+   travels with each strip row, so each filter stage uses the set of the row
+   it is filtering.
+
+Pieces
+   In AV1 the chroma of an 8x8 luma area coded as 4x4, 4x8 or 8x4 blocks is
+   predicted in pieces with their own motion vectors (AV1 Bitstream and
+   Decoding Process Specification, section 7.11.3.1). Such a descriptor is
+   one job of up to four pieces. Each piece is a pass job of its own, 2 or 4
+   samples in each direction, run as one strip of ``h + 7`` rows with its
+   lanes masked to its width, starting at its piece column. pred_out holds
+   the 4x4 unit until the last piece has arrived.
+
+4-tap rule
+   In AV1 the horizontal filter of a job is replaced by the 4-tap regular
+   table when the job width is at most 4 and the filter is regular or sharp,
+   and by the 4-tap smooth table when the width is at most 4 and the filter
+   is smooth. The vertical filter follows the same rule with the height. The
+   width and height are those of the whole block for a center job, of the
+   overlap region (``L`` x ``d_a`` or ``d_l`` x ``L``) for a neighbor job,
+   and of the piece for a piece (AV1 Bitstream and Decoding Process
+   Specification, section 7.11.3.4). VP9 has no such rule.
+
+Each pass job carries a filter table index and a phase in each direction.
+The phase is ``mv & 15`` and the integer part is ``mv >>> 4``. References are
+unscaled, so the phase is the same for every row and column of a pass job.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - table
+   * - 0, 1, 2, 3
+     - AV1 regular, smooth, sharp, bilinear
+   * - 4, 5
+     - AV1 4-tap regular, 4-tap smooth
+   * - 8, 9, 10, 11
+     - VP9 regular, smooth, sharp, bilinear
+
+As an example, a 16x16 luma OBMC block with one 16-wide above neighbor and two
+8-tall left neighbors has ``d_a = d_l = 8``. It expands into an above job of
+16x8 (4 strips of 15 rows, 60 cycles), two left jobs of 8x8 (2 strips of 15
+rows, 30 cycles each) and the center job (92 cycles), 212 cycles in all.
+
+Arithmetic
+----------
+
+Every job uses the filter tables of its codec, given in the AV1 Bitstream
+and Decoding Process Specification, section 7.11.3.4, and in the VP9
+Bitstream and Decoding Process Specification, section 8.5.2.4. Tap ``j`` of lane ``i`` reads sample
+``offset + i + j`` of the strip's window, and the window starts three samples
+left of the lane's output column, as in both specifications.
+
+AV1 single reference
+   The rounding variables are ``InterRound0 = 3``, ``InterRound1 = 11`` and
+   ``InterPostRound = 0`` at 8 and 10 bits (AV1 Bitstream and Decoding
+   Process Specification, section 7.11.3.2). The horizontal result is
+   ``Round2(sum, 3)``, held unclipped in the delay line. The vertical
+   result is ``Clip1(Round2(sum, 11))``.
+
+AV1 compound
+   ``InterRound1 = 7`` and ``InterPostRound = 4``. Each pass gives
+   ``Round2(sum, 7)`` unclipped. The plain average is
+   ``Clip1(Round2(p0 + p1, 5))``. The distance-weighted average is
+   ``Clip1(Round2(w0 * p0 + (16 - w0) * p1, 8))``, with ``w0`` from the
+   descriptor (AV1 Bitstream and Decoding Process Specification, sections
+   7.11.3.1 and 7.11.3.15).
+
+VP9
+   Each pass rounds by 7 bits and clips to the bit depth, so the horizontal
+   result is ``Clip1(Round2(sum, 7))`` and the vertical result the same. The
+   compound average is ``Round2(p0 + p1, 1)`` (VP9 Bitstream and Decoding
+   Process Specification, sections 8.5.2 and 8.5.2.4).
+
+OBMC blend
+   A neighbor job is predicted as a single-reference AV1 job, clipped to the
+   bit depth, and parked. A center sample ``a`` in an enabled above span is
+   blended with the parked above sample ``b`` as
+   ``(m * a + (64 - m) * b + 32) >> 6``, with ``m`` taken from the mask for
+   ``d_a`` at the sample's row. The result is then blended with the parked
+   left sample in the same way, with the mask for ``d_l`` at the sample's
+   column (AV1 Bitstream and Decoding Process Specification, sections
+   7.11.3.9 and 7.11.3.10). Masks run from 0 to 64, and a mask of 64 passes
+   ``a`` unchanged, so no clip follows the blend.
+
+Bypass
+   VP9 blocks, AV1 blocks without OBMC and spans that no neighbor beat
+   covers pass the blend lanes with a mask of 64. They take the same four
+   cycles as a blended row.
+
+The ranges below set the widths inside the lanes at 10 bits. The worst case
+comes from the sharp filter at phase 8 (taps summing to 184 on the positive
+side and 56 on the negative side).
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - range at 10 bits
+     - width
+   * - horizontal sum
+     - -57,288 to 188,232
+     - 19 bits signed
+   * - AV1 delay-line sample, ``Round2(sum, 3)``
+     - -7,161 to 23,529
+     - 16 bits signed
+   * - AV1 compound pass, ``Round2(sum, 7)``
+     - -20,588 to 36,956
+     - 17 bits signed
+   * - distance-weighted sum
+     - -329,408 to 591,296
+     - 21 bits signed
+   * - blend sum ``m * a + (64 - m) * b + 32``
+     - 0 to 65,504
+     - 16 bits unsigned
+
+The AV1 compound pass does not fit 16 signed bits, so the vertical result,
+the one-strip compound buffer and the compound inputs carry 17 bits.
+
+Front end
+---------
+
+A credit is returned when a word is written into the delay lines. The cache
+holds 8 credits, and at one word per cycle the credits in use equal the
+cycles from a word's arrival to the cycle in which its credit can be spent
+again. A word at the pins in cycle ``t`` has its credit on ``ref_rsp_credit``
+in cycle ``t + 7``, and the cache registers it and may spend it from cycle
+``t + 8``. Seven cycles here and one in the cache's return path make the 8
+credits, so the front end is a non-stalling pipeline of exactly 7 stages. An
+eighth stage would cut the sustained rate to 7 words in 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - content
+     - placement
+   * - 1
+     - input register for the 320-bit word, valid bit and label
+     - at the north pins
+   * - 2
+     - coarse rotation by ``offset & 8``, keeping LANES + 14 samples
+     - between the pins and the lanes
+   * - 3
+     - fine rotation by ``offset & 7`` and spread, registered at each lane's
+       window (lane ``i`` tap ``j`` is sample ``offset + i + j``)
+     - at the lane heads
+   * - 4
+     - eight products per lane, reduced to carry-save form
+     - lane
+   * - 5
+     - three carry-save levels
+     - lane
+   * - 6
+     - last carry-save level, final add and first rounding
+     - lane
+   * - 7
+     - delay-line write, ``ref_rsp_credit`` register set
+     - lane, ref_fetch
+
+The label comes from the data-side sequencer in the cycle the word arrives.
+The sequencer walks the same job sequence as the request walker, and the
+cache returns words in request order, so the label is known before the word.
+A strip window of LANES + 7 samples starts at an offset of 0 to 15 within the
+32-sample word, so one word always covers it.
+
+Later stages
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - content
+   * - 8, 9, 10
+     - vertical 8-tap over the 7 delay-line rows and the row just written,
+       split as stages 4 to 6, with the second rounding
+   * - 11, 12
+     - compound unit, with pass 0 rows stored in the one-strip buffer (16 rows by
+       LANES samples of 17 bits), pass 1 rows combined, single rows passed
+       through
+   * - 12 to park
+     - neighbor rows written to the park banks, two cycles of write packing
+   * - 13, 14
+     - above blend (products and reduction, then add and round)
+   * - 15, 16
+     - left blend, the same
+   * - 17
+     - output assembly into 4x4 units
+
+The horizontal coefficient set of a pass job is loaded with its first row.
+The vertical set is copied from it when that row reaches stage 8. Every pass
+job lasts at least 9 rows, so the horizontal set is still the job's own at
+that point.
+
+Period budget
+-------------
+
+Every register-to-register stage has the same budget. The figures are read
+from the ASAP7 RVT Liberty files at SS, 0.63 V, 100 C, at the table point of
+40 ps input transition (clock and data) and 2.88 fF load, and the worse of
+rise and fall is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+     - source
+   * - period
+     - 889
+     - requirement
+   * - setup uncertainty
+     - 25
+     - requirement
+   * - setup of SDFHx1_ASAP7_75t_R (D)
+     - 33
+     - SEQ RVT SS, data 40 ps, clock 40 ps
+   * - clock-to-Q of SDFHx1_ASAP7_75t_R
+     - 106
+     - SEQ RVT SS, clock 40 ps, 2.88 fF
+   * - derate on the uncommon clock branches (about 100 ps at 5% each way)
+     - 10
+     - estimate
+   * - logic and wire after the 5% late derate
+     - 676
+     - ``(889 - 25 - 33 - 10) / 1.05 - 106``
+
+The plain DFFHQNx1_ASAP7_75t_R is faster (103 ps clock-to-Q, 17 ps setup), but
+after scan insertion every register but the chain ends is a scan flop, so the
+budget uses SDFHx1_ASAP7_75t_R. The same files give these typical gate
+delays at the same table point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - ps
+   * - INVx1_ASAP7_75t_R
+     - 37
+   * - BUFx2_ASAP7_75t_R
+     - 45
+   * - NAND2xp5_ASAP7_75t_R
+     - 49
+   * - AO21x1_ASAP7_75t_R
+     - 53
+   * - AO22x1_ASAP7_75t_R
+     - 61
+   * - MAJIxp5_ASAP7_75t_R
+     - 63
+   * - XOR2xp5_ASAP7_75t_R
+     - 71
+   * - NOR2xp33_ASAP7_75t_R
+     - 74
+   * - FAx1_ASAP7_75t_R, carry
+     - 70
+   * - FAx1_ASAP7_75t_R, sum
+     - 133
+
+A carry-save level therefore costs about 135 to 140 ps (a full-adder sum, or
+two XOR2 gates), and a 19-bit parallel-prefix adder about 400 ps (an XOR
+level, five AO21 levels and an XOR level). The per-stage estimates below are
+logic only, from these figures, and the first placement replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - logic
+     - estimate (ps)
+     - remark
+   * - 2
+     - one 2:1 level, select fan-out to 180 bits
+     - 250
+     - the rest of the budget is wire from the pins to the array center
+   * - 3
+     - three 2:1 levels, spread to 32 taps (a sample to at most four)
+     - 280
+     - long wires to the lane heads
+   * - 4
+     - Booth select and three carry-save levels
+     - 550
+     - with coefficient fan-out
+   * - 5
+     - three carry-save levels
+     - 420
+     -
+   * - 6
+     - one carry-save level, 19-bit add, rounding, VP9 clip
+     - 690
+     - tightest front-end stage
+   * - 10
+     - one carry-save level, 24-bit add, rounding and clip
+     - 700
+     - tightest stage
+   * - 13 to 16
+     - half a blend each
+     - 450
+     - a whole blend in one cycle is about 800 ps
+
+Stages 6 and 10 are over the 676 ps budget by these estimates. The rounding
+constants are folded into the carry-save trees, and the clip is decided from
+the adder's upper bits in parallel with the low bits, which the estimates
+do not count. Where the first placement still fails there, the VP9 clip of
+stage 6 can move ahead of the delay-line write in stage 7, which holds no
+other logic, without changing any cycle count.
+
+Paths between clk and axil_clk have the 50 ps skew allowance added to the
+uncertainty, so a single-cycle crossing has ``(889 - 75 - 33 - 10) / 1.05 -
+106 = 628`` ps of logic and wire.
+
+The SRAM model is typical only (0.70 V, 25 C), so its figures are estimates
+and sign-off derates them by 10%. It gives 218 ps clock-to-output and 50 ps
+setup and hold on every input. The SRAM clock pins are clocked about 60 ps
+ahead of the registers that drive them. The hold requirement at a bank input
+then becomes ``-60 + 55 + 8 = 3`` ps, which any clock-to-Q meets
+(DFFHQNx1_ASAP7_75t_R gives about 50 ps at FF, 0.77 V, 0 C), so no delay
+chains are needed. The write path keeps
+``(889 - 25 - 60 - 55) / 1.05 - 106 = 607`` ps. Read data leaves a bank
+240 ps (derated) after its early clock, which is 180 ps after the core edge,
+and ``(889 - 180 - 25 - 33) / 1.05 = 620`` ps remain to the prefetch
+register. The registers that drive the banks are not SLVT, so that their
+hold margin does not shrink.
+
+Park memories and scoreboard
+----------------------------
+
+The six single-port SRAMs hold neighbor predictions at 16 bits a sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - holds
+     - word
+   * - u_park_y_above, u_park_y_left
+     - fakeram_256x128
+     - luma overlap of one 64x64 block, 2,048 samples each
+     - 8 samples, 4 columns by 2 rows
+   * - u_park_cb_above, u_park_cb_left, u_park_cr_above, u_park_cr_left
+     - fakeram_256x64
+     - chroma overlap of one 32x32 block, twice over
+     - 4 samples, 4 columns by 1 row
+
+Park space is allocated in spans of 8 luma or 4 chroma samples along the
+edge, the smallest AV1 neighbor step. A luma span is 32 words (8 spans per
+bank) and a chroma span 16 words (16 spans per bank). A span is placed by
+the position of its samples along the edge within the 64x64 quadrant.
+
+Every span has a state and a reader count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered when
+   * - free
+     - reset, or its reader count reaches zero
+   * - writing
+     - a neighbor job that covers it is issued
+   * - ready
+     - the last write of that neighbor job has landed
+   * - read
+     - the first center unit that reads it reaches the blend lanes
+
+A neighbor job takes every span it covers and is issued only when all of them
+are free. The reader count is set at expansion to the number of center units
+that overlap the span with the span enabled, and is decremented when each of
+them has been blended or bypassed. Each center unit carries a blend enable
+for each span it overlaps, so spans under intra neighbors or past the
+four-neighbor limit pass unblended. The blend of a unit is issued when it
+reaches the blend lanes and its enabled spans are ready. A blend that finds
+an enabled span not ready sets ERROR bit 3.
+
+The scoreboard also keeps a ready bit for every block in flight. It is set
+when the block's last center unit leaves the blend stage, and that frees the
+block's tag.
+
+Results leave the array in job order, and every strip starts with seven
+priming rows. If the last row of a neighbor job is at stage 12 in cycle
+``T``, the first result row of the next job reaches stage 12 no earlier than
+cycle ``T + 8``. The last park write is clocked at the end of cycle ``T + 2``
+(two cycles of write packing), and the first read for the next job is
+clocked at the end of cycle ``T + 6`` (two cycles of prefetch), so the span is
+ready with three idle cycles to spare. The same count separates the last
+read of a center job from the first write of a following neighbor job. The
+single port of a bank is therefore used by writes during neighbor jobs and by
+reads during center jobs, never both in one cycle, and at a job boundary the
+write buffer drains first. The park pipeline model proves this bound.
+
+Flow control and output FIFO
+----------------------------
+
+ref_fetch raises ``ref_req_valid`` for a strip row only when the job is
+allowed by the scoreboard and, where the row completes a 4x4 unit, a slot in
+the output FIFO has been reserved for that unit. A reservation is made in the
+cycle the completing request is accepted and is released when the unit is
+accepted on ``m_pred``. The request walker runs ahead of the data by the
+cache's latency, and nothing else limits it.
+
+The FIFO is sized for full rate at the largest request-to-data latency that
+the design assumes, ``L = 40`` cycles from a request's acceptance to its word
+at the pins. A slot is held for ``L + 19`` cycles, because the word reaches
+the output assembly at stage 17, the unit is offered on ``m_pred`` in the
+next cycle, and the freed slot is seen by the request side one cycle after
+the pop. A 16-row strip completes four units in 23 cycles, the densest case, so
+the average occupancy is ``(L + 19) * 4 / 23 = 10.3`` units. The four units
+of a strip complete within 13 cycles (at strip rows 10, 14, 18 and 22), so a
+window of 59 cycles can hold two whole strips and the four units of a third.
+The FIFO therefore holds 12 units. With a shorter latency it runs at full
+rate too. With a longer one, requests wait for slots and the rate falls.
+
+A FIFO entry holds the 160 sample bits, ``m_pred_tlast`` and a short index
+into a table of the tags of jobs in flight, in place of the 32-bit tag.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period (func)
+     - period (shift)
+     - use
+   * - clk
+     - clk
+     - 889 ps
+     - 5 ns
+     - everything but the AXI4-Lite slave
+   * - axil_clk
+     - axil_clk
+     - 1,778 ps
+     - 5 ns
+     - AXI4-Lite slave and its registers
+
+axil_clk is divided from clk by two in the SoC with rising edges aligned, so
+it is defined as a clock synchronous to clk, and every path between them is
+timed. The integration allows 50 ps of skew either way between the two
+clock pins, and the constraints add it as uncertainty between the two clocks.
+The axil_clk tree is balanced to the mean insertion delay of the clk tree.
+Configuration reaches the core through core-domain registers loaded from the
+AXI4-Lite registers, and status goes the other way. A W1C clear of ERROR is
+applied for exactly one clk cycle, and a bit set by a job in that cycle stays
+set.
+
+rst_n and axil_rst_n are active low. Each is asserted asynchronously into a
+two-flop synchronizer of its own domain, built from flops with an
+asynchronous clear, and released through it. The synchronizer's output
+reaches the registers as a synchronous reset through a tree of two register
+levels, because the ASAP7 scan flops have no asynchronous reset. A reset
+must therefore be held low for at least 4 cycles of a running clock of its
+domain. ``ref_req_valid``, ``ref_rsp_credit``, ``s_job_tready`` and
+``m_pred_tvalid`` are gated by the synchronizer's output, whose flops clear
+as soon as rst_n falls, so nothing leaves the block during a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - behavior
+   * - core reset alone
+     - the core outputs above fall at once. Jobs under way, units not yet
+       sent, the packet being received are discarded, and every park span is freed.
+       ERROR, ERROR_TAG, JOB_COUNT, UNIT_COUNT and STATUS return to their
+       reset values. Reference words that arrive during reset are dropped
+       without a credit, and the cache must empty this pipe's request queue
+       and return path and restore its 8 credits. The AXI4-Lite slave keeps
+       working, reads of core-domain registers return their reset values,
+       and writes to CONTROL and IRQ_ENABLE are kept.
+   * - core reset in mid-traffic
+     - as above. Units already accepted on ``m_pred`` stay accepted, and a
+       unit offered but not accepted is withdrawn. Credits are not returned
+       for words in flight, because the cache restores all 8.
+   * - first core cycle after reset
+     - a descriptor beat offered in the first cycle after release waits
+       until ``s_job_tready`` rises, within 16 cycles, and is then taken as a
+       header. No request leaves before the first descriptor is accepted, so
+       a reference word in that cycle is a fault of the cache. It is
+       discarded, and its credit is returned 7 cycles later.
+   * - AXI4-Lite reset alone
+     - the ready and valid outputs of ``s_axil`` and ``irq`` fall at once,
+       and a transfer under way is dropped. CONTROL and IRQ_ENABLE return to
+       their reset values. The core keeps running, and its copy of CONTROL
+       is not reloaded during the reset.
+   * - AXI4-Lite reset in mid-traffic
+     - as above. CONTROL and IRQ_ENABLE take their reset values whatever
+       was written before. A W1C write to ERROR whose data was accepted
+       before the reset has cleared its bits, whether or not its response
+       was sent.
+   * - first AXI4-Lite cycle after reset
+     - a transfer offered in the first cycle after release waits for its
+       ready and is accepted within 8 axil_clk cycles. The core loads CONTROL
+       again, so it runs on the reset value until CONTROL is written.
+
+The modes are func and shift. In shift mode both clocks run at 200 MHz,
+``scan_en`` and ``test_mode`` are 1, ``test_mode`` holds every clock gate open
+through its test enable, and the reset synchronizers pass their reset pin
+straight through. The shift-mode port budget is 1,000 ps in and out of the
+5 ns period.
+
+Scan uses 16 chains. Chain 15 holds every axil_clk register, and chains 0 to
+14 share the clk registers equally. Each chain ends on a plain register that
+drives its ``scan_out`` pin, so the scan outputs leave from registers at the
+south edge. The SRAMs are not on the chains.
+
+Clock gating is used throughout. Every register group with an enable is
+behind an ICG cell in the clock_gate wrapper, with its test enable on
+``test_mode``. Each gate's enable is ORed with its group's reset, because a
+synchronous reset acts only on a clock edge that the gate lets through.
+
+Errors
+------
+
+The job queue checks every descriptor before expansion. The checks, their
+order, the ERROR bits and how a failing job is then predicted are listed in
+Interface of cotillion_mc, section Descriptor checks. A failing descriptor
+still produces its units in the usual number and order, so reconstruction
+stays in step, and a failing OBMC descriptor takes no park span. The first
+error while ERROR is zero records the descriptor's tag in ERROR_TAG, and
+``irq`` follows ``|(ERROR & IRQ_ENABLE)``. ERROR bit 3 marks an internal fault
+that the park pipeline model shows cannot occur.
+
+Protocol models
+---------------
+
+Two Murphi models are checked before the RTL of the units they describe, at
+the smallest size at which requests collide. credit_link covers the request,
+data and credit messages of the cache link, with a core reset in flight.
+park_pipeline covers the scoreboard and the park pipeline cycle by cycle,
+with its tables and only the stalls and bypasses given here. Both check
+ownership, data, order and deadlock. Their results, what they leave out and
+every counterexample are recorded with the models, and each counterexample
+becomes a testbench case.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is rectangular and wider than tall, and is fixed at RTL freeze.
+Its area follows from the cell and macro areas at 46% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planned
+     - derivation
+   * - standard-cell area
+     - 8,000 um2
+     - about 50,000 placed cells at 0.16 um2
+   * - SRAM area
+     - 5,618 um2
+     - 2 x 16.72 x 84.00 plus 4 x 16.72 x 42.00 um (LEF sizes)
+   * - core area
+     - 29,605 um2
+     - (8,000 + 5,618) / 0.46
+   * - core outline
+     - 186 x 159 um
+     - 1.17:1
+   * - keep-out
+     - x 57.6 to 72.6 um, y 40.2 to 55.2 um
+     - 15 x 15 um centered at 35% of the width and 30% of the height
+   * - park block
+     - about 100 x 84 um, x 84 to 184 um, y 2 to 86 um
+     - two pairs of 48.4 um (16.72 + 15 + 16.72), 2 um halo at the edges
+   * - clearance from keep-out to park block
+     - 11 um
+     - 84 - 72.6
+   * - height above the park block
+     - 73 um
+     - 159 - 86
+
+The ratio is bounded from below by the keep-out. With the park block at the
+east edge and at least 5 um between it and the keep-out,
+``W - 102 >= 0.35 W + 7.5 + 5``, so ``W >= 176`` um, which is 1.05:1 at this
+area. A wider outline shortens the height left above the park block for the
+filter array (65 um at 1.3:1). At 1.17:1 the clearance is 11 um and the
+height above is 73 um.
+
+These figures rest on the planned cell area. The first synthesis sets the
+outline, and the table below is filled from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (from the first synthesis)
+     - value
+   * - standard-cell area (um2)
+     -
+   * - placed cells
+     -
+   * - core width x height (um)
+     -
+   * - die width x height (um)
+     -
+   * - utilization at the start (%)
+     -
+   * - keep-out (um)
+     -
+   * - park block origin (um)
+     -
+   * - scan chain length, clk chains and axil_clk chain
+     -
+
+Placement
+~~~~~~~~~
+
+The thermal monitor keep-out has a hard placement blockage and routing
+obstructions on M1 to M5, and the power grid below M6 is cut around it. A
+project script checks that no cell and no M1 to M5 shape of the design lies
+there.
+
+The input register and the shuffle sit under the reference data pins, north
+of the keep-out, so that the spread from 320 input bits to the lanes' taps
+does not meet it. The four lanes sit side by side below the shuffle, with the
+compound unit south of them. ref_fetch, csr, job_queue and scoreboard form a
+column on the west side. The blend lanes sit on the top edge of the park
+block, between the compound unit and the east pins, and pred_out sits at the
+east edge.
+
+The SRAMs stand upright in two pair columns in the south-east corner. In each
+pair the above bank is mirrored (MY) with its pins on the east side, the left
+bank is unrotated (R0) with its pins on the west side, and the two face a
+shared channel of about 15 um where park_ctrl's bank registers sit. The luma
+pair is 84 um tall, and the Cb pair sits on the Cr pair in the other column.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span
+   * - north
+     - ``ref_rsp_*``, ``ref_req_*``
+     - 372
+     - M5, M7
+     - ``ref_rsp`` over x 0.30 W to 0.75 W (83.7 um), ``ref_req`` to its west
+   * - west
+     - ``s_job_*``, ``s_axil_*``, ``irq``, ``axil_clk``, ``axil_rst_n``
+     - 240
+     - M4, M6
+     - full height
+   * - east
+     - ``m_pred_*``
+     - 195
+     - M4, M6
+     - above the park block
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 36
+     - M5, M7
+     - x 0.05 W to 0.45 W
+
+The 322 reference data pins alternate between M5 and M7 at 0.26 um, so each
+layer has a pin every 0.52 um, about 11 tracks of M5 (48 nm pitch) or 8 of M7
+(64 nm pitch). The east pins alternate between M4 and M6 over about 67 um
+above the park block, a pin every 0.69 um on each layer.
+
+Power grid
+~~~~~~~~~~
+
+Signal routing uses M1 to M7, and the router starts at M2. The grid has M1
+and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and M9 straps that
+carry power across the block. VDD and VSS pins are on M9, where the SoC grid
+feeds the block, and the IR analysis feeds the block at those pins. The SRAM
+supply pins are on M4 and are reached from the M5 straps over the macros.
+
+Clock tree
+~~~~~~~~~~
+
+The SRAM clock pins are clocked about 60 ps ahead of the registers that drive
+them, for the hold margin derived above. The input register and the two
+rotation stages hang on one branch of the tree. Their paths are short in
+logic and long in wire, and a common branch keeps their skew low enough that
+they need no hold buffers. Hold buffers must stay under 8% of cell area.
+
+Ports
+-----
+
+Budgets count from the mean clock arrival at the port registers. The return
+direction of each handshake gets its interface's budget, because it crosses
+the same distance. Every output leaves from a register, and every input is
+captured in the cycle it arrives. The time left inside is the period less
+the budget, the 25 ps uncertainty and, for an input, the 33 ps setup, divided
+by 1.05 for the derate, less the 106 ps clock-to-Q for an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - budget (ps)
+     - left inside (ps)
+   * - ``ref_rsp_valid``, ``ref_rsp_data``
+     - in
+     - clk
+     - 485
+     - 330
+   * - ``ref_rsp_credit``
+     - out
+     - clk
+     - 485
+     - 255
+   * - ``ref_req_valid``, ``ref_req_addr``
+     - out
+     - clk
+     - 445
+     - 293
+   * - ``ref_req_ready``
+     - in
+     - clk
+     - 445
+     - 368
+   * - ``s_job_tvalid``, ``s_job_tdata``, ``s_job_tlast``
+     - in
+     - clk
+     - 355
+     - 453
+   * - ``s_job_tready``
+     - out
+     - clk
+     - 355
+     - 379
+   * - ``m_pred_*`` outputs
+     - out
+     - clk
+     - 400
+     - 336
+   * - ``m_pred_tready``
+     - in
+     - clk
+     - 400
+     - 410
+   * - ``s_axil_*`` inputs
+     - in
+     - axil_clk
+     - 710 of 1,778
+     - 962
+   * - ``s_axil_*`` outputs, ``irq``
+     - out
+     - axil_clk
+     - 710 of 1,778
+     - 887
+
+The SoC meets every port with a repeater in its channel next to the block.
+It is modeled as BUFx2_ASAP7_75t_R, the SoC's boundary repeater, on both
+sides. An input is driven by that buffer. An output drives its input (0.51 fF
+from the Liberty file) and about 20 um of signal wire at the platform's
+average of 0.173 fF/um, which makes 4 fF.
+
+Cell budget
+-----------
+
+The budgets are planned figures for 4 lanes and sum to 45,000 logic cells,
+about 50,000 placed after scan, the clock tree and repair. The measured
+column is filled from the first synthesis. If the measured total is off the
+plan, the plan is corrected with the figures, and the design is neither
+padded nor cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+     - measured cells (from the first synthesis)
+   * - job_queue
+     - 4,000
+     -
+   * - scoreboard
+     - 1,500
+     -
+   * - ref_fetch
+     - 1,500
+     -
+   * - ref_shuffle
+     - 3,000
+     -
+   * - filter_lane (4)
+     - 19,000
+     -
+   * - filter_coeff
+     - 1,200
+     -
+   * - compound
+     - 3,500
+     -
+   * - park_ctrl
+     - 2,500
+     -
+   * - blend_lane (4)
+     - 4,000
+     -
+   * - pred_out
+     - 3,000
+     -
+   * - csr
+     - 1,500
+     -
+   * - wrappers
+     - 300
+     -
+   * - total
+     - 45,000
+     -
+
+The output FIFO of 12 entries of about 165 bits alone holds about 2,000
+registers,
+so pred_out is expected to come out above its budget.
+
+IR budget
+---------
+
+The static IR drop is at most 3% of the supply on each rail, measured from
+the M9 pins at the workload's power. The analysis runs at the typical corner,
+where 3% of 0.70 V is 21 mV. The park SRAMs are counted at 4 mW per 256x128
+and 2.5 mW per 256x64, 18 mW in all. The drop in the SoC grid up to the M9
+pins adds to the block's own, so the SoC must budget its share to those pins
+separately, and a cell sees the sum of both.

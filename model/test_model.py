@@ -1,0 +1,269 @@
+import filecmp
+import os
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases
+from filters import OBMC_MASKS, SHARP, SMOOTH, TABLES, BILINEAR_FILTER, REGULAR, table_index
+from jobs import (ERROR_FIELD, ERROR_LENGTH, ERROR_OBMC, Header, Motion, job_cycles,
+                  output_units, overlap_depths, pass_jobs, requests, resolve, split_packets,
+                  units_of)
+from predict import (AV1, VP9, blend_sample, clip, combine, predict_region, reference_sample,
+                     round2)
+
+
+class Tables(unittest.TestCase):
+
+    def test_every_phase_sums_to_128(self):
+        for index, table in TABLES.items():
+            self.assertEqual(len(table), 16)
+            for phase, taps in enumerate(table):
+                self.assertEqual(len(taps), 8)
+                self.assertEqual(sum(taps), 128, (index, phase))
+
+    def test_phase_zero_is_a_copy(self):
+        for table in TABLES.values():
+            self.assertEqual(table[0], (0, 0, 0, 128, 0, 0, 0, 0))
+
+    def test_4tap_tables_use_four_taps(self):
+        for index in (4, 5):
+            for taps in TABLES[index]:
+                self.assertEqual((taps[0], taps[1], taps[6], taps[7]), (0, 0, 0, 0))
+
+    def test_av1_kernels_are_even(self):
+        for index in range(6):
+            for taps in TABLES[index]:
+                self.assertTrue(all(tap % 2 == 0 for tap in taps))
+
+    def test_masks(self):
+        for length, mask in OBMC_MASKS.items():
+            self.assertEqual(len(mask), length)
+            self.assertEqual(mask[-1], 64)
+            self.assertEqual(list(mask), sorted(mask))
+
+    def test_4tap_rule(self):
+        self.assertEqual(table_index(AV1, REGULAR, 4), 4)
+        self.assertEqual(table_index(AV1, SHARP, 2), 4)
+        self.assertEqual(table_index(AV1, SMOOTH, 4), 5)
+        self.assertEqual(table_index(AV1, BILINEAR_FILTER, 4), 3)
+        self.assertEqual(table_index(AV1, SHARP, 8), 2)
+        self.assertEqual(table_index(VP9, SMOOTH, 4), 9)
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_reference_function(self):
+        self.assertEqual(reference_sample(0, 0, 0, 0), 0)
+        self.assertEqual(reference_sample(1, 0, 0, 1), 0x10)
+        self.assertEqual(reference_sample(3, 0, 2, 0), 0)
+        self.assertEqual(reference_sample(3, 0, 0, 0), 255)
+        self.assertEqual(reference_sample(7, 1, 1, 1), 1023)
+        self.assertEqual(reference_sample(5, 2, -3, 300), reference_sample(5, 2, 0, 127))
+
+    def test_integer_motion_gives_the_samples_back(self):
+        for codec in (AV1, VP9):
+            for slot, depth in ((2, 8), (6, 10), (7, 10)):
+                for filter_type in range(4):
+                    table = table_index(codec, filter_type, 8)
+                    for compound in (False, True):
+                        rows = predict_region(codec, depth, 1, slot, 20, 30, 8, 4,
+                                              16 * 3, -16 * 2, table, table, compound)
+                        scale = 16 if compound and codec == AV1 else 1
+                        expected = [[scale * reference_sample(slot, 1, 28 + r, 23 + c)
+                                     for c in range(8)] for r in range(4)]
+                        self.assertEqual(rows, expected)
+
+    def test_horizontal_8tap_by_hand(self):
+        # samples of slot 1 luma row 8, columns 10 to 17
+        self.assertEqual([reference_sample(1, 0, 8, c) for c in range(10, 18)],
+                         [87, 216, 79, 143, 240, 229, 127, 141])
+
+        # AV1 regular phase 8: 2*216 - 14*79 + 76*143 + 76*240 - 14*229 + 2*127 = 25482,
+        # Round2(25482, 3) = 3185, Round2(128 * 3185, 11) = 199
+        self.assertEqual(predict_region(AV1, 8, 0, 1, 13, 8, 1, 1, 8, 0, 0, 0, False), [[199]])
+
+        # VP9 regular phase 8 sums to 25852, Round2(25852, 7) = 202
+        self.assertEqual(predict_region(VP9, 8, 0, 1, 13, 8, 1, 1, 8, 0, 8, 8, False), [[202]])
+
+    def test_vertical_after_horizontal(self):
+        # one column, vertical sharp phase 4 over the horizontal results
+        rows = [predict_region(AV1, 10, 0, 5, 40, 50 + k - 3, 1, 1, 5, 0, 1, 0, False)[0][0]
+                for k in range(8)]
+        intermediate = []
+        for k in range(8):
+            samples = [reference_sample(5, 0, 47 + k, 37 + t) for t in range(8)]
+            intermediate.append(round2(sum(a * b for a, b in zip(TABLES[1][5], samples)), 3))
+        self.assertEqual([clip(round2(128 * v, 11), 10) for v in intermediate], rows)
+        total = sum(a * b for a, b in zip(TABLES[2][4], intermediate))
+        expected = clip(round2(total, 11), 10)
+        self.assertEqual(predict_region(AV1, 10, 0, 5, 40, 50, 1, 1, 5, 4, 1, 2, False),
+                         [[expected]])
+
+    def test_vp9_clips_the_first_pass(self):
+        # checkerboard slots overshoot both ways in the sharp horizontal pass, and the
+        # regular vertical pass then mixes clipped rows with others
+        for depth, slot in ((8, 3), (10, 7)):
+            got = predict_region(VP9, depth, 0, slot, 10, 10, 4, 4, 8, 4, 10, 8, False)
+            differs = False
+            for r in range(4):
+                for c in range(4):
+                    sums = [sum(a * reference_sample(slot, 0, 10 + r + k - 3, 10 + c + t - 3)
+                                for t, a in enumerate(TABLES[10][8])) for k in range(8)]
+                    firsts = [clip(round2(v, 7), depth) for v in sums]
+                    loose = [round2(v, 7) for v in sums]
+                    expected = clip(round2(sum(a * b for a, b in zip(TABLES[8][4], firsts)), 7),
+                                    depth)
+                    unclipped = clip(round2(sum(a * b for a, b in zip(TABLES[8][4], loose)), 7),
+                                     depth)
+                    self.assertEqual(got[r][c], expected)
+                    differs |= expected != unclipped
+            self.assertTrue(differs)
+
+    def test_compound_averages(self):
+        self.assertEqual(combine(AV1, 8, [[1600]], [[1632]], False, 0), [[101]])
+        self.assertEqual(combine(AV1, 8, [[1600]], [[1632]], True, 9), [[101]])
+        self.assertEqual(combine(AV1, 8, [[1600]], [[1700]], True, 3), [[105]])
+        self.assertEqual(combine(AV1, 8, [[-40]], [[-8]], False, 0), [[0]])
+        self.assertEqual(combine(AV1, 10, [[16400]], [[16400]], False, 0), [[1023]])
+        self.assertEqual(combine(VP9, 8, [[100]], [[103]], False, 0), [[102]])
+
+    def test_blend(self):
+        self.assertEqual(blend_sample(36, 200, 100), 156)
+        self.assertEqual(blend_sample(64, 77, 1000), 77)
+        self.assertEqual(blend_sample(33, 1023, 0), 527)
+
+
+class Descriptors(unittest.TestCase):
+
+    def test_fields_round_trip(self):
+        head = Header(tag=0xDEADBEEF, codec=1, depth=1, plane=2, x=8191, y=4097, width_code=5,
+                      height_code=3, compound=1, distance=1, weight=16, obmc=1, above_count=7,
+                      left_count=5, pieces=1, piece_count=3)
+        self.assertEqual(Header.decode(head.encode()), head)
+        move = Motion(mvx=-131072, mvy=131071, slot=7, hfilter=3, vfilter=2, offset=255,
+                      length=128, piece_col=1, piece_row=0, piece_wide=1, piece_tall=1)
+        self.assertEqual(Motion.decode(move.encode()), move)
+        self.assertEqual(Motion.decode(move.encode()).mvx, -131072)
+
+    def test_generated_cases_round_trip(self):
+        for name, build in gen_cases.CASES.items():
+            beats = build()
+            descriptors = split_packets(beats)
+            rebuilt = []
+            for descriptor in descriptors:
+                rebuilt.append(descriptor.header.encode())
+                rebuilt += [m.encode() for m in descriptor.motions[:descriptor.beats - 1]]
+            if name != "errors":
+                self.assertEqual(rebuilt, [word for _, word in beats], name)
+            self.assertEqual(sum(d.beats for d in descriptors), len(beats), name)
+
+    def test_errors_case_bits(self):
+        jobs = [resolve(d) for d in split_packets(gen_cases.case_errors())]
+        faulty = [job.errors for job in jobs[0::2]]
+        good = [job.errors for job in jobs[1::2]]
+        self.assertEqual(good, [0] * len(good))
+        self.assertEqual(faulty, [ERROR_FIELD] * 9 + [ERROR_OBMC] * 10
+                         + [ERROR_FIELD | ERROR_OBMC] + [ERROR_LENGTH] * 2)
+
+    def test_length_errors(self):
+        jobs = [resolve(d) for d in split_packets(gen_cases.case_errors())]
+        early, late = jobs[-4], jobs[-2]
+        self.assertEqual((early.beats, late.beats), (2, 4))
+        self.assertEqual((early.centers[1].mvx, early.centers[1].slot), (0, 0))
+
+    def test_filters_case_covers_every_kernel_and_phase(self):
+        horizontal = set()
+        vertical = set()
+        for descriptor in split_packets(gen_cases.case_filters()):
+            for pass_job in pass_jobs(resolve(descriptor)):
+                for move, htable, vtable in zip(pass_job.motions, pass_job.htables,
+                                                pass_job.vtables):
+                    horizontal.add((htable, move.mvx & 15))
+                    vertical.add((vtable, move.mvy & 15))
+        every = {(table, phase) for table in TABLES for phase in range(16)}
+        self.assertEqual(horizontal & every, every)
+        self.assertEqual(vertical & every, every)
+
+    def test_cases_keep_to_the_interface(self):
+        for name, build in gen_cases.CASES.items():
+            for descriptor in split_packets(build()):
+                job = resolve(descriptor)
+                motions = job.centers + job.pieces + job.above + job.left
+                if not descriptor.length_error:
+                    for move in motions:
+                        self.assertEqual(move.slot >> 2, descriptor.header.depth, name)
+                for slot, plane, row, column in requests(job):
+                    self.assertTrue(-(1 << 14) <= row < (1 << 14), name)
+                    self.assertTrue(-(1 << 10) <= column < (1 << 10), name)
+                self.assertLess(job_cycles(job), 1 << 16)
+
+    def test_committed_files_match_the_generator(self):
+        cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+        with tempfile.TemporaryDirectory() as scratch:
+            for name, build in gen_cases.CASES.items():
+                gen_cases.write_case(name, build(), scratch)
+                for file_name in sorted(os.listdir(os.path.join(scratch, name))):
+                    self.assertTrue(filecmp.cmp(os.path.join(scratch, name, file_name),
+                                                os.path.join(cases, name, file_name),
+                                                shallow=False), (name, file_name))
+
+
+class Expansion(unittest.TestCase):
+
+    def job(self, **fields):
+        motions = fields.pop("motions", [Motion(mvx=5, mvy=7)])
+        head = Header(**fields)
+        beats = [(0, head.encode())] + [(0, m.encode()) for m in motions]
+        beats[-1] = (1, beats[-1][1])
+        return resolve(split_packets(beats)[0])
+
+    def test_cycle_model(self):
+        self.assertEqual(job_cycles(self.job(width_code=2, height_code=2)), 92)
+        self.assertEqual(job_cycles(self.job(width_code=2, height_code=2, compound=1,
+                                             motions=[Motion(), Motion()])), 184)
+        self.assertEqual(job_cycles(self.job(width_code=0, height_code=0)), 11)
+        self.assertEqual(job_cycles(self.job(width_code=5, height_code=5)), 64 * 92)
+        pieces = [Motion(piece_col=c, piece_row=r) for r in (0, 1) for c in (0, 1)]
+        self.assertEqual(job_cycles(self.job(plane=1, pieces=1, piece_count=3, motions=pieces)),
+                         36)
+
+    def test_overlap_cycles(self):
+        motions = [Motion(), Motion(offset=0, length=8), Motion(offset=8, length=8),
+                   Motion(offset=0, length=16)]
+        job = self.job(width_code=2, height_code=2, obmc=1, above_count=2, left_count=1,
+                       motions=motions)
+        self.assertTrue(job.overlap)
+        self.assertEqual(job_cycles(job), 92 + 2 * 30 + 2 * 23)
+        self.assertEqual(job_cycles(job, obmc_enable=False), 92)
+
+    def test_overlap_depths(self):
+        self.assertEqual(overlap_depths(self.job(width_code=5, height_code=1)), (4, 32))
+        self.assertEqual(overlap_depths(self.job(plane=1, width_code=5, height_code=4)), (16, 16))
+        self.assertEqual(overlap_depths(self.job(plane=2, width_code=1, height_code=2)), (8, 4))
+
+    def test_output_order(self):
+        order = output_units(self.job(width_code=3, height_code=3))
+        self.assertEqual(order[:6], [(0, 0), (0, 4), (0, 8), (0, 12), (4, 0), (4, 4)])
+        self.assertEqual(order[16], (16, 0))
+        self.assertEqual(order[32], (0, 16))
+        order = output_units(self.job(width_code=5, height_code=4))
+        self.assertEqual(order[256], (64, 0))
+
+    def test_requests_follow_strip_rows(self):
+        job = self.job(width_code=1, height_code=0, motions=[Motion(mvx=-20, mvy=35, slot=2)])
+        job.x, job.y = 40, 9
+        rows = requests(job)
+        self.assertEqual(len(rows), 2 * 11)
+        self.assertEqual(rows[0], (2, 0, 9 + 2 - 3, (40 - 2 - 3) >> 4))
+        self.assertEqual(rows[11], (2, 0, 8, (44 - 2 - 3) >> 4))
+
+    def test_units_carry_tlast(self):
+        units = units_of(self.job(width_code=1, height_code=1))
+        self.assertEqual([last for last, _ in units], [False, False, False, True])
+
+
+if __name__ == "__main__":
+    unittest.main()
