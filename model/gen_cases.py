@@ -268,6 +268,14 @@ def case_obmc():
     obmc_block(64, 64, [(0, 32), (32, 32)], [(0, 32), (32, 32)], plane=CB, depth=1, x=32, y=32)
     obmc_block(16, 8, [(0, 16)], [(0, 4), (4, 4)], plane=CB, x=100, y=4)
     plain_block(8, 8, plane=CB)
+
+    # small chroma blocks, the above beats of 4x4, 4x8 and 8x4 are dropped
+    obmc_block(4, 4, [(0, 4)], [(0, 4)], plane=CB, x=20, y=36)
+    obmc_block(4, 8, [(0, 4)], [(0, 4), (4, 4)], plane=CR, depth=1, x=0, y=60)
+    obmc_block(8, 4, [(0, 4), (4, 4)], [(0, 4)], plane=CB, depth=1, x=76, y=0)
+    obmc_block(4, 16, [(0, 4)], [(0, 8), (8, 8)], plane=CR, x=124, y=88)
+    obmc_block(16, 4, [(0, 8), (8, 4), (12, 4)], [(0, 4)], plane=CB, depth=1, x=52, y=124)
+    obmc_block(8, 8, [(4, 4)], [(0, 4), (4, 4)], plane=CB, x=88, y=44)
     return beats
 
 

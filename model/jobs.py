@@ -246,16 +246,18 @@ def resolve(descriptor):
                    center_count + header.above_count + header.left_count]
 
     # overlap check
-    # Chroma blocks with a side of 4 fail here although AV1 blends them (the left
-    # overlap of 4x4, 4x8 and 8x4, both overlaps of 4x16 and 16x4). The neighbor
-    # list itself (inter neighbors only, at most four, 4-wide ones widened to 8)
-    # is the front end's, and the pipe takes it as given.
+    # The size check is on luma only. AV1 skips the above blend of 4x4, 4x8 and 8x4
+    # chroma, so their above beats are dropped before any check and raise no error.
+    # The neighbor list itself (inter neighbors only, at most four, 4-wide ones
+    # widened to 8) is the front end's, and the pipe takes it as given.
+    if plane != 0 and (width, height) in ((4, 4), (4, 8), (8, 4)):
+        above = []
     overlap = False
     if header.obmc:
         step = 8 if plane == 0 else 4
         ok = (header.codec == AV1 and not header.compound and not header.pieces
-              and width >= 8 and height >= 8
-              and header.above_count <= 4 and header.left_count <= 4)
+              and (plane != 0 or (width >= 8 and height >= 8))
+              and len(above) <= 4 and header.left_count <= 4)
         for beats, edge in ((above, width), (left, height)):
             end = 0
             for motion in beats:
@@ -310,9 +312,7 @@ def output_units(job):
 def predict_job(job, obmc_enable=True):
     """The job's samples, a list of rows covering the whole block."""
     if job.pieces:
-        # A sample that no piece covers is left at 0 and a later piece overwrites an
-        # earlier one. The interface does not define either case, so the cases tile
-        # the unit exactly.
+        # uncovered samples stay 0, later pieces win
         block = [[0] * 4 for _ in range(4)]
         for motion in job.pieces:
             column = 2 * motion.piece_col

@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases
 from filters import OBMC_MASKS, SHARP, SMOOTH, TABLES, BILINEAR_FILTER, REGULAR, table_index
 from jobs import (ERROR_FIELD, ERROR_LENGTH, ERROR_OBMC, Header, Motion, job_cycles,
-                  output_units, overlap_depths, pass_jobs, requests, resolve, split_packets,
-                  units_of)
+                  output_units, overlap_depths, pass_jobs, predict_job, requests, resolve,
+                  split_packets, units_of)
 from predict import (AV1, VP9, blend_sample, clip, combine, predict_region, reference_sample,
                      round2)
 
@@ -263,6 +263,92 @@ class Expansion(unittest.TestCase):
     def test_units_carry_tlast(self):
         units = units_of(self.job(width_code=1, height_code=1))
         self.assertEqual([last for last, _ in units], [False, False, False, True])
+
+    def neighbors(self, plane, width, height, above, left, above_motion=None):
+        center = Motion(mvx=37, mvy=-19, slot=1, hfilter=SHARP, vfilter=SMOOTH)
+        motions = [center]
+        motions += [above_motion or Motion(mvx=-45, mvy=11, slot=2, offset=o, length=n)
+                    for o, n in above]
+        motions += [Motion(mvx=-70 + 16 * i, mvy=27, slot=3 - i, hfilter=SMOOTH, offset=o,
+                           length=n) for i, (o, n) in enumerate(left)]
+        codes = {4: 0, 8: 1, 16: 2}
+        return self.job(plane=plane, x=40, y=24, width_code=codes[width],
+                        height_code=codes[height], obmc=1, above_count=len(above),
+                        left_count=len(left), motions=motions)
+
+    def test_small_chroma_blends_left_only(self):
+        masks = {4: (45, 64), 8: (39, 50, 59, 64)}
+        for plane in (1, 2):
+            for width, height in ((4, 4), (4, 8), (8, 4)):
+                left = [(0, 4)] if height == 4 else [(0, 4), (4, 4)]
+                job = self.neighbors(plane, width, height, [(0, 4)], left)
+                self.assertEqual((job.errors, job.overlap, job.above), (0, True, []))
+                depth = width // 2
+                self.assertEqual(overlap_depths(job)[1], depth)
+                kinds = [(p.kind, p.width, p.height) for p in pass_jobs(job)]
+                self.assertEqual(kinds, [("left", depth, 4)] * len(left)
+                                 + [("center", width, height)])
+
+                # center, then each left neighbor by hand
+                expected = predict_region(AV1, 8, plane, 1, 40, 24, width, height, 37, -19,
+                                          table_index(AV1, SHARP, width),
+                                          table_index(AV1, SMOOTH, height), False)
+                for move in job.left:
+                    region = predict_region(AV1, 8, plane, move.slot, 40, 24 + move.offset,
+                                            depth, 4, move.mvx, move.mvy, 5, 4, False)
+                    for i in range(4):
+                        for j in range(depth):
+                            m = masks[width][j]
+                            row = expected[move.offset + i]
+                            row[j] = round2(m * row[j] + (64 - m) * region[i][j], 6)
+                self.assertEqual(predict_job(job), expected, (plane, width, height))
+
+                # above beats change nothing, whatever their geometry
+                stray = Motion(mvx=3, mvy=5, slot=0, offset=2, length=6)
+                other = self.neighbors(plane, width, height, [(2, 6)] * 5, left, stray)
+                self.assertEqual((other.errors, other.overlap), (0, True))
+                self.assertEqual(predict_job(other), expected)
+
+    def test_thin_chroma_blends_both_edges(self):
+        job = self.neighbors(1, 4, 16, [(0, 4)], [(0, 8), (8, 8)])
+        self.assertEqual((job.errors, overlap_depths(job)), (0, (8, 2)))
+        self.assertEqual([p.kind for p in pass_jobs(job)], ["above", "left", "left", "center"])
+        job = self.neighbors(2, 16, 4, [(0, 8), (8, 8)], [(0, 4)])
+        self.assertEqual((job.errors, overlap_depths(job)), (0, (2, 8)))
+        self.assertEqual([(p.kind, p.height) for p in pass_jobs(job)],
+                         [("above", 2), ("above", 2), ("left", 4), ("center", 4)])
+        self.assertNotEqual(predict_job(job), predict_job(job, obmc_enable=False))
+
+    def test_small_luma_fails_the_overlap_check(self):
+        for width, height in ((4, 8), (8, 4), (4, 16), (16, 4)):
+            job = self.neighbors(0, width, height, [], [])
+            self.assertEqual((job.errors, job.overlap), (ERROR_OBMC, False))
+
+    def test_pieces_gaps_and_overlaps(self):
+        # one 2x2 piece at (2, 2), then a 4x2 over the top half; the rest stays 0
+        first = Motion(mvx=9, mvy=-7, slot=1, piece_col=1, piece_row=1)
+        second = Motion(mvx=-22, mvy=13, slot=2, piece_wide=1)
+        job = self.job(plane=2, x=16, y=20, pieces=1, piece_count=1, motions=[first, second])
+        self.assertEqual(job.errors, 0)
+        top = predict_region(AV1, 8, 2, 2, 16, 20, 4, 2, -22, 13, 4, 4, False)
+        corner = predict_region(AV1, 8, 2, 1, 18, 22, 2, 2, 9, -7, 4, 4, False)
+        expected = top + [[0, 0] + corner[0], [0, 0] + corner[1]]
+        self.assertEqual(predict_job(job), expected)
+
+        # reversed, the 2x2 piece wins where they meet
+        job = self.job(plane=2, x=16, y=20, pieces=1, piece_count=1,
+                       motions=[Motion(mvx=-22, mvy=13, slot=2, piece_wide=1),
+                                Motion(mvx=9, mvy=-7, slot=1, piece_col=1, piece_row=0)])
+        block = predict_job(job)
+        right = predict_region(AV1, 8, 2, 1, 18, 20, 2, 2, 9, -7, 4, 4, False)
+        self.assertEqual([row[2:] for row in block[:2]], right)
+        self.assertEqual([row[:2] for row in block[:2]], [row[:2] for row in top])
+        self.assertEqual(block[2:], [[0] * 4, [0] * 4])
+
+        # a piece running past the unit is not an error
+        wide = Motion(mvx=4, mvy=4, slot=1, piece_col=1, piece_wide=1, piece_tall=1)
+        job = self.job(plane=1, pieces=1, piece_count=0, motions=[wide])
+        self.assertEqual(job.errors, 0)
 
 
 if __name__ == "__main__":
