@@ -541,8 +541,10 @@ Resets
        ``m_pred_tvalid`` fall at once. Jobs under way, units not yet sent and
        the packet being received are discarded. ERROR, ERROR_TAG, JOB_COUNT
        and UNIT_COUNT clear. The cache must empty this pipe's request queue
-       and return path and restore its 8 credits. Reference words that
-       arrive during reset are dropped with no credit. The AXI4-Lite slave
+       and return path and set its count to 8 credits before ``rst_n`` is
+       released, so that no word can arrive during reset or in the two
+       synchronizer cycles after it. A word that arrives then anyway is
+       dropped with no credit. The AXI4-Lite slave
        keeps working.
    * - ``rst_n`` low for less than 4 ``clk`` cycles
      - not allowed; the reset must last at least 4 cycles of a running clock

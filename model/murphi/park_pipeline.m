@@ -17,8 +17,8 @@
 --
 -- FAULT selects a seeded fault for run.sh to show that the checks fire:
 --   0 none
---   1 both neighbors of block A in one span (the region allocation of R1)
---   2 the bound as the plan words it (last write lands 8 cycles before the blend)
+--   1 both neighbors of block A in one span, as with coarse park regions
+--   2 the bound counted from the landing of the last park write
 
 const
   PRIME: 7;

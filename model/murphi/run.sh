@@ -76,8 +76,8 @@ variant credit_link_ungated_credit "$credit" 's/^  FAULT: 0;/  FAULT: 2;/'
 run credit_link_ungated_credit "$out/credit_link_ungated_credit.m" fail
 variant park_pipeline_regions "$park" 's/^  FAULT: 0;/  FAULT: 1;/'
 run park_pipeline_regions "$out/park_pipeline_regions.m" fail
-variant park_pipeline_plan_bound "$park" 's/^  FAULT: 0;/  FAULT: 2;/'
-run park_pipeline_plan_bound "$out/park_pipeline_plan_bound.m" fail
+variant park_pipeline_landing_bound "$park" 's/^  FAULT: 0;/  FAULT: 2;/'
+run park_pipeline_landing_bound "$out/park_pipeline_landing_bound.m" fail
 variant park_pipeline_short_priming "$park" 's/^  PRIME: 7;/  PRIME: 3;/'
 run park_pipeline_short_priming "$out/park_pipeline_short_priming.m" fail
 
