@@ -1,0 +1,199 @@
+module pred_out #(
+    parameter LANES = 4,
+    parameter DEPTH = 12
+) (
+    input  wire               clk,
+    input  wire               reset,
+    input  wire               test_mode,
+
+    input  wire               row_valid,
+    input  wire [1:0]         row_index,
+    input  wire               row_push,
+    input  wire               row_last,
+    input  wire [LANES*10-1:0] row_samples,
+    input  wire [31:0]        job_tag,
+    input  wire               job_piece,
+    input  wire               job_piece_col,
+    input  wire               job_piece_row,
+    input  wire               job_piece_wide,
+
+    input  wire               reserve,
+    output reg                slot_available,
+
+    output wire               m_pred_tvalid,
+    input  wire               m_pred_tready,
+    output wire [159:0]       m_pred_tdata,
+    output wire [31:0]        m_pred_tuser,
+    output wire               m_pred_tlast,
+
+    output wire               unit_sent,
+    output wire               busy
+);
+
+    localparam PW = (DEPTH > 16) ? 5 : ((DEPTH > 8) ? 4 : 3);
+
+    // unit assembly
+    reg  [159:0] unit_q;
+    reg  [159:0] unit_next;
+    wire [1:0]   target_row = job_piece ? (row_index + {job_piece_row, 1'b0}) : row_index;
+    wire [1:0]   column_offset = (job_piece && job_piece_col) ? 2'd2 : 2'd0;
+    wire [2:0]   row_width = (job_piece && !job_piece_wide) ? 3'd2 : 3'd4;
+
+    integer r;
+    integer c;
+    integer l;
+
+    always @(*) begin
+        unit_next = unit_q;
+        for (r = 0; r < 4; r = r + 1) begin
+            for (c = 0; c < 4; c = c + 1) begin
+                for (l = 0; l < LANES; l = l + 1) begin
+                    if (row_valid && (target_row == r[1:0]) && (c[2:0] == l[2:0] + {1'b0, column_offset}) && (l[2:0] < row_width))
+                        unit_next[(4*r+c)*10 +: 10] = row_samples[l*10 +: 10];
+                end
+            end
+        end
+    end
+
+    wire push = row_valid && row_push;
+    wire unit_clk;
+
+    clock_gate u_unit_gate (
+        .clk(clk),
+        .enable(row_valid | reset),
+        .test_enable(test_mode),
+        .gated_clk(unit_clk)
+    );
+
+    // cleared after each push, so pieces that leave samples uncovered give zeros
+    always @(posedge unit_clk) begin
+        if (reset || push)
+            unit_q <= 160'd0;
+        else
+            unit_q <= unit_next;
+    end
+
+    // output FIFO: a head register that drives the port, and DEPTH - 1 entries behind it
+    localparam STORE = DEPTH - 1;
+
+    wire [159:0]  store_data [0:STORE-1];
+    wire [31:0]   store_tag [0:STORE-1];
+    wire          store_last [0:STORE-1];
+    reg  [PW-1:0] write_pointer;
+    reg  [PW-1:0] read_pointer;
+    reg  [PW:0]   stored;
+    reg  [PW:0]   reserved;
+    reg           head_valid;
+    reg  [159:0]  head_data;
+    reg  [31:0]   head_tag;
+    reg           head_last;
+
+    wire pop = head_valid && m_pred_tready;
+    wire stored_any = (stored != 0);
+    wire head_take_new = push && (!head_valid || (pop && !stored_any));
+    wire head_take_stored = pop && stored_any;
+    wire store_new = push && !head_take_new;
+
+    genvar e;
+
+    generate
+        for (e = 0; e < STORE; e = e + 1) begin : g_entry
+            wire entry_clk;
+
+            clock_gate u_entry_gate (
+                .clk(clk),
+                .enable(store_new && (write_pointer == e)),
+                .test_enable(test_mode),
+                .gated_clk(entry_clk)
+            );
+
+            reg [159:0] data;
+            reg [31:0]  tag;
+            reg         last;
+
+            always @(posedge entry_clk) begin
+                data <= unit_next;
+                tag <= job_tag;
+                last <= row_last;
+            end
+
+            assign store_data[e] = data;
+            assign store_tag[e] = tag;
+            assign store_last[e] = last;
+        end
+    endgenerate
+
+    wire head_clk;
+
+    clock_gate u_head_gate (
+        .clk(clk),
+        .enable(head_take_new | head_take_stored),
+        .test_enable(test_mode),
+        .gated_clk(head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        if (head_take_stored) begin
+            head_data <= store_data[read_pointer];
+            head_tag <= store_tag[read_pointer];
+            head_last <= store_last[read_pointer];
+        end else begin
+            head_data <= unit_next;
+            head_tag <= job_tag;
+            head_last <= row_last;
+        end
+    end
+
+    // reservations, with both outcomes prepared ahead of the late reserve and pop
+    wire [PW:0] reserved_up = reserved + 1'b1;
+    wire [PW:0] reserved_down = reserved - 1'b1;
+    wire        reserve_only = reserve && !pop;
+    wire        pop_only = pop && !reserve;
+    wire [PW:0] reserved_next = reserve_only ? reserved_up : (pop_only ? reserved_down : reserved);
+    wire        available_up = (reserved_up < DEPTH);
+    wire        available_down = (reserved_down < DEPTH);
+    wire        available_same = (reserved < DEPTH);
+
+    wire pointer_clk;
+
+    clock_gate u_pointer_gate (
+        .clk(clk),
+        .enable(push | pop | reserve | reset),
+        .test_enable(test_mode),
+        .gated_clk(pointer_clk)
+    );
+
+    always @(posedge pointer_clk) begin
+        if (reset) begin
+            write_pointer <= {PW{1'b0}};
+            read_pointer <= {PW{1'b0}};
+            stored <= {(PW+1){1'b0}};
+            reserved <= {(PW+1){1'b0}};
+            head_valid <= 1'b0;
+        end else begin
+            if (store_new)
+                write_pointer <= (write_pointer == STORE - 1) ? {PW{1'b0}} : write_pointer + 1'b1;
+            if (head_take_stored)
+                read_pointer <= (read_pointer == STORE - 1) ? {PW{1'b0}} : read_pointer + 1'b1;
+            stored <= stored + {{PW{1'b0}}, store_new} - {{PW{1'b0}}, head_take_stored};
+            reserved <= reserved_next;
+            head_valid <= head_take_new || head_take_stored || (head_valid && !pop);
+        end
+    end
+
+    // reservation flag for the request walker
+    always @(posedge clk) begin
+        if (reset)
+            slot_available <= 1'b0;
+        else
+            slot_available <= reserve_only ? available_up : (pop_only ? available_down : available_same);
+    end
+
+    assign m_pred_tvalid = head_valid;
+    assign m_pred_tdata = head_data;
+    assign m_pred_tuser = head_tag;
+    assign m_pred_tlast = head_last;
+    assign unit_sent = pop;
+    assign busy = head_valid || stored_any;
+
+endmodule
