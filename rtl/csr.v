@@ -244,7 +244,7 @@ module csr #(
     assign irq = irq_q;
 
     // configuration copy, clk
-    // The copy stops while the axil_clk side is in reset, so the core keeps the last loaded values.
+    // the copy stops while the axil_clk side is in reset, so the core keeps the last loaded values
     wire config_copy_clk;
 
     clock_gate u_config_copy_gate (
@@ -265,7 +265,7 @@ module csr #(
     end
 
     // ERROR and ERROR_TAG, clk
-    // clear_pulse lasts two clk cycles, so only its first cycle clears.
+    // clear_pulse lasts two clk cycles, and only its first cycle clears
     wire [3:0] error_set = {blend_error, check_error};
     wire       clear_now = clear_pulse && !clear_seen;
     wire [3:0] error_kept = clear_now ? (error_q & ~clear_mask) : error_q;

@@ -114,8 +114,8 @@ module park_ctrl #(
         end
     endfunction
 
-    // obmc masks of lengths 2 to 32 (2 << depth), AV1 Bitstream and Decoding Process Specification,
-    // overlapped motion compensation process; an index past the length reads 64, no blend
+    // obmc masks of length 2 << depth, AV1 Bitstream and Decoding Process Specification, overlapped motion compensation process
+    // an index past the length reads 64, which is no blend
     function [6:0] obmc_mask;
         input [2:0] depth;
         input [4:0] index;
@@ -421,7 +421,7 @@ module park_ctrl #(
         written_mask <= write_mask_12;
     end
 
-    // banks; a write and a read never meet on one bank, since every center job starts with seven priming rows
+    // a write and a read never meet on one bank, because every center job starts with seven priming rows
     wire [127:0] luma_above_data;
     wire [127:0] luma_left_data;
     wire [63:0]  cb_above_data;

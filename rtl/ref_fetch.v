@@ -293,7 +293,8 @@ module ref_fetch #(
         end
     end
 
-    // request queue, two deep; the walker sees only its registered fill, so ref_req_ready stays off its paths
+    // request queue, two deep
+    // the walker sees only the registered fill, which keeps ref_req_ready off its paths
     reg  [30:0] queue_entry [0:1];
     reg         queue_write;
     reg         queue_read;
@@ -362,8 +363,8 @@ module ref_fetch #(
         end
     end
 
-    // every word outside reset returns its credit at stage 7, a word with no request outstanding too
-    // These follow the synchronizer directly, so a word just after the release is counted like the cache counts it.
+    // credit return at stage 7, for every word outside reset, a word with no request outstanding too
+    // cleared from the synchronizer rather than the reset tree, so a word just after the release counts as in the cache
     reg [7:1] credit_pipe;
 
     always @(posedge clk) begin
@@ -391,6 +392,7 @@ module ref_fetch #(
     wire       data_head_piece;
     wire       data_head_desc_last;
     wire       data_pop;
+    reg        data_pop_late;
 
     strip_walker #(
         .LANES(LANES)
@@ -417,7 +419,7 @@ module ref_fetch #(
         .head_emit(data_head_emit),
         .head_piece(data_head_piece),
         .head_desc_last(data_head_desc_last),
-        .pop(data_pop)
+        .pop(data_pop_late)
     );
 
     assign offset_index = data_head_job;
@@ -459,11 +461,16 @@ module ref_fetch #(
         strip_desc_last <= data_head_desc_last;
     end
 
+    // the walker pops a cycle after the take, which keeps ref_rsp_valid off the walker
+    // a strip lasts at least nine rows, so the queue has refilled by the next take
     always @(posedge clk) begin
-        if (reset)
+        if (reset) begin
             strip_valid <= 1'b0;
-        else
-            strip_valid <= data_head_valid && !data_pop;
+            data_pop_late <= 1'b0;
+        end else begin
+            strip_valid <= data_head_valid && !data_pop && !data_pop_late;
+            data_pop_late <= data_pop;
+        end
     end
 
     // label of the next word to arrive
