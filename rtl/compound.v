@@ -5,7 +5,7 @@ module compound #(
     input  wire reset,
     input  wire test_mode,
     input  wire row_valid,
-    input  wire [LANES*16-1:0] rows,
+    input  wire [LANES*17-1:0] rows,
     input  wire store,
     input  wire combine,
     input  wire vp9,
@@ -35,13 +35,13 @@ module compound #(
     end
 
     // one-strip buffer for the first pass
-    wire [16*LANES*16-1:0] buffer;
+    wire [16*LANES*17-1:0] buffer;
 
     genvar k;
     generate
         for (k = 0; k < 16; k = k + 1) begin : slot
             wire slot_clk;
-            reg [LANES*16-1:0] stored;
+            reg [LANES*17-1:0] stored;
 
             clock_gate u_slot_gate (
                 .clk(clk),
@@ -54,7 +54,7 @@ module compound #(
                 stored <= rows;
             end
 
-            assign buffer[k*LANES*16 +: LANES*16] = stored;
+            assign buffer[k*LANES*17 +: LANES*17] = stored;
         end
     endgenerate
 
@@ -63,25 +63,54 @@ module compound #(
     // repeated every cycle so that a write in the cycle of a read is seen
     wire [3:0] read_next;
     reg [3:0] read_index;
-    reg [LANES*16-1:0] first_pass;
+    reg [LANES*17-1:0] first_pass;
 
     assign read_next = (row_valid && combine) ? row_index + 4'd1 : ((row_valid && store) ? 4'd0 : read_index);
 
     always @(posedge clk) begin
-        read_index <= read_next;
-        first_pass <= buffer[read_next*LANES*16 +: LANES*16];
+        if (reset) begin
+            read_index <= 4'd0;
+        end else begin
+            read_index <= read_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        first_pass <= buffer[read_next*LANES*17 +: LANES*17];
     end
 
     // weights: AV1 plain is distance with 8/16 each, VP9 is 1 + 1 with a
     // one-bit shift, and a single row is taken twice with that shift;
     // 16 - w is taken as ~w[3:0] + 1 for w below 16
     wire av1_combine;
+    wire [4:0] job_first_next;
+    wire [3:0] job_second_next;
+    wire job_clk;
+    reg [4:0] job_first;
+    reg [3:0] job_second;
     wire [4:0] weight_first;
     wire [3:0] second_on;
 
     assign av1_combine = combine & ~vp9;
-    assign weight_first = combine ? (vp9 ? 5'd1 : (distance ? weight0 : 5'd8)) : 5'd0;
-    assign second_on = av1_combine ? ({4{~weight_first[4]}} & ~weight_first[3:0]) : {3'b000, ~combine};
+    assign job_first_next = vp9 ? 5'd1 : (distance ? weight0 : 5'd8);
+    assign job_second_next = vp9 ? 4'd0 : ({4{~job_first_next[4]}} & ~job_first_next[3:0]);
+
+    // the job's weights are decoded on its first-pass rows, which come before
+    // its second-pass rows, to keep the decode off the stage 11 path
+    clock_gate u_job_gate (
+        .clk(clk),
+        .enable(row_valid & store),
+        .test_enable(test_mode),
+        .gated_clk(job_clk)
+    );
+
+    always @(posedge job_clk) begin
+        job_first <= job_first_next;
+        job_second <= job_second_next;
+    end
+
+    assign weight_first = combine ? job_first : 5'd0;
+    assign second_on = combine ? job_second : 4'b0001;
 
     // stage 11: weighted products reduced to carry-save
     wire weighted_clk;
@@ -94,15 +123,15 @@ module compound #(
     genvar b;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_sum
-            wire signed [WIDTH-1:0] p0;
-            wire signed [WIDTH-1:0] p1;
+            wire [WIDTH-1:0] p0;
+            wire [WIDTH-1:0] p1;
             wire [9*WIDTH-1:0] terms;
             wire [6*WIDTH-1:0] level1;
             wire [4*WIDTH-1:0] level2;
             wire [3*WIDTH-1:0] level3;
 
-            assign p0 = $signed(first_pass[lane*16 +: 16]);
-            assign p1 = $signed(rows[lane*16 +: 16]);
+            assign p0 = {{(WIDTH-17){first_pass[lane*17+16]}}, first_pass[lane*17 +: 17]};
+            assign p1 = {{(WIDTH-17){rows[lane*17+16]}}, rows[lane*17 +: 17]};
 
             for (b = 0; b < 4; b = b + 1) begin : weight_bit
                 assign terms[b*WIDTH +: WIDTH] = weight_first[b] ? (p0 << b) : {WIDTH{1'b0}};

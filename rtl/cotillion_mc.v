@@ -550,7 +550,7 @@ module cotillion_mc #(
     wire                  v_vp9;
     wire                  v_depth;
     wire                  v_compound;
-    wire [LANES*16-1:0]   lane_results;
+    wire [LANES*17-1:0]   lane_results;
     wire [LANES*10-1:0]   mixed_samples;
     wire [LANES*10-1:0]   blend_above;
     wire [6:0]            blend_above_mask;
@@ -616,7 +616,7 @@ module cotillion_mc #(
                 .v_depth(v_depth),
                 .v_compound(v_compound),
                 .result_valid(),
-                .result(lane_results[i*16 +: 16])
+                .result(lane_results[i*17 +: 17])
             );
 
             blend_lane u_blend_lane (

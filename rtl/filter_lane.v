@@ -12,7 +12,7 @@ module filter_lane (
     input  wire v_depth,
     input  wire v_compound,
     output reg  result_valid,
-    output reg  [15:0] result
+    output reg  [16:0] result
 );
 
     // sums are exact at these widths for every table phase: at most
@@ -49,6 +49,7 @@ module filter_lane (
 
     // stage 4: horizontal products, four adder levels
     wire [27*H_WIDTH-1:0] h_products;
+    wire [H_WIDTH-1:0] h_offset;
     wire [18*H_WIDTH-1:0] h_level1;
     wire [12*H_WIDTH-1:0] h_level2;
     wire [8*H_WIDTH-1:0] h_level3;
@@ -63,7 +64,8 @@ module filter_lane (
     ) u_h_products (
         .samples(window),
         .coeff(h_coeff),
-        .rows(h_products)
+        .rows(h_products),
+        .offset(h_offset)
     );
 
     carry_save_level #(.WIDTH(H_WIDTH), .ROWS(27)) u_h_level1 (.rows_in(h_products), .rows_out(h_level1));
@@ -104,7 +106,7 @@ module filter_lane (
         h_reduced <= h_level7;
     end
 
-    // stage 6: rounding constant, final add, first rounding
+    // stage 6: rounding and sign constants, final add, first rounding
     wire [H_WIDTH-1:0] h_round;
     wire [H_WIDTH-1:0] h_round_sum;
     wire [H_WIDTH-1:0] h_round_carry;
@@ -116,7 +118,7 @@ module filter_lane (
     wire h_rounded_clk;
     reg [15:0] h_rounded;
 
-    assign h_round = h_vp9 ? 19'd64 : 19'd4;
+    assign h_round = (h_vp9 ? 19'd64 : 19'd4) + h_offset;
 
     carry_save_adder #(
         .WIDTH(H_WIDTH)
@@ -172,6 +174,7 @@ module filter_lane (
     // stage 8: vertical products over the eight rows, oldest row on tap 0
     wire [8*16-1:0] v_samples;
     wire [27*V_WIDTH-1:0] v_products;
+    wire [V_WIDTH-1:0] v_offset;
     wire [18*V_WIDTH-1:0] v_level1;
     wire [12*V_WIDTH-1:0] v_level2;
     wire [8*V_WIDTH-1:0] v_level3;
@@ -194,7 +197,8 @@ module filter_lane (
     ) u_v_products (
         .samples(v_samples),
         .coeff(v_coeff),
-        .rows(v_products)
+        .rows(v_products),
+        .offset(v_offset)
     );
 
     carry_save_level #(.WIDTH(V_WIDTH), .ROWS(27)) u_v_level1 (.rows_in(v_products), .rows_out(v_level1));
@@ -235,7 +239,7 @@ module filter_lane (
         v_reduced <= v_level7;
     end
 
-    // stage 10: rounding constant, final add, second rounding
+    // stage 10: rounding and sign constants, final add, second rounding
     wire v_single;
     wire [V_WIDTH-1:0] v_round;
     wire [V_WIDTH-1:0] v_round_sum;
@@ -244,12 +248,11 @@ module filter_lane (
     wire [16:0] v_shifted;
     wire v_over;
     wire [15:0] v_clipped;
-    wire [15:0] v_saturated;
-    wire [15:0] v_result;
+    wire [16:0] v_result;
     wire v_result_clk;
 
     assign v_single = !v_vp9 && !v_compound;
-    assign v_round = v_single ? 24'd1024 : 24'd64;
+    assign v_round = (v_single ? 24'd1024 : 24'd64) + v_offset;
 
     carry_save_adder #(
         .WIDTH(V_WIDTH)
@@ -273,10 +276,8 @@ module filter_lane (
     assign v_over = v_depth ? (v_shifted[15:10] != 6'd0) : (v_shifted[15:8] != 8'd0);
     assign v_clipped = v_shifted[16] ? 16'd0 : (v_over ? (v_depth ? 16'd1023 : 16'd255) : v_shifted[15:0]);
 
-    // an AV1 compound row at 10 bits can exceed the 16-bit row by one bit
-    // (36956 at most), so it saturates rather than wraps
-    assign v_saturated = (v_shifted[16] == v_shifted[15]) ? v_shifted[15:0] : {v_shifted[16], {15{~v_shifted[16]}}};
-    assign v_result = (v_compound && !v_vp9) ? v_saturated : v_clipped;
+    // an AV1 compound row at 10 bits spans -20588 to 36956, so it keeps all 17 bits
+    assign v_result = (v_compound && !v_vp9) ? v_shifted : {1'b0, v_clipped};
 
     clock_gate u_v_result_gate (
         .clk(clk),

@@ -5,7 +5,8 @@ module filter_products #(
 ) (
     input  wire [8*SAMPLE_WIDTH-1:0] samples,
     input  wire [71:0] coeff,
-    output wire [27*WIDTH-1:0] rows
+    output wire [27*WIDTH-1:0] rows,
+    output wire [WIDTH-1:0] offset
 );
 
     localparam IN_WIDTH = SAMPLE_SIGNED ? SAMPLE_WIDTH : SAMPLE_WIDTH + 1;
@@ -47,6 +48,31 @@ module filter_products #(
         end
     endfunction
 
+    // rows whose sign is not always zero
+    function sign_varies;
+        input integer tap;
+        input integer digit;
+        begin
+            sign_varies = SAMPLE_SIGNED || digit < digits(tap) - 1 || tap == 0 || tap == 7;
+        end
+    endfunction
+
+    // sum of the constants that stand in for the rows' sign extensions
+    function [WIDTH-1:0] sign_offset;
+        input integer taps;
+        integer t;
+        integer d;
+        begin
+            sign_offset = {WIDTH{1'b0}};
+            for (t = 0; t < taps; t = t + 1)
+                for (d = 0; d < digits(t); d = d + 1)
+                    if (sign_varies(t, d) && 2 * d + IN_WIDTH < WIDTH)
+                        sign_offset = sign_offset - ({{(WIDTH-1){1'b0}}, 1'b1} << (2 * d + IN_WIDTH));
+        end
+    endfunction
+
+    assign offset = sign_offset(8);
+
     wire [27*WIDTH-1:0] raw_rows;
     wire [26:0] negates;
 
@@ -73,7 +99,8 @@ module filter_products #(
                     .IN_WIDTH(IN_WIDTH),
                     .WIDTH(WIDTH),
                     .SHIFT(2*k),
-                    .NEGATIVE((k < digits(j) - 1) || j == 0 || j == 7)
+                    .NEGATIVE((k < digits(j) - 1) || j == 0 || j == 7),
+                    .SIGN_VARIES(sign_varies(j, k))
                 ) u_product (
                     .multiplicand(multiplicand),
                     .digit(multiplier[2*k +: 3]),
