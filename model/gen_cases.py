@@ -204,6 +204,25 @@ def case_compound():
                       compound=1)
         beats += packet(head, [first, motion(rng, depth)])
         tag += 1
+
+    # slot 6 against itself moved by 4 columns or rows pairs the two ends of the 17-bit
+    # compound row, so a row saturated at 16 bits changes the unclipped averages
+    stress = [(16, 16, LUMA, 0, 0, (6, 6), (0, 64)), (16, 16, LUMA, 0, 0, (6, 6), (64, 0)),
+              (8, 16, CB, 1, 10, (6, 6), (0, 64)), (16, 8, LUMA, 1, 11, (6, 6), (64, 0)),
+              (16, 16, LUMA, 1, 6, (6, 6), (0, 64)), (16, 8, LUMA, 1, 2, (6, 5), (0, 0)),
+              (8, 8, CR, 1, 14, (4, 6), (0, 0)), (16, 16, LUMA, 0, 0, (6, 4), (0, 0))]
+    for index, (width, height, plane, distance, weight, slots, shift) in enumerate(stress):
+        x, y = 32 + 24 * index, 64 + 8 * index
+        if plane != LUMA:
+            x, y = x // 2, y // 2
+        head = header(tag, width, height, depth=1, plane=plane, x=x, y=y, compound=1,
+                      distance=distance, weight=weight)
+        mvx, mvy = 8 - 16 * index, 24
+        beats += packet(head, [Motion(mvx=mvx, mvy=mvy, slot=slots[0], hfilter=SHARP,
+                                      vfilter=SHARP),
+                               Motion(mvx=mvx + shift[0], mvy=mvy + shift[1], slot=slots[1],
+                                      hfilter=SHARP, vfilter=SHARP)])
+        tag += 1
     return beats
 
 

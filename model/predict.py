@@ -1,9 +1,12 @@
 from functools import lru_cache
 
-from filters import TABLES, obmc_mask
+from filters import AV1_SHARP, TABLES, obmc_mask
 
 AV1 = 0
 VP9 = 1
+
+# bit t set where tap t of the sharp half-sample kernel is positive (0x5a)
+STRESS_SIGNS = sum(1 << tap for tap, value in enumerate(AV1_SHARP[8]) if value > 0)
 
 
 def round2(value, bits):
@@ -28,6 +31,10 @@ def reference_sample(slot, plane, row, col):
     maxval = 255 if slot < 4 else 1023
     if slot in (3, 7):
         return 0 if ((r >> 1) ^ (c >> 1)) & 1 else maxval
+    if slot == 6:
+        # full scale where the row and column tap signs agree, so a sharp phase 8
+        # window at a multiple of 8 peaks and one moved by 4 columns bottoms out
+        return 0 if ((STRESS_SIGNS >> (r & 7)) ^ (STRESS_SIGNS >> (c & 7))) & 1 else maxval
     return h & maxval
 
 

@@ -11,8 +11,8 @@ from filters import OBMC_MASKS, SHARP, SMOOTH, TABLES, BILINEAR_FILTER, REGULAR,
 from jobs import (ERROR_FIELD, ERROR_LENGTH, ERROR_OBMC, Header, Motion, job_cycles,
                   output_units, overlap_depths, pass_jobs, predict_job, requests, resolve,
                   split_packets, units_of)
-from predict import (AV1, VP9, blend_sample, clip, combine, predict_region, reference_sample,
-                     round2)
+from predict import (AV1, STRESS_SIGNS, VP9, blend_sample, clip, combine, predict_region,
+                     reference_sample, round2)
 
 
 class Tables(unittest.TestCase):
@@ -62,6 +62,30 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(reference_sample(3, 0, 0, 0), 255)
         self.assertEqual(reference_sample(7, 1, 1, 1), 1023)
         self.assertEqual(reference_sample(5, 2, -3, 300), reference_sample(5, 2, 0, 127))
+
+    def test_stress_slot(self):
+        self.assertEqual(STRESS_SIGNS, 0x5A)
+        self.assertEqual([reference_sample(6, 0, 0, c) for c in range(8)],
+                         [1023, 0, 1023, 0, 0, 1023, 0, 1023])
+        self.assertEqual([reference_sample(6, 1, r, 11) for r in range(8)],
+                         [0, 1023, 0, 1023, 1023, 0, 1023, 0])
+        self.assertEqual(reference_sample(6, 0, -5, 300), reference_sample(6, 0, 0, 255))
+
+    def test_compound_rows_reach_17_bits(self):
+        # sharp phase 8 passes of the stress jobs hit both ends of the AV1 10-bit range
+        values = []
+        for descriptor in split_packets(gen_cases.case_compound()):
+            job = resolve(descriptor)
+            for move in job.centers:
+                if (move.slot, move.hfilter, move.vfilter, move.mvx & 15, move.mvy & 15) != \
+                        (6, SHARP, SHARP, 8, 8):
+                    continue
+                rows = predict_region(AV1, 10, job.plane, 6, job.x, job.y, job.width,
+                                      job.height, move.mvx, move.mvy, SHARP, SHARP, True)
+                values += [value for row in rows for value in row]
+        self.assertGreater(max(values), 32767)
+        self.assertLess(min(values), -16384)
+        self.assertEqual((max(values), min(values)), (36956, -20588))
 
     def test_integer_motion_gives_the_samples_back(self):
         for codec in (AV1, VP9):
