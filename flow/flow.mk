@@ -1,0 +1,112 @@
+FLOW_DIR ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS = 8
+
+export FLOW_DIR
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export VT_LIST = RVT LVT
+export MAX_ROUTING_LAYER = M7
+export FLOW_THREADS
+
+RTL_FILES = $(sort $(wildcard rtl/*.v))
+FLOW_SCRIPTS = flow/setup.tcl
+OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
+TIMED = /usr/bin/time -f '%C: %e s, %M kB'
+
+# The platform overwrites DONT_USE_CELLS from the design's settings, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_WORK = $(FLOW_DIR)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/cotillion_mc/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/cotillion_mc/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+
+# A stage's inputs are recorded by content, and the record is rewritten only when that changes, so a
+# stage reruns after a real edit and not after a touch.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha1sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "openroad $(1) -> $(FLOW_DIR)/logs/$(2).log"
+	@$(TIMED) $(OPENROAD) $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/$(2).log
+endef
+
+.PHONY: synth floorplan place timing ci-flow check-floorplan FORCE
+
+# synthesis
+$(FLOW_DIR)/synth.inputs: FORCE
+	$(call record_inputs,$(RTL_FILES) flow/config.mk constraints/func.sdc,$(SYNTH_DONT_USE))
+
+$(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/synth.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	$(ORFS) clean_synth > /dev/null
+	$(TIMED) $(ORFS) synth > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+synth: $(FLOW_DIR)/1_synth.odb
+
+# OpenROAD stages
+# Each stage restarts from the database of the one before it.
+define stage
+$(FLOW_DIR)/$(1).inputs: $(FLOW_DIR)/$(2).odb FORCE
+	$$(call record_inputs,$(FLOW_DIR)/$(2).odb flow/$(3).tcl $(FLOW_SCRIPTS) constraints/func.sdc,$(VT_LIST) $(MAX_ROUTING_LAYER))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	$$(call run_stage,flow/$(3).tcl,$(1))
+endef
+
+$(eval $(call stage,2_1_floorplan,1_synth,floorplan))
+$(eval $(call stage,2_2_macro_place,2_1_floorplan,macro_place))
+$(eval $(call stage,2_3_pin_place,2_2_macro_place,pin_place))
+$(eval $(call stage,2_4_pdn,2_3_pin_place,pdn))
+$(eval $(call stage,2_5_scan_replace,2_4_pdn,scan_replace))
+$(eval $(call stage,3_1_global_place,2_5_scan_replace,global_place))
+$(eval $(call stage,3_2_scan_stitch,3_1_global_place,scan_stitch))
+$(eval $(call stage,3_3_repair,3_2_scan_stitch,repair))
+$(eval $(call stage,3_place,3_3_repair,detail_place))
+
+floorplan: $(FLOW_DIR)/2_5_scan_replace.odb
+
+place: $(FLOW_DIR)/3_place.odb
+
+# reports
+$(FLOW_DIR)/reports/cells_%.txt: $(FLOW_DIR)/%.odb flow/cell_report.tcl
+	@mkdir -p $(@D)
+	STAGE=$* $(OPENROAD) flow/cell_report.tcl > $(FLOW_DIR)/logs/$*_cells.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$*_cells.log; exit 1; }
+
+TIMING_VIEWS = func_SS func_FF shift_SS shift_FF
+TIMING_REPORTS = $(foreach view,$(TIMING_VIEWS),$(FLOW_DIR)/reports/3_place_$(view).txt)
+
+$(FLOW_DIR)/reports/3_place_%.txt: $(FLOW_DIR)/3_place.odb flow/timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	STAGE=3_place MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		$(TIMED) $(OPENROAD) flow/timing.tcl > $(FLOW_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/timing_$*.log; exit 1; }
+	@grep -E "^(wns|tns|worst slack)" $@
+
+timing: $(TIMING_REPORTS) $(FLOW_DIR)/reports/cells_1_synth.txt $(FLOW_DIR)/reports/cells_3_place.txt
+
+# continuous integration: through global placement and the scan chains
+ci-flow: $(FLOW_DIR)/3_2_scan_stitch.odb
+	@for mode in func shift; do \
+		STAGE=3_2_scan_stitch MODE=$$mode $(OPENROAD) flow/ci_checks.tcl > $(FLOW_DIR)/logs/ci_checks_$$mode.log 2>&1; \
+		status=$$?; grep FLW $(FLOW_DIR)/logs/ci_checks_$$mode.log; \
+		[ $$status -eq 0 ] || { tail -5 $(FLOW_DIR)/logs/ci_checks_$$mode.log; exit 1; }; \
+	done
+	$(call check_floorplan,3_2_scan_stitch)
+
+define check_floorplan
+	@STAGE=$(1) $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_$(1).log 2>&1; \
+	status=$$?; grep -E "^(pass|FAIL|info)|ERROR" $(FLOW_DIR)/logs/check_floorplan_$(1).log; exit $$status
+endef
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(call check_floorplan,3_place)

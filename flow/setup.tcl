@@ -1,0 +1,42 @@
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+# libraries
+source $platform/liberty_suppressions.tcl
+# The releases are the platform's own, since some corners ship two.
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+foreach vt $::env(VT_LIST) {
+    foreach {group release} $releases {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+    }
+}
+foreach macro {fakeram_256x128 fakeram_256x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+proc load_stage {name {mode func}} {
+    global flow_dir platform
+    read_db $flow_dir/$name.odb
+    if {$mode ne ""} {
+        read_sdc constraints/$mode.sdc
+    }
+    source $platform/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops the grid analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    # The platform estimates clock wires at 51 ohm/um, and a tree on M5 sees 19.
+    set_wire_rc -clock -layer M5
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+    }
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*}
+}
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated
+# register of the shift mode untimed, so flow sessions in shift mode drive test_mode from the tester
+# like any other input.
+proc free_test_mode {} {
+    unset_case_analysis [get_ports test_mode]
+    set_input_delay {*}[at_mean_arrival clk] 1000 [get_ports test_mode]
+}

@@ -1,0 +1,8 @@
+run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+001-synthesis-settings,synthesis (filter_lane alone),291,0,n/a,n/a,n/a,1218
+002-first-synthesis,synthesis,n/a,n/a,n/a,n/a,n/a,17803
+003-ci-checks,global placement,-202.6,-24635,n/a,n/a,n/a,n/a
+004-first-placement,detailed placement,-87.8,-4776,-7.6,n/a,n/a,18528
+005-placement-current-rtl,detailed placement,-41.6,-938,-8.3,n/a,n/a,18513
+006-reply-handshake-pins,detailed placement,-0.005,-0.005,-9.7,n/a,n/a,18496
+007-floorplan-check-fault,floorplan check on a faulty copy of 006,n/a,n/a,n/a,n/a,n/a,n/a
