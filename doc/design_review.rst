@@ -3,7 +3,9 @@ Design review
 
 Before design work, the plan was reviewed against the requirements by working
 concrete cases through it, and each fault found is listed below with its fix
-and the test or run that covers it.
+and the testbench runs, model runs and run records that cover it. The
+testbench runs are those of the testbench's own documentation, and the model
+runs are the Murphi runs of Protocol models of cotillion_mc.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ and the test or run that covers it.
      - Park space is allocated in spans of 8 luma or 4 chroma samples, one
        state each. A neighbor job takes every span it covers, and each
        center unit carries a blend enable per span.
-     - obmc, park_pipeline
+     - bench obmc; Murphi park_pipeline, and park_pipeline_regions caught
    * - R2
      - A compound 16x16 block with horizontal phases 4/16 and 12/16
        alternates reference 0 and reference 1 strips every 23 cycles, but the
@@ -34,7 +36,7 @@ and the test or run that covers it.
      - high
      - Both passes' coefficient sets are held, and a pass bit travels with
        each strip row, so each stage uses the set of the row it filters.
-     - compound
+     - bench compound, filters
    * - R3
      - The above overlap of a 128x128 OBMC block is 4,096 luma samples, twice
        a 256x128 bank, so its second neighbor job never found space and the
@@ -43,7 +45,7 @@ and the test or run that covers it.
      - An OBMC block larger than 64 in either direction runs as 64x64
        quadrants in raster order, with neighbors chosen over the whole edge
        and the whole block's overlap depth and masks.
-     - obmc
+     - bench obmc (a 128x128 block, two 64x64 blocks back to back)
    * - R4
      - The 4x4 Cb block of four 4x4 luma blocks is predicted as four 2x2
        pieces with their own motion vectors. No single job completed the
@@ -51,7 +53,7 @@ and the test or run that covers it.
      - medium
      - Such chroma is one job of up to four pieces, each a pass of its own,
        and pred_out holds the unit until the last piece arrives.
-     - pieces
+     - bench pieces
    * - R5
      - Regions held until the whole block was blended made the next OBMC
        block's neighbor jobs wait for the last Cr unit, a gap of the cache
@@ -59,7 +61,7 @@ and the test or run that covers it.
      - medium
      - Each span has a reader count set at expansion and is freed when the
        last center unit that reads it has been blended or bypassed.
-     - workload, park_pipeline
+     - bench workload (workload_excess_cycles 0); Murphi park_pipeline
    * - R6
      - A core reset with credits out and requests queued in the cache reset
        the credit counter but not the queue. Stale words then arrived during
@@ -70,15 +72,17 @@ and the test or run that covers it.
        return path in the cache and restore its 8 credits.
        ``ref_req_valid``, ``ref_rsp_credit`` and ``s_job_tready`` are gated by
        the asynchronously asserted reset.
-     - core_reset, credit_link
+     - bench core_reset; Murphi credit_link, with credit_link_early_release
+       and credit_link_ungated_credit caught
    * - R7
      - Registers behind clock gates missed the synchronous reset. With
        ``m_pred_tready`` low during reset, the output FIFO's pointers kept
        three stale units that reappeared after release, and gated registers
        stayed unknown at power-up.
      - high
-     - Each clock gate's enable is ORed with its group's reset.
-     - core_reset, axil_reset
+     - Each clock gate's enable is ORed with its group's reset. Groups of
+       four bits or fewer are not gated.
+     - bench core_reset, axil_reset
    * - R8
      - A VP9 descriptor with the OBMC bit set took park spans that no blend
        freed, and the next AV1 OBMC block waited for ever with no error
@@ -87,7 +91,7 @@ and the test or run that covers it.
      - Every descriptor is checked before expansion. A failing one sets an
        ERROR bit and ``irq``, takes no span and is predicted without overlap.
        Spans are freed when the last center unit is blended or bypassed.
-     - errors, park_pipeline
+     - bench errors, config; Murphi park_pipeline
    * - R9
      - A divide-by-two register in the SoC puts axil_clk about 40 ps after
        clk at FF. A short status path from clk into an AXI4-Lite register
@@ -97,17 +101,22 @@ and the test or run that covers it.
      - The integration allows 50 ps of skew either way between the two
        clock pins, and the constraints add it as uncertainty between the two
        clocks, so crossing paths are repaired against it.
-     - first placement, config
+     - bench config; runs 004-first-placement to 009-placement-latest-rtl
+       time the crossings with the allowance. Open: hold at FF misses by
+       7.7 ps on these crossings in run 009-placement-latest-rtl, to be
+       repaired after the clock tree.
    * - R10
      - One lane and its blend lane cost about 6,400 cells, but at 3 or 5
        lanes a 16x16 unit takes 138 or 92 cycles against 123 and 74, so the
        lane count cannot move the cell count. The unit estimates also summed
        to about 55,000 placed cells.
      - high
-     - LANES stays at 4, and the units have budgets that sum to 45,000 logic
-       cells, near 50,000 placed. The first synthesis corrects the plan if it
-       is off, without padding or cutting the design.
-     - workload, first placement
+     - LANES stays at 4. The planned 45,000 logic cells were corrected to
+       the measured figures without padding or cutting the design: 89,712
+       cells in synthesis and 86,774 placed. Synthesis at 3 and 5 lanes gave
+       83,342 and 114,252 cells.
+     - bench workload, latency; runs 002-first-synthesis and
+       009-placement-latest-rtl
    * - R11
      - A blend in one cycle (nine partial-product rows, four carry-save
        levels and a 17-bit add) needs about 800 ps of logic, about 995 ps in
@@ -116,4 +125,5 @@ and the test or run that covers it.
      - Each blend takes two cycles, four for both, and the bypass path is
        matched. The front end's adder tree is split with three carry-save
        levels in stage 5 and the rest with the final add in stage 6.
-     - first placement, obmc, vp9
+     - bench obmc, vp9; run 009-placement-latest-rtl (setup met at SS with
+       ideal clocks, worst paths in stage 10 and ref_fetch)

@@ -7,8 +7,8 @@ decoder's reference cache, filters them in a separable 8-tap array of four
 lanes, averages two references where a block is compound, blends AV1
 overlapped block motion compensation (OBMC) from neighbor predictions parked
 in SRAM, and sends 4x4 prediction units to reconstruction. It is one flat
-ASAP7 macro that closes at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, with
-about 50,000 placed cells and six SRAM macros.
+ASAP7 macro built for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C, with six
+SRAM macros and about 87,000 placed cells.
 
 Ports, descriptor and request formats, registers and the outcome of requests
 that meet on one resource are given in Interface of cotillion_mc. This
@@ -47,17 +47,19 @@ Pipeline units
      - function
    * - job queue
      - job_queue
-     - AXI4-Stream intake, four-descriptor FIFO, descriptor checks,
-       expansion into pass jobs (quadrants, neighbor jobs, units, strips,
-       pieces), filter table and phase selection
+     - AXI4-Stream intake through a two-beat buffer, one descriptor
+       register set, descriptor checks, expansion into an eight-entry
+       pass-job table (quadrants, neighbor jobs, pieces, park span bases),
+       filter table and phase selection
    * - scoreboard
      - scoreboard
-     - state and reader count of every park span, ready bit of every block
-       in flight, span allocation, blend issue
+     - state and reader count of every park span, span claims in job
+       order, the ERROR bit 3 check
    * - reference fetch
      - ref_fetch
-     - request walker, data-side sequencer that labels each returning word,
-       credit return, label pipeline beside the datapath
+     - request walker (units and strips), two-entry request queue,
+       data-side sequencer that labels each returning word, credit return,
+       label pipeline beside the datapath
    * - reference shuffle
      - ref_shuffle
      - input register, coarse and fine rotation by the strip's column
@@ -82,8 +84,8 @@ Pipeline units
      - above blend, then left blend, with the AV1 overlap masks
    * - output
      - pred_out
-     - 4x4 unit assembly, holding a unit across chroma pieces, output FIFO,
-       AXI4-Stream master
+     - 4x4 unit assembly, holding a unit across chroma pieces, output FIFO
+       with a head register, slot reservations, AXI4-Stream master
    * - registers
      - csr
      - AXI4-Lite slave, configuration, status, error and interrupt
@@ -93,7 +95,10 @@ Pipeline units
 
 LANES is a parameter from 3 to 5, and the design is built at 4. It sets the
 number of filter lanes and blend lanes and the strip width. Every value in
-that range must elaborate.
+that range elaborates and synthesizes, but only LANES = 4 is functional.
+Output assembly, the park word layout and the span reader counts assume
+strips four columns wide, so at 3 or 5 lanes the units come out wrong. This
+is a limitation of the RTL, and no testbench run is made at another width.
 
 Filter schedule
 ---------------
@@ -136,8 +141,9 @@ which is 92 cycles. In general a 16x16 unit takes
 A reference word passes the horizontal filter once and can feed only the
 LANES outputs of its own row, so each of the ``16 + 7`` reference rows of a
 16-wide unit must be fetched ``ceil(16 / LANES)`` times. No schedule does
-better, and only 4 lanes meets the requirement. LANES therefore stays at 4,
-and the cell budget is set for 4 lanes.
+better, and only 4 lanes meets the requirement. LANES therefore stays at 4.
+Synthesis at 3 and 5 lanes (see Cell budget) shows that the lane count does
+not buy back cells either.
 
 The pipe sustains one strip row per cycle across strip, unit, job and
 descriptor boundaries while the cache returns a word per cycle,
@@ -301,8 +307,11 @@ side and 56 on the negative side).
      - 0 to 65,504
      - 16 bits unsigned
 
-The AV1 compound pass does not fit 16 signed bits, so the vertical result,
-the one-strip compound buffer and the compound inputs carry 17 bits.
+The AV1 compound pass does not fit 16 signed bits, so the lane result, the
+one-strip compound buffer and the compound inputs carry 17 bits signed. Both
+ends of that range are reached by the sharp phase-8 jobs on reference slot 6
+in the compound case. The delay line holds the horizontal result, which
+fits 16 bits signed, and stays at 16 bits.
 
 Front end
 ---------
@@ -315,6 +324,15 @@ in cycle ``t + 7``, and the cache registers it and may spend it from cycle
 ``t + 8``. Seven cycles here and one in the cache's return path make the 8
 credits, so the front end is a non-stalling pipeline of exactly 7 stages. An
 eighth stage would cut the sustained rate to 7 words in 8 cycles.
+
+The cache spends a credit when it moves a word into its return path, so the
+8 credits cover the return path and stages 1 to 7. A credit is raised for
+every word that reaches stage 7 outside reset, a word with no request
+outstanding included. On a core reset the cache sets its count to 8 rather
+than adding credits back, and the restore wins over a credit counted in the
+same cycle. It finishes emptying this pipe's request queue and return path
+while rst_n is low and launches no word for this pipe after that, so rst_n
+must stay low until the cache has done so.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +396,13 @@ Later stages
 The horizontal coefficient set of a pass job is loaded with its first row.
 The vertical set is copied from it when that row reaches stage 8. Every pass
 job lasts at least 9 rows, so the horizontal set is still the job's own at
-that point.
+that point. filter_coeff takes the row's label from stage 2, one cycle before
+the window reaches stage 3, so that its table lookup has a cycle of its own
+and every coefficient output is a register in the cycle its stage uses it.
+
+Coefficients come only from the filter tables. Taps 0 and 7 of every table
+lie in [-4, 0], so the lanes form fewer Booth digits for those two taps than
+for the inner six.
 
 Period budget
 -------------
@@ -447,7 +471,7 @@ delays at the same table point:
 A carry-save level therefore costs about 135 to 140 ps (a full-adder sum, or
 two XOR2 gates), and a 19-bit parallel-prefix adder about 400 ps (an XOR
 level, five AO21 levels and an XOR level). The per-stage estimates below are
-logic only, from these figures, and the first placement replaces them.
+logic only, from these figures. The placed timing follows them.
 
 .. list-table::
    :header-rows: 1
@@ -488,9 +512,42 @@ logic only, from these figures, and the first placement replaces them.
 Stages 6 and 10 are over the 676 ps budget by these estimates. The rounding
 constants are folded into the carry-save trees, and the clip is decided from
 the adder's upper bits in parallel with the low bits, which the estimates
-do not count. Where the first placement still fails there, the VP9 clip of
-stage 6 can move ahead of the delay-line write in stage 7, which holds no
-other logic, without changing any cycle count.
+do not count. Where stage 6 fails after routing, the VP9 clip can move ahead
+of the delay-line write in stage 7, which holds no other logic, without
+changing any cycle count.
+
+The latest placement (run 009-placement-latest-rtl) is timed with placement
+parasitics, ideal clocks, the 5% derates and the constraints' uncertainty,
+with every register a scan flop and every clock gate in. No clock tree or
+routing has been built, so these figures carry no margin for either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+   * - func, SS
+     - 1.8
+     - 0
+     - 24.4
+   * - func, FF
+     - 177.6
+     - 0
+     - -7.7
+   * - shift, SS
+     - 1,898
+     - 0
+     - 24.4
+
+The worst setup path is stage 10 of a lane, from filter_coeff's ``v_vp9``
+register through the vertical rounding, the final adder and the clip to the
+lane result, 21 levels and 820 ps of logic and wire against 822 ps
+available. The next ones run from ``ref_rsp_valid`` into ref_fetch's credit
+and outstanding counters (+2.5 and +3.3 ps). The hold misses at FF are
+crossings from clk to axil_clk in csr, which carry the inter-clock
+uncertainty and are left to the repair after the clock tree.
 
 Paths between clk and axil_clk have the 50 ps skew allowance added to the
 uncertainty, so a single-cycle crossing has ``(889 - 75 - 33 - 10) / 1.05 -
@@ -532,8 +589,12 @@ The six single-port SRAMs hold neighbor predictions at 16 bits a sample.
 
 Park space is allocated in spans of 8 luma or 4 chroma samples along the
 edge, the smallest AV1 neighbor step. A luma span is 32 words (8 spans per
-bank) and a chroma span 16 words (16 spans per bank). A span is placed by
-the position of its samples along the edge within the 64x64 quadrant.
+bank) and a chroma span 16 words (16 spans per bank). A sample's span is its
+position along the edge within the 64x64 quadrant, rotated by a span base
+kept for each plane and side. The base advances by the quadrant's side in
+spans after every overlapped quadrant, so the next OBMC block takes spans
+that the previous one is not reading and back-to-back blocks do not wait for
+each other.
 
 Every span has a state and a reader count.
 
@@ -545,61 +606,83 @@ Every span has a state and a reader count.
    * - free
      - reset, or its reader count reaches zero
    * - writing
-     - a neighbor job that covers it is issued
+     - the claim walk reaches a neighbor job that covers it
    * - ready
-     - the last write of that neighbor job has landed
-   * - read
-     - the first center unit that reads it reaches the blend lanes
+     - the last park write of that job has landed (stage 14)
+   * - reading
+     - the first center row that reads it makes its prefetch read
 
-A neighbor job takes every span it covers and is issued only when all of them
-are free. The reader count is set at expansion to the number of center units
-that overlap the span with the span enabled, and is decremented when each of
-them has been blended or bypassed. Each center unit carries a blend enable
-for each span it overlaps, so spans under intra neighbors or past the
-four-neighbor limit pass unblended. The blend of a unit is issued when it
-reaches the blend lanes and its enabled spans are ready. A blend that finds
-an enabled span not ready sets ERROR bit 3.
-
-The scoreboard also keeps a ready bit for every block in flight. It is set
-when the block's last center unit leaves the blend stage, and that frees the
-block's tag.
+The scoreboard walks the pass-job table in job order, one entry every two
+cycles, ahead of the request walker, which issues no row of a job that the
+walk has not passed. A neighbor job takes every span it covers, and the walk
+stops at it until all of them are free. The reader count is set at expansion
+to the number of center strips that read the span, and it is decremented as
+the last row of each of those strips makes its park read. Each center job
+carries a blend enable for each span it overlaps, so spans under intra
+neighbors or past the four-neighbor limit pass unblended. A center row that
+reads an enabled span that is neither ready nor reading sets ERROR bit 3.
 
 Results leave the array in job order, and every strip starts with seven
-priming rows. If the last row of a neighbor job is at stage 12 in cycle
-``T``, the first result row of the next job reaches stage 12 no earlier than
-cycle ``T + 8``. The last park write is clocked at the end of cycle ``T + 2``
-(two cycles of write packing), and the first read for the next job is
-clocked at the end of cycle ``T + 6`` (two cycles of prefetch), so the span is
-ready with three idle cycles to spare. The same count separates the last
-read of a center job from the first write of a following neighbor job. The
-single port of a bank is therefore used by writes during neighbor jobs and by
-reads during center jobs, never both in one cycle, and at a job boundary the
-write buffer drains first. The park pipeline model proves this bound.
+priming rows. These two facts give the park its timing without a stall or
+an arbiter. The bounds below are proved by the park pipeline model
+(Protocol models of cotillion_mc) for every timing of requests and words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - bound (cycles)
+   * - last neighbor row enters the write path (stage 12)
+     - first center result at stage 12
+     - 8
+   * - last park write lands (stage 14)
+     - first center result at stage 12
+     - 6
+   * - last park write lands (stage 14)
+     - first prefetch read (stage 10)
+     - 4
+
+A span is therefore ready well before its first read. The same count
+separates the last read of a center job from the first write of a following
+neighbor job, so park writes and prefetch reads never meet on a bank port,
+and park_ctrl has no arbitration for them. At a job boundary the write
+buffer drains within the 4-cycle margin. A strip must never skip its priming
+rows, even with integer vertical motion, because the margin comes from them.
 
 Flow control and output FIFO
 ----------------------------
 
-ref_fetch raises ``ref_req_valid`` for a strip row only when the job is
-allowed by the scoreboard and, where the row completes a 4x4 unit, a slot in
-the output FIFO has been reserved for that unit. A reservation is made in the
-cycle the completing request is accepted and is released when the unit is
-accepted on ``m_pred``. The request walker runs ahead of the data by the
-cache's latency, and nothing else limits it.
+The request walker runs ahead of the data by the cache's latency. It offers a
+strip row to a two-entry request queue, and the queue drives
+``ref_req_valid`` and ``ref_req_addr``. The walker sees only the queue's
+registered fill, so ``ref_req_ready`` reaches no long path. A row enters the
+queue only when the scoreboard's claim walk has passed its job and, where the
+row completes a 4x4 unit, a slot in the output FIFO has been reserved for
+that unit. The reservation is made in the cycle the row enters the queue and
+is released when the unit is accepted on ``m_pred``. On the data side the
+sequencer takes the next strip's label one cycle after the take, which keeps
+``ref_rsp_valid`` off the walker. A strip lasts at least nine rows, so its
+label queue has refilled by the next take.
 
 The FIFO is sized for full rate at the largest request-to-data latency that
 the design assumes, ``L = 40`` cycles from a request's acceptance to its word
-at the pins. A slot is held for ``L + 19`` cycles, because the word reaches
-the output assembly at stage 17, the unit is offered on ``m_pred`` in the
-next cycle, and the freed slot is seen by the request side one cycle after
-the pop. A 16-row strip completes four units in 23 cycles, the densest case, so
-the average occupancy is ``(L + 19) * 4 / 23 = 10.3`` units. The four units
-of a strip complete within 13 cycles (at strip rows 10, 14, 18 and 22), so a
-window of 59 cycles can hold two whole strips and the four units of a third.
-The FIFO therefore holds 12 units. With a shorter latency it runs at full
-rate too. With a longer one, requests wait for slots and the rate falls.
+at the pins. A slot is held for ``L + 19`` cycles, from the reservation
+through the issue, the latency, the 17 stages to the output assembly and the
+cycle on ``m_pred``, to the cycle in which the request side sees the slot
+free again. At full rate the units of a 16-row strip complete on strip rows
+10, 14, 18 and 22 of every 23, the densest case, so any window of 59 cycles
+holds at most 12 completions. The FIFO therefore holds 12 units, 11 entries
+and the head register that drives ``m_pred``. With a shorter latency it runs
+at full rate too. With a longer one, requests wait for slots and the rate
+falls.
 
-A FIFO entry holds the 160 sample bits, ``m_pred_tlast`` and a short index
-into a table of the tags of jobs in flight, in place of the 32-bit tag.
+The latency run of the testbench holds every plain 16x16 block to 92
+cycles at ``L = 40``. A scratch simulation of the workload at fixed
+latencies, which is not kept as a run, showed no reservation stall up to a
+latency of 50 and a stall at 52.
+
+An entry holds the 160 sample bits, the 32-bit tag and ``m_pred_tlast``.
 
 Clocks, resets and modes
 ------------------------
@@ -693,10 +776,13 @@ Scan uses 16 chains. Chain 15 holds every axil_clk register, and chains 0 to
 drives its ``scan_out`` pin, so the scan outputs leave from registers at the
 south edge. The SRAMs are not on the chains.
 
-Clock gating is used throughout. Every register group with an enable is
-behind an ICG cell in the clock_gate wrapper, with its test enable on
-``test_mode``. Each gate's enable is ORed with its group's reset, because a
+Every register group with an enable of more than four bits is behind an ICG
+cell in the clock_gate wrapper, with its test enable on ``test_mode``. Where
+the group has a reset, the gate's enable is ORed with it, because a
 synchronous reset acts only on a clock edge that the gate lets through.
+Groups of four bits or fewer, such as pointers and state registers, hold
+their value through a multiplexer instead, because an ICG costs more than it
+saves there. This departs from gating every register group.
 
 Errors
 ------
@@ -713,14 +799,36 @@ that the park pipeline model shows cannot occur.
 Protocol models
 ---------------
 
-Two Murphi models are checked before the RTL of the units they describe, at
+Two Murphi models check the protocols of the cache link and the park, at
 the smallest size at which requests collide. credit_link covers the request,
 data and credit messages of the cache link, with a core reset in flight.
-park_pipeline covers the scoreboard and the park pipeline cycle by cycle,
-with its tables and only the stalls and bypasses given here. Both check
-ownership, data, order and deadlock. Their results, what they leave out and
-every counterexample are recorded with the models, and each counterexample
-becomes a testbench case.
+park_pipeline covers the scoreboard and the park pipeline cycle by cycle.
+Both check ownership, data, order and deadlock, and both pass. Their scope,
+results and counterexamples are given in Protocol models of cotillion_mc.
+
+The models rest on these rules:
+
+* The cache spends a credit when a word enters its return path.
+* On reset the cache sets its count to 8, which wins over a credit counted
+  in the same cycle, and it finishes emptying its queue and return path
+  while rst_n is low.
+* ``ref_rsp_credit`` is gated by the reset synchronizer's output.
+* A neighbor job takes its spans at its first request, judged on the
+  scoreboard state at the start of that cycle.
+* A span's reader count is decremented when a reading unit's last row leaves
+  stage 16.
+* A span becomes ready when its last park write lands (stage 14), and the
+  ERROR bit 3 check is made at stage 12.
+* Park writes and prefetch reads never meet on a bank port.
+
+The RTL differs from the model in two places. The claim walk takes a neighbor
+job's spans ahead of its first request, in job order. A span is claimed only
+when it is free, so this moves the start of a job, not what the park
+holds. The reader count is counted in
+strips and released at the last park read of each strip, earlier than the
+model's release at stage 16. That release is safe by the job order argument
+of Park memories and scoreboard, since the next writer's rows follow every
+row of the reading job, but no model run covers it.
 
 Floorplan
 ---------
@@ -729,70 +837,65 @@ Outline
 ~~~~~~~
 
 The outline is rectangular and wider than tall, and is fixed at RTL freeze.
-Its area follows from the cell and macro areas at 46% starting utilization.
+flow/floorplan.tcl derives it from the synthesized netlist. The core area is
+the standard-cell and SRAM area at 46% utilization, the height is chosen for
+an aspect of 1.17 and rounded to 8 rows (2.16 um), the width is rounded to 8
+sites (0.432 um), and the die adds a margin of 2.16 um on every side. The
+keep-out is a 15 x 15 um square centered at 35% of the die width and 30% of
+its height. The figures below are from the floorplan of run
+009-placement-latest-rtl, which synthesized the RTL as built.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - planned
+     - value
      - derivation
    * - standard-cell area
-     - 8,000 um2
-     - about 50,000 placed cells at 0.16 um2
+     - 12,361 um2
+     - synthesized netlist, LEF sizes
    * - SRAM area
      - 5,618 um2
-     - 2 x 16.72 x 84.00 plus 4 x 16.72 x 42.00 um (LEF sizes)
+     - 2 x 16.72 x 84.00 plus 4 x 16.72 x 42.00 um
    * - core area
-     - 29,605 um2
-     - (8,000 + 5,618) / 0.46
-   * - core outline
-     - 186 x 159 um
-     - 1.17:1
+     - 39,102 um2
+     - (12,361 + 5,618) / 0.46 = 39,085, rounded to the grid
+   * - core width x height
+     - 212.976 x 183.600 um
+     - 1.16:1
+   * - die width x height
+     - 217.296 x 187.920 um
+     - core plus 2.16 um on every side
+   * - utilization at the start
+     - 46.0%
+     - 47.2% after placement
    * - keep-out
-     - x 57.6 to 72.6 um, y 40.2 to 55.2 um
-     - 15 x 15 um centered at 35% of the width and 30% of the height
+     - x 68.55 to 83.55 um, y 48.88 to 63.88 um
+     - die coordinates
    * - park block
-     - about 100 x 84 um, x 84 to 184 um, y 2 to 86 um
-     - two pairs of 48.4 um (16.72 + 15 + 16.72), 2 um halo at the edges
+     - x 115.99 to 215.12 um, y 2.16 to 86.16 um
+     - two pairs of 16.72 + 15 + 16.72 um, 2.16 um apart, on the core's
+       south-east corner
    * - clearance from keep-out to park block
-     - 11 um
-     - 84 - 72.6
+     - 32.4 um
+     - 115.99 - 83.55
    * - height above the park block
-     - 73 um
-     - 159 - 86
+     - 99.6 um
+     - 185.76 - 86.16, to the top of the core
+   * - scan chains
+     - 15 of 831 or 832 flops on clk, 1 of 57 on axil_clk
+     - 12,531 flops
 
-The ratio is bounded from below by the keep-out. With the park block at the
-east edge and at least 5 um between it and the keep-out,
-``W - 102 >= 0.35 W + 7.5 + 5``, so ``W >= 176`` um, which is 1.05:1 at this
-area. A wider outline shortens the height left above the park block for the
-filter array (65 um at 1.3:1). At 1.17:1 the clearance is 11 um and the
-height above is 73 um.
+The keep-out bounds the aspect from below only. With the park block at the
+east edge, about 101 um wide with the margin, and at least 5 um between it
+and the keep-out, ``W - 101 >= 0.35 W + 7.5 + 5``, so ``W >= 175`` um, which
+the outline clears by far. A wider outline would shorten the height left
+above the park block for the filter array.
 
-These figures rest on the planned cell area. The first synthesis sets the
-outline, and the table below is filled from it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure (from the first synthesis)
-     - value
-   * - standard-cell area (um2)
-     -
-   * - placed cells
-     -
-   * - core width x height (um)
-     -
-   * - die width x height (um)
-     -
-   * - utilization at the start (%)
-     -
-   * - keep-out (um)
-     -
-   * - park block origin (um)
-     -
-   * - scan chain length, clk chains and axil_clk chain
-     -
+The first synthesis (run 002-first-synthesis) gave 12,185 um2 of standard
+cells and a core of 213.41 x 181.44 um. The plan had assumed 8,000 um2 and
+about 186 x 159 um, from about 50,000 placed cells. The outline now follows
+the measured area, as the plan's rule requires.
 
 Placement
 ~~~~~~~~~
@@ -831,17 +934,19 @@ Pins
      - ``ref_rsp_*``, ``ref_req_*``
      - 372
      - M5, M7
-     - ``ref_rsp`` over x 0.30 W to 0.75 W (83.7 um), ``ref_req`` to its west
+     - ``ref_rsp`` over x 0.30 W to 0.75 W (97.8 um), ``ref_req`` over
+       x 0.05 W to 0.28 W
    * - west
      - ``s_job_*``, ``s_axil_*``, ``irq``, ``axil_clk``, ``axil_rst_n``
      - 240
      - M4, M6
-     - full height
+     - ``s_job`` over y 0.10 H to 0.50 H, ``s_axil`` and the rest over
+       y 0.55 H to 0.95 H
    * - east
      - ``m_pred_*``
      - 195
      - M4, M6
-     - above the park block
+     - from 5 um above the park block to y 0.95 H
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
@@ -849,10 +954,14 @@ Pins
      - M5, M7
      - x 0.05 W to 0.45 W
 
-The 322 reference data pins alternate between M5 and M7 at 0.26 um, so each
-layer has a pin every 0.52 um, about 11 tracks of M5 (48 nm pitch) or 8 of M7
-(64 nm pitch). The east pins alternate between M4 and M6 over about 67 um
-above the park block, a pin every 0.69 um on each layer.
+Pins of a group are spread evenly over their stretch in the order of the
+group's patterns, so the handshakes of ``ref_rsp`` stand at the west end of
+its stretch, next to the request pins and over ref_fetch. On the outline of
+run 009-placement-latest-rtl the 322 ``ref_rsp`` pins alternate between M5 and
+M7 every 0.30 um, so each layer has a pin every 0.61 um, about 12 tracks of
+M5 (48 nm pitch) or 9 of M7 (64 nm pitch). The east pins alternate between
+M4 and M6 over 87 um above the park block, a pin every 0.90 um on each
+layer.
 
 Power grid
 ~~~~~~~~~~
@@ -950,61 +1059,129 @@ average of 0.173 fF/um, which makes 4 fF.
 Cell budget
 -----------
 
-The budgets are planned figures for 4 lanes and sum to 45,000 logic cells,
-about 50,000 placed after scan, the clock tree and repair. The measured
-column is filled from the first synthesis. If the measured total is off the
-plan, the plan is corrected with the figures, and the design is neither
-padded nor cut.
+The plan budgeted 45,000 logic cells for 4 lanes, about 50,000 placed after
+scan, the clock tree and repair, and required the plan to be corrected with
+the measured figures rather than the design padded or cut. The first
+synthesis (run 002-first-synthesis) gave 87,553 cells, and the RTL as built
+gives 89,712 cells in synthesis and 86,774 placed instances
+(run 009-placement-latest-rtl). The measured figures below are the
+budgets from now on. Lanes are summed over their four copies.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - planned cells
-     - measured cells (from the first synthesis)
-   * - job_queue
-     - 4,000
-     -
-   * - scoreboard
-     - 1,500
-     -
-   * - ref_fetch
-     - 1,500
-     -
-   * - ref_shuffle
-     - 3,000
-     -
+     - planned
+     - run 002, synthesis
+     - run 009, synthesis
+     - run 009, placed
    * - filter_lane (4)
      - 19,000
-     -
-   * - filter_coeff
-     - 1,200
-     -
-   * - compound
-     - 3,500
-     -
-   * - park_ctrl
-     - 2,500
-     -
+     - 35,996
+     - 38,496
+     - 32,691
+   * - job_queue
+     - 4,000
+     - 11,475
+     - 11,521
+     - 10,976
    * - blend_lane (4)
      - 4,000
-     -
+     - 8,388
+     - 8,644
+     - 7,585
+   * - compound
+     - 3,500
+     - 8,100
+     - 7,237
+     - 6,739
    * - pred_out
      - 3,000
-     -
+     - 6,940
+     - 6,750
+     - 6,579
+   * - scoreboard
+     - 1,500
+     - 5,043
+     - 5,044
+     - 4,849
+   * - ref_shuffle
+     - 3,000
+     - 3,287
+     - 3,287
+     - 2,869
+   * - park_ctrl
+     - 2,500
+     - 2,944
+     - 3,087
+     - 3,020
+   * - ref_fetch
+     - 1,500
+     - 2,642
+     - 2,911
+     - 2,775
+   * - filter_coeff
+     - 1,200
+     - 1,804
+     - 1,804
+     - 1,600
    * - csr
      - 1,500
-     -
-   * - wrappers
+     - 856
+     - 853
+     - 801
+   * - top and reset synchronizers
      - 300
+     - 72
+     - 72
+     - 1,466
+   * - taps
      -
+     -
+     -
+     - 4,818
+   * - park SRAMs
+     -
+     -
+     - 6
+     - 6
    * - total
      - 45,000
-     -
+     - 87,553
+     - 89,712
+     - 86,774
 
-The output FIFO of 12 entries of about 165 bits alone holds about 2,000
-registers,
-so pred_out is expected to come out above its budget.
+Every unit has fewer cells placed than synthesized, apart from the top
+level, which holds the port buffers and most repair buffers. The standard
+cells of run 009 take 12,361 um2 after synthesis and 12,820 um2 placed.
+
+The lane count was measured as well. Synthesis of the same RTL with the same
+settings at LANES 3 and 5 gave the figures below, with areas as Yosys reports
+them, including 5,618 um2 of SRAM. At LANES 4 the count is that of run 009.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - area (um2)
+     - cycles per 16x16 unit
+   * - 3
+     - 83,342
+     - 16,698
+     - 138
+   * - 4
+     - 89,712
+     - 17,864
+     - 92
+   * - 5
+     - 114,252
+     - 20,675
+     - 92
+
+Three lanes save 7% of the cells at 1.5 times the cycles, and five lanes cost
+27% more cells for no gain, so LANES stays at 4. The counts at 3 and 5 lanes
+are of netlists that are not functional (see Pipeline units).
 
 IR budget
 ---------

@@ -6,3 +6,6 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 005-placement-current-rtl,detailed placement,-41.6,-938,-8.3,n/a,n/a,18513
 006-reply-handshake-pins,detailed placement,-0.005,-0.005,-9.7,n/a,n/a,18496
 007-floorplan-check-fault,floorplan check on a faulty copy of 006,n/a,n/a,n/a,n/a,n/a,n/a
+008-keepout-rail,power grid (failed),n/a,n/a,n/a,n/a,n/a,n/a
+009-placement-latest-rtl,detailed placement,1.8,0,-7.7,n/a,n/a,18438
+010-lanes-sweep,synthesis at LANES 3/4/5,n/a,n/a,n/a,n/a,n/a,16698/17864/20675
