@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/cotillion_mc.toml
 
-.PHONY: all cases check-cases test-model model bench mutants early signoff ci ci-bench ci-early check-x check-scan check-targets
+.PHONY: all cases check-cases test-model model bench mutants early signoff check ci-bench ci-early check-x check-scan check-targets picture
 
 all: place
 
@@ -43,6 +43,9 @@ check-scan: build/flow/3_place.odb
 check-targets: build/flow/3_place.odb
 	DATABASE=build/flow/3_place.odb openroad -no_init -exit -threads 4 checks/targets.tcl
 
+picture: build/flow/3_place.odb
+	openroad -python -no_init -exit flow/picture.py build/flow/3_place.odb doc/images/placement.png
+
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
@@ -53,5 +56,6 @@ ci-early: build/flow/3_2_scan_stitch.odb
 signoff:
 	$(SIGNOFF) run $(CONFIG)
 
-ci:
-	bash .ci/run
+# the test command
+check:
+	bash checks/ci_steps.sh
