@@ -35,7 +35,7 @@ The picture is the placed database of runs/009, drawn by `make picture`.
 
 The planned 50,000 cells came from unit estimates. The first synthesis at
 four lanes gave about 90,000, and the specification now records the measured
-size, as its cell budget rule requires. signoff/pending and tb/pending list
+size, as its cell budget rule requires. signoff/pending lists
 every open item with its figure.
 
 ## Known weaknesses
