@@ -40,11 +40,13 @@ every open item with its figure.
 
 ## Known weaknesses
 
-- Three mutants survive (ed94487). Bit 0 of a neighbor offset in job_queue
-  and the delay of the ERROR clear in csr change nothing that the interface
-  specifies; a span reader count of the Cr left bank in the scoreboard needs
-  a case in which a wide chroma OBMC block uses span 11 and a later block
-  takes it again, which the vectors do not have.
+- Three mutants survive (ed94487), and by reasoning none changes what the
+  interface specifies. Bit 0 of a neighbor offset in job_queue is set only
+  on offsets that fail the descriptor checks. The mutant in csr delays the
+  ERROR clear by one clk cycle, and the interface gives the clear no
+  latency. The mutant in the scoreboard acts on the reader count of a Cr
+  above span, which is always 1, so the span is freed either way; a
+  scratch copy with it passed the obmc run with that span taken twice.
 - The scoreboard claims park spans ahead of a job's first request and frees
   them at a strip's last park read. The protocol model checks the rules of
   the plan, not these, so no model run covers them.
