@@ -110,3 +110,45 @@ endef
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(call check_floorplan,3_place)
+
+# clock tree and global route
+# Both read the slow and fast corners, so that hold is repaired at FF.
+POST_PLACE_SCRIPTS = flow/setup.tcl flow/corners.tcl flow/clock_report.tcl
+
+define post_place_stage
+$(FLOW_DIR)/$(1).inputs: $(FLOW_DIR)/$(2).odb FORCE
+	$$(call record_inputs,$(FLOW_DIR)/$(2).odb flow/$(3).tcl $(POST_PLACE_SCRIPTS) constraints/func.sdc,$(VT_LIST) $(MAX_ROUTING_LAYER))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	$$(call run_stage,flow/$(3).tcl,$(1))
+endef
+
+$(eval $(call post_place_stage,4_cts,3_place,cts))
+$(eval $(call post_place_stage,5_1_global_route,4_cts,global_route))
+
+.PHONY: cts global-route cts-timing global-route-timing
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+global-route: $(FLOW_DIR)/5_1_global_route.odb
+
+CTS_TIMING_REPORTS = $(foreach view,$(TIMING_VIEWS),$(FLOW_DIR)/reports/4_cts_$(view).txt)
+
+# The timing script is the placement one, run with the tree's own latencies.
+$(FLOW_DIR)/reports/4_cts_%.txt: $(FLOW_DIR)/4_cts.odb flow/timing.tcl flow/propagated_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	STAGE=4_cts MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		$(TIMED) $(OPENROAD) flow/propagated_timing.tcl > $(FLOW_DIR)/logs/timing_4_cts_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/timing_4_cts_$*.log; exit 1; }
+	@grep -E "^(wns|tns|worst slack)" $@
+
+cts-timing: $(CTS_TIMING_REPORTS) $(FLOW_DIR)/reports/cells_4_cts.txt
+
+GLOBAL_ROUTE_TIMING_REPORTS = $(foreach view,$(TIMING_VIEWS),$(FLOW_DIR)/reports/5_1_global_route_$(view).txt)
+
+$(FLOW_DIR)/reports/5_1_global_route_%.txt: $(FLOW_DIR)/5_1_global_route.odb flow/global_route_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		$(TIMED) $(OPENROAD) flow/global_route_timing.tcl > $(FLOW_DIR)/logs/timing_5_1_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/timing_5_1_$*.log; exit 1; }
+	@grep -E "^(wns|tns|worst slack)" $@
+
+global-route-timing: $(GLOBAL_ROUTE_TIMING_REPORTS) $(FLOW_DIR)/reports/cells_5_1_global_route.txt

@@ -9,3 +9,5 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 008-keepout-rail,power grid (failed),n/a,n/a,n/a,n/a,n/a,n/a
 009-placement-latest-rtl,detailed placement,1.8,0,-7.7,n/a,n/a,18438
 010-lanes-sweep,synthesis at LANES 3/4/5,n/a,n/a,n/a,n/a,n/a,16698/17864/20675
+011-clock-tree-global-route,global route,-162.8,-2906,-13.1,0,n/a,19489
+012-sram-taps-by-pin,clock tree (stopped before repair),n/a,n/a,n/a,n/a,n/a,n/a

@@ -1,0 +1,200 @@
+source flow/corners.tcl
+source flow/clock_report.tcl
+load_stage 3_place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc standard_cell_area {block} {
+    set area 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} { set area [expr {$area + [$master getWidth] * [$master getHeight]}] }
+    }
+    return $area
+}
+
+# reference shuffle branch
+# The input register and both rotation stages take their clock from one buffer, so that their
+# paths, short in logic and long in wire, share one branch of the tree. The buffer is not one of the tree's own
+# masters, since the tree builder skips a net that already drives one of those (CTS-0105).
+set shuffle_pins {}
+set x_sum 0
+set y_sum 0
+foreach iterm [[$block findNet clk] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match u_ref_shuffle/* [$inst getName]]} continue
+    lappend shuffle_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lassign [$inst getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+}
+set count [llength $shuffle_pins]
+puts "reference shuffle branch: $count clock pins"
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net clk -load_pins $shuffle_pins \
+    -location [list [expr {$x_sum / $count / double($dbu)}] [expr {$y_sum / $count / double($dbu)}]] \
+    -buffer_name shuffle_clock_buffer -net_name shuffle_clk
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a macro tree of their own, clocked far ahead of their
+# registers, so their pins leave the clock before the tree and are hung on it afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm clk]
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# clock tree
+# The root nets get no non-default rule, since repair after the tree can stop on them (ODB-0445).
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
+    -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ungated tree nets, down from the port through buffers only
+set ungated {}
+set queue [list [$block findNet clk]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend ungated $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
+}
+
+proc net_arrival {net} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} { return 0.0 }
+    set pin [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
+    return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk SS]
+}
+
+proc net_distance {net x y} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} { return 1e9 }
+    lassign [[$source getInst] getLocation] source_x source_y
+    return [expr {abs($source_x - $x) + abs($source_y - $y)}]
+}
+
+# SRAM clock taps
+# Each SRAM is hung on the ungated tree net, driven from within 40 um of its clock pin, whose arrival
+# lies closest to 60 ps before the mean of the registers that drive it. The SRAM clock was never
+# gated, so nets below a clock gate do not qualify.
+set latencies [::clock_arrival::latencies {fakeram_256x128 fakeram_256x64}]
+set flop_latency {}
+dict for {pin corners} [dict get $latencies clk] {
+    dict set flop_latency [get_full_name [$pin instance]] [dict get $corners SS]
+}
+set sram_lead 60e-12
+set reach [expr {40 * $dbu}]
+set arrivals {}
+foreach net $ungated { dict set arrivals $net [net_arrival $net] }
+foreach iterm $sram_clock_pins {
+    set name [[$iterm getInst] getName]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set times {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[catch {get_full_name [$start instance]} driver]} continue
+        if {[dict exists $flop_latency $driver]} { lappend times [dict get $flop_latency $driver] }
+    }
+    set mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
+    set target [expr {$mean - $sram_lead}]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach limit [list $reach [expr {2 * $reach}] 1e9] {
+        foreach net $ungated {
+            if {[net_distance $net $x $y] > $limit} continue
+            set arrival [dict get $arrivals $net]
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { set best [list $net $arrival] }
+        }
+        if {$best ne ""} break
+    }
+    lassign $best net arrival
+    $iterm connect $net
+    puts [format "%s: %d drivers, mean %.1f ps, hung on %s at %.1f ps, %.1f um away" $name [llength $times] \
+        [expr {$mean * 1e12}] [$net getName] [expr {$arrival * 1e12}] [expr {[net_distance $net $x $y] / double($dbu)}]]
+}
+
+# AXI4-Lite tree latency
+# The tree builder balances each clock on its own, so the AXI4-Lite tree is lengthened at its root
+# until its registers' mean arrival meets the core tree's.
+proc mean_latency {latencies clock} {
+    set times {}
+    dict for {pin corners} [dict get $latencies $clock] { lappend times [dict get $corners SS] }
+    return [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set core_mean [mean_latency $latencies clk]
+set axil_mean [mean_latency $latencies axil_clk]
+set probe ""
+dict for {pin corners} [dict get $latencies axil_clk] {
+    if {$probe eq "" || abs([dict get $corners SS] - $axil_mean) < abs([dict get $latencies axil_clk $probe SS] - $axil_mean)} {
+        set probe $pin
+    }
+}
+set offset [expr {$axil_mean - [dict get $latencies axil_clk $probe SS]}]
+estimate_parasitics -placement
+set delay_buffers 0
+set root_location ""
+foreach iterm [[$block findNet axil_clk] getITerms] {
+    if {[$iterm isInputSignal]} { set root_location [[$iterm getInst] getLocation] }
+}
+while {$delay_buffers < 60} {
+    sta::worst_slack_cmd max
+    set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$probe vertices] 0] rise] axil_clk SS] + $offset}]
+    if {$arrival >= $core_mean - 10e-12} break
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net axil_clk \
+        -location [list [expr {[lindex $root_location 0] / double($dbu)}] [expr {[lindex $root_location 1] / double($dbu)}]] \
+        -buffer_name axil_clk_delay -net_name axil_clk_delayed
+    incr delay_buffers
+}
+puts [format "AXI4-Lite root: %d delay buffers, mean arrival %.1f ps against %.1f ps" $delay_buffers \
+    [expr {$arrival * 1e12}] [expr {$core_mean * 1e12}]]
+
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+report_clock_arrivals $flow_dir/reports/4_cts_clock_tree.txt
+
+# post-tree constraints
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_checks -path_delay max -scenes SS -group_path_count 2 -digits 1
+report_checks -path_delay min -scenes FF -group_path_count 2 -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# repair
+repair_timing -setup -setup_margin 10 -repair_tns 100
+estimate_parasitics -placement
+set before_hold [standard_cell_area $block]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set after_hold [standard_cell_area $block]
+puts [format "hold repair added %.1f um2, %.2f%% of %.1f um2 of standard cells" \
+    [expr {($after_hold - $before_hold) / double($dbu * $dbu)}] \
+    [expr {100.0 * ($after_hold - $before_hold) / $after_hold}] [expr {$after_hold / double($dbu * $dbu)}]]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_arrivals $flow_dir/reports/4_cts_clock_tree_repaired.txt
+
+write_db $flow_dir/4_cts.odb

@@ -1,0 +1,2 @@
+set ::clock_tree_built 1
+source flow/timing.tcl
