@@ -17,7 +17,7 @@ The picture is the placed database of runs/009, drawn by `make picture`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +1.8 ps placed, ideal clocks | runs/009, ed94487 |
+| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +1.8 ps placed with ideal clocks; -162.8 ps at global route after an exploratory clock tree | runs/009, runs/011 |
 | hold at FF, 8 ps uncertainty | WNS >= 0 | -7.7 ps placed (clk to axil_clk in csr, not yet repaired) | runs/009, ed94487 |
 | 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | bench workload, ed94487 |
 | sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | bench workload, ed94487 |
@@ -29,7 +29,7 @@ The picture is the placed database of runs/009, drawn by `make picture`.
 | starting utilization | 46% | 46.0% | runs/009 |
 | keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape | none | runs/009, make check-floorplan |
 | cells | planned 50,000 placed | 89,712 synthesized, 86,774 placed with 4,818 taps | runs/009, runs/010 |
-| hold buffers | under 8% of cell area | not measured: no hold repair yet | |
+| hold buffers | under 8% of cell area | 3.7% after the clock tree (exploratory) | runs/011 |
 | static IR drop | 3% per rail | not measured: no routed design yet | |
 | sign-off | SIGNOFF PASS | not run in full | signoff/pending |
 
@@ -86,14 +86,17 @@ Other targets:
 | target | does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each restarting from the last database whose inputs changed |
+| `make cts`, `make global-route` | the clock trees and global routing (exploratory, runs/011) |
 | `make timing` | placed timing at SS and FF in both modes |
 | `make model` | the Murphi models (installs Debian's rumur), outside CI |
 | `make check-scan`, `make check-targets` | scan shift through every chain, and the SLVT, hold-buffer, utilization and outline targets, on the placed database |
 | `make signoff` | the full sign-off run |
 
-Routing, the clock tree, GDS and the hand-off views (LEF, Liberty, SPEF,
-netlist) are not built yet, so `make signoff` fails on every check that
-needs them.
+Detailed routing, GDS and the hand-off views (LEF, Liberty, SPEF, netlist)
+are not built yet, so `make signoff` fails on every check that needs them.
+The clock tree and global route stages run, but miss setup at SS by 163 ps
+on paths from ref_rsp_valid and m_pred_tready into clock-gate enables
+(runs/011).
 
 ## Tools
 
