@@ -8,8 +8,8 @@ in flight. The park pipeline model covers the scoreboard, the park bank and
 the pipe from the pins to the blend output, cycle by cycle. Both are checked
 with rumur, whose generated C is compiled with ``-O2 -mcx16``.
 
-``model/murphi/run.sh`` (``make model``) builds and checks both models, then
-seeds five faults and requires each to be caught. It exits non-zero on any
+``model/murphi/run.sh`` (``make model``) builds and checks the models, then
+seeds seven faults and requires each to be caught. It exits non-zero on any
 failure, including a missing rumur, a verifier without a summary and a run
 past five minutes. Verifiers, traces and logs are written to
 ``build/models``. Every model advances in whole clock cycles: one rule fires
@@ -44,6 +44,24 @@ five-minute limit, so neither was cut down below the sizes stated.
      - 152,737
      - 610,948
      - 6
+   * - park_rtl_rules
+     - pass
+     - no error
+     - 69,035
+     - 276,140
+     - 3
+   * - park_rtl_rules_last_strip
+     - pass
+     - no error
+     - 56,929
+     - 227,716
+     - 3
+   * - park_rtl_rules_no_wait
+     - pass
+     - no error
+     - 74,023
+     - 296,092
+     - 3
    * - credit_link_early_release
      - fail
      - invariant "credits restored after reset"
@@ -76,6 +94,23 @@ five-minute limit, so neither was cut down below the sizes stated.
      - 67,151
      - 201,620
      - 1
+
+   * - park_rtl_rules_unit_readers
+     - fail
+     - assertion "blend found an enabled span not ready"
+     - 44,652
+     - 168,752
+     - 1
+   * - park_rtl_rules_busy_claim
+     - fail
+     - assertion "park write by a job that does not hold the span"
+     - 813
+     - 2,360
+     - 0
+
+The park_rtl_rules rows are from a later run of the same script (12 runs,
+69 s in all), and its figures for the older models differ from the table
+only in the seeded faults' counts.
 
 Most of the credit link time goes to the liveness proof, which rumur runs
 after the state search. The counts of a seeded fault depend on which of the
@@ -237,10 +272,87 @@ them.
      - first prefetch read (stage 10)
      - 4
 
+RTL claim and release rules
+---------------------------
+
+``model/murphi/park_rtl_rules.m`` checks the scoreboard rules of the RTL as
+built, which differ from the park pipeline model in two places. The
+scoreboard's claim walk takes a neighbor job's spans in job order, one table
+entry every two cycles, and stops at a neighbor job until every span it
+covers is free. The request walker issues no row of a job that the walk has
+not passed. The reader count is the number of center strips that read the
+span, and it is decremented at the last park read of each strip (stage 10),
+not when a unit's last row leaves stage 16.
+
+The model follows the RTL cycle by cycle, with stage numbers of ref_fetch's
+label pipeline. A center row makes its bank read, its probe and, at the end
+of a strip, its release in stage 10. The bank output is registered in stage
+11 and meets the center row in the blend register at stage 12. A neighbor
+row uses the bank port in stage 13, and its last write marks the span ready
+at the end of that cycle. Scoreboard updates take the RTL priority (claim,
+release, written, probe), and every decision uses the state at the start of
+the cycle. Block A's center has three strips: the first reads span 0 and
+frees it early, the other two read span 1. Block B's neighbors take the two
+spans in the order set by ``FIRST``. With ``FIRST`` 0 the first of them
+takes span 0 during block A's center job and can follow it with no gap.
+With ``FIRST`` 1 it takes span 1, which the last strip of block A frees.
+
+The properties of the park pipeline model are checked again, with the data
+check moved to the blend register at stage 12, and two are added: no park
+write lands on a span while a read of it is in stage 11 or 12, and a span
+being written holds no reader count left from the earlier block.
+
+Both rules hold. A strip frees a span at its last bank read, and the next
+writer of that span is a later job, whose rows follow every row of the
+releasing strip through a pipe that never stalls. Its first output row is
+at least 8 rows behind (7 priming rows), and it writes in stage 13, three
+stages after the read, so its first write lands at least 11 cycles after the
+last read of the releasing strip. With the claim walk in the way the gap is
+larger: a one-off copy of the model with a counter found at least 21 cycles
+from a free to the next write of the span with ``FIRST`` 0 (bounds up to 21
+held and 22 failed). The copy was not kept, and its ``FIRST`` 1 search was
+stopped at 18 cycles, which held. The early claim moves only the start of
+a job. A write and a read never meet on the bank port, and no order or
+deadlock property fails.
+
+park_rtl_rules_no_wait lets the request walker run ahead of the claim walk
+and still passes. The wait is therefore not what protects the park in this
+model. The pipe order and the priming rows are, and the claim keeps the
+scoreboard's owner and reader count right by the time the first write
+lands. The two seeded faults show that the checks fire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - trace
+   * - park_rtl_rules_unit_readers
+     - Reader counts in center units with releases per strip: span 1 is
+       freed by block A's second strip, block B's neighbor claims it, and
+       block A's third strip then probes a span that is being written
+       (ERROR bit 3).
+   * - park_rtl_rules_busy_claim
+     - A claim that does not wait for a free span takes span 0 from block A
+       while A is still reading it, and block A's own neighbor write lands on
+       a span held by block B.
+
+Left out: the other five banks, chroma, the span base rotation (two spans
+stand for the case where the base wraps and the next block takes the same
+spans), luma write packing, the job table's 8-entry limit and its fill
+(every job is in the table at reset), the two cycles in which ref_fetch
+prepares a head strip (the model lets a request go in the first cycle after
+the walk passes, which is earlier than the RTL), and the output FIFO. The
+reader-count arithmetic of job_queue (luma above 2 or 4, chroma above 1,
+left 1 to 8 by depth) and the release masks of park_ctrl are not modeled:
+the model takes the count as the number of reading strips. Whether the RTL
+formulas match the strips that park_ctrl releases for every block size was
+reasoned for luma above and left spans of blocks up to 64x64, not checked by
+a run or a testbench case.
+
 Counterexamples
 ---------------
 
-Both models pass as written. The five seeded faults are each caught, and
+Every model passes as written. The seven seeded faults are each caught, and
 each trace should become a testbench case.
 
 .. list-table::

@@ -821,14 +821,16 @@ The models rest on these rules:
   ERROR bit 3 check is made at stage 12.
 * Park writes and prefetch reads never meet on a bank port.
 
-The RTL differs from the model in two places. The claim walk takes a neighbor
-job's spans ahead of its first request, in job order. A span is claimed only
-when it is free, so this moves the start of a job, not what the park
-holds. The reader count is counted in
-strips and released at the last park read of each strip, earlier than the
-model's release at stage 16. That release is safe by the job order argument
-of Park memories and scoreboard, since the next writer's rows follow every
-row of the reading job, but no model run covers it.
+The RTL differs from that model in two places. The claim walk takes a
+neighbor job's spans ahead of its first request, in job order, and only when
+they are free, so it moves the start of a job, not what the park holds. The
+reader count is counted in strips and released at the last park read of each
+strip, earlier than the model's release at stage 16. A third model,
+park_rtl_rules, follows these two rules of the RTL cycle by cycle and finds
+ownership, data, order and deadlock freedom intact. The next writer of a
+freed span is a later job whose first output row is at least eight rows
+behind, so its write lands at least 11 cycles after the releasing read
+(Protocol models, RTL claim and release rules).
 
 Floorplan
 ---------

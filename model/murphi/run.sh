@@ -66,9 +66,15 @@ run() {
 
 credit="$here/credit_link.m"
 park="$here/park_pipeline.m"
+rules="$here/park_rtl_rules.m"
 
 run credit_link "$credit" pass
 run park_pipeline "$park" pass
+run park_rtl_rules "$rules" pass
+variant park_rtl_rules_last_strip "$rules" 's/^  FIRST: 0;/  FIRST: 1;/'
+run park_rtl_rules_last_strip "$out/park_rtl_rules_last_strip.m" pass
+variant park_rtl_rules_no_wait "$rules" 's/^  WAIT: true;/  WAIT: false;/'
+run park_rtl_rules_no_wait "$out/park_rtl_rules_no_wait.m" pass
 
 variant credit_link_early_release "$credit" 's/^  FAULT: 0;/  FAULT: 1;/'
 run credit_link_early_release "$out/credit_link_early_release.m" fail
@@ -80,6 +86,11 @@ variant park_pipeline_landing_bound "$park" 's/^  FAULT: 0;/  FAULT: 2;/'
 run park_pipeline_landing_bound "$out/park_pipeline_landing_bound.m" fail
 variant park_pipeline_short_priming "$park" 's/^  PRIME: 7;/  PRIME: 3;/'
 run park_pipeline_short_priming "$out/park_pipeline_short_priming.m" fail
+
+variant park_rtl_rules_unit_readers "$rules" 's/^  FAULT: 0;/  FAULT: 1;/'
+run park_rtl_rules_unit_readers "$out/park_rtl_rules_unit_readers.m" fail
+variant park_rtl_rules_busy_claim "$rules" 's/^  FAULT: 0;/  FAULT: 2;/'
+run park_rtl_rules_busy_claim "$out/park_rtl_rules_busy_claim.m" fail
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -47,9 +47,9 @@ every open item with its figure.
   latency. The mutant in the scoreboard acts on the reader count of a Cr
   above span, which is always 1, so the span is freed either way; a
   scratch copy with it passed the obmc run with that span taken twice.
-- The scoreboard claims park spans ahead of a job's first request and frees
-  them at a strip's last park read. The protocol model checks the rules of
-  the plan, not these, so no model run covers them.
+- The model of the scoreboard's own claim and release rules
+  (park_rtl_rules) has two spans of one bank; chroma, span-base rotation
+  and luma write pairing are left out (doc/models.rst).
 - LANES 3 and 5 elaborate and synthesize but give wrong units.
 - Register groups of four bits or fewer hold their value through a
   multiplexer instead of a clock gate.
