@@ -7,7 +7,8 @@ AXI4-Stream port, fetches 32-sample reference words from the decoder's
 reference cache over a credit-based link, filters them in four lanes of
 separable 8-tap filters, averages compound references, blends OBMC
 predictions parked in six SRAMs, and sends 4x4 prediction units to
-reconstruction. The design is placed; it is not routed and not signed off.
+reconstruction. The design is placed, and globally routed in an exploratory
+pass; it is not detail-routed and not signed off.
 
 ![Placed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/placement.png)
 
@@ -78,8 +79,8 @@ It runs the model's unit tests, regenerates the vectors and compares them,
 runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
-`signoff run --early` on that database. It takes about 30 minutes on 8
-threads.
+`signoff run --early` on that database. A clean clone took 23 minutes on
+8 threads.
 
 Other targets:
 
