@@ -254,7 +254,8 @@ Header beat:
      - number of left-neighbor motion beats
    * - 82
      - pieces
-     - AV1 chroma of an 8x8 luma area predicted in pieces
+     - AV1 chroma predicted in pieces: a 4x4 block of an 8x8 luma area,
+       or a 4x8 or 8x4 block shared by two 4x16 or two 16x4 luma blocks
    * - 84:83
      - piece count
      - number of pieces minus one
@@ -311,8 +312,13 @@ where ``center`` is the piece count, or 2 for compound, or 1.
 
 Neighbor beats carry the neighbor's own first motion vector, slot and
 filters. The front end lists only inter neighbors, at most four per edge, in
-the order that AV1 scans them. A span of the edge that no beat covers (an
-intra neighbor, or past the fourth) is not blended.
+the order that AV1 scans them. The pipe uses the first ``min(4, log2(L / 4))``
+beats of a luma edge and the first ``min(4, log2(L / 2))`` of a chroma edge,
+with ``L`` the block's width (above) or height (left) in the plane's
+samples, as AV1's neighbor limit does; it reads the beats past the limit
+and ignores them, with no error and no check of their geometry. A span of
+the edge that no used beat covers (an intra neighbor, or past the limit) is
+not blended.
 
 Descriptor checks
 ~~~~~~~~~~~~~~~~~
@@ -329,8 +335,9 @@ still produced, in the usual number and order, as stated below.
      - how the job is then predicted
    * - 0 (field)
      - plane 3; a size code above 5; weight above 16 with distance set;
-       distance with VP9; pieces on luma, on VP9, with compound, or on a
-       block other than 4x4
+       distance with VP9; pieces on luma, on VP9, with compound, on a
+       block other than 4x4, 4x8 or 8x4, or with a piece count other than 1
+       on a 4x8 or 8x4 block
      - plane 3 reads as 0; a size code above 5 reads as 5; weight reads as
        16; distance reads as 0; pieces read as 0, and the first piece beat
        serves as the center motion
@@ -356,7 +363,10 @@ error.
 
 ERROR bit 1 is raised whatever the value of ``CONTROL.obmc_enable``.
 Piece beats are not checked for geometry. A sample of a pieces unit that no
-piece covers is 0, and where pieces overlap the later beat wins.
+piece covers is 0, and where pieces overlap the later beat wins. On a 4x8 or
+8x4 pieces block the geometry bits are ignored: piece ``i`` covers columns
+``[2i, 2i + 2)`` of a 4x8 block or rows ``[2i, 2i + 2)`` of an 8x4 block,
+and the two units are sent in raster order once both pieces have arrived.
 
 A chroma block of an OBMC luma block of at least 8x8 can be 4x4, 4x8 or 8x4.
 Such a block is blended with its left neighbors only, with an overlap two

@@ -167,9 +167,23 @@ Neighbor jobs
    neighbors inside it that lie on the block's own top or left edge, so the
    first quadrant of a 128x128 block has both kinds, the second only above
    neighbors, the third only left neighbors and the fourth none. Neighbors
-   are chosen by the front end over the whole edge (at most four per edge,
-   as AV1 allows), and each quadrant uses the whole block's overlap depth
-   and masks.
+   are chosen by the front end over the whole edge, and each quadrant uses
+   the whole block's overlap depth and masks.
+
+Neighbor limit
+   AV1 blends at most ``min(4, log2(E))`` inter neighbors on an edge, where
+   ``E`` is the edge's length in 4-sample luma units (AV1 Bitstream and
+   Decoding Process Specification, section 7.11.3.10, ``nLimit``). In the
+   descriptor's own samples this is ``min(4, log2(L / 4))`` for luma and
+   ``min(4, log2(L / 2))`` for 4:2:0 chroma, with ``L`` the block's width
+   for above neighbors and its height for left neighbors: 1, 2, 3 and 4 for
+   luma edges of 8, 16, 32 and 64 or more, and for chroma edges of 4, 8, 16
+   and 32 or more. The job queue uses the first neighbor beats of each edge
+   up to the limit and reads the rest and ignores them, with no error and
+   no check of their geometry. The limit binds only on luma edges of 32 and
+   chroma edges of 16, where four 8-sample (4-sample chroma) neighbors fit:
+   the fourth neighbor's span is then left unblended. A count above 4 is
+   still ERROR bit 1.
 
 Overlap depths
    For a block of width ``W`` and height ``H`` (the whole block), the above
@@ -199,10 +213,24 @@ Pieces
    In AV1 the chroma of an 8x8 luma area coded as 4x4, 4x8 or 8x4 blocks is
    predicted in pieces with their own motion vectors (AV1 Bitstream and
    Decoding Process Specification, section 7.11.3.1). Such a descriptor is
-   one job of up to four pieces. Each piece is a pass job of its own, 2 or 4
-   samples in each direction, run as one strip of ``h + 7`` rows with its
-   lanes masked to its width, starting at its piece column. pred_out holds
-   the 4x4 unit until the last piece has arrived.
+   a 4x4 chroma job of up to four pieces. Each piece is a pass job of its
+   own, 2 or 4 samples in each direction, run as one strip of ``h + 7`` rows
+   with its lanes masked to its width, starting at its piece column.
+   pred_out holds the 4x4 unit until the last piece has arrived.
+
+   Two 4x16 luma blocks side by side share a 4x8 chroma block, which AV1
+   predicts as two 2x8 pieces, and two 16x4 blocks share an 8x4 chroma
+   block of two 8x2 pieces. Such a descriptor has ``pieces`` set, a 4x8 or
+   8x4 size and a piece count of 1 (two pieces). Piece ``i`` of a 4x8 job
+   covers columns ``[2i, 2i + 2)`` and all 8 rows; piece ``i`` of an 8x4 job
+   covers rows ``[2i, 2i + 2)`` and all 8 columns. The piece beats' geometry
+   bits are ignored for these two sizes. A 2x8 piece runs as one strip of
+   15 rows with two lanes, and an 8x2 piece as two strips of 9 rows. Each
+   piece writes part of both 4x4 units of the block, so pred_out holds two
+   units until the second piece has arrived, and sends them in raster
+   order. The filters follow the 4-tap rule with the piece's size: a 2x8
+   piece takes the 4-tap table horizontally and the normal one vertically,
+   and an 8x2 piece the reverse.
 
 4-tap rule
    In AV1 the horizontal filter of a job is replaced by the 4-tap regular
