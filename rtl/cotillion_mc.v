@@ -82,8 +82,10 @@ module cotillion_mc #(
     (* keep *) reg reset_compound;
     (* keep *) reg [LANES-1:0] reset_filter;
     (* keep *) reg [LANES-1:0] reset_blend;
+    (* keep *) reg reset_core_ports;
     (* keep *) reg axil_reset_root;
     (* keep *) reg reset_csr_axil;
+    (* keep *) reg reset_axil_ports;
 
     always @(posedge clk) begin
         core_reset_root <= !core_reset_n;
@@ -98,11 +100,27 @@ module cotillion_mc #(
         reset_compound <= core_reset_root;
         reset_filter <= {LANES{core_reset_root}};
         reset_blend <= {LANES{core_reset_root}};
+        reset_core_ports <= core_reset_root;
     end
 
     always @(posedge axil_clk) begin
         axil_reset_root <= !axil_reset_n;
         reset_csr_axil <= axil_reset_root;
+        reset_axil_ports <= axil_reset_root;
+    end
+
+    // port gates
+    // a gate closes at the edge after the synchronizer falls, two edges before the units enter reset,
+    // and opens only once every level of the tree has released, so no transfer meets a unit in reset
+    reg core_ports_open;
+    reg axil_ports_open;
+
+    always @(posedge clk) begin
+        core_ports_open <= core_reset_n && !core_reset_root && !reset_core_ports;
+    end
+
+    always @(posedge axil_clk) begin
+        axil_ports_open <= axil_reset_n && !axil_reset_root && !reset_axil_ports;
     end
 
     // registers and configuration
@@ -132,21 +150,21 @@ module cotillion_mc #(
         .axil_clk(axil_clk),
         .axil_reset(reset_csr_axil),
         .test_mode(test_mode),
-        .s_axil_awvalid(s_axil_awvalid),
+        .s_axil_awvalid(s_axil_awvalid & axil_ports_open),
         .s_axil_awready(awready_raw),
         .s_axil_awaddr(s_axil_awaddr),
-        .s_axil_wvalid(s_axil_wvalid),
+        .s_axil_wvalid(s_axil_wvalid & axil_ports_open),
         .s_axil_wready(wready_raw),
         .s_axil_wdata(s_axil_wdata),
         .s_axil_wstrb(s_axil_wstrb),
         .s_axil_bvalid(bvalid_raw),
-        .s_axil_bready(s_axil_bready),
+        .s_axil_bready(s_axil_bready & axil_ports_open),
         .s_axil_bresp(s_axil_bresp),
-        .s_axil_arvalid(s_axil_arvalid),
+        .s_axil_arvalid(s_axil_arvalid & axil_ports_open),
         .s_axil_arready(arready_raw),
         .s_axil_araddr(s_axil_araddr),
         .s_axil_rvalid(rvalid_raw),
-        .s_axil_rready(s_axil_rready),
+        .s_axil_rready(s_axil_rready & axil_ports_open),
         .s_axil_rdata(s_axil_rdata),
         .s_axil_rresp(s_axil_rresp),
         .irq(irq_raw),
@@ -162,13 +180,13 @@ module cotillion_mc #(
         .cache_credits(cache_credits)
     );
 
-    // nothing is offered or accepted while a reset is asserted
-    assign s_axil_awready = awready_raw & axil_reset_n;
-    assign s_axil_wready = wready_raw & axil_reset_n;
-    assign s_axil_bvalid = bvalid_raw & axil_reset_n;
-    assign s_axil_arready = arready_raw & axil_reset_n;
-    assign s_axil_rvalid = rvalid_raw & axil_reset_n;
-    assign irq = irq_raw & axil_reset_n;
+    // s_axil port gate
+    assign s_axil_awready = awready_raw & axil_ports_open;
+    assign s_axil_wready = wready_raw & axil_ports_open;
+    assign s_axil_bvalid = bvalid_raw & axil_ports_open;
+    assign s_axil_arready = arready_raw & axil_ports_open;
+    assign s_axil_rvalid = rvalid_raw & axil_ports_open;
+    assign irq = irq_raw & axil_ports_open;
 
     // job queue and table
     wire        job_tready_raw;
@@ -254,7 +272,7 @@ module cotillion_mc #(
         .clk(clk),
         .reset(reset_job_queue),
         .test_mode(test_mode),
-        .s_job_tvalid(s_job_tvalid & core_reset_n),
+        .s_job_tvalid(s_job_tvalid & core_ports_open),
         .s_job_tready(job_tready_raw),
         .s_job_tdata(s_job_tdata[84:0]),
         .s_job_tlast(s_job_tlast),
@@ -340,7 +358,7 @@ module cotillion_mc #(
         .out_piece_wide(out_piece_wide)
     );
 
-    assign s_job_tready = job_tready_raw & core_reset_n;
+    assign s_job_tready = job_tready_raw & core_ports_open;
 
     // park span scoreboard
     wire        written_valid;
@@ -437,11 +455,10 @@ module cotillion_mc #(
         .clk(clk),
         .reset(reset_ref_fetch),
         .test_mode(test_mode),
-        .link_reset(!core_reset_n),
         .request_valid(request_valid_raw),
-        .ref_req_ready(ref_req_ready & core_reset_n),
+        .ref_req_ready(ref_req_ready & core_ports_open),
         .request_address(ref_req_addr),
-        .word_arrive(ref_rsp_valid & core_reset_n),
+        .word_arrive(ref_rsp_valid & core_ports_open),
         .credit_return(credit_raw),
         .cache_credits(cache_credits),
         .claim_pointer(claim_pointer),
@@ -537,8 +554,8 @@ module cotillion_mc #(
         .retire(retire)
     );
 
-    assign ref_req_valid = request_valid_raw & core_reset_n;
-    assign ref_rsp_credit = credit_raw & core_reset_n;
+    assign ref_req_valid = request_valid_raw & core_ports_open;
+    assign ref_rsp_credit = credit_raw & core_ports_open;
 
     // front end and filter lanes
     wire                  window_valid;
@@ -735,7 +752,7 @@ module cotillion_mc #(
         .reserve(reserve),
         .slot_available(slot_available),
         .m_pred_tvalid(pred_tvalid_raw),
-        .m_pred_tready(m_pred_tready & core_reset_n),
+        .m_pred_tready(m_pred_tready & core_ports_open),
         .m_pred_tdata(m_pred_tdata),
         .m_pred_tuser(m_pred_tuser),
         .m_pred_tlast(m_pred_tlast),
@@ -743,6 +760,6 @@ module cotillion_mc #(
         .busy(output_busy)
     );
 
-    assign m_pred_tvalid = pred_tvalid_raw & core_reset_n;
+    assign m_pred_tvalid = pred_tvalid_raw & core_ports_open;
 
 endmodule

@@ -4,7 +4,6 @@ module ref_fetch #(
     input  wire        clk,
     input  wire        reset,
     input  wire        test_mode,
-    input  wire        link_reset,
 
     output wire        request_valid,
     input  wire        ref_req_ready,
@@ -332,48 +331,46 @@ module ref_fetch #(
     assign request_valid = (queue_fill != 2'd0);
     assign request_address = {17'd0, queue_entry[queue_read]};
 
-    // outstanding requests, with the outcomes prepared ahead of the late word valid
+    // outstanding requests
+    // the counter takes a word a cycle after it arrives, which keeps ref_rsp_valid off its enable and adder,
+    // and the word in that cycle is judged against the count less the word still to be taken off
     reg  [11:0] outstanding;
-    reg         outstanding_some;
+    reg         word_taken;
 
-    wire        word_accept = word_arrive && outstanding_some;
-    wire [11:0] outstanding_up = outstanding + 12'd1;
-    wire [11:0] outstanding_down = outstanding - 12'd1;
-    wire        request_only = request_accept && !word_accept;
-    wire        word_only = word_accept && !request_accept;
+    wire        outstanding_left = (outstanding != {11'd0, word_taken});
+    wire        word_accept = word_arrive && outstanding_left;
+    wire        request_only = request_accept && !word_taken;
+    wire        word_only = word_taken && !request_accept;
     wire        outstanding_clk;
 
     clock_gate u_outstanding_gate (
         .clk(clk),
-        .enable(request_accept | word_accept | reset),
+        .enable(request_accept | word_taken | reset),
         .test_enable(test_mode),
         .gated_clk(outstanding_clk)
     );
 
     always @(posedge outstanding_clk) begin
-        if (reset) begin
+        if (reset)
             outstanding <= 12'd0;
-            outstanding_some <= 1'b0;
-        end else if (request_only) begin
-            outstanding <= outstanding_up;
-            outstanding_some <= 1'b1;
-        end else if (word_only) begin
-            outstanding <= outstanding_down;
-            outstanding_some <= (outstanding != 12'd1);
-        end
+        else if (request_only)
+            outstanding <= outstanding + 12'd1;
+        else if (word_only)
+            outstanding <= outstanding - 12'd1;
     end
 
-    // credit return at stage 7, for every word outside reset, a word with no request outstanding too
-    // cleared from the synchronizer rather than the reset tree, so a word just after the release counts as in the cache
+    // credit return at stage 7, for every word taken through the port gate, a word with no request outstanding too
     reg [7:1] credit_pipe;
 
     always @(posedge clk) begin
-        if (link_reset) begin
+        if (reset) begin
+            word_taken <= 1'b0;
             credit_pipe <= 7'd0;
             cache_credits <= 4'd8;
         end else begin
+            word_taken <= word_accept;
             credit_pipe <= {credit_pipe[6:1], word_arrive};
-            cache_credits <= cache_credits - {3'd0, word_arrive} + {3'd0, credit_pipe[7]};
+            cache_credits <= cache_credits - {3'd0, credit_pipe[1]} + {3'd0, credit_pipe[7]};
         end
     end
 

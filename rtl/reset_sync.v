@@ -8,15 +8,10 @@ module reset_sync (
     reg stage1_n;
     reg stage2_n;
 
-    // asynchronous assertion, two-flop release
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage1_n <= 1'b0;
-            stage2_n <= 1'b0;
-        end else begin
-            stage1_n <= 1'b1;
-            stage2_n <= stage1_n;
-        end
+    // assertion is synchronized too, so that the port gates close at a clock edge
+    always @(posedge clk) begin
+        stage1_n <= rst_n;
+        stage2_n <= stage1_n;
     end
 
     // scan shift and capture see the reset pin directly
