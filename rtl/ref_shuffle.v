@@ -30,18 +30,12 @@ module ref_shuffle #(
     end
 
     // stage 1: input register
-    wire input_clk;
+    // not clock-gated, because ref_rsp_valid arrives too late for the early clock of an ICG,
+    // so the register loads every cycle and input_valid alone marks a word
     reg [319:0] input_word;
     reg [3:0] input_offset;
 
-    clock_gate u_input_gate (
-        .clk(clk),
-        .enable(word_valid),
-        .test_enable(test_mode),
-        .gated_clk(input_clk)
-    );
-
-    always @(posedge input_clk) begin
+    always @(posedge clk) begin
         input_word <= word_data;
         input_offset <= word_offset;
     end
