@@ -3,15 +3,15 @@
 -- FAULT selects a seeded fault for run.sh to show that the checks fire:
 --   0 none
 --   1 rst_n may rise before the cache has emptied its queues
---   2 ref_rsp_credit straight from the stage 7 register, which clears only
---     on the registered datapath reset
+--   2 the port gate opens on the synchronizer output alone, while the units
+--     are still in reset
+--   3 the cache counts ref_rsp_credit while rst_n is low
 
 const
   CREDITS: 8;
   QUEUE: 3;
   STAGES: 7;
   SEQS: 16;
-  SYNC: 2;
   FAULT: 0;
 
 type
@@ -24,16 +24,20 @@ type
   event_t: enum { none, fall, fall_flush, flush, rise };
 
 var
-  -- reset pins and integration
+  -- reset pin and integration
   rst_low: boolean;
   flushed: boolean;
-  sync_count: 0..SYNC;
-  reset_reg: boolean;
-  gen: gen_t;
+
+  -- reset registers of cotillion_mc, true while they show reset
+  sync: array[1..2] of boolean;
+  root: boolean;
+  unit_reset: boolean;
+  ports_open: boolean;
 
   -- cotillion_mc
-  req_seq: seq_t;
-  rsp_seq: seq_t;
+  -- sequence numbers count from the word that the sequencer expects next
+  gen: gen_t;
+  issued: seq_t;
   front: array[1..STAGES] of boolean;
 
   -- reference cache
@@ -43,9 +47,9 @@ var
   path: array[0..CREDITS-1] of word_t;
   path_count: 0..CREDITS;
 
-function core_reset(): boolean;
+function running(): boolean;
 begin
-  return rst_low | sync_count > 0;
+  return !rst_low & ports_open;
 end;
 
 function in_front(): 0..STAGES;
@@ -58,9 +62,15 @@ begin
   return n;
 end;
 
-function outstanding(): 0..SEQS-1;
+procedure take_word();
 begin
-  return (req_seq + SEQS - rsp_seq) % SEQS;
+  for i := 0 to QUEUE-1 do
+    if !isundefined(queue[i].seq) then queue[i].seq := (queue[i].seq + SEQS - 1) % SEQS; end;
+  end;
+  for i := 0 to CREDITS-1 do
+    if !isundefined(path[i].seq) then path[i].seq := (path[i].seq + SEQS - 1) % SEQS; end;
+  end;
+  issued := issued - 1;
 end;
 
 procedure empty_cache();
@@ -76,49 +86,45 @@ startstate "power-up"
 begin
   rst_low := false;
   flushed := true;
-  sync_count := 0;
-  reset_reg := false;
+  sync[1] := false;
+  sync[2] := false;
+  root := false;
+  unit_reset := false;
+  ports_open := true;
   gen := 0;
-  req_seq := 0;
-  rsp_seq := 0;
+  issued := 0;
   for i := 1 to STAGES do front[i] := false; end;
   empty_cache();
 end;
 
-ruleset event: event_t; request: boolean; launch: boolean; send: boolean do
+ruleset event: event_t; request: boolean; launch: boolean; send: boolean; late: boolean do
 rule "cycle"
-  (event = none) |
-  (event = fall & !rst_low) |
-  (event = fall_flush & !rst_low) |
-  (event = flush & rst_low & !flushed) |
-  (event = rise & rst_low & (flushed | FAULT = 1))
+  ((event = none) |
+   (event = fall & !rst_low) |
+   (event = fall_flush & !rst_low) |
+   (event = flush & rst_low & !flushed) |
+   (event = rise & rst_low & root & (flushed | FAULT = 1))) &
+  (!late | event = fall | event = fall_flush | event = rise)
 ==>
 var
-  blocked: boolean;
   credit_in: boolean;
   launched: boolean;
   count: 0..CREDITS+1;
   word: word_t;
   arrived: boolean;
+  open_next: boolean;
 begin
   -- rst_n edges act from the start of the cycle
   if event = fall | event = fall_flush then
     rst_low := true;
     flushed := false;
-    gen := 1 - gen;
   end;
   if event = rise then
     rst_low := false;
-    sync_count := SYNC;
   end;
-  blocked := core_reset();
 
-  -- credit pin, set by stage 7
-  if FAULT = 2 then
-    credit_in := front[STAGES];
-  else
-    credit_in := front[STAGES] & !blocked;
-  end;
+  -- credit pin, set by stage 7 and gated by the port register
+  credit_in := front[STAGES] & ports_open;
 
   -- word at the pins
   arrived := false;
@@ -127,11 +133,11 @@ begin
     for i := 0 to CREDITS-2 do path[i] := path[i+1]; end;
     undefine path[CREDITS-1];
     path_count := path_count - 1;
-    if !blocked then
-      assert outstanding() > 0 "word with no request outstanding";
+    if ports_open then
+      assert issued > 0 "word with no request outstanding";
       assert word.gen = gen "stale word taken after reset";
-      assert word.seq = rsp_seq "word out of order";
-      rsp_seq := (rsp_seq + 1) % SEQS;
+      assert word.seq = 0 "word out of order";
+      take_word();
       arrived := true;
     end;
   end;
@@ -147,18 +153,18 @@ begin
     launched := true;
   end;
 
-  -- request handshake
-  if request & !blocked & queue_count < QUEUE then
+  -- request handshake; the cache takes no request while rst_n is low
+  if request & ports_open & !rst_low & queue_count < QUEUE then
     queue[queue_count].gen := gen;
-    queue[queue_count].seq := req_seq;
+    queue[queue_count].seq := issued;
     queue_count := queue_count + 1;
-    req_seq := (req_seq + 1) % SEQS;
+    issued := issued + 1;
   end;
 
-  -- credit count
+  -- credit count; the cache ignores credits while rst_n is low
   count := credits;
   if launched then count := count - 1; end;
-  if credit_in then count := count + 1; end;
+  if credit_in & (!rst_low | FAULT = 3) then count := count + 1; end;
   assert count <= CREDITS "cache holds more than 8 credits";
   credits := count;
 
@@ -168,21 +174,27 @@ begin
     flushed := true;
   end;
 
-  -- front end shifts every cycle; the datapath clears on its registered reset
+  -- front end shifts every cycle; the units clear it and restart the walk while in reset
   for i := STAGES to 2 by -1 do front[i] := front[i-1]; end;
   front[1] := arrived;
-  if reset_reg then
+  if unit_reset then
     for i := 1 to STAGES do front[i] := false; end;
+    issued := 0;
   end;
 
-  -- ref_fetch restarts its walk while in reset
-  if blocked then
-    req_seq := 0;
-    rsp_seq := 0;
+  -- reset registers at the clock edge; the epoch of requests changes as the units enter reset
+  if FAULT = 2 then
+    open_next := !sync[2];
+  else
+    open_next := !sync[2] & !root & !unit_reset;
   end;
-
-  if !rst_low & sync_count > 0 then sync_count := sync_count - 1; end;
-  reset_reg := blocked;
+  if root & !unit_reset then gen := 1 - gen; end;
+  ports_open := open_next;
+  unit_reset := root;
+  root := sync[2];
+  sync[2] := sync[1];
+  -- the first flop may resolve to the old level when rst_n changed in this cycle
+  if !late then sync[1] := rst_low; end;
 end;
 end;
 
@@ -190,15 +202,14 @@ invariant "credits never above eight"
   credits <= CREDITS;
 
 invariant "credits conserved while running"
-  (!core_reset() & !reset_reg) ->
-    credits + path_count + in_front() = CREDITS;
+  running() -> credits + path_count + in_front() = CREDITS;
 
 invariant "credits restored after reset"
-  ((rst_low & flushed) | sync_count > 0) ->
+  ((rst_low & flushed) | (!rst_low & !ports_open)) ->
     (credits = CREDITS & path_count = 0 & queue_count = 0);
 
 invariant "every request outstanding is held by the cache"
-  !core_reset() -> outstanding() = queue_count + path_count;
+  running() -> issued = queue_count + path_count;
 
 liveness "words keep reaching the delay line"
-  !core_reset() & front[STAGES];
+  running() & front[STAGES];

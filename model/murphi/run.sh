@@ -78,8 +78,10 @@ run park_rtl_rules_no_wait "$out/park_rtl_rules_no_wait.m" pass
 
 variant credit_link_early_release "$credit" 's/^  FAULT: 0;/  FAULT: 1;/'
 run credit_link_early_release "$out/credit_link_early_release.m" fail
-variant credit_link_ungated_credit "$credit" 's/^  FAULT: 0;/  FAULT: 2;/'
-run credit_link_ungated_credit "$out/credit_link_ungated_credit.m" fail
+variant credit_link_ports_before_tree "$credit" 's/^  FAULT: 0;/  FAULT: 2;/'
+run credit_link_ports_before_tree "$out/credit_link_ports_before_tree.m" fail
+variant credit_link_credit_in_reset "$credit" 's/^  FAULT: 0;/  FAULT: 3;/'
+run credit_link_credit_in_reset "$out/credit_link_credit_in_reset.m" fail
 variant park_pipeline_regions "$park" 's/^  FAULT: 0;/  FAULT: 1;/'
 run park_pipeline_regions "$out/park_pipeline_regions.m" fail
 variant park_pipeline_landing_bound "$park" 's/^  FAULT: 0;/  FAULT: 2;/'
