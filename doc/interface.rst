@@ -31,7 +31,7 @@ All ports are active high unless the name ends in ``_n``. Every port but
      - in
      - 1
      - clk
-     - core reset, asserted asynchronously, released synchronously inside
+     - core reset, synchronized inside on both edges
    * - axil_clk
      - in
      - 1
@@ -41,7 +41,7 @@ All ports are active high unless the name ends in ``_n``. Every port but
      - in
      - 1
      - axil_clk
-     - AXI4-Lite reset, asserted asynchronously, released synchronously inside
+     - AXI4-Lite reset, synchronized inside on both edges
    * - ref_req_valid
      - out
      - 1
@@ -541,31 +541,47 @@ Where requests meet
 Resets
 ------
 
+Each reset passes a two-flop synchronizer in its own domain, so every output
+changes only at a rising edge of its clock, during a reset too.
+
 .. list-table::
    :header-rows: 1
 
    * - event
-     - behaviour
+     - behavior
    * - ``rst_n`` low
      - ``s_job_tready``, ``ref_req_valid``, ``ref_rsp_credit`` and
-       ``m_pred_tvalid`` fall at once. Jobs under way, units not yet sent and
-       the packet being received are discarded. ERROR, ERROR_TAG, JOB_COUNT
-       and UNIT_COUNT clear. The cache must empty this pipe's request queue
-       and return path and set its count to 8 credits before ``rst_n`` is
-       released, so that no word can arrive during reset or in the two
-       synchronizer cycles after it. A word that arrives then anyway is
-       dropped with no credit. The AXI4-Lite slave
-       keeps working.
+       ``m_pred_tvalid`` fall at the third rising ``clk`` edge that sees
+       ``rst_n`` low, or the fourth when ``rst_n`` falls close to an edge.
+       Until then transfers are taken as usual, and from then on
+       ``s_job_tvalid``, ``ref_req_ready``, ``ref_rsp_valid`` and
+       ``m_pred_tready`` are ignored. Jobs under way, units not yet sent and
+       the packet being received are discarded, and units already accepted
+       stay accepted. ERROR, ERROR_TAG, JOB_COUNT and UNIT_COUNT clear.
+       While ``rst_n`` is low the cache must take no request and ignore
+       ``ref_rsp_credit``, and it must empty this pipe's request queue and
+       return path and set its count to 8 credits before ``rst_n`` is
+       released, so that no word can arrive during reset or before the
+       ports open again. A word that arrives then anyway is dropped with no
+       credit. The AXI4-Lite slave keeps working.
    * - ``rst_n`` low for less than 4 ``clk`` cycles
      - not allowed; the reset must last at least 4 cycles of a running clock
    * - ``rst_n`` released
-     - ``s_job_tready`` rises within 16 ``clk`` cycles. The first beat
-       accepted is a header.
+     - the ports open at the fifth rising ``clk`` edge that sees ``rst_n``
+       high (the sixth when it rises close to an edge), and the first
+       transfer is taken at the edge after that. ``s_job_tready`` rises
+       within 16 ``clk`` cycles. The first beat accepted is a header.
    * - ``axil_rst_n`` low
-     - the ready and valid outputs of ``s_axil`` and ``irq`` fall at once; a
-       transfer under way is dropped. CONTROL and IRQ_ENABLE return to their
-       reset values. The core keeps running on the configuration it last
-       loaded.
+     - the ready and valid outputs of ``s_axil`` and ``irq`` fall at the
+       third rising ``axil_clk`` edge that sees ``axil_rst_n`` low (the
+       fourth when it falls close to an edge), and the valid and ready
+       inputs of ``s_axil`` are ignored from then on. A transfer under way
+       is dropped. CONTROL and IRQ_ENABLE return to their reset values. The
+       core keeps running on the configuration it last loaded.
+   * - ``axil_rst_n`` low for less than 4 ``axil_clk`` cycles
+     - not allowed
    * - ``axil_rst_n`` released
-     - the slave accepts a transfer within 8 ``axil_clk`` cycles, and the
-       core loads CONTROL again.
+     - the ports open at the fifth rising ``axil_clk`` edge that sees
+       ``axil_rst_n`` high (the sixth when it rises close to an edge). The
+       slave accepts a transfer within 8 ``axil_clk`` cycles, and the core
+       loads CONTROL again.

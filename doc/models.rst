@@ -9,7 +9,7 @@ the pipe from the pins to the blend output, cycle by cycle. Both are checked
 with rumur, whose generated C is compiled with ``-O2 -mcx16``.
 
 ``model/murphi/run.sh`` (``make model``) builds and checks the models, then
-seeds seven faults and requires each to be caught. It exits non-zero on any
+seeds eight faults and requires each to be caught. It exits non-zero on any
 failure, including a missing rumur, a verifier without a summary and a run
 past five minutes. Verifiers, traces and logs are written to
 ``build/models``. Every model advances in whole clock cycles: one rule fires
@@ -20,8 +20,9 @@ Results
 -------
 
 The figures are from one run of ``model/murphi/run.sh`` with 4 verifier
-threads on the project's 15-core machine. Both models finish well under the
-five-minute limit, so neither was cut down below the sizes stated.
+threads on the project's 15-core machine (13 runs, 73 s in all). Every model
+finishes well under the five-minute limit, so none was cut down below the
+sizes stated.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +36,9 @@ five-minute limit, so neither was cut down below the sizes stated.
    * - credit_link
      - pass
      - no error
-     - 209,876
-     - 4,078,944
-     - 26
+     - 96,354
+     - 1,706,832
+     - 15
    * - park_pipeline
      - pass
      - no error
@@ -49,7 +50,7 @@ five-minute limit, so neither was cut down below the sizes stated.
      - no error
      - 69,035
      - 276,140
-     - 3
+     - 4
    * - park_rtl_rules_last_strip
      - pass
      - no error
@@ -61,18 +62,24 @@ five-minute limit, so neither was cut down below the sizes stated.
      - no error
      - 74,023
      - 296,092
-     - 3
+     - 4
    * - credit_link_early_release
      - fail
      - invariant "credits restored after reset"
-     - 26
-     - 177
+     - 71
+     - 481
      - 0
-   * - credit_link_ungated_credit
+   * - credit_link_ports_before_tree
+     - fail
+     - invariant "every request outstanding is held by the cache"
+     - 208
+     - 1,813
+     - 0
+   * - credit_link_credit_in_reset
      - fail
      - assertion "cache holds more than 8 credits"
-     - 4,214
-     - 39,376
+     - 3,186
+     - 26,208
      - 0
    * - park_pipeline_regions
      - fail
@@ -84,39 +91,33 @@ five-minute limit, so neither was cut down below the sizes stated.
      - fail
      - assertion "first center result less than 8 cycles after the last
        park write"
-     - 58,431
-     - 211,756
-     - 1
+     - 72,447
+     - 271,676
+     - 0
    * - park_pipeline_short_priming
      - fail
      - assertion "prefetch read less than 4 cycles after the last park
        write"
-     - 67,151
-     - 201,620
+     - 70,921
+     - 214,292
      - 1
-
    * - park_rtl_rules_unit_readers
      - fail
      - assertion "blend found an enabled span not ready"
-     - 44,652
-     - 168,752
-     - 1
+     - 40,276
+     - 154,560
+     - 0
    * - park_rtl_rules_busy_claim
      - fail
      - assertion "park write by a job that does not hold the span"
-     - 813
-     - 2,360
+     - 1,866
+     - 5,544
      - 0
-
-The park_rtl_rules rows are from a later run of the same script (12 runs,
-69 s in all), and its figures for the older models differ from the table
-only in the seeded faults' counts.
 
 Most of the credit link time goes to the liveness proof, which rumur runs
 after the state search. The counts of a seeded fault depend on which of the
-4 threads finds the error first, so they change from run to run (a second run
-gave 3,761, 51,367 and 61,780 states for the three assertion failures). The
-counts of the two passing runs do not change.
+4 threads finds the error first, so they change from run to run. The counts
+of the passing runs do not change.
 
 Credit link
 -----------
@@ -125,24 +126,33 @@ Scope
 ~~~~~
 
 The model holds the full link at its real size: 8 credits, a cache request
-queue of 3, a cache return path of up to 8 words, the 7-stage front end, the
-two-flop reset synchronizer and the registered reset of the datapath. In
-every cycle the environment chooses whether cotillion_mc offers a request
-and the cache takes it, whether the cache moves its oldest request into its
-return path (spending a credit), whether it presents a word, and one reset
-event: rst_n falls, rst_n falls and the cache flushes in the same cycle, the
-cache flushes, or rst_n rises. rst_n can rise only after the flush.
+queue of 3, a cache return path of up to 8 words and the 7-stage front end.
+On the reset side it holds the two synchronizer flops, the root and unit
+levels of the reset tree and the port-gate register. In every cycle the
+environment chooses whether cotillion_mc offers a request and the cache
+takes it, whether the cache moves its oldest request into its return path
+(spending a credit), whether it presents a word, and one reset event: rst_n
+falls, rst_n falls and the cache flushes in the same cycle, the cache
+flushes, or rst_n rises. rst_n can rise only after the flush and once the
+reset has reached the tree root, which every reset of 4 cycles or more has
+done. In a cycle in which rst_n changes, the environment also chooses
+whether the first synchronizer flop takes the new level or keeps the old
+one for a cycle.
 
-A request carries an epoch bit, which flips at every fall of rst_n, and a
-sequence number modulo 16. Up to 11 requests can be outstanding, so the
-numbers never wrap within a window. The data-side sequencer takes a word
-only if the word has the current epoch and the next sequence number, and a
-word that arrives with no request outstanding is an error. A credit is
-raised while a word is in stage 7, so it is high in cycle t + 7 for a word
-at the pins in cycle t, and the cache counts it at the end of that cycle.
-While the core is in reset, ref_req_valid and ref_rsp_credit are low,
-arriving words are dropped, and ref_fetch restarts its walk. The front end
-is cleared by the registered reset, one cycle after the synchronizer output.
+A request carries an epoch bit, which flips as the units enter reset, and a
+sequence number counted from the word that the data-side sequencer expects
+next, so that states which differ only by a rotation of the numbers are one
+state. Up to 11 requests can be outstanding, so the numbers never wrap
+within a window. The sequencer takes a word only if the word has the
+current epoch and number 0, and a word that arrives with no request
+outstanding is an error. A credit is raised while a word is in stage 7, so
+it is high in cycle t + 7 for a word at the pins in cycle t, and the cache
+counts it at the end of that cycle. ref_req_valid, ref_rsp_credit and the
+arriving words pass the port gate, which closes one cycle after the
+synchronizer output shows the reset and opens one cycle after the
+synchronizer, the root and the unit level all show it ended. While the unit
+level is high the front end is cleared and ref_fetch restarts its walk.
+While rst_n is low the cache takes no request and ignores ref_rsp_credit.
 
 Left out: the request address and word contents (only the sequence number
 and epoch are carried), the job structure (a job is a run of sequence
@@ -168,18 +178,18 @@ Properties
    * - never more than 8 credits
      - assertion on the cache count, and an invariant
    * - credits conserved
-     - invariant out of reset: cache credits, plus words in the return path,
-       plus words in stages 1 to 7, equal 8 (so no word is taken without a
-       credit)
+     - invariant while rst_n is high and the ports are open: cache credits,
+       plus words in the return path, plus words in stages 1 to 7, equal 8
+       (so no word is taken without a credit)
    * - credits restored after reset
-     - invariant from the flush until the core leaves reset: 8 credits, an
+     - invariant from the flush until the ports open again: 8 credits, an
        empty queue and an empty return path
    * - requests accounted for
-     - invariant out of reset: outstanding requests equal the cache's queue
-       plus its return path
+     - invariant while rst_n is high and the ports are open: outstanding
+       requests equal the cache's queue plus its return path
    * - no deadlock
-     - liveness: from every state, a state out of reset with a word in
-       stage 7 is reachable
+     - liveness: from every state, a state with rst_n high, the ports open
+       and a word in stage 7 is reachable
 
 Park pipeline
 -------------
@@ -352,7 +362,7 @@ a run or a testbench case.
 Counterexamples
 ---------------
 
-Every model passes as written. The seven seeded faults are each caught, and
+Every model passes as written. The eight seeded faults are each caught, and
 each trace should become a testbench case.
 
 .. list-table::
@@ -392,13 +402,22 @@ each trace should become a testbench case.
      - a reset with requests queued and words and credits in flight, with a
        cache model that flushes late; the testbench must flag the
        integration fault instead of accepting a stale word
-   * - credit_link_ungated_credit
-     - With ref_rsp_credit driven from the stage 7 register, which clears
-       only on the registered reset, a credit leaves in the cycle after rst_n
-       falls. A cache that restores its count to 8 as rst_n falls then holds
-       9.
-     - rst_n falling while a word is in stage 6, with an assertion that
-       ref_rsp_credit is low from the cycle that rst_n falls
+   * - credit_link_ports_before_tree
+     - With the port gate opened on the synchronizer output alone, the ports
+       open in the last cycle of the units' reset. A request taken in that
+       cycle is held by the cache but lost from ref_fetch's count when its
+       walk restarts, so every later word is taken as the wrong row.
+     - a reset released with ``ref_req_ready`` high and a descriptor waiting,
+       with an assertion that no handshake on any port comes before the
+       sixth clock edge after rst_n rises
+   * - credit_link_credit_in_reset
+     - rst_n falls while a word is in stage 6, and the cache flushes in the
+       same cycle. ref_rsp_credit is still high in the next cycle, because
+       the port gate closes only at the third edge, and a cache that counts
+       it holds 9 credits.
+     - rst_n falling while words are in flight, with a cache model that
+       ignores ref_rsp_credit while rst_n is low and fails on a ninth
+       credit
 
 Specification decisions
 -----------------------
@@ -409,14 +428,15 @@ state:
 * A credit is spent when the cache moves a word into its return path, so
   the 8 credits cover the return path and stages 1 to 7.
 * On reset the cache sets its count to 8 rather than adding credits back,
-  and the restore takes priority over a credit counted in the same cycle.
+  and while rst_n is low it ignores ref_rsp_credit and takes no request.
 * The cache completes its flush (request queue, return path and credits)
   while rst_n is low, and launches no word for this pipe after it. rst_n must
-  be held low until the flush is complete. Words arriving during reset and
-  during the two synchronizer cycles after release are dropped with no
-  credit, which is safe only because no word for this pipe can exist then.
-* ref_rsp_credit is gated by the synchronizer output, not only by the
-  registered reset of the datapath.
+  be held low until the flush is complete. Words arriving while the port gate
+  is closed are dropped with no credit, which is safe only because no word
+  for this pipe can exist then.
+* The port gate opens only when the synchronizer, the tree root and the
+  unit level all show that the reset has ended, so no request or word is
+  taken while ref_fetch is in reset.
 * A neighbor job takes its spans when its first strip row is requested, and
   the scoreboard decides on its state at the start of that cycle.
 * The reader count is counted in center units, and it is decremented once

@@ -355,12 +355,25 @@ eighth stage would cut the sustained rate to 7 words in 8 cycles.
 
 The cache spends a credit when it moves a word into its return path, so the
 8 credits cover the return path and stages 1 to 7. A credit is raised for
-every word that reaches stage 7 outside reset, a word with no request
-outstanding included. On a core reset the cache sets its count to 8 rather
-than adding credits back, and the restore wins over a credit counted in the
-same cycle. It finishes emptying this pipe's request queue and return path
-while rst_n is low and launches no word for this pipe after that, so rst_n
-must stay low until the cache has done so.
+every word that passes the core's port gate and reaches stage 7, a word with
+no request outstanding included. On a core reset the cache sets its count to
+8 rather than adding credits back. ``ref_req_valid`` and ``ref_rsp_credit``
+can stay high until the port gate closes, at the third clock edge after
+rst_n falls, so while rst_n is low the cache takes no request from this pipe
+and ignores ``ref_rsp_credit``. It finishes emptying this pipe's request
+queue and return path while rst_n is low and launches no word for this pipe
+after that, so rst_n must stay low until the cache has done so.
+
+``ref_rsp_valid`` arrives late in its cycle (485 ps after the mean clock
+edge), so it drives no clock-gate enable of the shuffle and no counter of
+ref_fetch. The input register loads every cycle and its valid bit marks a
+word. ref_fetch takes a word into its outstanding count and the credit count
+of STATUS from the arrival register of its credit pipe, one cycle after the
+word, and judges the word in the arrival cycle against the outstanding count
+less the word still to be taken off. The credit on ``ref_rsp_credit`` keeps
+its cycle, ``t + 7``. The data-side sequencer still steps its row label in
+the arrival cycle, because the next word's label must be ready one cycle
+later.
 
 .. list-table::
    :header-rows: 1
@@ -744,15 +757,69 @@ AXI4-Lite registers, and status goes the other way. A W1C clear of ERROR is
 applied for exactly one clk cycle, and a bit set by a job in that cycle stays
 set.
 
-rst_n and axil_rst_n are active low. Each is asserted asynchronously into a
-two-flop synchronizer of its own domain, built from flops with an
-asynchronous clear, and released through it. The synchronizer's output
-reaches the registers as a synchronous reset through a tree of two register
-levels, because the ASAP7 scan flops have no asynchronous reset. A reset
-must therefore be held low for at least 4 cycles of a running clock of its
-domain. ``ref_req_valid``, ``ref_rsp_credit``, ``s_job_tready`` and
-``m_pred_tvalid`` are gated by the synchronizer's output, whose flops clear
-as soon as rst_n falls, so nothing leaves the block during a core reset.
+rst_n and axil_rst_n are active low. Each passes a two-flop synchronizer of
+its own domain on both edges and reaches the registers as a synchronous
+reset through a tree of two register levels, a root and one register per
+unit, because the ASAP7 scan flops have no asynchronous reset. Each domain
+also has a port-gate register, which is ANDed with the ready and valid
+outputs of its handshake ports and with the ready and valid inputs that
+answer them. It closes at the edge after the synchronizer's output falls,
+before the units enter reset, and opens at the edge after the synchronizer,
+the root and the last level all show that the reset has ended. No transfer
+is therefore taken into a unit in reset, and every port output changes only
+at a rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - outputs gated
+     - inputs gated
+   * - core (clk)
+     - ``s_job_tready``, ``ref_req_valid``, ``ref_rsp_credit``,
+       ``m_pred_tvalid``
+     - ``s_job_tvalid``, ``ref_req_ready``, ``ref_rsp_valid``,
+       ``m_pred_tready``
+   * - AXI4-Lite (axil_clk)
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_arready``, ``s_axil_rvalid``, ``irq``
+     - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``,
+       ``s_axil_arvalid``, ``s_axil_rready``
+
+Rising edges of the domain's clock are counted from edge 1, the first at
+which the synchronizer's first flop takes the new level of the reset pin.
+When the pin changes close to an edge, that flop can take the level one edge
+later, and every step below moves by one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge after the reset falls
+     - edge after the reset rises
+   * - synchronizer output changes
+     - 2
+     - 2
+   * - port gate closes, last transfer at this edge
+     - 3
+     -
+   * - tree root changes
+     - 3
+     - 3
+   * - unit resets change
+     - 4
+     - 4
+   * - first edge at which the units' registers are cleared, or run
+     - 5
+     - 5
+   * - port gate opens, first transfer at the next edge
+     -
+     - 5
+
+A reset must be held low for at least 4 cycles of a running clock of its
+domain, because the synchronizer can miss the first edge. Transfers at edges
+1 to 3 after the reset falls are still taken, and the table below states
+what becomes of them.
 
 .. list-table::
    :header-rows: 1
@@ -760,37 +827,46 @@ as soon as rst_n falls, so nothing leaves the block during a core reset.
    * - case
      - behavior
    * - core reset alone
-     - the core outputs above fall at once. Jobs under way, units not yet
-       sent, the packet being received are discarded, and every park span is freed.
-       ERROR, ERROR_TAG, JOB_COUNT, UNIT_COUNT and STATUS return to their
-       reset values. Reference words that arrive during reset are dropped
-       without a credit, and the cache must empty this pipe's request queue
-       and return path and restore its 8 credits. The AXI4-Lite slave keeps
-       working, reads of core-domain registers return their reset values,
-       and writes to CONTROL and IRQ_ENABLE are kept.
+     - the core outputs above fall at clk edge 3. Jobs under way, units not
+       yet sent, the packet being received are discarded, and every park
+       span is freed. ERROR, ERROR_TAG, JOB_COUNT, UNIT_COUNT and STATUS
+       return to their reset values. Reference words that arrive while the
+       port gate is closed are dropped without a credit. While rst_n is low
+       the cache must take no request and ignore ``ref_rsp_credit``, and it
+       must empty this pipe's request queue and return path and restore its
+       8 credits. The AXI4-Lite slave keeps working, reads of core-domain
+       registers return their reset values, and writes to CONTROL and
+       IRQ_ENABLE are kept.
    * - core reset in mid-traffic
-     - as above. Units already accepted on ``m_pred`` stay accepted, and a
-       unit offered but not accepted is withdrawn. Credits are not returned
-       for words in flight, because the cache restores all 8.
+     - as above. Transfers at edges 1 to 3 are taken as usual and then lost
+       with the reset, apart from units accepted on ``m_pred``, which stay
+       accepted. A unit offered but not accepted is withdrawn. Credits for
+       words in flight are not returned after the port gate closes, and one
+       returned before it is ignored, because the cache restores all 8.
    * - first core cycle after reset
-     - a descriptor beat offered in the first cycle after release waits
-       until ``s_job_tready`` rises, within 16 cycles, and is then taken as a
-       header. No request leaves before the first descriptor is accepted, so
-       a reference word in that cycle is a fault of the cache. It is
-       discarded, and its credit is returned 7 cycles later.
+     - the port gate opens at clk edge 5 after rst_n rises, so the first
+       transfer on any core port is taken at edge 6. A descriptor beat
+       offered in the first cycle after release waits until
+       ``s_job_tready`` rises, within 16 cycles, and is then taken as a
+       header. No request leaves before the first descriptor is accepted,
+       so a reference word before the first request is a fault of the
+       cache. It is dropped without a credit while the gate is closed, and
+       once the gate is open it is discarded and its credit returned 7
+       cycles later.
    * - AXI4-Lite reset alone
-     - the ready and valid outputs of ``s_axil`` and ``irq`` fall at once,
-       and a transfer under way is dropped. CONTROL and IRQ_ENABLE return to
-       their reset values. The core keeps running, and its copy of CONTROL
-       is not reloaded during the reset.
+     - the ready and valid outputs of ``s_axil`` and ``irq`` fall at
+       axil_clk edge 3, and a transfer under way is dropped. CONTROL and
+       IRQ_ENABLE return to their reset values. The core keeps running, and
+       its copy of CONTROL is not reloaded during the reset.
    * - AXI4-Lite reset in mid-traffic
      - as above. CONTROL and IRQ_ENABLE take their reset values whatever
        was written before. A W1C write to ERROR whose data was accepted
        before the reset has cleared its bits, whether or not its response
        was sent.
    * - first AXI4-Lite cycle after reset
-     - a transfer offered in the first cycle after release waits for its
-       ready and is accepted within 8 axil_clk cycles. The core loads CONTROL
+     - the port gate opens at axil_clk edge 5 after axil_rst_n rises. A
+       transfer offered in the first cycle after release waits for its ready
+       and is accepted within 8 axil_clk cycles. The core loads CONTROL
        again, so it runs on the reset value until CONTROL is written.
 
 The modes are func and shift. In shift mode both clocks run at 200 MHz,
@@ -810,7 +886,10 @@ the group has a reset, the gate's enable is ORed with it, because a
 synchronous reset acts only on a clock edge that the gate lets through.
 Groups of four bits or fewer, such as pointers and state registers, hold
 their value through a multiplexer instead, because an ICG costs more than it
-saves there. This departs from gating every register group.
+saves there. This departs from gating every register group. The input
+register of the reference shuffle has no enable and loads every cycle,
+because ``ref_rsp_valid`` arrives too late for an ICG whose clock leads the
+register clocks.
 
 Errors
 ------
@@ -837,10 +916,12 @@ results and counterexamples are given in Protocol models of cotillion_mc.
 The models rest on these rules:
 
 * The cache spends a credit when a word enters its return path.
-* On reset the cache sets its count to 8, which wins over a credit counted
-  in the same cycle, and it finishes emptying its queue and return path
-  while rst_n is low.
-* ``ref_rsp_credit`` is gated by the reset synchronizer's output.
+* On reset the cache sets its count to 8. While rst_n is low it takes no
+  request and ignores ``ref_rsp_credit``, and it finishes emptying its queue
+  and return path before rst_n rises.
+* ``ref_req_valid``, ``ref_rsp_credit`` and ``ref_rsp_valid`` pass the core's
+  port gate, which opens only when the synchronizer and both levels of the
+  reset tree show that the reset has ended.
 * A neighbor job takes its spans at its first request, judged on the
   scoreboard state at the start of that cycle.
 * A span's reader count is decremented when a reading unit's last row leaves
