@@ -110,8 +110,8 @@ module cotillion_mc #(
     end
 
     // port gates
-    // a gate closes at the edge after the synchronizer falls, two edges before the units enter reset,
-    // and opens only once every level of the tree has released, so no transfer meets a unit in reset
+    // a gate closes at the edge after the synchronizer falls, before any unit sees its reset,
+    // and opens only when the synchronizer and both tree levels show the reset ended
     reg core_ports_open;
     reg axil_ports_open;
 
