@@ -158,8 +158,10 @@ Left out: the request address and word contents (only the sequence number
 and epoch are carried), the job structure (a job is a run of sequence
 numbers, so a stale word taken as the next job's row is a stale word taken
 as the next sequence number), the output FIFO and scoreboard holds on
-requests (folded into the free choice of offering a request), and any cache
-latency longer than its queue and return path.
+requests (folded into the free choice of offering a request), ref_fetch's
+request queue (the RTL empties it in reset, and the model offers a request in
+any cycle in which the ports are open), and any cache latency longer than its
+queue and return path.
 
 Properties
 ~~~~~~~~~~
