@@ -37,14 +37,28 @@ early: build/flow/3_place.odb
 check-x:
 	checks/xcheck
 
-check-scan: build/flow/3_place.odb
-	checks/scan_shift build/flow/3_place.odb
+# project checks on the final database by default; CHECK_DB=build/flow/3_place.odb for placement
+CHECK_DB ?= build/flow/6_final.odb
 
-check-targets: build/flow/3_place.odb
-	DATABASE=build/flow/3_place.odb openroad -no_init -exit -threads 4 checks/targets.tcl
+check-scan: $(CHECK_DB)
+	checks/scan_shift $(CHECK_DB)
 
-picture: build/flow/3_place.odb
-	openroad -python -no_init -exit flow/picture.py build/flow/3_place.odb doc/images/placement.png
+check-targets: $(CHECK_DB)
+	DATABASE=$(CHECK_DB) openroad -no_init -exit -threads 4 checks/targets.tcl
+
+check-clock: $(CHECK_DB)
+	DATABASE=$(CHECK_DB) openroad -no_init -exit -threads 4 checks/clock_tree.tcl
+
+check-keepout: build/flow/6_final.odb
+	$(call check_floorplan,6_final)
+
+check-x-netlist: build/flow/6_final.odb
+	checks/xcheck --netlist build/flow/6_final.v
+
+project-checks: check-scan check-targets check-clock check-keepout check-x-netlist
+
+picture: build/flow/6_final.odb
+	openroad -python -no_init -exit flow/picture.py build/flow/6_final.odb doc/images/layout.png
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
@@ -53,8 +67,13 @@ ci-bench:
 ci-early: build/flow/3_2_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_2_scan_stitch.odb
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# everything from the RTL to GDS, the sign-off command, then the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+signoff: build/flow/6_final.gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
 
 # the test command
 check:

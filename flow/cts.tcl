@@ -13,6 +13,83 @@ proc standard_cell_area {block} {
     return $area
 }
 
+# clock gate split
+# A gate that feeds hundreds of registers sits at the top of its own subtree, so its clock pin arrives
+# 250 ps or more ahead of its registers and its enable loses that time. Each wide gate is copied
+# once for every group of at most gate_group registers, split by halving along the longer side,
+# and each copy is placed at its group's centre, so that the subtree below it stays one or two
+# levels deep.
+set gate_group 32
+proc split_sinks {iterms limit} {
+    if {[llength $iterms] <= $limit} { return [list $iterms] }
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set keyed {}
+    foreach iterm $iterms {
+        lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] [$iterm getId] $iterm]
+    }
+    set sorted {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend sorted [lindex $entry 2] }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set copies 0
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] <= $gate_group} continue
+    set groups [split_sinks $sinks $gate_group]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set name [$gate getName]_part$index
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        [$copy findITerm GCLK] connect $net
+        set x_sum 0
+        set y_sum 0
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        $copy setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+    set x_sum 0
+    set y_sum 0
+    foreach iterm [lindex $groups 0] {
+        lassign [[$iterm getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    $gate setLocation [expr {$x_sum / [llength [lindex $groups 0]]}] [expr {$y_sum / [llength [lindex $groups 0]]}]
+}
+puts "clock gate split: [llength $gates] gates, $copies copies added"
+detailed_placement
+global_connect
+
 # reference shuffle branch
 # The input register and both rotation stages take their clock from one buffer, so that their
 # paths, short in logic and long in wire, share one branch of the tree. The buffer is not one of the tree's own
@@ -148,10 +225,14 @@ set root_location ""
 foreach iterm [[$block findNet axil_clk] getITerms] {
     if {[$iterm isInputSignal]} { set root_location [[$iterm getInst] getLocation] }
 }
+set step 25e-12
+set arrival ""
 while {$delay_buffers < 60} {
     sta::worst_slack_cmd max
+    set previous $arrival
     set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$probe vertices] 0] rise] axil_clk SS] + $offset}]
-    if {$arrival >= $core_mean - 10e-12} break
+    if {$previous ne ""} { set step [expr {$arrival - $previous}] }
+    if {$core_mean - $arrival < $step / 2} break
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net axil_clk \
         -location [list [expr {[lindex $root_location 0] / double($dbu)}] [expr {[lindex $root_location 1] / double($dbu)}]] \
         -buffer_name axil_clk_delay -net_name axil_clk_delayed

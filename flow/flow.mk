@@ -32,7 +32,7 @@ define record_inputs
 endef
 
 define run_stage
-	@mkdir -p $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@echo "openroad $(1) -> $(FLOW_DIR)/logs/$(2).log"
 	@$(TIMED) $(OPENROAD) $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/$(2).log
@@ -45,7 +45,7 @@ $(FLOW_DIR)/synth.inputs: FORCE
 	$(call record_inputs,$(RTL_FILES) flow/config.mk constraints/func.sdc,$(SYNTH_DONT_USE))
 
 $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/synth.inputs
-	@mkdir -p $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(ORFS) clean_synth > /dev/null
 	$(TIMED) $(ORFS) synth > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
@@ -152,3 +152,31 @@ $(FLOW_DIR)/reports/5_1_global_route_%.txt: $(FLOW_DIR)/5_1_global_route.odb flo
 	@grep -E "^(wns|tns|worst slack)" $@
 
 global-route-timing: $(GLOBAL_ROUTE_TIMING_REPORTS) $(FLOW_DIR)/reports/cells_5_1_global_route.txt
+
+# detailed route, fill and GDS
+$(eval $(call post_place_stage,5_2_route,5_1_global_route,detail_route))
+$(eval $(call post_place_stage,6_final,5_2_route,final))
+
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KLAYOUT_GDS = $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The technology file names its LEFs relative to the DEF's folder, else the GDS loses its vias.
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_DIR) \
+		--map-files $(wildcard $(PLATFORM_DIR)/*map)
+
+# The SRAMs are the platform's abstracts and have no layout, so their cells stay empty.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=cotillion_mc \
+		-rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
+
+.PHONY: route final gds
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds

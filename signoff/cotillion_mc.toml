@@ -1,10 +1,19 @@
 include = "signoff/cotillion_mc.limits.toml"
 design = "design.json"
+# about 90,000 cells, flat: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by the flow after placement, and scan_out is tied low in the RTL"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,12 @@
+# Fill, supply connections and the final database, with the DEF that the GDS is streamed from.
+source flow/setup.tcl
+load_stage 5_2_route
+
+# Decap cells are left out, since cells added after routing can break spacing to its wires.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+write_verilog $flow_dir/6_final.v
