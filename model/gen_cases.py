@@ -231,12 +231,12 @@ def case_obmc():
     beats = []
     tag = 0x0B000000
 
-    def obmc_block(width, height, above, left, plane=LUMA, depth=0, x=64, y=64):
+    def obmc_block(width, height, above, left, plane=LUMA, depth=0, x=64, y=64, checked=True):
         nonlocal tag, beats
         step = 8 if plane == LUMA else 4
         above_motions = [neighbor(rng, depth, o, n, even=plane == LUMA) for o, n in above]
         left_motions = [neighbor(rng, depth, o, n, even=plane == LUMA) for o, n in left]
-        assert all(o % step == 0 and n % step == 0 for o, n in above + left)
+        assert not checked or all(o % step == 0 and n % step == 0 for o, n in above + left)
         head = header(tag, width, height, depth=depth, plane=plane, x=x, y=y, obmc=1,
                       above_count=len(above), left_count=len(left))
         beats += packet(head, [motion(rng, depth, even=plane == LUMA)] + above_motions + left_motions)
@@ -295,6 +295,40 @@ def case_obmc():
     obmc_block(4, 16, [(0, 4)], [(0, 8), (8, 8)], plane=CR, x=124, y=88)
     obmc_block(16, 4, [(0, 8), (8, 4), (12, 4)], [(0, 4)], plane=CB, depth=1, x=52, y=124)
     obmc_block(8, 8, [(4, 4)], [(0, 4), (4, 4)], plane=CB, x=88, y=44)
+
+    # neighbor limit: three beats on a 32-sample luma or 16-sample chroma edge, four on 64
+    obmc_block(32, 32, [(0, 8), (8, 8), (16, 8), (24, 8)], [(0, 16), (16, 16)], x=160, y=96)
+    obmc_block(16, 32, [(0, 16)], [(0, 8), (8, 8), (16, 8), (24, 8)], depth=1, x=224, y=160)
+    obmc_block(16, 16, [(0, 4), (4, 4), (8, 4), (12, 4)], [(0, 4), (4, 4), (8, 4), (12, 4)],
+               plane=CB, x=96, y=16)
+    obmc_block(64, 16, [(0, 8), (8, 8), (16, 8), (24, 8)], [(0, 8), (8, 8)], depth=1,
+               x=128, y=192)
+    obmc_block(32, 16, [(0, 4), (4, 4), (8, 4), (12, 4)], [(0, 4), (4, 4), (8, 8)],
+               plane=CR, x=48, y=96)
+
+    # a beat past the limit is not checked, though its offset and length are illegal
+    obmc_block(16, 16, [(0, 8), (8, 8), (4, 12)], [(0, 16)], x=208, y=8, checked=False)
+    obmc_block(8, 16, [(0, 4), (4, 4), (2, 1)], [(0, 8), (8, 8)], plane=CR, depth=1, x=8,
+               y=100, checked=False)
+
+    # luma OBMC blocks of 8x8, 8x16, 16x8 and 8x32 with their chroma, which is blended
+    # on the left edge only below 8x8 and on both edges at 4x16
+    sets = [(8, 8, [(0, 8)], [(0, 8)], [(0, 4)], [(0, 4)], [(0, 4)], [(0, 4)]),
+            (8, 16, [(0, 8)], [(0, 8), (8, 8)], [(0, 4)], [(0, 4), (4, 4)],
+             [(0, 4)], [(0, 8)]),
+            (16, 8, [(0, 8), (8, 8)], [(0, 8)], [(0, 4), (4, 4)], [(0, 4)],
+             [(0, 8)], [(0, 4)]),
+            (8, 32, [(0, 8)], [(0, 8), (8, 8), (16, 16)], [(0, 4)],
+             [(0, 4), (4, 4), (8, 4), (12, 4)], [(0, 4)], [(0, 8), (8, 8)])]
+    for index, (width, height, above, left, cb_above, cb_left, cr_above, cr_left) in \
+            enumerate(sets):
+        depth = index % 2
+        x, y = 136 + 24 * index, 8 + 40 * index
+        obmc_block(width, height, above, left, depth=depth, x=x, y=y)
+        obmc_block(width // 2, height // 2, cb_above, cb_left, plane=CB, depth=depth,
+                   x=x // 2, y=y // 2)
+        obmc_block(width // 2, height // 2, cr_above, cr_left, plane=CR, depth=depth,
+                   x=x // 2, y=y // 2)
     return beats
 
 
@@ -323,6 +357,33 @@ def case_pieces():
         if index % 4 == 3:
             x, y = position(rng, LUMA, 8, 8)
             beats += packet(header(tag, 8, 8, depth=depth, x=x, y=y), [motion(rng, depth)])
+            tag += 1
+
+    # 4x8 chroma in two 2x8 pieces and 8x4 in two 8x2, with a filter in each direction
+    # that the 4-tap rule changes, other motion for each piece and stray geometry bits
+    for index in range(8):
+        width, height = ((4, 8), (8, 4))[index % 2]
+        depth = (index // 2) % 2
+        plane = CB + (index // 4)
+        x, y = position(rng, plane, width, height)
+        motions = []
+        for piece in range(2):
+            motions.append(motion(rng, depth, hfilter=(REGULAR, SMOOTH, SHARP)[(index + piece) % 3],
+                                  vfilter=(SHARP, REGULAR, SMOOTH)[(index + 2 * piece) % 3],
+                                  slot=4 * depth + (index + piece) % 3,
+                                  piece_col=rng.randrange(2), piece_row=rng.randrange(2),
+                                  piece_wide=rng.randrange(2), piece_tall=rng.randrange(2)))
+        head = header(tag, width, height, depth=depth, plane=plane, x=x, y=y, pieces=1,
+                      piece_count=1)
+        beats += packet(head, motions)
+        tag += 1
+        if index % 3 == 2:
+            x, y = position(rng, plane, 4, 4)
+            layout = [(0, 0, 0, 1), (1, 0, 0, 1)]
+            motions = [motion(rng, depth, piece_col=c, piece_row=r, piece_wide=w, piece_tall=t)
+                       for c, r, w, t in layout]
+            beats += packet(header(tag, 4, 4, depth=depth, plane=plane, x=x, y=y, pieces=1,
+                                   piece_count=1), motions)
             tag += 1
     return beats
 
@@ -388,6 +449,12 @@ def case_errors():
         [motion(rng, 0, piece_wide=0, piece_tall=1), motion(rng, 0, piece_col=1, piece_tall=1)])
     add(header(0, 8, 8, plane=CB, x=12, y=12, pieces=1, piece_count=1),
         [motion(rng, 0, piece_wide=0, piece_tall=1), motion(rng, 0, piece_col=1, piece_tall=1)])
+    add(header(0, 4, 8, plane=CB, x=12, y=12, pieces=1, piece_count=0),
+        [motion(rng, 0, piece_tall=1)])
+    add(header(0, 8, 4, plane=CR, x=12, y=12, depth=1, pieces=1, piece_count=2),
+        [motion(rng, 1), motion(rng, 1), motion(rng, 1)])
+    add(header(0, 4, 16, plane=CB, x=12, y=12, pieces=1, piece_count=1),
+        [motion(rng, 0), motion(rng, 0)])
 
     # overlap check
     def with_neighbors(head, above, left, centers=1, depth=0):

@@ -229,8 +229,10 @@ def resolve(descriptor):
     if distance and header.codec == VP9:
         distance = 0
         field_error = True
+    small = (width_code, height_code) == (0, 0)
+    paired = (width_code, height_code) in ((0, 1), (1, 0)) and header.piece_count == 1
     if pieces and (plane == 0 or header.codec == VP9 or header.compound
-                   or width_code != 0 or height_code != 0):
+                   or not (small or paired)):
         pieces = 0
         field_error = True
     if field_error:
@@ -252,12 +254,16 @@ def resolve(descriptor):
     # widened to 8) is the front end's, and the pipe takes it as given.
     if plane != 0 and (width, height) in ((4, 4), (4, 8), (8, 4)):
         above = []
+    counts_ok = len(above) <= 4 and header.left_count <= 4
+
+    # beats past the neighbor limit are ignored unchecked
+    above = above[:neighbor_limit(plane, width)]
+    left = left[:neighbor_limit(plane, height)]
     overlap = False
     if header.obmc:
         step = 8 if plane == 0 else 4
         ok = (header.codec == AV1 and not header.compound and not header.pieces
-              and (plane != 0 or (width >= 8 and height >= 8))
-              and len(above) <= 4 and header.left_count <= 4)
+              and (plane != 0 or (width >= 8 and height >= 8)) and counts_ok)
         for beats, edge in ((above, width), (left, height)):
             end = 0
             for motion in beats:
@@ -275,6 +281,27 @@ def resolve(descriptor):
                compound=header.compound, distance=distance, weight=weight,
                centers=centers, pieces=piece_motions, above=above, left=left,
                overlap=overlap, errors=errors, beats=descriptor.beats)
+
+
+def neighbor_limit(plane, length):
+    # nLimit = Min( 4, Mi_Width_Log2 ) of the AV1 overlapped motion compensation
+    # process, counted in 4-sample luma units along the edge
+    units = length // 4 if plane == 0 else length // 2
+    return min(4, max(units.bit_length() - 1, 0))
+
+
+def piece_rectangles(job):
+    """(motion, column, row, width, height) of every piece, relative to the block."""
+    result = []
+    for index, motion in enumerate(job.pieces):
+        if (job.width, job.height) == (4, 8):
+            result.append((motion, 2 * index, 0, 2, 8))
+        elif (job.width, job.height) == (8, 4):
+            result.append((motion, 0, 2 * index, 8, 2))
+        else:
+            result.append((motion, 2 * motion.piece_col, 2 * motion.piece_row,
+                           4 if motion.piece_wide else 2, 4 if motion.piece_tall else 2))
+    return result
 
 
 def overlap_depths(job):
@@ -298,8 +325,6 @@ def prediction_units(left, top, width, height):
 
 def output_units(job):
     """Top-left corners of the job's 4x4 output units in output order."""
-    if job.pieces:
-        return [(0, 0)]
     order = []
     for quadrant in quadrants(job):
         for x, y, width, height in prediction_units(*quadrant):
@@ -313,12 +338,8 @@ def predict_job(job, obmc_enable=True):
     """The job's samples, a list of rows covering the whole block."""
     if job.pieces:
         # uncovered samples stay 0, later pieces win
-        block = [[0] * 4 for _ in range(4)]
-        for motion in job.pieces:
-            column = 2 * motion.piece_col
-            row = 2 * motion.piece_row
-            width = 4 if motion.piece_wide else 2
-            height = 4 if motion.piece_tall else 2
+        block = [[0] * job.width for _ in range(job.height)]
+        for motion, column, row, width, height in piece_rectangles(job):
             region = predict_region(
                 job.codec, job.depth, job.plane, motion.slot,
                 job.x + column, job.y + row, width, height, motion.mvx, motion.mvy,
@@ -326,7 +347,7 @@ def predict_job(job, obmc_enable=True):
                 table_index(job.codec, motion.vfilter, height), False)
             for i in range(height):
                 for j in range(width):
-                    if row + i < 4 and column + j < 4:
+                    if row + i < job.height and column + j < job.width:
                         block[row + i][column + j] = region[i][j]
         return block
 
@@ -393,15 +414,10 @@ class PassJob:
 def pass_jobs(job, obmc_enable=True):
     """Pass jobs in issue order, positions relative to the block."""
     if job.pieces:
-        result = []
-        for motion in job.pieces:
-            width = 4 if motion.piece_wide else 2
-            height = 4 if motion.piece_tall else 2
-            result.append(PassJob(
-                "piece", 2 * motion.piece_col, 2 * motion.piece_row, width, height, [motion],
-                [table_index(job.codec, motion.hfilter, width)],
-                [table_index(job.codec, motion.vfilter, height)]))
-        return result
+        return [PassJob("piece", column, row, width, height, [motion],
+                        [table_index(job.codec, motion.hfilter, width)],
+                        [table_index(job.codec, motion.vfilter, height)])
+                for motion, column, row, width, height in piece_rectangles(job)]
 
     overlap = job.overlap and obmc_enable
     above_depth, left_depth = overlap_depths(job)
@@ -434,7 +450,7 @@ def pass_jobs(job, obmc_enable=True):
 
 def pass_cycles(pass_job, lanes=LANES):
     if pass_job.kind == "piece":
-        return pass_job.height + 7
+        return -(-pass_job.width // lanes) * (pass_job.height + 7)
     total = 0
     for _, _, width, height in prediction_units(0, 0, pass_job.width, pass_job.height):
         total += -(-width // lanes) * (height + 7)
@@ -451,8 +467,9 @@ def requests(job, obmc_enable=True, lanes=LANES):
     for pass_job in pass_jobs(job, obmc_enable):
         if pass_job.kind == "piece":
             motion = pass_job.motions[0]
-            for k in range(pass_job.height + 7):
-                result.append(_request(job, motion, pass_job.x, pass_job.y, k))
+            for column in range(pass_job.x, pass_job.x + pass_job.width, lanes):
+                for k in range(pass_job.height + 7):
+                    result.append(_request(job, motion, column, pass_job.y, k))
             continue
         for ux, uy, uw, uh in prediction_units(pass_job.x, pass_job.y,
                                                pass_job.width, pass_job.height):

@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases
 from filters import OBMC_MASKS, SHARP, SMOOTH, TABLES, BILINEAR_FILTER, REGULAR, table_index
 from jobs import (ERROR_FIELD, ERROR_LENGTH, ERROR_OBMC, Header, Motion, job_cycles,
-                  output_units, overlap_depths, pass_jobs, predict_job, requests, resolve,
-                  split_packets, units_of)
+                  neighbor_limit, output_units, overlap_depths, pass_jobs, predict_job,
+                  requests, resolve, split_packets, units_of)
 from predict import (AV1, STRESS_SIGNS, VP9, blend_sample, clip, combine, predict_region,
                      reference_sample, round2)
 
@@ -189,7 +189,7 @@ class Descriptors(unittest.TestCase):
         faulty = [job.errors for job in jobs[0::2]]
         good = [job.errors for job in jobs[1::2]]
         self.assertEqual(good, [0] * len(good))
-        self.assertEqual(faulty, [ERROR_FIELD] * 9 + [ERROR_OBMC] * 10
+        self.assertEqual(faulty, [ERROR_FIELD] * 12 + [ERROR_OBMC] * 10
                          + [ERROR_FIELD | ERROR_OBMC] + [ERROR_LENGTH] * 2)
 
     def test_length_errors(self):
@@ -343,6 +343,58 @@ class Expansion(unittest.TestCase):
                          [("above", 2), ("above", 2), ("left", 4), ("center", 4)])
         self.assertNotEqual(predict_job(job), predict_job(job, obmc_enable=False))
 
+    def test_neighbor_limit(self):
+        self.assertEqual([neighbor_limit(0, n) for n in (8, 16, 32, 64, 128)], [1, 2, 3, 4, 4])
+        self.assertEqual([neighbor_limit(1, n) for n in (4, 8, 16, 32, 64)], [1, 2, 3, 4, 4])
+
+    def edge_job(self, plane, width, height, above, left):
+        codes = {4: 0, 8: 1, 16: 2, 32: 3, 64: 4}
+        motions = [Motion(mvx=21, mvy=-13, slot=1)]
+        motions += [Motion(mvx=-30 + 16 * i, mvy=9, slot=2, offset=o, length=n)
+                    for i, (o, n) in enumerate(above)]
+        motions += [Motion(mvx=44, mvy=-27 + 16 * i, slot=3, offset=o, length=n)
+                    for i, (o, n) in enumerate(left)]
+        return self.job(plane=plane, x=64, y=32, width_code=codes[width],
+                        height_code=codes[height], obmc=1, above_count=len(above),
+                        left_count=len(left), motions=motions)
+
+    def test_fourth_neighbor_past_the_limit_is_unblended(self):
+        quarters = [(0, 8), (8, 8), (16, 8), (24, 8)]
+        job = self.edge_job(0, 32, 32, quarters, quarters)
+        self.assertEqual((job.errors, len(job.above), len(job.left)), (0, 3, 3))
+        three = self.edge_job(0, 32, 32, quarters[:3], quarters[:3])
+        self.assertEqual(predict_job(job), predict_job(three))
+        self.assertEqual(job_cycles(job), job_cycles(three))
+        block = predict_job(job)
+        plain = predict_job(job, obmc_enable=False)
+        self.assertEqual([row[24:] for row in block[:16]], [row[24:] for row in plain[:16]])
+        self.assertNotEqual([row[16:24] for row in block[:16]],
+                            [row[16:24] for row in plain[:16]])
+        self.assertEqual([row[:16] for row in block[24:]], [row[:16] for row in plain[24:]])
+
+        # chroma 16 is limited to three as well, 64 and chroma 32 take all four
+        chroma = [(0, 4), (4, 4), (8, 4), (12, 4)]
+        job = self.edge_job(2, 16, 16, chroma, chroma)
+        self.assertEqual((job.errors, len(job.above), len(job.left)), (0, 3, 3))
+        job = self.edge_job(0, 64, 16, quarters, quarters[:2])
+        self.assertEqual((job.errors, len(job.above), len(job.left)), (0, 4, 2))
+        self.assertEqual([p.kind for p in pass_jobs(job)], ["above"] * 4 + ["left"] * 2
+                         + ["center"])
+        job = self.edge_job(1, 32, 8, chroma, [(0, 4), (4, 4)])
+        self.assertEqual((job.errors, len(job.above)), (0, 4))
+
+    def test_beats_past_the_limit_are_not_checked(self):
+        job = self.edge_job(0, 16, 16, [(0, 8), (8, 8), (4, 12)], [(0, 16)])
+        self.assertEqual((job.errors, job.overlap, len(job.above)), (0, True, 2))
+        job = self.edge_job(1, 8, 16, [(0, 4), (4, 4), (2, 1)], [(0, 8), (8, 8)])
+        self.assertEqual((job.errors, job.overlap, len(job.above)), (0, True, 2))
+
+        # a used beat is still checked, and a count above 4 is still an error
+        job = self.edge_job(0, 16, 16, [(0, 8), (4, 12)], [(0, 16)])
+        self.assertEqual((job.errors, job.overlap), (ERROR_OBMC, False))
+        job = self.edge_job(0, 16, 16, [(0, 8), (8, 8)] + [(0, 8)] * 3, [(0, 16)])
+        self.assertEqual((job.errors, job.overlap), (ERROR_OBMC, False))
+
     def test_small_luma_fails_the_overlap_check(self):
         for width, height in ((4, 8), (8, 4), (4, 16), (16, 4)):
             job = self.neighbors(0, width, height, [], [])
@@ -373,6 +425,71 @@ class Expansion(unittest.TestCase):
         wide = Motion(mvx=4, mvy=4, slot=1, piece_col=1, piece_wide=1, piece_tall=1)
         job = self.job(plane=1, pieces=1, piece_count=0, motions=[wide])
         self.assertEqual(job.errors, 0)
+
+
+class PairedPieces(unittest.TestCase):
+
+    def job(self, width_code, height_code, count=1, motions=None, plane=1):
+        if motions is None:
+            motions = [Motion(mvx=19, mvy=-7, slot=1, hfilter=SHARP, vfilter=SMOOTH,
+                              piece_col=1, piece_wide=1),
+                       Motion(mvx=-37, mvy=42, slot=2, hfilter=SMOOTH, vfilter=SHARP,
+                              piece_row=1, piece_tall=1)]
+        head = Header(tag=7, plane=plane, x=20, y=36, width_code=width_code,
+                      height_code=height_code, pieces=1, piece_count=count)
+        beats = [(0, head.encode())] + [(0, m.encode()) for m in motions]
+        beats[-1] = (1, beats[-1][1])
+        return resolve(split_packets(beats)[0])
+
+    def test_4x8_is_two_2x8_pieces(self):
+        job = self.job(0, 1)
+        self.assertEqual((job.errors, len(job.pieces)), (0, 2))
+        passes = [(p.x, p.y, p.width, p.height, p.htables, p.vtables) for p in pass_jobs(job)]
+        self.assertEqual(passes, [(0, 0, 2, 8, [4], [1]), (2, 0, 2, 8, [5], [2])])
+        self.assertEqual(job_cycles(job), 30)
+        self.assertEqual(output_units(job), [(0, 0), (0, 4)])
+        left = predict_region(AV1, 8, 1, 1, 20, 36, 2, 8, 19, -7, 4, 1, False)
+        right = predict_region(AV1, 8, 1, 2, 22, 36, 2, 8, -37, 42, 5, 2, False)
+        self.assertEqual(predict_job(job), [a + b for a, b in zip(left, right)])
+        units = units_of(job)
+        self.assertEqual([last for last, _ in units], [False, True])
+        self.assertEqual(units[1][1][:4], left[4] + right[4])
+        rows = requests(job)
+        self.assertEqual(len(rows), 30)
+        self.assertEqual(rows[0], (1, 1, 36 - 1 - 3, (20 + 1 - 3) >> 4))
+        self.assertEqual(rows[15], (2, 1, 36 + 2 - 3, (22 - 3 - 3) >> 4))
+
+    def test_8x4_is_two_8x2_pieces(self):
+        job = self.job(1, 0, plane=2)
+        self.assertEqual((job.errors, len(job.pieces)), (0, 2))
+        passes = [(p.x, p.y, p.width, p.height, p.htables, p.vtables) for p in pass_jobs(job)]
+        self.assertEqual(passes, [(0, 0, 8, 2, [2], [5]), (0, 2, 8, 2, [1], [4])])
+        self.assertEqual(job_cycles(job), 36)
+        self.assertEqual(output_units(job), [(0, 0), (4, 0)])
+        top = predict_region(AV1, 8, 2, 1, 20, 36, 8, 2, 19, -7, 2, 5, False)
+        bottom = predict_region(AV1, 8, 2, 2, 20, 38, 8, 2, -37, 42, 1, 4, False)
+        self.assertEqual(predict_job(job), top + bottom)
+        rows = requests(job)
+        self.assertEqual(len(rows), 36)
+        self.assertEqual([row[3] for row in rows[::9]],
+                         [(20 + 1 - 3) >> 4, (24 + 1 - 3) >> 4, (20 - 3 - 3) >> 4,
+                          (24 - 3 - 3) >> 4])
+        self.assertEqual(rows[18][2], 38 + 2 - 3)
+
+    def test_geometry_bits_are_ignored(self):
+        plain = [Motion(mvx=19, mvy=-7, slot=1, hfilter=SHARP, vfilter=SMOOTH),
+                 Motion(mvx=-37, mvy=42, slot=2, hfilter=SMOOTH, vfilter=SHARP)]
+        for codes in ((0, 1), (1, 0)):
+            self.assertEqual(predict_job(self.job(*codes)), predict_job(self.job(*codes, motions=plain)))
+
+    def test_other_counts_and_sizes_fail_the_field_check(self):
+        three = [Motion(mvx=5, slot=1), Motion(mvx=9, slot=2), Motion(mvx=13, slot=3)]
+        for codes, count, motions in (((0, 1), 0, three[:1]), ((1, 0), 2, three),
+                                      ((0, 2), 1, three[:2]), ((1, 1), 1, three[:2])):
+            job = self.job(*codes, count=count, motions=motions)
+            self.assertEqual((job.errors, job.pieces), (ERROR_FIELD, []), codes)
+            self.assertEqual(job.centers[0].mvx, 5)
+        self.assertEqual(self.job(0, 1, plane=0).errors, ERROR_FIELD)
 
 
 if __name__ == "__main__":
