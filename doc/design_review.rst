@@ -7,6 +7,11 @@ and the testbench runs, model runs and run records that cover it. The
 testbench runs are those of the testbench's own documentation, and the model
 runs are the Murphi runs of Protocol models of cotillion_mc.
 
+Items R12 to R14 were found later, by reading the specification and the
+design against the AV1 Bitstream and Decoding Process Specification and the
+reset requirements. Each was confirmed by a testbench case that failed on
+the RTL of that time, as stated in the last column.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 30 19
@@ -127,3 +132,51 @@ runs are the Murphi runs of Protocol models of cotillion_mc.
        levels in stage 5 and the rest with the final add in stage 6.
      - bench obmc, vp9; run 009-placement-latest-rtl (setup met at SS with
        ideal clocks, worst paths in stage 10 and ref_fetch)
+   * - R12
+     - AV1 blends at most ``min(4, log2(E))`` inter neighbors on an edge of
+       ``E`` 4-sample luma units (section 7.11.3.10). A 32x32 luma block with
+       four 8-wide inter blocks above blends only the first three, but the
+       pipe blended all four. The same held for four 8-tall left neighbors
+       of a 32-high block and four 4-sample neighbors of a 16x16 chroma
+       block, and a neighbor beat past the limit with an illegal offset or
+       length raised ERROR bit 1.
+     - high
+     - The job queue uses the first ``min(4, log2(L / 4))`` beats of a luma
+       edge and ``min(4, log2(L / 2))`` of a chroma edge and ignores the
+       rest without a check, so the span of the fourth neighbor passes
+       unblended. The reference model does the same.
+     - bench obmc (32x32 and 16x32 luma, 16x16 chroma and 4x16 chroma with
+       four neighbors on an edge, 64x16 luma and 32x16 chroma with four
+       used, beats past the limit with illegal geometry); the run failed with
+       8 units differing, the first in the 32x32 block
+   * - R13
+     - Two 4x16 luma blocks side by side share a 4x8 chroma block, which AV1
+       predicts as two 2x8 pieces with the two blocks' motion vectors, and
+       two 16x4 blocks share an 8x4 chroma block of two 8x2 pieces. The
+       descriptor allowed pieces on 4x4 chroma only, so such a block could
+       not be predicted bit-exactly.
+     - high
+     - A pieces descriptor of 4x8 or 8x4 with a piece count of 1 is two
+       pieces (columns or rows ``2i`` and ``2i + 1``), each filtered by the
+       4-tap rule with its own size, and the output unit holds both 4x4
+       units until the second piece has arrived.
+     - bench pieces (eight 4x8 and 8x4 blocks with other motion and filters
+       for each piece and random geometry bits), bench errors (other piece
+       counts and sizes); the pieces run failed with 8 units differing
+   * - R14
+     - ``rst_n`` can fall at any time. Falling between clock edges in
+       mid-traffic, it dropped ``s_job_tready``, ``ref_req_valid``,
+       ``ref_rsp_credit`` and ``m_pred_tvalid`` at once through the
+       synchronizer's asynchronous clear. A register that samples one of
+       them, in the cache, in reconstruction or inside the block, could then
+       go metastable, and the two sides of a handshake could disagree. ``axil_rst_n`` did the
+       same to the AXI4-Lite ready and valid outputs and ``irq``.
+     - high
+     - Every port output changes only at a rising edge of its own clock. The
+       reset assertion is synchronized as well, and a port gate register in
+       each domain closes the ports at a clock edge, no later than the third
+       edge after the reset falls.
+     - bench core_reset and axil_reset (a reset falls between edges in
+       mid-traffic, and every change of these outputs is timed against the
+       last rising edge); both runs failed with the outputs falling 0.273 ns
+       after an edge
