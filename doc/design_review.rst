@@ -174,8 +174,8 @@ the RTL of that time, as stated in the last column.
      - high
      - Every port output changes only at a rising edge of its own clock. The
        reset assertion is synchronized as well, and a port gate register in
-       each domain closes the ports at a clock edge, no later than the third
-       edge after the reset falls.
+       each domain closes the ports at the third rising edge that sees the
+       reset low (the fourth when it falls close to an edge).
      - bench core_reset and axil_reset (a reset falls between edges in
        mid-traffic, and every change of these outputs is timed against the
        last rising edge); both runs failed with the outputs falling 0.273 ns
