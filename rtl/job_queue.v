@@ -324,6 +324,16 @@ module job_queue (
     wire        m_above_bad = m_misaligned || (m_length == 8'd0) || (m_end > {1'b0, d_width}) || ({1'b0, m_offset} < d_above_prev_end);
     wire        m_left_bad = m_misaligned || (m_length == 8'd0) || (m_end > {1'b0, d_height}) || ({1'b0, m_offset} < d_left_prev_end);
 
+    // neighbor limit of an edge, min(4, log2(L / 4)) for luma and min(4, log2(L / 2)) for chroma
+    // beats past it are read and ignored, so their geometry is not checked
+    wire        chroma_plane = (d_plane != 2'd0);
+    wire [2:0]  above_log = d_wcode + {2'd0, chroma_plane};
+    wire [2:0]  left_log = d_hcode + {2'd0, chroma_plane};
+    wire [2:0]  above_limit = (above_log > 3'd4) ? 3'd4 : above_log;
+    wire [2:0]  left_limit = (left_log > 3'd4) ? 3'd4 : left_log;
+    wire        m_above_used = (m_above_index < {2'd0, above_limit});
+    wire        m_left_used = (m_left_index < {2'd0, left_limit});
+
     wire        header_complete = header_pop && beat_last;
     wire        motion_complete = motion_pop && (beat_last || m_final);
 
@@ -410,12 +420,12 @@ module job_queue (
             d_received <= d_received + 5'd1;
             if (m_is_above) begin
                 d_above_prev_end <= m_end;
-                if (m_above_bad)
+                if (m_above_bad && m_above_used)
                     d_above_error <= 1'b1;
             end
             if (m_is_left) begin
                 d_left_prev_end <= m_end;
-                if (m_left_bad)
+                if (m_left_bad && m_left_used)
                     d_left_error <= 1'b1;
             end
             if ((beat_last && !m_final) || (m_final && !beat_last))
@@ -594,6 +604,8 @@ module job_queue (
     // 4x4, 4x8 and 8x4 chroma blend their left neighbors only, as AV1 does
     wire        above_dropped = !luma && ({1'b0, d_wcode} + {1'b0, d_hcode} <= 4'd1);
     wire [2:0]  above_count = above_dropped ? 3'd0 : d_above_count;
+    wire [2:0]  above_used = (above_count > above_limit) ? above_limit : above_count;
+    wire [2:0]  left_used = (d_left_count > left_limit) ? left_limit : d_left_count;
     wire [6:0]  quadrant_width = wide_block ? 7'd64 : d_width[6:0];
     wire [6:0]  quadrant_height = tall_block ? 7'd64 : d_height[6:0];
 
@@ -601,8 +613,8 @@ module job_queue (
     // the checks read the raw header, apart from plane and sizes
     wire        obmc_header_bad = d_codec || d_compound || d_pieces_raw || (luma && ((d_wcode == 3'd0) || (d_hcode == 3'd0))) ||
                                   (above_count > 3'd4) || (d_left_count > 3'd4);
-    wire        above_missing = (above_count != 3'd0) && (d_received < d_above_end);
-    wire        left_missing = (d_left_count != 3'd0) && (d_received < d_total);
+    wire        above_missing = (above_used != 3'd0) && (d_received < d_center_end + {2'd0, above_used});
+    wire        left_missing = (left_used != 3'd0) && (d_received < d_above_end + {2'd0, left_used});
     wire        beat_bad = (d_above_error && !above_dropped) || d_left_error;
     wire        obmc_error = d_obmc && (obmc_header_bad || beat_bad || above_missing || left_missing);
 
@@ -659,12 +671,12 @@ module job_queue (
     wire [8:0]  above_stop = (n_end[above_slot] < {1'b0, quadrant_col} + 9'd64) ? n_end[above_slot] : {1'b0, quadrant_col} + 9'd64;
     wire [8:0]  left_start = ({1'b0, n_offset[left_slot]} > {1'b0, quadrant_row}) ? {1'b0, n_offset[left_slot]} : {1'b0, quadrant_row};
     wire [8:0]  left_stop = (n_end[left_slot] < {1'b0, quadrant_row} + 9'd64) ? n_end[left_slot] : {1'b0, quadrant_row} + 9'd64;
-    wire        above_hit = ({1'b0, item} < above_count) && !quadrant_y && (above_start < above_stop);
-    wire        left_hit = ({1'b0, item} < d_left_count) && !quadrant_x && (left_start < left_stop);
+    wire        above_hit = ({1'b0, item} < above_used) && !quadrant_y && (above_start < above_stop);
+    wire        left_hit = ({1'b0, item} < left_used) && !quadrant_x && (left_start < left_stop);
 
     wire        last_quadrant = (quadrant_x == wide_block) && (quadrant_y == tall_block);
-    wire        above_items_done = (item == 2'd3) || ({1'b0, item} + 3'd1 >= above_count);
-    wire        left_items_done = (item == 2'd3) || ({1'b0, item} + 3'd1 >= d_left_count);
+    wire        above_items_done = (item == 2'd3) || ({1'b0, item} + 3'd1 >= above_used);
+    wire        left_items_done = (item == 2'd3) || ({1'b0, item} + 3'd1 >= left_used);
     wire        next_quadrant_x = wide_block ? !quadrant_x : 1'b0;
     wire        next_quadrant_y = (wide_block && !quadrant_x) ? quadrant_y : !quadrant_y;
 
