@@ -249,6 +249,7 @@ module cotillion_mc #(
     wire        out_piece_col;
     wire        out_piece_row;
     wire        out_piece_wide;
+    wire        out_piece_pair;
 
     job_queue u_job_queue (
         .clk(clk),
@@ -337,7 +338,8 @@ module cotillion_mc #(
         .out_piece(out_piece),
         .out_piece_col(out_piece_col),
         .out_piece_row(out_piece_row),
-        .out_piece_wide(out_piece_wide)
+        .out_piece_wide(out_piece_wide),
+        .out_piece_pair(out_piece_pair)
     );
 
     assign s_job_tready = job_tready_raw & core_reset_n;
@@ -732,6 +734,7 @@ module cotillion_mc #(
         .job_piece_col(out_piece_col),
         .job_piece_row(out_piece_row),
         .job_piece_wide(out_piece_wide),
+        .job_piece_pair(out_piece_pair),
         .reserve(reserve),
         .slot_available(slot_available),
         .m_pred_tvalid(pred_tvalid_raw),

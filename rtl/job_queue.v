@@ -97,7 +97,8 @@ module job_queue (
     output wire         out_piece,
     output wire         out_piece_col,
     output wire         out_piece_row,
-    output wire         out_piece_wide
+    output wire         out_piece_wide,
+    output wire         out_piece_pair
 );
 
     // job table entry layout
@@ -131,7 +132,9 @@ module job_queue (
     localparam F_LROW       = 217;
     localparam F_CLAIM      = 223;
     localparam F_READERS    = 239;
-    localparam ENTRY_W      = 243;
+    localparam F_PIECE_PAIR = 243;
+    localparam F_PIECE_WALK = 244;
+    localparam ENTRY_W      = 245;
 
     // motion layout inside an entry
     localparam M_COL    = 0;
@@ -233,6 +236,8 @@ module job_queue (
     reg  [2:0]  d_left_count;
     reg         d_pieces;
     reg         d_pieces_raw;
+    reg         d_pair;
+    reg         d_pair_rows;
     reg  [1:0]  d_piece_count;
     reg         d_obmc_enable;
     reg         d_field_error;
@@ -280,7 +285,11 @@ module job_queue (
     wire [4:0]  h_weight = h_weight_bad ? 5'd16 : h_weight_raw;
     wire        h_distance_bad = h_distance_raw && h_codec;
     wire        h_distance = h_distance_raw && !h_codec;
-    wire        h_pieces_bad = h_pieces_raw && ((h_plane == 2'd0) || h_codec || h_compound || (h_wcode != 3'd0) || (h_hcode != 3'd0));
+    // pieces of a 4x4 block, or two pieces of a 4x8 or 8x4 block
+    wire        h_quarter_size = (h_wcode == 3'd0) && (h_hcode == 3'd0);
+    wire        h_pair_size = ((h_wcode == 3'd0) && (h_hcode == 3'd1)) || ((h_wcode == 3'd1) && (h_hcode == 3'd0));
+    wire        h_pieces_size_ok = h_quarter_size || (h_pair_size && (h_piece_count == 2'd1));
+    wire        h_pieces_bad = h_pieces_raw && ((h_plane == 2'd0) || h_codec || h_compound || !h_pieces_size_ok);
     wire        h_pieces = h_pieces_raw && !h_pieces_bad;
     wire        h_field_error = h_plane_bad || h_wcode_bad || h_hcode_bad || h_weight_bad || h_distance_bad || h_pieces_bad;
 
@@ -391,6 +400,8 @@ module job_queue (
         d_left_count <= h_left_count;
         d_pieces <= h_pieces;
         d_pieces_raw <= h_pieces_raw;
+        d_pair <= h_pieces && h_pair_size;
+        d_pair_rows <= (h_wcode == 3'd1);
         d_piece_count <= h_piece_count;
         d_obmc_enable <= beat_obmc_enable;
         d_field_error <= h_field_error;
@@ -847,12 +858,24 @@ module job_queue (
                 sel_hit <= 1'b1;
                 sel_final <= (item == d_piece_count);
                 sel_kind <= KIND_CENTER;
-                sel_col <= {5'd0, c_piece[item][0], 1'b0};
-                sel_row <= {5'd0, c_piece[item][1], 1'b0};
-                sel_width <= c_piece[item][2] ? 7'd4 : 7'd2;
-                sel_height <= c_piece[item][3] ? 7'd4 : 7'd2;
-                sel_narrow_w <= 1'b1;
-                sel_narrow_h <= 1'b1;
+                if (d_pair) begin
+                    // fixed halves across the short side, whatever the beat says
+                    sel_col <= d_pair_rows ? 7'd0 : {5'd0, item[0], 1'b0};
+                    sel_row <= d_pair_rows ? {5'd0, item[0], 1'b0} : 7'd0;
+                    sel_width <= d_pair_rows ? 7'd8 : 7'd2;
+                    sel_height <= d_pair_rows ? 7'd2 : 7'd8;
+                    sel_narrow_w <= !d_pair_rows;
+                    sel_narrow_h <= d_pair_rows;
+                    sel_piece <= d_pair_rows ? {1'b1, item[0], 1'b0} : {2'b00, item[0]};
+                end else begin
+                    sel_col <= {5'd0, c_piece[item][0], 1'b0};
+                    sel_row <= {5'd0, c_piece[item][1], 1'b0};
+                    sel_width <= c_piece[item][2] ? 7'd4 : 7'd2;
+                    sel_height <= c_piece[item][3] ? 7'd4 : 7'd2;
+                    sel_narrow_w <= 1'b1;
+                    sel_narrow_h <= 1'b1;
+                    sel_piece <= c_piece[item][2:0];
+                end
                 sel_base_col0 <= c_base_col[item];
                 sel_base_row0 <= c_base_row[item];
                 sel_hphase0 <= c_hphase[item];
@@ -860,7 +883,6 @@ module job_queue (
                 sel_slot0 <= c_slot[item];
                 sel_hfilter0 <= c_hfilter[item];
                 sel_vfilter0 <= c_vfilter[item];
-                sel_piece <= c_piece[item][2:0];
             end
         endcase
     end
@@ -1018,6 +1040,9 @@ module job_queue (
     assign new_entry[F_LROW +: 6] = sel_row[5:0];
     assign new_entry[F_CLAIM +: 16] = claim_physical;
     assign new_entry[F_READERS +: 4] = neighbor_left ? left_readers : above_readers;
+    assign new_entry[F_PIECE_PAIR] = d_pair;
+    // the last piece of a 4x8 block completes a unit every four rows, as a plain strip does
+    assign new_entry[F_PIECE_WALK] = d_pieces && !(d_pair && !d_pair_rows && sel_final);
 
     // job table
     wire [ENTRY_W-1:0] entry [0:7];
@@ -1062,14 +1087,14 @@ module job_queue (
     assign request_walk_height = entry[request_walk_index][F_HEIGHT +: 7];
     assign request_walk_compound = entry[request_walk_index][F_COMPOUND];
     assign request_walk_center = (entry[request_walk_index][F_KIND +: 2] == KIND_CENTER);
-    assign request_walk_piece = entry[request_walk_index][F_PIECE];
+    assign request_walk_piece = entry[request_walk_index][F_PIECE_WALK];
     assign request_walk_desc_last = entry[request_walk_index][F_DESC_LAST];
 
     assign data_walk_width = entry[data_walk_index][F_WIDTH +: 7];
     assign data_walk_height = entry[data_walk_index][F_HEIGHT +: 7];
     assign data_walk_compound = entry[data_walk_index][F_COMPOUND];
     assign data_walk_center = (entry[data_walk_index][F_KIND +: 2] == KIND_CENTER);
-    assign data_walk_piece = entry[data_walk_index][F_PIECE];
+    assign data_walk_piece = entry[data_walk_index][F_PIECE_WALK];
     assign data_walk_desc_last = entry[data_walk_index][F_DESC_LAST];
 
     assign address_column = address_pass ? entry[address_index][F_MOTION1 + M_COL +: 15] : entry[address_index][F_MOTION0 + M_COL +: 15];
@@ -1127,5 +1152,6 @@ module job_queue (
     assign out_piece_col = entry[out_index][F_PIECE_COL];
     assign out_piece_row = entry[out_index][F_PIECE_ROW];
     assign out_piece_wide = entry[out_index][F_PIECE_WIDE];
+    assign out_piece_pair = entry[out_index][F_PIECE_PAIR];
 
 endmodule

@@ -16,6 +16,7 @@ module pred_out #(
     input  wire               job_piece_col,
     input  wire               job_piece_row,
     input  wire               job_piece_wide,
+    input  wire               job_piece_pair,
 
     input  wire               reserve,
     output reg                slot_available,
@@ -56,6 +57,11 @@ module pred_out #(
     end
 
     wire push = row_valid && row_push;
+
+    // a two-piece block turns to its other unit after the last row that a strip gives this one
+    wire pair_turn = row_valid && job_piece_pair && (row_index == (job_piece_wide ? 2'd1 : 2'd3));
+
+    reg  [159:0] held_q;
     wire unit_clk;
 
     clock_gate u_unit_gate (
@@ -67,10 +73,31 @@ module pred_out #(
 
     // cleared after each push, so pieces that leave samples uncovered give zeros
     always @(posedge unit_clk) begin
-        if (reset || push)
+        if (reset)
+            unit_q <= 160'd0;
+        else if (pair_turn)
+            unit_q <= held_q;
+        else if (push)
             unit_q <= 160'd0;
         else
             unit_q <= unit_next;
+    end
+
+    // other unit of a two-piece block
+    wire held_clk;
+
+    clock_gate u_held_gate (
+        .clk(clk),
+        .enable(pair_turn | reset),
+        .test_enable(test_mode),
+        .gated_clk(held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        if (reset || push)
+            held_q <= 160'd0;
+        else
+            held_q <= unit_next;
     end
 
     // output FIFO: a head register that drives the port, and DEPTH - 1 entries behind it
