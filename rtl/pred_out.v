@@ -27,7 +27,7 @@ module pred_out #(
     output wire [31:0]        m_pred_tuser,
     output wire               m_pred_tlast,
 
-    output wire               unit_sent,
+    output reg                unit_sent,
     output wire               busy
 );
 
@@ -100,7 +100,7 @@ module pred_out #(
             held_q <= unit_next;
     end
 
-    // output FIFO: a head register that drives the port, and DEPTH - 1 entries behind it
+    // output FIFO: entries written in push order, and a head register that drives the port
     localparam STORE = DEPTH - 1;
 
     wire [159:0]  store_data [0:STORE-1];
@@ -115,12 +115,7 @@ module pred_out #(
     reg  [31:0]   head_tag;
     reg           head_last;
 
-    wire pop = head_valid && m_pred_tready;
-    wire stored_any = (stored != 0);
-    wire head_take_new = push && (!head_valid || (pop && !stored_any));
-    wire head_take_stored = pop && stored_any;
-    wire store_new = push && !head_take_new;
-
+    // every push writes an entry, so no entry's clock gate waits for m_pred_tready
     genvar e;
 
     generate
@@ -129,7 +124,7 @@ module pred_out #(
 
             clock_gate u_entry_gate (
                 .clk(clk),
-                .enable(store_new && (write_pointer == e)),
+                .enable(push && (write_pointer == e)),
                 .test_enable(test_mode),
                 .gated_clk(entry_clk)
             );
@@ -150,24 +145,22 @@ module pred_out #(
         end
     endgenerate
 
-    wire head_clk;
+    // head load, from the oldest entry or straight from the push when none is waiting
+    // a unit that goes straight to the head still wrote its entry, which the read pointer then skips
+    wire          stored_any = (stored != 0);
+    wire          head_source = stored_any || push;
+    wire          pop = head_valid && m_pred_tready;
+    wire          head_take = head_source && (!head_valid || m_pred_tready);
+    wire [159:0]  source_data = stored_any ? store_data[read_pointer] : unit_next;
+    wire [31:0]   source_tag = stored_any ? store_tag[read_pointer] : job_tag;
+    wire          source_last = stored_any ? store_last[read_pointer] : row_last;
 
-    clock_gate u_head_gate (
-        .clk(clk),
-        .enable(head_take_new | head_take_stored),
-        .test_enable(test_mode),
-        .gated_clk(head_clk)
-    );
-
-    always @(posedge head_clk) begin
-        if (head_take_stored) begin
-            head_data <= store_data[read_pointer];
-            head_tag <= store_tag[read_pointer];
-            head_last <= store_last[read_pointer];
-        end else begin
-            head_data <= unit_next;
-            head_tag <= job_tag;
-            head_last <= row_last;
+    // the head holds through a multiplexer, not a clock gate, because m_pred_tready comes too late for a gate's early clock
+    always @(posedge clk) begin
+        if (head_take) begin
+            head_data <= source_data;
+            head_tag <= source_tag;
+            head_last <= source_last;
         end
     end
 
@@ -181,46 +174,34 @@ module pred_out #(
     wire        available_down = (reserved_down < DEPTH);
     wire        available_same = (reserved < DEPTH);
 
-    wire pointer_clk;
-
-    clock_gate u_pointer_gate (
-        .clk(clk),
-        .enable(push | pop | reserve | reset),
-        .test_enable(test_mode),
-        .gated_clk(pointer_clk)
-    );
-
-    always @(posedge pointer_clk) begin
+    // pointers and counts are ungated for the same reason as the head
+    always @(posedge clk) begin
         if (reset) begin
             write_pointer <= {PW{1'b0}};
             read_pointer <= {PW{1'b0}};
             stored <= {(PW+1){1'b0}};
             reserved <= {(PW+1){1'b0}};
             head_valid <= 1'b0;
-        end else begin
-            if (store_new)
-                write_pointer <= (write_pointer == STORE - 1) ? {PW{1'b0}} : write_pointer + 1'b1;
-            if (head_take_stored)
-                read_pointer <= (read_pointer == STORE - 1) ? {PW{1'b0}} : read_pointer + 1'b1;
-            stored <= stored + {{PW{1'b0}}, store_new} - {{PW{1'b0}}, head_take_stored};
-            reserved <= reserved_next;
-            head_valid <= head_take_new || head_take_stored || (head_valid && !pop);
-        end
-    end
-
-    // reservation flag for the request walker
-    always @(posedge clk) begin
-        if (reset)
             slot_available <= 1'b0;
-        else
+            unit_sent <= 1'b0;
+        end else begin
+            if (push)
+                write_pointer <= (write_pointer == STORE - 1) ? {PW{1'b0}} : write_pointer + 1'b1;
+            if (head_take)
+                read_pointer <= (read_pointer == STORE - 1) ? {PW{1'b0}} : read_pointer + 1'b1;
+            stored <= stored + {{PW{1'b0}}, push} - {{PW{1'b0}}, head_take};
+            reserved <= reserved_next;
+            head_valid <= head_take || (head_valid && !m_pred_tready);
             slot_available <= reserve_only ? available_up : (pop_only ? available_down : available_same);
+            unit_sent <= pop;
+        end
     end
 
     assign m_pred_tvalid = head_valid;
     assign m_pred_tdata = head_data;
     assign m_pred_tuser = head_tag;
     assign m_pred_tlast = head_last;
-    assign unit_sent = pop;
-    assign busy = head_valid || stored_any;
+    // busy until the unit count has taken the last unit
+    assign busy = head_valid || stored_any || unit_sent;
 
 endmodule
