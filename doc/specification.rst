@@ -84,8 +84,9 @@ Pipeline units
      - above blend, then left blend, with the AV1 overlap masks
    * - output
      - pred_out
-     - 4x4 unit assembly, holding a unit across chroma pieces, output FIFO
-       with a head register, slot reservations, AXI4-Stream master
+     - 4x4 unit assembly, holding up to two units across chroma pieces,
+       output FIFO with a head register, slot reservations, AXI4-Stream
+       master
    * - registers
      - csr
      - AXI4-Lite slave, configuration, status, error and interrupt
@@ -185,6 +186,12 @@ Neighbor limit
    the fourth neighbor's span is then left unblended. A count above 4 is
    still ERROR bit 1.
 
+   A beat past the limit makes no neighbor job and takes no park span, so
+   no center unit carries a blend enable for it. Where a packet ends early,
+   only the missing beats up to the limit count as neighbors of length 0
+   for ERROR bit 1, so a packet that lacks only ignored beats raises ERROR
+   bit 2 alone and keeps its overlap.
+
 Overlap depths
    For a block of width ``W`` and height ``H`` (the whole block), the above
    depth is ``d_a = min(H / 2, 32)`` for luma and ``min(H / 2, 16)`` for
@@ -225,12 +232,22 @@ Pieces
    covers columns ``[2i, 2i + 2)`` and all 8 rows; piece ``i`` of an 8x4 job
    covers rows ``[2i, 2i + 2)`` and all 8 columns. The piece beats' geometry
    bits are ignored for these two sizes. A 2x8 piece runs as one strip of
-   15 rows with two lanes, and an 8x2 piece as two strips of 9 rows. Each
-   piece writes part of both 4x4 units of the block, so pred_out holds two
-   units until the second piece has arrived, and sends them in raster
-   order. The filters follow the 4-tap rule with the piece's size: a 2x8
-   piece takes the 4-tap table horizontally and the normal one vertically,
-   and an 8x2 piece the reverse.
+   15 rows with two lanes, and an 8x2 piece as two strips of 9 rows. The
+   filters follow the 4-tap rule with the piece's size: a 2x8 piece takes
+   the 4-tap table horizontally and the normal one vertically, and an 8x2
+   piece the reverse.
+
+   Each piece writes part of both 4x4 units of the block, so pred_out
+   assembles one unit and keeps the other in a holding register, and swaps
+   the two after the last row that a strip gives the unit being assembled
+   (output rows 3 and 7 of a 2x8 piece, the second row of each strip of an
+   8x2 piece). A unit is complete when the second piece writes its last
+   rows. For a 4x8 block these are strip rows 10 (the unit at row 0) and
+   14 (the unit at row 4) of the second piece, and for an 8x4 block the
+   last row of its first strip (the unit at column 0) and of its second
+   strip (the unit at column 4). Each unit is pushed into the output FIFO
+   on that row, so the two leave in raster order, and the request walker
+   reserves their slots when the same rows enter the request queue.
 
 4-tap rule
    In AV1 the horizontal filter of a job is replaced by the 4-tap regular
@@ -305,8 +322,8 @@ OBMC blend
    ``a`` unchanged, so no clip follows the blend.
 
 Bypass
-   VP9 blocks, AV1 blocks without OBMC and spans that no neighbor beat
-   covers pass the blend lanes with a mask of 64. They take the same four
+   VP9 blocks, AV1 blocks without OBMC and spans that no used neighbor
+   beat covers pass the blend lanes with a mask of 64. They take the same four
    cycles as a blended row.
 
 The ranges below set the widths inside the lanes at 10 bits. The worst case
@@ -647,7 +664,7 @@ stops at it until all of them are free. The reader count is set at expansion
 to the number of center strips that read the span, and it is decremented as
 the last row of each of those strips makes its park read. Each center job
 carries a blend enable for each span it overlaps, so spans under intra
-neighbors or past the four-neighbor limit pass unblended. A center row that
+neighbors or past the neighbor limit pass unblended. A center row that
 reads an enabled span that is neither ready nor reading sets ERROR bit 3.
 
 Results leave the array in job order, and every strip starts with seven
@@ -711,6 +728,19 @@ latencies, which is not kept as a run, showed no reservation stall up to a
 latency of 50 and a stall at 52.
 
 An entry holds the 160 sample bits, the 32-bit tag and ``m_pred_tlast``.
+Every pushed unit is written to the entry at the write pointer, which only
+a push moves, and entries are never shifted. The head register loads from
+the entry at the read pointer, or straight from the push when no entry is
+waiting, and in that case the read pointer passes over the entry just
+written. The entries' clock gates are therefore enabled by the push alone.
+
+``m_pred_tready`` arrives 400 ps after the mean clock edge, and a clock
+gate's own clock pin is reached 150 to 300 ps ahead of its registers, so a
+gate enable that depends on the port cannot meet setup. The head register,
+the pointers and the fill and reservation counts are not clock-gated and
+hold their value through a multiplexer, so ``m_pred_tready`` ends at flop D
+pins. For the same reason the count of sent units reaches csr through a
+register, and UNIT_COUNT advances one cycle after the unit is accepted.
 
 Clocks, resets and modes
 ------------------------
@@ -810,7 +840,9 @@ the group has a reset, the gate's enable is ORed with it, because a
 synchronous reset acts only on a clock edge that the gate lets through.
 Groups of four bits or fewer, such as pointers and state registers, hold
 their value through a multiplexer instead, because an ICG costs more than it
-saves there. This departs from gating every register group.
+saves there. The output FIFO's head register, pointers and counts do the
+same, because ``m_pred_tready`` comes too late for a clock gate (see Flow
+control and output FIFO). This departs from gating every register group.
 
 Errors
 ------
