@@ -488,18 +488,12 @@ module ref_fetch #(
     wire       label_end = (label_k == label_last_row);
     wire       label_take = strip_valid && (!label_valid || (word_accept && label_end));
     wire       label_step = word_accept && !label_end;
-    wire       label_clk;
 
     assign data_pop = label_take;
 
-    clock_gate u_label_gate (
-        .clk(clk),
-        .enable(label_take | word_accept | reset),
-        .test_enable(test_mode),
-        .gated_clk(label_clk)
-    );
-
-    always @(posedge label_clk) begin
+    // The label registers hold through multiplexers rather than a clock gate, because word_accept
+    // comes from ref_rsp_valid late in the cycle and a gate's clock arrives ahead of its registers.
+    always @(posedge clk) begin
         if (reset) begin
             label_valid <= 1'b0;
             label_k <= 5'd0;
@@ -519,7 +513,7 @@ module ref_fetch #(
             label_desc_last <= strip_desc_last;
         end else if (label_step) begin
             label_k <= label_k + 5'd1;
-        end else begin
+        end else if (word_accept) begin
             label_valid <= 1'b0;
         end
     end
