@@ -366,7 +366,8 @@ Piece beats are not checked for geometry. A sample of a pieces unit that no
 piece covers is 0, and where pieces overlap the later beat wins. On a 4x8 or
 8x4 pieces block the geometry bits are ignored: piece ``i`` covers columns
 ``[2i, 2i + 2)`` of a 4x8 block or rows ``[2i, 2i + 2)`` of an 8x4 block,
-and the two units are sent in raster order once both pieces have arrived.
+and the two units are sent in raster order, each once the second piece has
+written it.
 
 A chroma block of an OBMC luma block of at least 8x8 can be 4x4, 4x8 or 8x4.
 Such a block is blended with its left neighbors only, with an overlap two
@@ -434,8 +435,9 @@ job's tag, and ``m_pred_tlast`` marks the last unit of the job.
 The units of a job leave in this order: 64x64 quadrants in raster order;
 within a quadrant, prediction units of at most 16x16 in raster order; within
 a prediction unit, strips of four columns from left to right; within a strip,
-4x4 units from top to bottom. A block of pieces gives one unit. Jobs leave in
-the order that their descriptors arrived.
+4x4 units from top to bottom. A 4x4 block of pieces gives one unit, and a 4x8
+or 8x4 block of pieces two. Jobs leave in the order that their descriptors
+arrived.
 
 AXI4-Lite registers
 -------------------
