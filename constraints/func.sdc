@@ -36,13 +36,14 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # resets
 set core_period [get_property [get_clocks clk] period]
 set axil_period [get_property [get_clocks axil_clk] period]
-# rst_n is asserted asynchronously and released through reset_sync, so it is bounded to one clk period
+# rst_n is asynchronous at the pin and passes a two-flop synchronizer on both edges, so it is
+# bounded to one clk period
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# an asynchronous assertion has no hold requirement
+# an asynchronous input has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 # axil_rst_n likewise, bounded to one axil_clk period
 set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_rst_n]
-# an asynchronous assertion has no hold requirement
+# an asynchronous input has no hold requirement
 set_false_path -hold -from [get_ports axil_rst_n]
 
 # reference cache

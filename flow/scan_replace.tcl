@@ -11,8 +11,8 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Every DFFHQN becomes the SDFH of its size and Vt, which keeps D, CLK and QN. A DFFHQ (Q output) gets
-# an inverter after its SDFH. The reset synchronizers' flops have an asynchronous clear and no scan
-# twin, so they are left as they are.
+# an inverter after its SDFH. The reset synchronizers' flops stay off the chains, since their
+# first stage may feed nothing but the second, and in test mode the reset pin bypasses them anyway.
 set swapped 0
 set inverted 0
 foreach inst [$block getInsts] {
@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^DFF([HL])Q(N?)(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> edge negated size vt]} {
         continue
     }
+    if {[string match *_reset_sync/* [$inst getName]]} continue
     set scan_master [$db findMaster SDF${edge}${size}_ASAP7_75t_$vt]
     if {$scan_master eq "NULL"} {
         utl::error FLW 50 "no scan flop for $master_name"
