@@ -75,10 +75,12 @@ the RTL of that time, as stated in the last column.
      - high
      - The integration requires rst_n to empty this pipe's request queue and
        return path in the cache and restore its 8 credits.
-       ``ref_req_valid``, ``ref_rsp_credit`` and ``s_job_tready`` are gated by
-       the asynchronously asserted reset.
-     - bench core_reset; Murphi credit_link, with credit_link_early_release
-       and credit_link_ungated_credit caught
+       The cache takes no request and ignores ``ref_rsp_credit`` while rst_n
+       is low. ``ref_req_valid``, ``ref_rsp_credit`` and ``s_job_tready`` are
+       gated by a clocked port-gate register that closes before the units
+       enter reset and opens after they leave it.
+     - bench core_reset; Murphi credit_link, with credit_link_early_release,
+       credit_link_ports_before_tree and credit_link_credit_in_reset caught
    * - R7
      - Registers behind clock gates missed the synchronous reset. With
        ``m_pred_tready`` low during reset, the output FIFO's pointers kept
