@@ -1124,6 +1124,41 @@ rotation stages hang on one branch of the tree. Their paths are short in
 logic and long in wire, and a common branch keeps their skew low enough that
 they need no hold buffers. Hold buffers must stay under 8% of cell area.
 
+A clock gate's clock pin arrives ahead of its registers by the depth of the
+subtree below it, and its enable loses that time. Before the tree is built,
+every gate with more than 32 registers is therefore copied once for each
+group of at most 32, split by halving along the group's longer side, and
+each copy is placed at its group's centre. The SRAM clock pins are taken off
+the net before the tree is built and then hung on the ungated tree net whose
+arrival comes closest to the target, first by the net driver's arrival and
+then again with the wire to the pin counted. The AXI4-Lite root is
+lengthened by buffers until its registers' mean arrival lies within half a
+buffer of the core tree's mean at SS.
+
+The tree is checked against the targets below after the tree, at global
+route and on the final database (checks/clock_tree.tcl). The insertion and
+skew bounds are not derived. They hold the tree near what the flow reached
+in run 013-clock-gate-split (575 ps mean, 141 ps skew), so that a change in
+the flow that lengthens the tree shows. The period budget's 10 ps of derate
+assumes about 100 ps of uncommon branch, which this tree exceeds, and the
+excess comes out of the logic budget and is repaired there. The lead window
+keeps the SRAM write hold margin and the read path derived under Period
+budget within about 30 ps of their planned values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - latest register clock arrival on clk, SS
+     - at most 600 ps
+   * - register skew on clk and on axil_clk, SS
+     - at most 150 ps
+   * - axil_clk mean arrival against clk, SS and FF
+     - within 25 ps
+   * - SRAM clock pin ahead of the mean of its driving registers, SS and FF
+     - 30 to 90 ps
+
 Ports
 -----
 

@@ -172,6 +172,7 @@ dict for {pin corners} [dict get $latencies clk] {
 }
 set sram_lead 60e-12
 set reach [expr {40 * $dbu}]
+set sram_targets {}
 set arrivals {}
 foreach net $ungated { dict set arrivals $net [net_arrival $net] }
 foreach iterm $sram_clock_pins {
@@ -198,8 +199,47 @@ foreach iterm $sram_clock_pins {
     }
     lassign $best net arrival
     $iterm connect $net
+    dict set sram_targets $name [list $target $x $y]
     puts [format "%s: %d drivers, mean %.1f ps, hung on %s at %.1f ps, %.1f um away" $name [llength $times] \
         [expr {$mean * 1e12}] [$net getName] [expr {$arrival * 1e12}] [expr {[net_distance $net $x $y] / double($dbu)}]]
+}
+
+# second choice
+# The first choice sees only the arrival at the tap net's driver, and the wire and pin behind it
+# add 20 to 60 ps. Each pin is therefore timed with all six hung, and a pin more than 10 ps off
+# its target moves to the net whose driver arrival plus that same wire delay comes closest.
+foreach pass {1 2 3} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moves {}
+    foreach iterm $sram_clock_pins {
+        set name [[$iterm getInst] getName]
+        lassign [dict get $sram_targets $name] target x y
+        set net [$iterm getNet]
+        set pin [get_pins [escape_name $name]/clk]
+        set pin_arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk SS]
+        set wire [expr {$pin_arrival - [net_arrival $net]}]
+        puts [format "pass %d: %s at %.1f ps against %.1f ps on %s" $pass $name [expr {$pin_arrival * 1e12}] \
+            [expr {$target * 1e12}] [$net getName]]
+        if {abs($pin_arrival - $target) <= 10e-12} continue
+        set best ""
+        foreach limit [list $reach [expr {2 * $reach}]] {
+            foreach candidate $ungated {
+                if {[net_distance $candidate $x $y] > $limit} continue
+                set predicted [expr {[net_arrival $candidate] + $wire}]
+                if {$best eq "" || abs($predicted - $target) < abs([lindex $best 1] - $target)} {
+                    set best [list $candidate $predicted]
+                }
+            }
+            if {$best ne ""} break
+        }
+        if {$best ne "" && [lindex $best 0] ne $net} { lappend moves $iterm [lindex $best 0] }
+    }
+    foreach {iterm net} $moves {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    if {![llength $moves]} break
 }
 
 # AXI4-Lite tree latency
