@@ -5,6 +5,7 @@ set limits [dict create \
     skew_ps [expr {[info exists ::env(SKEW_MAX_PS)] ? $::env(SKEW_MAX_PS) : 150.0}] \
     balance_ps [expr {[info exists ::env(BALANCE_MAX_PS)] ? $::env(BALANCE_MAX_PS) : 25.0}] \
     lead_min_ps [expr {[info exists ::env(SRAM_LEAD_MIN_PS)] ? $::env(SRAM_LEAD_MIN_PS) : 30.0}] \
+    lead_min_fast_ps [expr {[info exists ::env(SRAM_LEAD_MIN_FAST_PS)] ? $::env(SRAM_LEAD_MIN_FAST_PS) : 0.0}] \
     lead_max_ps [expr {[info exists ::env(SRAM_LEAD_MAX_PS)] ? $::env(SRAM_LEAD_MAX_PS) : 90.0}]]
 set failures 0
 
@@ -108,9 +109,11 @@ foreach inst $srams {
         }
         set mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
         set lead [expr {($mean - [dict get $arrival clk $corner]) * 1e12}]
-        verdict [expr {$lead >= [dict get $limits lead_min_ps] && $lead <= [dict get $limits lead_max_ps]}] \
+        # the read path needs the lead at SS, and the write hold margin bounds it at both corners
+        set low [dict get $limits [expr {$corner eq "SS" ? "lead_min_ps" : "lead_min_fast_ps"}]]
+        verdict [expr {$lead >= $low && $lead <= [dict get $limits lead_max_ps]}] \
             sram_lead_$corner [format "%s %.1f ps early" [lindex [split $name /] 1] $lead] \
-            [format "%.0f to %.0f ps early" [dict get $limits lead_min_ps] [dict get $limits lead_max_ps]]
+            [format "%.0f to %.0f ps early" $low [dict get $limits lead_max_ps]]
     }
 }
 

@@ -1156,8 +1156,10 @@ budget within about 30 ps of their planned values.
      - at most 150 ps
    * - axil_clk mean arrival against clk, SS and FF
      - within 25 ps
-   * - SRAM clock pin ahead of the mean of its driving registers, SS and FF
+   * - SRAM clock pin ahead of the mean of its driving registers, SS
      - 30 to 90 ps
+   * - the same at FF, where every delay of the tree is about half
+     - 0 to 90 ps
 
 Ports
 -----

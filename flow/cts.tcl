@@ -244,7 +244,8 @@ foreach pass {1 2 3} {
 
 # AXI4-Lite tree latency
 # The tree builder balances each clock on its own, so the AXI4-Lite tree is lengthened at its root
-# until its registers' mean arrival meets the core tree's.
+# until its registers' mean arrival meets the core tree's. The buffers are LVT like the tree's, so
+# that the two trees keep their balance at FF.
 proc mean_latency {latencies clock} {
     set times {}
     dict for {pin corners} [dict get $latencies $clock] { lappend times [dict get $corners SS] }
@@ -273,7 +274,7 @@ while {$delay_buffers < 60} {
     set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$probe vertices] 0] rise] axil_clk SS] + $offset}]
     if {$previous ne ""} { set step [expr {$arrival - $previous}] }
     if {$core_mean - $arrival < $step / 2} break
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net axil_clk \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net axil_clk \
         -location [list [expr {[lindex $root_location 0] / double($dbu)}] [expr {[lindex $root_location 1] / double($dbu)}]] \
         -buffer_name axil_clk_delay -net_name axil_clk_delayed
     incr delay_buffers
