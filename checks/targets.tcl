@@ -82,6 +82,15 @@ verdict [expr {$ratio >= 1.0 && $ratio <= 1.3}] outline \
     [format "%.3f:1 (%.2f x %.2f um)" $ratio [expr {[$die dx] / double([$block getDbUnitsPerMicron])}] \
         [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]] "1:1 to 1.3:1, wider"
 
+# frozen outline
+# The die was fixed at RTL freeze; an RTL change that moves the floorplan's computed outline fails here.
+set frozen_width [expr {[info exists ::env(FROZEN_DIE)] ? [lindex $::env(FROZEN_DIE) 0] : 219.024}]
+set frozen_height [expr {[info exists ::env(FROZEN_DIE)] ? [lindex $::env(FROZEN_DIE) 1] : 187.920}]
+set width [expr {[$die dx] / double([$block getDbUnitsPerMicron])}]
+set height [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]
+verdict [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] frozen_outline \
+    [format "%.3f x %.3f um" $width $height] [format "%.3f x %.3f um" $frozen_width $frozen_height]
+
 # utilization
 # The target is the starting figure, so it is taken from the floorplan database. The figure of this
 # database is given beside it, since scan, buffering and the clock tree raise it.
