@@ -1060,7 +1060,10 @@ The SRAMs stand upright in two pair columns in the south-east corner. In each
 pair the above bank is mirrored (MY) with its pins on the east side, the left
 bank is unrotated (R0) with its pins on the west side, and the two face a
 shared channel of about 15 um where park_ctrl's bank registers sit. The luma
-pair is 84 um tall, and the Cb pair sits on the Cr pair in the other column.
+pair is 84 um tall, and the Cb pair stands 2.16 um (8 rows) above the Cr pair
+in the other column. The gap is needed because the banks' first and last
+pins lie within 0.05 um of their edges, and with the banks abutted the router
+could not reach them without breaking M4 spacing to the other bank.
 
 Pins
 ~~~~

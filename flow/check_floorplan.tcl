@@ -206,7 +206,7 @@ verdict [expr {![llength $misplaced]}] pin_sides \
 
 # park banks
 # Two pair columns in the south-east corner, each pair facing a channel of about 15 um: the above
-# bank mirrored (MY) to the west of it and the left bank (R0) to the east, Cb standing on Cr.
+# bank mirrored (MY) to the west of it and the left bank (R0) to the east, Cb above Cr.
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp {u_park_(y|cb|cr)_(above|left)} [$inst getName] -> plane side]} {

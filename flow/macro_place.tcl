@@ -20,6 +20,9 @@ if {[array size bank] != 6} {
 # east. In each pair the above bank is mirrored so that both pin edges face the channel between them.
 set channel 15.0
 set pair_gap 2.16
+# Cb stands 8 rows above Cr. Their first and last pins lie within 0.05 um of the banks' edges, and
+# with the banks abutted a wire to one of them breaks M4 spacing to the other bank's obstruction.
+set stack_gap 2.16
 set bank_width [expr {[[$bank(y,above) getMaster] getWidth] / double($dbu)}]
 set chroma_height [expr {[[$bank(cr,above) getMaster] getHeight] / double($dbu)}]
 proc snap_down {value step} {
@@ -28,7 +31,7 @@ proc snap_down {value step} {
 set base_y [expr {[$core yMin] / double($dbu)}]
 set left_x [snap_down [expr {[$core xMax] / double($dbu) - $bank_width}] $site_width]
 set above_x [snap_down [expr {$left_x - $channel - $bank_width}] $site_width]
-foreach {plane y} [list cr $base_y cb [expr {$base_y + $chroma_height}]] {
+foreach {plane y} [list cr $base_y cb [expr {$base_y + $chroma_height + $stack_gap}]] {
     place_macro -macro_name [$bank($plane,left) getName] -location [list $left_x $y] -orientation R0
     place_macro -macro_name [$bank($plane,above) getName] -location [list $above_x $y] -orientation MY
 }
