@@ -477,6 +477,10 @@ def case_errors():
     with_neighbors(header(0, 16, 16, x=32, y=32), [(8, 16)], [(0, 16)])
     with_neighbors(header(0, 32, 32, x=32, y=32), [(0, 16), (8, 16)], [(0, 32)])
 
+    # odd offsets, aligned but for bit 0
+    with_neighbors(header(0, 16, 16, x=32, y=32), [(1, 8)], [(0, 16)])
+    with_neighbors(header(0, 16, 16, plane=CR, x=32, y=32), [(0, 8)], [(0, 4), (5, 4)])
+
     # two bits from one descriptor
     with_neighbors(header(0, 16, 16, codec=VP9, x=48, y=48, compound=1, distance=1),
                    [(0, 16)], [], centers=2)

@@ -189,8 +189,19 @@ class Descriptors(unittest.TestCase):
         faulty = [job.errors for job in jobs[0::2]]
         good = [job.errors for job in jobs[1::2]]
         self.assertEqual(good, [0] * len(good))
-        self.assertEqual(faulty, [ERROR_FIELD] * 12 + [ERROR_OBMC] * 10
+        self.assertEqual(faulty, [ERROR_FIELD] * 12 + [ERROR_OBMC] * 12
                          + [ERROR_FIELD | ERROR_OBMC] + [ERROR_LENGTH] * 2)
+
+    def test_odd_offsets_fail_on_bit_0_alone(self):
+        descriptors = split_packets(gen_cases.case_errors())[0::2][22:24]
+        for descriptor in descriptors:
+            self.assertEqual(resolve(descriptor).errors, ERROR_OBMC)
+            odd = [m for m in descriptor.motions if m.offset % 2]
+            self.assertEqual(len(odd), 1)
+            odd[0].offset -= 1
+            job = resolve(descriptor)
+            self.assertEqual(job.errors, 0)
+            self.assertTrue(job.overlap)
 
     def test_length_errors(self):
         jobs = [resolve(d) for d in split_packets(gen_cases.case_errors())]
