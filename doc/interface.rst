@@ -486,7 +486,9 @@ effect, and such a read returns 0.
      - RW
      - 0
      - axil_clk
-     - bits 3:0 enable the matching ERROR bits onto ``irq``
+     - bits 3:0 enable the matching ERROR bits onto ``irq``; ``irq`` takes
+       the effect of a write to ERROR or IRQ_ENABLE at the ``axil_clk`` edge
+       after the write is accepted
    * - 0x014
      - JOB_COUNT
      - RO
@@ -585,5 +587,6 @@ changes only at a rising edge of its clock, during a reset too.
    * - ``axil_rst_n`` released
      - the ports open at the fifth rising ``axil_clk`` edge that sees
        ``axil_rst_n`` high (the sixth when it rises close to an edge). The
-       slave accepts a transfer within 8 ``axil_clk`` cycles, and the core
-       loads CONTROL again.
+       slave sees a valid input only once its gate is open and answers with
+       registered ready outputs, so a transfer held through the release is
+       accepted at the seventh edge. The core loads CONTROL again.

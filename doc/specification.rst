@@ -895,8 +895,8 @@ what becomes of them.
        was sent.
    * - first AXI4-Lite cycle after reset
      - the port gate opens at axil_clk edge 5 after axil_rst_n rises. A
-       transfer offered in the first cycle after release waits for its ready
-       and is accepted within 8 axil_clk cycles. The core loads CONTROL
+       transfer offered in the first cycle after release waits for its ready,
+       which is registered, and is accepted at edge 7. The core loads CONTROL
        again, so it runs on the reset value until CONTROL is written.
 
 The modes are func and shift. In shift mode both clocks run at 200 MHz,
