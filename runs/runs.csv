@@ -12,3 +12,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 011-clock-tree-global-route,global route,-162.8,-2906,-13.1,0,n/a,19489
 012-sram-taps-by-pin,clock tree (stopped before repair),n/a,n/a,n/a,n/a,n/a,n/a
 013-clock-gate-split,clock tree,-100.7,-5034,8.3,n/a,n/a,n/a
+014-detailed-route-trial,detailed route (stopped in post-processing),n/a,n/a,n/a,0,2,n/a
