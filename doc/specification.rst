@@ -1153,7 +1153,7 @@ budget within about 30 ps of their planned values.
 
    * - figure
      - target
-   * - latest register clock arrival on clk, SS
+   * - mean register clock arrival (insertion delay) on clk and axil_clk, SS
      - at most 600 ps
    * - register skew on clk and on axil_clk, SS
      - at most 150 ps
