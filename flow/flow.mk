@@ -162,10 +162,10 @@ KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 KLAYOUT_GDS = $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# The technology file names its LEFs relative to the DEF's folder, else the GDS loses its vias.
+# The technology file names its LEFs relative to the DEF's real folder, else the GDS loses its vias.
 $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_DIR) \
+		--lef-files $(KLAYOUT_LEFS) --reference-dir $(realpath $(FLOW_DIR)) \
 		--map-files $(wildcard $(PLATFORM_DIR)/*map)
 
 # The SRAMs are the platform's abstracts and have no layout, so their cells stay empty.
