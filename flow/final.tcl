@@ -2,8 +2,9 @@
 source flow/setup.tcl
 load_stage 5_2_route
 
-# Decap cells are left out, since cells added after routing can break spacing to its wires.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Decap cells are left out, since cells added after routing can break spacing to its wires. Each
+# Vt has its own implant, so the gaps beside LVT cells take LVT fillers.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
