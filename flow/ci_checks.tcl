@@ -27,10 +27,23 @@ if {$mode eq "shift"} {
 }
 
 # unconstrained endpoints
+# check_setup counts a set_max_delay from an unclocked port as no constraint, so the first stages of
+# the two reset synchronizers are listed. They pass here only if that bound reaches them.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay
 set messages [string trim [utl::teeStringEnd]]
-verdict [expr {$messages eq ""}] "$mode endpoints" "check_setup [string range $messages 0 400]"
+set others {}
+foreach line [split $messages "\n"] {
+    set line [string trim $line]
+    if {![regexp {^u_(core|axil)_reset_sync/stage1_n\S*/D$} $line -> domain]} {
+        if {$line ne "" && ![string match "Warning: There are * unconstrained endpoints." $line]} { lappend others $line }
+        continue
+    }
+    set port [expr {$domain eq "core" ? "rst_n" : "axil_rst_n"}]
+    set bounded [find_timing_paths -from [get_ports $port] -to [get_pins [string map {[ \\[ ] \\]} $line]] -path_delay max]
+    if {![llength $bounded]} { lappend others "$line (no bound from $port)" }
+}
+verdict [expr {![llength $others]}] "$mode endpoints" "check_setup, besides the bounded synchronizer inputs: [string range [join $others] 0 400]"
 
 # Only the two asynchronous resets may lack an input delay.
 utl::teeStringBegin
