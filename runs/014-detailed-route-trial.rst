@@ -39,7 +39,7 @@ The fakeram pins run to within 0.048 um of the bank's bottom edge, and the Cb pa
 directly on the Cr pair, so the pin could not be reached from below without breaking spacing
 to the other bank. The floorplan now leaves 8 rows (2.16 um) between the pairs.
 
-The router then stayed in its post-processing step for over 40 minutes on one thread, and the
-run was stopped there, so no routed database, antenna report or wire figures were written
-by it. The signal route had 866,635 vias. The time on the present database is in the record
-of the first full pass.
+After the router's last message (post processing) the stage showed no progress for about 20
+minutes on one thread, and the run was stopped there, so no routed database was written. The
+same stop in the first full pass was traced to check_antennas, which the stage called next
+(record 015). The signal route had 866,635 vias and 443,752 um of wire.
