@@ -30,11 +30,22 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
 # parasitics
-# Extracted SPEF is read where given, else the routed or global-route estimate.
+# Extracted SPEF is read where given. A detail-routed database is extracted here with the
+# platform's rules, since its global routes are gone; else the global-route or placement estimate.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 if {[info exists ::env(SPEF_SS)] && [info exists ::env(SPEF_FF)]} {
     read_spef -corner SS $::env(SPEF_SS)
     read_spef -corner FF $::env(SPEF_FF)
     set source "SPEF"
+} elseif {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set source "extraction with the platform's rules"
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set source "global-route estimate"

@@ -7,55 +7,82 @@ AXI4-Stream port, fetches 32-sample reference words from the decoder's
 reference cache over a credit-based link, filters them in four lanes of
 separable 8-tap filters, averages compound references, blends OBMC
 predictions parked in six SRAMs, and sends 4x4 prediction units to
-reconstruction. The design is placed, and globally routed in an exploratory
-pass; it is not detail-routed and not signed off.
+reconstruction. The first full pass is routed and streamed to GDS, and a
+full sign-off run has been made on it; it is not signed off (see the table
+and signoff/pending).
 
-![Placed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/placement.png)
+![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
-The picture is the placed database of runs/009, drawn by `make picture`.
+The picture is the final database of runs/015, drawn by `make picture`.
+
+## RTL freeze
+
+The RTL is frozen as it stands at commit 67e5ab5 (no file under rtl/ has
+changed since), with the die at 219.024 x 187.920 um
+(core 214.704 x 183.600 um, 2.16 um inset). From here an RTL change needs a
+reason from a report, a review or a failing test. `checks/targets.tcl`
+fails when the floorplan's outline moves from the frozen one.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +1.8 ps placed with ideal clocks; -162.8 ps at global route after an exploratory clock tree | runs/009, runs/011 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | -7.7 ps placed (clk to axil_clk in csr, not yet repaired) | runs/009, ed94487 |
-| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | bench workload, ed94487 |
-| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | bench workload, ed94487 |
-| bench runs | all pass | 12 of 12 | signoff --only bench, ed94487 |
-| coverage | 90% of lines and branches | 99.5% lines, 98.5% branches | signoff --only coverage, ed94487 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff --only mutants, ed94487 |
-| SLVT share | at most 35% of cells | 0% (33.3% LVT, 66.7% RVT) | runs/009 |
-| outline | rectangular, 1:1 to 1.3:1, wider than tall | 217.296 x 187.920 um, 1.16:1 | runs/009 |
-| starting utilization | 46% | 46.0% | runs/009 |
-| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape | none | runs/009, make check-floorplan |
-| cells | planned 50,000 placed | 89,712 synthesized, 86,774 placed with 4,818 taps | runs/009, runs/010 |
-| hold buffers | under 8% of cell area | 3.7% after the clock tree (exploratory) | runs/011 |
-| static IR drop | 3% per rail | not measured: no routed design yet | |
-| sign-off | SIGNOFF PASS | not run in full | signoff/pending |
-
-The planned 50,000 cells came from unit estimates. The first synthesis at
-four lanes gave about 90,000, and the specification now records the measured
-size, as its cell budget rule requires. signoff/pending lists
-every open item with its figure.
+| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | -19.0 ps, 37 endpoints (ref_fetch's label registers behind ref_rsp_valid) | sign-off, runs/015 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | -12.6 ps, 28 endpoints (scan inputs into SI pins, clk to axil_clk in csr) | sign-off, runs/015 |
+| slew, capacitance, fanout | Liberty and SDC limits | fails: scan_en drives 12,711 SE pins from one buffer (398 ns slew); 13 scan ports have no port buffer | sign-off electrical, runs/015 |
+| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/015 |
+| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/015 |
+| bench runs, RTL and both netlists | all pass | 12 of 12 on RTL; 24 of 24 gate-level (synthesized and final, three random starts and all ones) | sign-off bench, gatesim, runs/015 |
+| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off coverage, runs/015 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | sign-off mutants, runs/015 |
+| SLVT share | at most 35% of cells | 0% (0 of 93,013 cells) | checks/targets.tcl, runs/015 |
+| hold buffers | under 8% of cell area | 3.10% (5,949 buffers, 433.7 um2) | checks/targets.tcl, runs/015 |
+| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl, runs/015 |
+| starting utilization | 46% | 46.0% | checks/targets.tcl, runs/015 |
+| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape | none | make check-keepout, runs/015 |
+| clock trees | checks/clock_tree.tcl targets | clk 498 ps mean, 74 ps skew at SS; SRAMs 49 to 64 ps early; axil_clk 43.8 ps late at SS (target 25) | checks/clock_tree.tcl on the sign-off SPEF, runs/015 |
+| scan | 16 chains, shift through each | 16 chains, 12,711 flops, shift passes on the final netlist | checks/scan_shift, runs/015 |
+| unknown outputs after reset (four-state) | none | none, on RTL and on the final netlist | checks/xcheck, runs/015 |
+| cells | planned 50,000 placed; ceiling 100,000 | 90,890 synthesized; 93,013 placed without taps and fill | sign-off size, runs/015 |
+| DRC, LVS | clean | both pass | sign-off drc, lvs, runs/015 |
+| static IR drop | 3% per rail | 1.10% VDD, 1.20% VSS (workload activity, grid fed over its M9 pins) | sign-off ir, runs/015 |
+| sign-off | SIGNOFF PASS | not signed off: electrical fails; slack and rtl open (signoff/pending); the run's routing and constraint checks were still running at this commit | runs/signoff.csv, runs/015 |
 
 ## Known weaknesses
 
-- Three mutants survive (ed94487), and by reasoning none changes what the
-  interface specifies. Bit 0 of a neighbor offset in job_queue is set only
-  on offsets that fail the descriptor checks. The mutant in csr delays the
-  ERROR clear by one clk cycle, and the interface gives the clear no
-  latency. The mutant in the scoreboard acts on the reader count of a Cr
-  above span, which is always 1, so the span is freed either way; a
-  scratch copy with it passed the obmc run with that span taken twice.
+- The scan enable reaches all 12,711 scan flops from one buffer. The flow's
+  sessions hold scan_en at a constant by case analysis, so the repair never
+  buffered it and hold on the scan inputs' SI paths was not repaired. Scan
+  shift at 200 MHz would fail on that slew. The next pass leaves scan_en free
+  in the flow and buffers the scan ports after stitching.
+- Setup misses by 19 ps at SS on ref_fetch's label registers, which take
+  the next strip's label when ``ref_rsp_valid`` ends a strip. Their tree
+  branch is early and the path from the port fans out to about 45 registers.
+- The AXI4-Lite root was balanced on the tree stage's wire estimate, which
+  puts the core tree about 80 ps later than the extracted layout does, so
+  axil_clk comes 43.8 ps after clk at SS.
+- The command's comparison of the final netlist with the RTL (rtl) finds
+  ref_req_valid and 7,532 register next states different, while the
+  comparison of the final netlist with the synthesized one (equiv) passes
+  and every bench run passes on both netlists. The cause is not found yet.
+- Two mutants survive and by reasoning neither changes a port: bit 0 of a
+  neighbor offset in job_queue is used only for offsets that the descriptor
+  checks have already passed (a multiple of 8 or 4), and the scoreboard's
+  Cr above span 11 reader count is always 1, so the span is freed either
+  way.
 - The model of the scoreboard's own claim and release rules
-  (park_rtl_rules) has two spans of one bank; chroma, span-base rotation
-  and luma write pairing are left out (doc/models.rst).
+  (park_rtl_rules) has two spans of one bank; chroma, span-base rotation and
+  luma write pairing are left out (doc/models.rst).
 - LANES 3 and 5 elaborate and synthesize but give wrong units.
 - Register groups of four bits or fewer hold their value through a
-  multiplexer instead of a clock gate.
-- The fakeram Liberty views are typical only, so every SRAM timing figure is
-  an estimate.
+  multiplexer instead of a clock gate. The shuffle's input register, the
+  label registers and pred_out's head take their enables late in the cycle,
+  so they are ungated or held by multiplexers too.
+- The fakeram Liberty views are typical only, so every SRAM timing figure,
+  and the SRAMs' share of power and IR drop, is an estimate.
+- `make signoff` was run on the build of this session (every stage made by
+  the same make targets), not from a clean checkout; a clean build takes
+  about three hours before the sign-off run.
 
 ## Layout of the repository
 
@@ -68,9 +95,9 @@ every open item with its figure.
 | tests/cases/ | generated vectors (model/gen_cases.py) |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis settings and the OpenROAD stages |
-| checks/ | the project's own checks (reset X check, scan shift, targets) |
+| checks/ | the project's own checks (reset X check, scan shift, targets, clock tree) |
 | signoff/ | sign-off configuration, locked limits, pending list |
-| runs/ | run table and records |
+| runs/ | run table, records and the sign-off record (signoff.csv) |
 
 ## Building and testing
 
@@ -79,30 +106,31 @@ It runs the model's unit tests, regenerates the vectors and compares them,
 runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
-`signoff run --early` on that database. A clean clone took 23 minutes on
-8 threads.
+`signoff run --early` on that database. A clean clone passed 6 of 6 steps
+in 26 minutes at commit f6b1b93, sharing the machine with a routing run.
 
-Other targets:
+`make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
+macros, pins, power grid, scan, placement, clock trees, global and detailed
+route, fill, GDS), runs the full sign-off command and then the project's
+checks on the final database. Each stage restarts from the last database
+whose inputs changed by content. On 8 threads the flow took about three
+hours (runs/015), most of it in detailed routing.
 
 | target | does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow by stage, each restarting from the last database whose inputs changed |
-| `make cts`, `make global-route` | the clock trees and global routing (exploratory, runs/011) |
-| `make timing` | placed timing at SS and FF in both modes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make final`, `make gds` | the flow by stage |
+| `make timing`, `make cts-timing`, `make global-route-timing` | timing at SS and FF in both modes, one corner a session |
 | `make model` | the Murphi models (installs Debian's rumur), outside CI |
-| `make check-scan`, `make check-targets` | scan shift through every chain, and the SLVT, hold-buffer, utilization and outline targets, on the placed database |
-| `make signoff` | the full sign-off run |
+| `make project-checks` | scan shift, targets, clock tree, keep-out and the netlist X check on the final database (`CHECK_DB=` for another) |
+| `make signoff` | the flow to GDS, the sign-off command and the project checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 
-Detailed routing, GDS and the hand-off views (LEF, Liberty, SPEF, netlist)
-are not built yet, so `make signoff` fails on every check that needs them.
-The clock tree and global route stages run, but miss setup at SS by 163 ps
-on paths from ref_rsp_valid and m_pred_tready into clock-gate enables
-(runs/011).
+The hand-off views (LEF, Liberty, SPEF and the netlist as a release) are not
+built yet.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off;
 OpenROAD and OpenROAD-flow-scripts ($FLOW_HOME) with the ASAP7 platform;
-Yosys with read_slang; Verilator; Icarus Verilog; Python 3.11; and rumur for
-`make model`. The design is one flat level, so the check of flat timing
-across a hierarchy does not apply.
+KLayout; Yosys with read_slang; Verilator; Icarus Verilog; Python 3.11; and
+rumur for `make model`. The design is one flat level, so the check of flat
+timing across a hierarchy does not apply.
