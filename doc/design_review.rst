@@ -108,10 +108,11 @@ the RTL of that time, as stated in the last column.
      - The integration allows 50 ps of skew either way between the two
        clock pins, and the constraints add it as uncertainty between the two
        clocks, so crossing paths are repaired against it.
-     - bench config; runs 004-first-placement to 009-placement-latest-rtl
-       time the crossings with the allowance. Open: hold at FF misses by
-       7.7 ps on these crossings in run 009-placement-latest-rtl, to be
-       repaired after the clock tree.
+     - bench config; runs 004-first-placement to 015-first-full-pass
+       time the crossings with the allowance. Open: after routing, hold at
+       FF still misses by up to 7.9 ps on csr's clk to axil_clk read paths
+       in run 015-first-full-pass, where the AXI4-Lite tree came 20 ps late
+       at FF against the core tree.
    * - R10
      - One lane and its blend lane cost about 6,400 cells, but at 3 or 5
        lanes a 16x16 unit takes 138 or 92 cycles against 123 and 74, so the
