@@ -46,7 +46,12 @@ check-scan: $(CHECK_DB)
 check-targets: $(CHECK_DB)
 	DATABASE=$(CHECK_DB) openroad -no_init -exit -threads 4 checks/targets.tcl
 
+# the sign-off run's SPEF serves when it is newer than the database
+SIGNOFF_SPEF = build/signoff/cotillion_mc/parasitics
+
 check-clock: $(CHECK_DB)
+	if [ "$(CHECK_DB)" = build/flow/6_final.odb ] && [ $(SIGNOFF_SPEF)/SS.spef -nt $(CHECK_DB) ]; then \
+		export SPEF_SS=$(SIGNOFF_SPEF)/SS.spef SPEF_FF=$(SIGNOFF_SPEF)/FF.spef; fi; \
 	DATABASE=$(CHECK_DB) openroad -no_init -exit -threads 4 checks/clock_tree.tcl
 
 check-keepout: build/flow/6_final.odb

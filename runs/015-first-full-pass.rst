@@ -149,4 +149,47 @@ The Cb and Cr banks, now 8 rows apart, gave no marker (record 014 had two there)
 Sign-off
 --------
 
-SIGNOFF_TEXT
+The whole run took 58 minutes on 12 cores (``make signoff SIGNOFF_ARGS=--record
+FLOW_THREADS=12``) and wrote runs/signoff.csv. Its verdict::
+
+    SIGNOFF FAIL cotillion_mc (not signed off): 25 passed; failed: electrical; open: rtl, slack;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings
+     - pass; 99.5% of lines and 98.6% of branches, 29 of 30 and 19 of 20 mutants, 24 of 24
+       gate-level runs
+   * - placement, macros, grid, routing, drc, lvs
+     - pass; no router marker
+   * - power, ir
+     - pass; 66.1 mW at TT on the workload, IR drop 1.10% on VDD and 1.20% on VSS over the
+       M9 pins
+   * - corners, parasitics, clocks, sdc, constrained, exceptions, goals
+     - pass; clock skew 74 ps, port skew 38 ps
+   * - slack
+     - open: setup -19.0 ps at SS (37 endpoints, the label registers); hold -12.6 ps at FF
+       (28 endpoints: scan inputs into SI pins, csr's clk to axil_clk read paths)
+   * - electrical
+     - fail: scan_en drives 12,711 SE pins from one BUFx4 (398 ns slew at SS), and 13 scan
+       ports meet logic without a port buffer
+   * - rtl
+     - open: ref_req_valid and 7,532 of 12,286 register next states differ from the RTL in
+       this comparison, while equiv (final against synthesized) and every gate-level bench run
+       pass; the cause is not found
+   * - antenna
+     - not applicable: the kit's technology LEF has no antenna rules
+
+The electrical failure and most of the hold misses have one cause. Both constraint files hold
+scan_en at a constant, and the flow's sessions read them, so repair never saw the scan enable
+as a net to buffer and never timed the SI paths for hold. The next pass frees scan_en in the
+flow, as it already frees test_mode in shift sessions, and buffers the scan ports after
+stitching.
+
+The project's checks on the final database (make project-checks) pass, but for the AXI4-Lite
+balance in checks/clock_tree.tcl: on the sign-off SPEF the core tree's mean is 498 ps and the
+AXI4-Lite tree's 542 ps at SS (+43.8 ps against 25 allowed; +20.3 ps at FF). The root was
+balanced on the tree stage's estimate, which put the core tree at 577 ps.

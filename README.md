@@ -44,9 +44,10 @@ fails when the floorplan's outline moves from the frozen one.
 | scan | 16 chains, shift through each | 16 chains, 12,711 flops, shift passes on the final netlist | checks/scan_shift, runs/015 |
 | unknown outputs after reset (four-state) | none | none, on RTL and on the final netlist | checks/xcheck, runs/015 |
 | cells | planned 50,000 placed; ceiling 100,000 | 90,890 synthesized; 93,013 placed without taps and fill | sign-off size, runs/015 |
-| DRC, LVS | clean | both pass | sign-off drc, lvs, runs/015 |
+| DRC, LVS, routing | clean | all pass; no router marker, 456,507 um of signal wire | sign-off drc, lvs, routing, runs/015 |
+| power | (no limit) | 66.1 mW on the workload at TT, 36.9 mW of it in the SRAMs | sign-off power, runs/015 |
 | static IR drop | 3% per rail | 1.10% VDD, 1.20% VSS (workload activity, grid fed over its M9 pins) | sign-off ir, runs/015 |
-| sign-off | SIGNOFF PASS | not signed off: electrical fails; slack and rtl open (signoff/pending); the run's routing and constraint checks were still running at this commit | runs/signoff.csv, runs/015 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical fails; slack and rtl open (signoff/pending); antenna not applicable (no rules in the kit) | runs/signoff.csv, runs/015 |
 
 ## Known weaknesses
 
