@@ -57,7 +57,7 @@ fails when the floorplan's outline moves from the frozen one.
   shift at 200 MHz would fail on that slew. The next pass leaves scan_en free
   in the flow and buffers the scan ports after stitching.
 - Setup misses by 19 ps at SS on ref_fetch's label registers, which take
-  the next strip's label when ``ref_rsp_valid`` ends a strip. Their tree
+  the next strip's label when `ref_rsp_valid` ends a strip. Their tree
   branch is early and the path from the port fans out to about 45 registers.
 - The AXI4-Lite root was balanced on the tree stage's wire estimate, which
   puts the core tree about 80 ps later than the extracted layout does, so
