@@ -40,3 +40,10 @@ proc free_test_mode {} {
     unset_case_analysis [get_ports test_mode]
     set_input_delay {*}[at_mean_arrival clk] 1000 [get_ports test_mode]
 }
+
+# Both modes hold scan_en at a constant, and the resizer leaves a constant net alone, so sessions
+# that repair the design free it for its buffer tree to be built, with the shift mode's 1 ns budget.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] 1000 [get_ports scan_en]
+}
