@@ -51,11 +51,12 @@ fails when the floorplan's outline moves from the frozen one.
 
 ## Known weaknesses
 
-- The scan enable reaches all 12,711 scan flops from one buffer. The flow's
-  sessions hold scan_en at a constant by case analysis, so the repair never
-  buffered it and hold on the scan inputs' SI paths was not repaired. Scan
-  shift at 200 MHz would fail on that slew. The next pass leaves scan_en free
-  in the flow and buffers the scan ports after stitching.
+- In the signed-off layout (runs/015) the scan enable reaches all 12,711
+  scan flops from one buffer, because the flow's sessions held scan_en at a
+  constant and the repair never buffered it, and the scan ports had no
+  buffers of their own. Scan shift at 200 MHz would fail on that slew. The
+  flow now buffers both (runs/016), checked through detailed placement; the
+  layout has not been rebuilt from there.
 - Setup misses by 19 ps at SS on ref_fetch's label registers, which take
   the next strip's label when `ref_rsp_valid` ends a strip. Their tree
   branch is early and the path from the port fans out to about 45 registers.
