@@ -37,6 +37,30 @@ build/next, followed by detailed placement::
      - +0.1 after repair, +1.1 after detailed placement
 
 checks/scan_shift passes on the repaired database (16 chains, 884 shifts), and the floorplan
-check passes at detailed placement. The clock tree, routing and sign-off have not been run
-on this database yet, so the hold misses on the scan inputs' SI paths are not yet known to be
-repaired.
+check passes at detailed placement.
+
+The clock tree and global route were then run on it with 6 threads (``make FLOW_DIR=build/next
+FLOW_THREADS=6 -o build/next/3_place.odb build/next/5_1_global_route.odb``). The tree stage
+added 3.13% of cell area in hold buffers and ended at -47.7 ps setup (record 015: -47.4).
+Global route had no overflow. One corner a session on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - record 015
+     - this run
+   * - func, SS: setup WNS / TNS (ps)
+     - -33.3 / -1,211
+     - -32.8 / -1,101
+   * - func, SS: hold WNS (ps)
+     - -0.1
+     - +10.5
+   * - shift, FF: hold WNS / TNS (ps)
+     - -9.0 / small
+     - -10.6 / -630.6
+
+The label registers still bind setup. In shift mode at FF the worst hold path is now
+``ref_rsp_data[2]`` into the shuffle's input register, which the tree stage does not see,
+because it repairs hold in functional mode only. Detailed routing and sign-off have not been
+run on this database.
