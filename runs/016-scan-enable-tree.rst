@@ -57,10 +57,10 @@ Global route had no overflow. One corner a session on global-route parasitics:
      - -0.1
      - +10.5
    * - shift, FF: hold WNS / TNS (ps)
-     - -9.0 / small
+     - -9.0 / -642.5
      - -10.6 / -630.6
 
 The label registers still bind setup. In shift mode at FF the worst hold path is now
-``ref_rsp_data[2]`` into the shuffle's input register, which the tree stage does not see,
-because it repairs hold in functional mode only. Detailed routing and sign-off have not been
+``ref_rsp_data[2]`` into the shuffle's input register. The tree stage repairs hold in
+functional mode only, so shift-mode hold misses of this size stand in both runs. Detailed routing and sign-off have not been
 run on this database.
