@@ -55,8 +55,8 @@ fails when the floorplan's outline moves from the frozen one.
   scan flops from one buffer, because the flow's sessions held scan_en at a
   constant and the repair never buffered it, and the scan ports had no
   buffers of their own. Scan shift at 200 MHz would fail on that slew. The
-  flow now buffers both (runs/016), checked through detailed placement; the
-  layout has not been rebuilt from there.
+  flow now buffers both (runs/016), taken through the clock tree and global
+  route; the layout has not been routed and signed off from there.
 - Setup misses by 19 ps at SS on ref_fetch's label registers, which take
   the next strip's label when `ref_rsp_valid` ends a strip. Their tree
   branch is early and the path from the port fans out to about 45 registers.
