@@ -109,7 +109,7 @@ runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mu
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
 `signoff run --early` on that database. A clean clone passed 6 of 6 steps
-in 26 minutes at commit f6b1b93, sharing the machine with a routing run.
+in 23 minutes at commit 71e086e, sharing the machine with a clock-tree run.
 
 `make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
 macros, pins, power grid, scan, placement, clock trees, global and detailed
