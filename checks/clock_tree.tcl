@@ -1,12 +1,12 @@
-# clock tree targets on a database after the tree: insertion, skew, AXI4-Lite balance, SRAM lead
+# clock tree targets on a database after the tree: insertion, skew, AXI4-Lite balance, SRAM clock advance
 set database $::env(DATABASE)
 set limits [dict create \
     insertion_ps [expr {[info exists ::env(INSERTION_MAX_PS)] ? $::env(INSERTION_MAX_PS) : 600.0}] \
     skew_ps [expr {[info exists ::env(SKEW_MAX_PS)] ? $::env(SKEW_MAX_PS) : 150.0}] \
     balance_ps [expr {[info exists ::env(BALANCE_MAX_PS)] ? $::env(BALANCE_MAX_PS) : 25.0}] \
-    lead_min_ps [expr {[info exists ::env(SRAM_LEAD_MIN_PS)] ? $::env(SRAM_LEAD_MIN_PS) : 30.0}] \
-    lead_min_fast_ps [expr {[info exists ::env(SRAM_LEAD_MIN_FAST_PS)] ? $::env(SRAM_LEAD_MIN_FAST_PS) : 0.0}] \
-    lead_max_ps [expr {[info exists ::env(SRAM_LEAD_MAX_PS)] ? $::env(SRAM_LEAD_MAX_PS) : 90.0}]]
+    early_min_ps [expr {[info exists ::env(SRAM_EARLY_MIN_PS)] ? $::env(SRAM_EARLY_MIN_PS) : 30.0}] \
+    early_min_fast_ps [expr {[info exists ::env(SRAM_EARLY_MIN_FAST_PS)] ? $::env(SRAM_EARLY_MIN_FAST_PS) : 0.0}] \
+    early_max_ps [expr {[info exists ::env(SRAM_EARLY_MAX_PS)] ? $::env(SRAM_EARLY_MAX_PS) : 90.0}]]
 set failures 0
 
 proc verdict {ok target figure limit} {
@@ -92,7 +92,7 @@ foreach corner {SS FF} {
         [format "axil_clk mean %+.1f ps from clk" $difference] [format "within %.0f ps" [dict get $limits balance_ps]]
 }
 
-# SRAM lead over the registers that drive it
+# SRAM clock ahead of the registers that drive it
 set flop_latency {}
 dict for {pin corners} [dict get $latencies clk] {
     dict set flop_latency [get_full_name [$pin instance]] $corners
@@ -115,16 +115,16 @@ foreach inst $srams {
         set times {}
         foreach driver $drivers { lappend times [dict get $flop_latency $driver $corner] }
         if {![llength $times] || ![dict exists $arrival clk $corner]} {
-            verdict 0 sram_lead "$name $corner: no arrival" ""
+            verdict 0 sram_early "$name $corner: no arrival" ""
             continue
         }
         set mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
-        set lead [expr {($mean - [dict get $arrival clk $corner]) * 1e12}]
-        # the read path needs the lead at SS, and the write hold margin bounds it at both corners
-        set low [dict get $limits [expr {$corner eq "SS" ? "lead_min_ps" : "lead_min_fast_ps"}]]
-        verdict [expr {$lead >= $low && $lead <= [dict get $limits lead_max_ps]}] \
-            sram_lead_$corner [format "%s %.1f ps early" [lindex [split $name /] 1] $lead] \
-            [format "%.0f to %.0f ps early" $low [dict get $limits lead_max_ps]]
+        set early [expr {($mean - [dict get $arrival clk $corner]) * 1e12}]
+        # the read path needs the advance at SS, and the write hold margin bounds it at both corners
+        set low [dict get $limits [expr {$corner eq "SS" ? "early_min_ps" : "early_min_fast_ps"}]]
+        verdict [expr {$early >= $low && $early <= [dict get $limits early_max_ps]}] \
+            sram_early_$corner [format "%s %.1f ps early" [lindex [split $name /] 1] $early] \
+            [format "%.0f to %.0f ps early" $low [dict get $limits early_max_ps]]
     }
 }
 

@@ -929,7 +929,7 @@ same, because ``m_pred_tready`` comes too late for a clock gate (see Flow
 control and output FIFO). This departs from gating every register group.
 The input register of the reference shuffle has no enable and loads every
 cycle, because ``ref_rsp_valid`` arrives too late for an ICG whose clock
-leads the register clocks.
+arrives ahead of the register clocks.
 
 Errors
 ------
@@ -1152,7 +1152,7 @@ skew bounds are not derived. They hold the tree near what the flow reached
 in run 013-clock-gate-split (575 ps mean, 141 ps skew), so that a change in
 the flow that lengthens the tree shows. The period budget's 10 ps of derate
 assumes about 100 ps of uncommon branch, which this tree exceeds, and the
-excess comes out of the logic budget and is repaired there. The lead window
+excess comes out of the logic budget and is repaired there. The SRAM window
 keeps the SRAM write hold margin and the read path derived under Period
 budget within about 30 ps of their planned values.
 

@@ -170,7 +170,7 @@ set flop_latency {}
 dict for {pin corners} [dict get $latencies clk] {
     dict set flop_latency [get_full_name [$pin instance]] [dict get $corners SS]
 }
-set sram_lead 60e-12
+set sram_advance 60e-12
 set reach [expr {40 * $dbu}]
 set sram_targets {}
 set arrivals {}
@@ -184,7 +184,7 @@ foreach iterm $sram_clock_pins {
         if {[dict exists $flop_latency $driver]} { lappend times [dict get $flop_latency $driver] }
     }
     set mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
-    set target [expr {$mean - $sram_lead}]
+    set target [expr {$mean - $sram_advance}]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
