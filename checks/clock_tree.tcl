@@ -30,8 +30,9 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
 # parasitics
-# Extracted SPEF is read where given. A detail-routed database is extracted here with the
-# platform's rules, since its global routes are gone; else the global-route or placement estimate.
+# Extracted SPEF is read where given, else the global-route or placement estimate. A detail-routed
+# database has lost its global routes, and the platform's extraction rules put the core tree about
+# 150 ps earlier than the sign-off SPEF, so such a database needs the SPEF.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -44,8 +45,8 @@ if {[info exists ::env(SPEF_SS)] && [info exists ::env(SPEF_FF)]} {
     read_spef -corner FF $::env(SPEF_FF)
     set source "SPEF"
 } elseif {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set source "extraction with the platform's rules"
+    puts "clock_tree: $database is routed; give its extracted SPEF as SPEF_SS and SPEF_FF"
+    exit 1
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set source "global-route estimate"

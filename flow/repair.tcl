@@ -22,7 +22,7 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     set box [$bterm getBBox]
-    $buffer setLocation [$box xMin] [expr {[$box yMin] + 1000}]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] + [$block getDbUnitsPerMicron]}]
     $buffer setPlacementStatus PLACED
 }
 global_connect
