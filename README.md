@@ -27,27 +27,46 @@ fails when the floorplan's outline moves from the frozen one.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | -19.0 ps, 37 endpoints (ref_fetch's label registers behind ref_rsp_valid) | sign-off, runs/015 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | -12.6 ps, 28 endpoints (scan inputs into SI pins, clk to axil_clk in csr) | sign-off, runs/015 |
-| slew, capacitance, fanout | Liberty and SDC limits | fails: scan_en drives 12,711 SE pins from one buffer (398 ns slew); 13 scan ports have no port buffer | sign-off electrical, runs/015 |
-| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/015 |
-| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/015 |
-| bench runs, RTL and both netlists | all pass | 12 of 12 on RTL; 24 of 24 gate-level (synthesized and final, three random starts and all ones) | sign-off bench, gatesim, runs/015 |
-| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off coverage, runs/015 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | sign-off mutants, runs/015 |
-| SLVT share | at most 35% of cells | 0% (0 of 93,013 cells) | checks/targets.tcl, runs/015 |
-| hold buffers | under 8% of cell area | 3.10% (5,949 buffers, 433.7 um2) | checks/targets.tcl, runs/015 |
-| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl, runs/015 |
-| starting utilization | 46% | 46.0% | checks/targets.tcl, runs/015 |
-| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape | none | make check-keepout, runs/015 |
-| clock trees | checks/clock_tree.tcl targets | clk 498 ps mean, 74 ps skew at SS; SRAMs 49 to 64 ps early; axil_clk 43.8 ps late at SS (target 25) | checks/clock_tree.tcl on the sign-off SPEF, runs/015 |
-| scan | 16 chains, shift through each | 16 chains, 12,711 flops, shift passes on the final netlist | checks/scan_shift, runs/015 |
-| unknown outputs after reset (four-state) | none | none, on RTL and on the final netlist | checks/xcheck, runs/015 |
-| cells | planned 50,000 placed; ceiling 100,000 | 90,890 synthesized; 93,013 placed without taps and fill | sign-off size, runs/015 |
-| DRC, LVS, routing | clean | all pass; no router marker, 456,507 um of signal wire | sign-off drc, lvs, routing, runs/015 |
-| power | (no limit) | 66.1 mW on the workload at TT, 36.9 mW of it in the SRAMs | sign-off power, runs/015 |
-| static IR drop | 3% per rail | 1.10% VDD, 1.20% VSS (workload activity, grid fed over its M9 pins) | sign-off ir, runs/015 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical fails; slack and rtl open (signoff/pending); antenna not applicable (no rules in the kit) | runs/signoff.csv, runs/015 |
+| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | -19.0 ps, 37 endpoints (ref_fetch's label registers behind ref_rsp_valid) | sign-off, runs/015, f6b1b93 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | -12.6 ps, 28 endpoints (scan inputs into SI pins, clk to axil_clk in csr) | sign-off, runs/015, f6b1b93 |
+| slew, capacitance, fanout | Liberty and SDC limits | fails: scan_en drives 12,711 SE pins from one buffer (398 ns slew); 13 scan ports have no port buffer | sign-off electrical, runs/015, f6b1b93 |
+| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/015, f6b1b93 |
+| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/015, f6b1b93 |
+| bench runs, RTL and both netlists | all pass | 12 of 12 on RTL; 24 of 24 gate-level (synthesized and final, three random starts and all ones) | sign-off bench, gatesim, runs/015, f6b1b93 |
+| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off coverage, runs/015, f6b1b93 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | sign-off mutants, runs/015, f6b1b93 |
+| SLVT share | at most 35% of cells | 0% (0 of 93,013 cells) | checks/targets.tcl, runs/015, f6b1b93 |
+| hold buffers | under 8% of cell area | 3.10% (5,949 buffers, 433.7 um2) | checks/targets.tcl, runs/015, f6b1b93 |
+| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl, runs/015, f6b1b93 |
+| starting utilization | 46% | 46.0% | checks/targets.tcl, runs/015, f6b1b93 |
+| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape | none | make check-keepout, runs/015, f6b1b93 |
+| clock trees | checks/clock_tree.tcl targets | clk 498 ps mean, 74 ps skew at SS; SRAMs 49 to 64 ps early; axil_clk 43.8 ps late at SS (target 25) | checks/clock_tree.tcl on the sign-off SPEF, runs/015, layout of f6b1b93, check of 03d57cc |
+| scan | 16 chains, shift through each | 16 chains, 12,711 flops, shift passes on the final netlist | checks/scan_shift, runs/015, f6b1b93 |
+| unknown outputs after reset (four-state) | none | none, on RTL and on the final netlist | checks/xcheck, runs/015, f6b1b93 |
+| cells | planned 50,000 placed; ceiling 100,000 | 90,890 synthesized; 93,013 placed without taps and fill | sign-off size, runs/015, f6b1b93 |
+| DRC, LVS, routing | clean | all pass; no router marker, 456,507 um of signal wire | sign-off drc, lvs, routing, runs/015, f6b1b93 |
+| power | (no limit) | 66.1 mW on the workload at TT, 36.9 mW of it in the SRAMs | sign-off power, runs/015, f6b1b93 |
+| static IR drop | 3% per rail | 1.10% VDD, 1.20% VSS (workload activity, grid fed over its M9 pins) | sign-off ir, runs/015, f6b1b93 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical fails; slack and rtl open (signoff/pending); antenna not applicable (no rules in the kit) | runs/signoff.csv, runs/015, f6b1b93 |
+
+Every figure of runs/015 comes from the layout built by the flow of commit
+f6b1b93 (RTL of 67e5ab5) and from one full `signoff run` on it with the
+configuration of that commit, made by `make signoff SIGNOFF_ARGS=--record`.
+
+## Closed and open
+
+Closed by the first full pass: the review fixes (neighbor limit, two-piece
+chroma jobs, synchronized resets with clocked port gates), the RTL timing
+changes, scan with 16 chains, the split clock gates and SRAM clock taps, a
+clean detailed route, fill and GDS, DRC, LVS, IR drop, power, coverage,
+mutants, gate-level simulation, equivalence, crossings, clock and constraint
+checks, and the RTL freeze with its outline.
+
+Open: the electrical failure from the unbuffered scan enable (fixed in the
+flow by runs/016, not yet routed), setup on the label registers, hold at FF
+on scan inputs and csr's crossings, shift-mode hold, the AXI4-Lite tree
+balance, the command's RTL comparison, a `make signoff` from a clean
+checkout, the hand-off views, and LANES 3 and 5 (signoff/pending).
 
 ## Known weaknesses
 
