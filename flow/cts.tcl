@@ -266,6 +266,11 @@ set root_location ""
 foreach iterm [[$block findNet axil_clk] getITerms] {
     if {[$iterm isInputSignal]} { set root_location [[$iterm getInst] getLocation] }
 }
+
+# The estimate here puts the core tree later against the AXI4-Lite tree than extraction does: the
+# AXI4-Lite mean came out 4.9 ps late at global route and 43.8 ps late on the sign-off parasitics
+# (runs/015), so the root aims that much ahead of the core mean.
+set axil_target [expr {$core_mean - 39e-12}]
 set step 25e-12
 set arrival ""
 while {$delay_buffers < 60} {
@@ -273,14 +278,14 @@ while {$delay_buffers < 60} {
     set previous $arrival
     set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$probe vertices] 0] rise] axil_clk SS] + $offset}]
     if {$previous ne ""} { set step [expr {$arrival - $previous}] }
-    if {$core_mean - $arrival < $step / 2} break
+    if {$axil_target - $arrival < $step / 2} break
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net axil_clk \
         -location [list [expr {[lindex $root_location 0] / double($dbu)}] [expr {[lindex $root_location 1] / double($dbu)}]] \
         -buffer_name axil_clk_delay -net_name axil_clk_delayed
     incr delay_buffers
 }
-puts [format "AXI4-Lite root: %d delay buffers, mean arrival %.1f ps against %.1f ps" $delay_buffers \
-    [expr {$arrival * 1e12}] [expr {$core_mean * 1e12}]]
+puts [format "AXI4-Lite root: %d delay buffers, mean arrival %.1f ps against a target of %.1f ps (core mean %.1f ps)" \
+    $delay_buffers [expr {$arrival * 1e12}] [expr {$axil_target * 1e12}] [expr {$core_mean * 1e12}]]
 
 estimate_parasitics -placement
 repair_clock_nets
@@ -303,6 +308,21 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 estimate_parasitics -placement
 set before_hold [standard_cell_area $block]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+# shift-mode hold
+# The shift mode times the scan inputs into SI pins and the paths that test_mode opens, and its
+# ports are referred to a mean arrival without the gated registers, so it is repaired on its own.
+# Its 5 ns period leaves setup no say, so the functional setup is repaired again afterwards.
+read_sdc constraints/shift.sdc
+free_test_mode
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
 set after_hold [standard_cell_area $block]
 puts [format "hold repair added %.1f um2, %.2f%% of %.1f um2 of standard cells" \
     [expr {($after_hold - $before_hold) / double($dbu * $dbu)}] \

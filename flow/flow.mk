@@ -155,7 +155,30 @@ global-route-timing: $(GLOBAL_ROUTE_TIMING_REPORTS) $(FLOW_DIR)/reports/cells_5_
 
 # detailed route, fill and GDS
 $(eval $(call post_place_stage,5_2_route,5_1_global_route,detail_route))
-$(eval $(call post_place_stage,6_final,5_2_route,final))
+
+# timing ECO
+# The ECO repairs on the sign-off command's own extraction of the routed database, so that it sees
+# the slack that sign-off will see.
+SIGNOFF ?= signoff
+ECO_EXTRACTION = $(FLOW_DIR)/eco_extraction
+
+$(ECO_EXTRACTION)/parasitics/SS.spef: $(FLOW_DIR)/5_2_route.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	-$(TIMED) $(SIGNOFF) run signoff/cotillion_mc.toml --only parasitics -D flow=$(FLOW_DIR) -D layout=5_2_route \
+		--out $(ECO_EXTRACTION) -j $(FLOW_THREADS) > $(FLOW_DIR)/logs/5_3_eco_extraction.log 2>&1
+	@tail -3 $(FLOW_DIR)/logs/5_3_eco_extraction.log
+	test -s $(ECO_EXTRACTION)/parasitics/SS.spef && test -s $(ECO_EXTRACTION)/parasitics/FF.spef
+
+$(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_route.odb $(ECO_EXTRACTION)/parasitics/SS.spef FORCE
+	$(call record_inputs,$(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(POST_PLACE_SCRIPTS) constraints/func.sdc constraints/shift.sdc,$(VT_LIST) $(MAX_ROUTING_LAYER))
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "openroad flow/eco.tcl -> $(FLOW_DIR)/logs/5_3_eco.log"
+	@ECO_EXTRACTION=$(ECO_EXTRACTION)/parasitics $(TIMED) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/5_3_eco.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/5_3_eco.log
+
+$(eval $(call post_place_stage,6_final,5_3_eco,final))
 
 KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -176,7 +199,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 		-rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
 
-.PHONY: route final gds
+.PHONY: route eco final gds
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds

@@ -32,6 +32,11 @@ repair_design
 
 # scan_en is static in functional mode, so its paths are left out of the timing repair
 set_case_analysis 0 [get_ports scan_en]
+
+# ref_rsp_valid is budgeted from the tree's mean arrival, and the ungated registers it reaches in
+# ref_fetch sat on a branch 74 ps ahead of that mean after the tree (runs/015), so its paths are
+# repaired here with 75 ps less than their budget.
+set_input_delay {*}[at_mean_arrival clk] -max [expr {485 + 75}] [get_ports ref_rsp_valid]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement

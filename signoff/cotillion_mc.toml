@@ -6,10 +6,16 @@ patience = 3
 # the two is timed
 related_clocks = [["axil_clk", "clk"]]
 
+# the flow's folder and the layout judged; the flow's ECO stage has the routed database extracted
+# with -D layout=5_2_route
+[vars]
+flow = "build/flow"
+layout = "6_final"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$layout.odb"
+gds = "$flow/$layout.gds"
 
 # scan
 [[inserted]]

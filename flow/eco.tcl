@@ -1,0 +1,101 @@
+# Timing ECO on the routed database, on the sign-off command's own extraction of it.
+source flow/corners.tcl
+source flow/clock_report.tcl
+set ::clock_tree_built 1
+load_stage 5_2_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set extraction $::env(ECO_EXTRACTION)
+foreach corner {SS FF} {
+    read_spef -corner $corner $extraction/$corner.spef
+}
+
+proc report_slack {label} {
+    puts "$label"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+}
+
+# cells before the ECO
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+report_slack "func, routed, before the ECO"
+report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1
+
+# The global router follows the changes from here, so that only the nets they touch get new guides.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -start_incremental
+
+# functional setup and hold
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+
+# shift-mode hold
+read_sdc constraints/shift.sdc
+free_test_mode
+set_propagated_clock [all_clocks]
+report_slack "shift, routed, before its hold repair"
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin 5 -repair_tns 100
+report_slack "func, after repair, routed parasitics where the nets kept their wires"
+
+# placement of new and resized cells
+# Cells that the repair left alone are locked, so that only new and resized cells move and the
+# wires of every other net stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# nets to route again
+# Every net on a pin of a new, resized or moved cell loses its wires.
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+set removed 0
+dict for {name values} $before {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "ECO: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
+
+global_connect
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_3_eco_congestion.rpt
+if {[dict size $touched]} {
+    set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+    set_thread_count $threads
+    detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -or_seed 1 -verbose 1
+}
+
+write_db $flow_dir/5_3_eco.odb
