@@ -34,6 +34,51 @@ set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
 
+# useful skew
+# A register that captures a failing path and launches only paths with room is clocked later
+# through a buffer on its leaf net. The ungated registers sit on branches up to 80 ps ahead of the
+# tree's mean, while the port budgets count from that mean (runs/018).
+set delay_cell BUFx2_ASAP7_75t_R
+set launch_room 60.0
+set skewed 0
+foreach round {1 2 3} {
+    set registers {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+        set inst [[get_property $path_end endpoint] instance]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        if {![regexp {^S?DF} [get_property $inst ref_name]]} continue
+        lappend registers [[sta::sta_to_db_inst $inst] getName]
+    }
+    set by_net {}
+    foreach name [lsort -unique $registers] {
+        set inst [$block findInst $name]
+        set clock_pin [get_pins $name/CLK]
+        set launch [find_timing_paths -from $clock_pin -path_delay max]
+        if {[llength $launch] && [get_property [lindex $launch 0] slack] < $launch_room} continue
+        dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $name
+    }
+    if {![dict size $by_net]} break
+    dict for {net names} $by_net {
+        set pins {}
+        set x_sum 0
+        set y_sum 0
+        foreach name $names {
+            lappend pins [get_pins $name/CLK]
+            lassign [[$block findInst $name] getLocation] x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set count [llength $names]
+        incr skewed
+        insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pins \
+            -location [list [expr {$x_sum / $count / double($dbu)}] [expr {$y_sum / $count / double($dbu)}]] \
+            -buffer_name eco_clock_delay_$skewed -net_name eco_clock_delayed_$skewed
+    }
+    puts "useful skew, round $round: [dict size $by_net] leaf nets, [llength [concat {*}[dict values $by_net]]] registers delayed"
+    report_worst_slack -max -digits 1
+}
+
 # functional setup and hold
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
