@@ -16,3 +16,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 015-first-full-pass,sign-off (routed),-19.0,-417.8,-12.6,0,0,19619
 016-scan-enable-tree,detailed placement,1.1,0,n/a,n/a,n/a,n/a
 017-netlist-checks-at-global-route,global route (netlist checks only),n/a,n/a,n/a,0,n/a,n/a
+018-rtl-comparison,synthesis and placement (rtl check only),n/a,n/a,n/a,n/a,n/a,n/a

@@ -83,9 +83,15 @@ checkout, the hand-off views, and LANES 3 and 5 (signoff/pending).
   puts the core tree about 80 ps later than the extracted layout does, so
   axil_clk comes 43.8 ps after clk at SS.
 - The command's comparison of the final netlist with the RTL (rtl) finds
-  ref_req_valid and 7,532 register next states different, while the
-  comparison of the final netlist with the synthesized one (equiv) passes
-  and every bench run passes on both netlists. The cause is not found yet.
+  ref_req_valid and 7,532 register next states different, because it gives
+  no partner to registers that synthesis merged or recoded, although its
+  help says it handles them. The merged reset tree accounts for all but
+  1,699 of them (runs/018). The comparison of the final netlist with the
+  synthesized one (equiv) and every gate-level bench run pass, and stand in
+  for it.
+- Synthesis merges the reset tree's unit registers, which the RTL marks
+  keep, into reset_blend[0] and reset_axil_ports. One register therefore
+  drives the reset of every unit through the repair's buffers (runs/018).
 - Two mutants survive and by reasoning neither changes a port: bit 0 of a
   neighbor offset in job_queue is used only for offsets that the descriptor
   checks have already passed (a multiple of 8 or 4), and the scoreboard's
