@@ -37,7 +37,7 @@ global_route -start_incremental
 # useful skew
 # A register that captures a failing path and launches only paths with room is clocked later
 # through a buffer on its leaf net. The ungated registers sit on branches up to 80 ps ahead of the
-# tree's mean, while the port budgets count from that mean (runs/018).
+# tree's mean, while the port budgets count from that mean (runs/019).
 set delay_cell BUFx2_ASAP7_75t_R
 set launch_room 60.0
 set skewed 0
