@@ -83,3 +83,46 @@ signoff: build/flow/6_final.gds
 # the test command
 check:
 	bash checks/ci_steps.sh
+
+# hand-off views
+# They are made from the database that the sign-off judges, on four threads, one corner a session.
+# Each Liberty model is timed on the SPEF of the sign-off's own extraction.
+VIEWS = build/views
+VIEWS_DB = build/flow/6_final.odb
+VIEWS_THREADS = 4
+VIEWS_OPENROAD = openroad -no_init -exit -threads $(VIEWS_THREADS)
+EXTRACTION = $(VIEWS)/extraction
+
+define views_session
+	@mkdir -p $(VIEWS)/logs
+	@echo "openroad $(1) -> $(VIEWS)/logs/$(2).log"
+	@DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) $(3) $(TIMED) $(VIEWS_OPENROAD) $(1) > $(VIEWS)/logs/$(2).log 2>&1 \
+		|| { tail -20 $(VIEWS)/logs/$(2).log; exit 1; }
+	@tail -1 $(VIEWS)/logs/$(2).log
+endef
+
+.PHONY: views check-views
+
+views: $(foreach view,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef .sdc,$(VIEWS)/cotillion_mc$(view))
+
+$(EXTRACTION)/parasitics/SS.spef $(EXTRACTION)/parasitics/FF.spef &: $(VIEWS_DB)
+	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(EXTRACTION) -j $(VIEWS_THREADS)
+
+$(VIEWS)/cotillion_mc_%.spef: $(EXTRACTION)/parasitics/%.spef
+	cp $< $@
+
+$(VIEWS)/cotillion_mc.gds: build/flow/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/cotillion_mc.lef $(VIEWS)/cotillion_mc.v &: $(VIEWS_DB) flow/views_abstract.tcl
+	$(call views_session,flow/views_abstract.tcl,abstract)
+
+$(VIEWS)/cotillion_mc_%.lib: $(VIEWS_DB) $(VIEWS)/cotillion_mc_%.spef flow/views_timing.tcl flow/setup.tcl constraints/func.sdc
+	$(call views_session,flow/views_timing.tcl,timing_$*,CORNER=$* SPEF=$(VIEWS)/cotillion_mc_$*.spef)
+
+$(VIEWS)/cotillion_mc.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/cotillion_mc_FF.spef flow/views_sdc.tcl flow/corners.tcl constraints/func.sdc
+	$(call views_session,flow/views_sdc.tcl,sdc,SPEF_SS=$(VIEWS)/cotillion_mc_SS.spef SPEF_FF=$(VIEWS)/cotillion_mc_FF.spef)
+
+check-views: views
+	DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) $(VIEWS_OPENROAD) checks/views.tcl

@@ -1,0 +1,15 @@
+# Functional constraints of the final database for integration, written out by the timer with the
+# reference pins resolved, so that they need neither this repository nor the sign-off's helpers.
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$::env(FLOW_DIR)/6_final.odb"}]
+set views $::env(VIEWS_DIR)
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_db $database
+
+# Port delays count from the register nearest the mean clock arrival at both corners, which is
+# chosen on the extracted parasitics.
+read_spef -corner SS $::env(SPEF_SS)
+read_spef -corner FF $::env(SPEF_FF)
+read_sdc constraints/func.sdc
+
+write_sdc -no_timestamp $views/cotillion_mc.sdc

@@ -1,0 +1,67 @@
+# Timing model of the final database at one corner (CORNER), in functional mode. Each corner has a
+# session of its own, because with both loaded the fast model takes the slow clock-to-output.
+source flow/setup.tcl
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$flow_dir/6_final.odb"}]
+set views $::env(VIEWS_DIR)
+set ::clock_tree_built 1
+read_db $database
+
+# write_timing_model adds the clock port's driving cell to every arc, so the constraints are read
+# without their drivers.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_sdc constraints/func.sdc
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+set_propagated_clock [all_clocks]
+
+# parasitics
+# A routed database needs its extracted SPEF. Before routing the model is an early view, on the
+# global-route or placement estimate.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    set source $::env(SPEF)
+} elseif {$routed} {
+    puts "views_timing: $database is routed; give its extracted SPEF as SPEF"
+    exit 1
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    if {[grt::have_routes]} {
+        estimate_parasitics -global_routing
+        set source "global-route estimate"
+    } else {
+        estimate_parasitics -placement
+        set source "placement estimate"
+    }
+}
+puts "views_timing: $database at $corner, parasitics from $source"
+
+set model $views/cotillion_mc_$corner.lib
+write_timing_model -library_name cotillion_mc_$corner -cell_name cotillion_mc $model
+
+# The model lists the supply ports as plain inputs, which a netlist without supplies would leave
+# open. They are rewritten as pg_pins at the corner's voltage.
+set channel [open $model]
+set text [read $channel]
+close $channel
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    error "views_timing: no nom_voltage in $model"
+}
+regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set group "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }"
+    if {![regsub "pin\\(\"$supply\"\\) \\{\[^\}\]*\\}" $text $group text]} {
+        error "views_timing: no supply pin $supply in $model"
+    }
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel

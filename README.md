@@ -115,14 +115,14 @@ checkout, the hand-off views, and LANES 3 and 5 (signoff/pending).
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface, protocol models, design review |
+| doc/ | specification, interface, protocol models, design review, integration |
 | rtl/ | Verilog, one module per file, top `cotillion_mc` |
 | tb/ | self-checking testbench `cotillion_mc_tb` |
 | model/ | Python reference model, vector generator, Murphi models |
 | tests/cases/ | generated vectors (model/gen_cases.py) |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis settings and the OpenROAD stages |
-| checks/ | the project's own checks (reset X check, scan shift, targets, clock tree) |
+| checks/ | the project's own checks (reset X check, scan shift, targets, clock tree, hand-off views) |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table, records and the sign-off record (signoff.csv) |
 
@@ -150,9 +150,10 @@ hours (runs/015), most of it in detailed routing.
 | `make model` | the Murphi models (installs Debian's rumur), outside CI |
 | `make project-checks` | scan shift, targets, clock tree, keep-out and the netlist X check on the final database (`CHECK_DB=` for another) |
 | `make signoff` | the flow to GDS, the sign-off command and the project checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in build/views, and their check (doc/integration.rst) |
 
-The hand-off views (LEF, Liberty, SPEF and the netlist as a release) are not
-built yet.
+The hand-off views are written from the final database, which is not signed
+off yet.
 
 ## Tools
 
