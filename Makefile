@@ -85,10 +85,10 @@ check:
 	bash checks/ci_steps.sh
 
 # hand-off views
-# They are made from the database that the sign-off judges, on four threads, one corner a session.
-# Each Liberty model is timed on the SPEF of the sign-off's own extraction.
+# They are made from the layout that the sign-off judges, on four threads and one corner a session.
+# The Liberty models are timed on the SPEF of the sign-off command's own extraction.
 VIEWS = build/views
-VIEWS_DB = build/flow/6_final.odb
+VIEWS_DB = $(FLOW_DIR)/6_final.odb
 VIEWS_THREADS = 4
 VIEWS_OPENROAD = openroad -no_init -exit -threads $(VIEWS_THREADS)
 EXTRACTION = $(VIEWS)/extraction
@@ -106,12 +106,13 @@ endef
 views: $(foreach view,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef .sdc,$(VIEWS)/cotillion_mc$(view))
 
 $(EXTRACTION)/parasitics/SS.spef $(EXTRACTION)/parasitics/FF.spef &: $(VIEWS_DB)
-	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(EXTRACTION) -j $(VIEWS_THREADS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D flow=$(FLOW_DIR) -D layout=6_final --out $(EXTRACTION) \
+		-j $(VIEWS_THREADS)
 
 $(VIEWS)/cotillion_mc_%.spef: $(EXTRACTION)/parasitics/%.spef
 	cp $< $@
 
-$(VIEWS)/cotillion_mc.gds: build/flow/6_final.gds
+$(VIEWS)/cotillion_mc.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -121,7 +122,8 @@ $(VIEWS)/cotillion_mc.lef $(VIEWS)/cotillion_mc.v &: $(VIEWS_DB) flow/views_abst
 $(VIEWS)/cotillion_mc_%.lib: $(VIEWS_DB) $(VIEWS)/cotillion_mc_%.spef flow/views_timing.tcl flow/setup.tcl constraints/func.sdc
 	$(call views_session,flow/views_timing.tcl,timing_$*,CORNER=$* SPEF=$(VIEWS)/cotillion_mc_$*.spef)
 
-$(VIEWS)/cotillion_mc.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/cotillion_mc_FF.spef flow/views_sdc.tcl flow/corners.tcl constraints/func.sdc
+$(VIEWS)/cotillion_mc.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/cotillion_mc_FF.spef flow/views_sdc.tcl \
+		flow/corners.tcl constraints/func.sdc
 	$(call views_session,flow/views_sdc.tcl,sdc,SPEF_SS=$(VIEWS)/cotillion_mc_SS.spef SPEF_FF=$(VIEWS)/cotillion_mc_FF.spef)
 
 check-views: views

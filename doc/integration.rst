@@ -13,8 +13,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views to build/views from the final
-database, build/flow/6_final.odb, which is the layout that the sign-off
-command judges. Every OpenROAD session runs on four threads, and each
+database (6_final.odb in the flow's folder, build/flow by default), which is
+the layout that the sign-off command judges. Every OpenROAD session runs on four threads, and each
 Liberty corner has a session of its own. ``make check-views`` reads the
 views back and compares them with the database.
 
@@ -102,8 +102,9 @@ The SPEF files are the sign-off command's own extraction,
 ``signoff run signoff/cotillion_mc.toml --only parasitics``, run into
 build/views/extraction. They are the parasitics that the sign-off times, and
 the Liberty models are written on them. OpenROAD's ``extract_parasitics``
-with the platform's rules alone puts the clock trees earlier than the
-sign-off's extraction does, so it is not used for the views.
+with the platform's rules alone put the core tree's mean insertion 145 ps
+earlier on run 015-first-full-pass (Project checks, section Clock tree), so
+it is not used for the views.
 
 Constraints
 -----------
