@@ -26,9 +26,10 @@ proc port_clock {name} {
     return clk
 }
 
-foreach file [list $database $views/cotillion_mc.lef {*}[lmap corner [dict keys $corners] {string cat $views/cotillion_mc_$corner.lib}]] {
-    if {![file exists $file]} {
-        puts "views: no file $file"
+foreach file [list $database {*}[lmap view {.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef .sdc} {
+        string cat $views/cotillion_mc$view }]] {
+    if {![file exists $file] || [file size $file] == 0} {
+        puts "views: no file $file, or an empty one"
         exit 1
     }
 }
@@ -81,6 +82,25 @@ foreach bterm [$block getBTerms] {
 }
 set ports [concat [dict keys $inputs] [dict keys $outputs]]
 puts "views: $database, [dict size $inputs] inputs, [dict size $outputs] outputs, [llength $supplies] supplies"
+
+# heads of the netlist, the parasitics and the constraints
+proc head {file lines} {
+    set channel [open $file]
+    set text {}
+    for {set line 0} {$line < $lines && [gets $channel row] >= 0} {incr line} {
+        append text $row \n
+    }
+    close $channel
+    return $text
+}
+verdict [regexp -line {^module cotillion_mc\M} [head $views/cotillion_mc.v 20]] netlist_module "module cotillion_mc in cotillion_mc.v"
+foreach corner [dict keys $corners] {
+    verdict [regexp -line {^\*DESIGN "cotillion_mc"} [head $views/cotillion_mc_$corner.spef 20]] spef_design_$corner \
+        "*DESIGN cotillion_mc in cotillion_mc_$corner.spef"
+}
+set clocks [regexp -all -inline -line {^create_clock -name (\w+)} [head $views/cotillion_mc.sdc 100]]
+verdict [expr {[lsort [lmap {line name} $clocks {set name}]] eq {axil_clk clk}}] sdc_clocks \
+    "clocks in cotillion_mc.sdc: [lmap {line name} $clocks {set name}]"
 
 # abstract
 set lef $views/cotillion_mc.lef
