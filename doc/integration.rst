@@ -14,9 +14,10 @@ Views
 
 ``make views`` writes the hand-off views to build/views from the final
 database (6_final.odb in the flow's folder, build/flow by default), which is
-the layout that the sign-off command judges. Every OpenROAD session runs on four threads, and each
-Liberty corner has a session of its own. ``make check-views`` reads the
-views back and compares them with the database.
+the layout that the sign-off command judges. Every OpenROAD session runs on
+four threads, and each Liberty corner has a session of its own. ``make
+check-views`` reads the views back and compares them with the database
+(Project checks, section Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +70,10 @@ Abstract
 --------
 
 The abstract covers the whole die on every layer that holds a shape of the
-block, which is M1 to M9, and leaves only the pin shapes open. The SRAMs, their
-pins and their obstructions therefore stay inside it, and the top needs no
-SRAM view to place the block. No top-level wire may cross the block.
+block, which is M1 to M9, and leaves only the pin shapes open. The SRAMs,
+their pins and their obstructions therefore stay inside it, and the top
+needs no SRAM view to place the block. No top-level wire may cross the
+block.
 
 Timing models
 -------------

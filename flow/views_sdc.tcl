@@ -6,8 +6,8 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 read_db $database
 
-# Port delays count from the register nearest the mean clock arrival at both corners, which is
-# chosen on the extracted parasitics.
+# The SPEF is read before the constraints, so that port delays count from the register nearest the
+# mean clock arrival on the extracted wires. Chosen before the SPEF, that register lay 12 ps early.
 read_spef -corner SS $::env(SPEF_SS)
 read_spef -corner FF $::env(SPEF_FF)
 read_sdc constraints/func.sdc
