@@ -82,7 +82,9 @@ Each model is written from the final database with the functional
 constraints (constraints/func.sdc), propagated clocks and the extracted SPEF
 of its corner. scan_en and test_mode are held at 0, so they have no arcs.
 The constraints are read without their driving cells, because
-write_timing_model adds the clock port's driver to every arc. The model
+write_timing_model adds the clock port's driver to every arc. With them, the
+SS model of the detail-routed database of the flow of commit b2cedad gave
+34 to 76 ps more clock-to-output and 9 to 70 ps more hold. The model
 writer sets the port delays, loads and derates of the constraints aside.
 
 A model holds, for each input, a setup and a hold value against its clock
@@ -102,11 +104,13 @@ Parasitics
 
 The SPEF files are the sign-off command's own extraction,
 ``signoff run signoff/cotillion_mc.toml --only parasitics``, run into
-build/views/extraction. They are the parasitics that the sign-off times, and
-the Liberty models are written on them. OpenROAD's ``extract_parasitics``
-with the platform's rules alone put the core tree's mean insertion 145 ps
-earlier on run 015-first-full-pass (Project checks, section Clock tree), so
-it is not used for the views.
+build/views/extraction, so the views carry the parasitics that the sign-off
+times, and the Liberty models are written on them. The kit has one set of
+extraction rules, so the SS and FF files hold the same parasitics. On the
+detail-routed database of the flow of commit b2cedad, OpenROAD's
+``extract_parasitics`` with the platform's rules gave the same resistances
+and capacitances, and a model written on either SPEF was the same. The two
+files differ only in the hierarchy divider and the escapes in net names.
 
 Constraints
 -----------
