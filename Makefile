@@ -103,6 +103,9 @@ endef
 
 .PHONY: views check-views
 
+# one session at a time, even under make -j
+.NOTPARALLEL: views
+
 views: $(foreach view,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef .sdc,$(VIEWS)/cotillion_mc$(view))
 
 $(EXTRACTION)/parasitics/SS.spef $(EXTRACTION)/parasitics/FF.spef &: $(VIEWS_DB)
