@@ -94,6 +94,34 @@ clk and axil_clk the insertion delay as a clock tree path. The values carry
 no on-chip variation derate, so the top applies its own. Ports that the
 design leaves unread or ties have no arc.
 
+The models include the clock trees, so an input must be held for most of
+the insertion after the clock edge at the pin, and an output changes only
+after it. The models of the
+final database of the flow of commit b2cedad give these figures, with
+clock-to-output at 2.88 fF, the least load of its table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - clk insertion, rising edge, earliest to latest register
+     - 360 to 466 ps
+     - 228 to 287 ps
+   * - axil_clk insertion, rising edge, earliest to latest register
+     - 443 to 465 ps
+     - 259 to 273 ps
+   * - clock-to-output
+     - 581 to 782 ps
+     - 331 to 456 ps
+   * - setup, largest
+     - 27 ps (``s_axil_araddr[3]``)
+     - -25 ps (``s_axil_araddr[3]``)
+   * - hold
+     - 249 to 362 ps
+     - 154 to 221 ps
+
 A model written with both corners loaded takes the slow corner's
 clock-to-output into the fast view, which hides hold misses at the top. The
 check fails such a pair, because every FF clock-to-output value must be at
@@ -122,5 +150,9 @@ the case analysis of the functional mode, the reset bounds, loads and
 drivers, and the port budgets. Each budget counts from the register whose
 clock arrives nearest the mean at both corners, which is named by
 ``-reference_pin``, so the file needs neither this repository nor the
-sign-off command's helpers. The scan shift constraints (constraints/shift.sdc)
-are not handed off.
+sign-off command's helpers. Read back on the final database of the flow of
+commit b2cedad with its SPEF, one corner a session, the file gave the same
+hold slack as constraints/func.sdc, and a setup slack 0.15 ps lower at SS
+(-3.76 against -3.61 ps), since its reference register is chosen at both
+corners. The scan shift constraints (constraints/shift.sdc) are not handed
+off.
