@@ -83,7 +83,7 @@ constraints (constraints/func.sdc), propagated clocks and the extracted SPEF
 of its corner. scan_en and test_mode are held at 0, so they have no arcs.
 The constraints are read without their driving cells, because
 write_timing_model adds the clock port's driver to every arc. With them, the
-SS model of the detail-routed database of the flow of commit b2cedad gave
+SS model of the detail-routed database of the flow of commit 975503d gave
 34 to 76 ps more clock-to-output and 9 to 70 ps more hold. The model
 writer sets the port delays, loads and derates of the constraints aside.
 
@@ -97,7 +97,7 @@ design leaves unread or ties have no arc.
 The models include the clock trees, so an input must be held for most of
 the insertion after the clock edge at the pin, and an output changes only
 after it. The models of the
-final database of the flow of commit b2cedad give these figures, with
+final database of the flow of commit 975503d give these figures, with
 clock-to-output at 2.88 fF, the least load of its table:
 
 .. list-table::
@@ -135,7 +135,7 @@ The SPEF files are the sign-off command's own extraction,
 build/views/extraction, so the views carry the parasitics that the sign-off
 times, and the Liberty models are written on them. The kit has one set of
 extraction rules, so the SS and FF files hold the same parasitics. On the
-detail-routed database of the flow of commit b2cedad, OpenROAD's
+detail-routed database of the flow of commit 975503d, OpenROAD's
 ``extract_parasitics`` with the platform's rules gave the same resistances
 and capacitances, and a model written on either SPEF was the same. The two
 files differ only in the hierarchy divider and the escapes in net names.
@@ -151,7 +151,7 @@ drivers, and the port budgets. Each budget counts from the register whose
 clock arrives nearest the mean at both corners, which is named by
 ``-reference_pin``, so the file needs neither this repository nor the
 sign-off command's helpers. Read back on the final database of the flow of
-commit b2cedad with its SPEF, one corner a session, the file gave the same
+commit 975503d with its SPEF, one corner a session, the file gave the same
 hold slack as constraints/func.sdc, and a setup slack 0.15 ps lower at SS
 (-3.76 against -3.61 ps), since its reference register is chosen at both
 corners. The scan shift constraints (constraints/shift.sdc) are not handed
