@@ -2,13 +2,18 @@
 source flow/corners.tcl
 source flow/clock_report.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
-set_propagated_clock [all_clocks]
+load_stage 5_2_route ""
 set block [ord::get_db_block]
+
+# The constraints are read after the parasitics, because the port budgets' reference register is
+# chosen from the arrivals at read time. Read before them, it sat 12 ps early and setup read about
+# 7 ps better than sign-off did (runs/019).
 set extraction $::env(ECO_EXTRACTION)
 foreach corner {SS FF} {
     read_spef -corner $corner $extraction/$corner.spef
 }
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 
 proc report_slack {label} {
     puts "$label"
@@ -33,6 +38,14 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
+
+# test_mode fan-out
+# Both modes hold test_mode at a constant, and the resizer leaves a constant net alone, so the
+# test_mode net reached its 2,070 clock-gate SE pins and reset multiplexers with no buffer (4.7 ns
+# of slew at SS in runs/019). It is freed here for the design repair to build its buffer tree.
+free_test_mode
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # useful skew
 # A register that captures a failing path and launches only paths with room is clocked later
@@ -80,7 +93,7 @@ foreach round {1 2 3} {
 }
 
 # functional setup and hold
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
 # shift-mode hold
@@ -91,7 +104,7 @@ report_slack "shift, routed, before its hold repair"
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 report_slack "func, after repair, routed parasitics where the nets kept their wires"
 
 # placement of new and resized cells
