@@ -31,8 +31,8 @@ set_propagated_clock [all_clocks]
 
 # parasitics
 # Extracted SPEF is read where given, else the global-route or placement estimate. A detail-routed
-# database has lost its global routes, and the platform's extraction rules put the core tree about
-# 150 ps earlier than the sign-off SPEF, so such a database needs the SPEF.
+# database has lost its global routes, and an extraction made in this session once put the core
+# tree's mean 145 ps earlier than the sign-off SPEF did (runs/015), so such a database needs the SPEF.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {

@@ -1144,7 +1144,21 @@ the net before the tree is built and then hung on the ungated tree net whose
 arrival comes closest to the target, first by the net driver's arrival and
 then again with the wire to the pin counted. The AXI4-Lite root is
 lengthened by buffers until its registers' mean arrival lies within half a
-buffer of the core tree's mean at SS.
+buffer of a point 39 ps ahead of the core tree's mean at SS. The tree
+stage's wire estimate puts the core tree later, against the AXI4-Lite tree,
+than extraction does by that much (4.9 ps late at global route and 43.8 ps
+late on the extracted layout in run 015-first-full-pass).
+
+Most registers sit behind a clock gate, so the ungated ones are clocked up
+to 80 ps ahead of the tree's mean, while the port budgets count from that
+mean. The timing ECO on the routed layout therefore hangs each register
+that captures a failing setup path, and whose own launches have at least
+60 ps to spare, behind a buffer on its leaf net, in up to three rounds,
+before the remaining setup and hold repair. Hold is repaired in both modes,
+since the shift mode times the scan inputs into SI pins and the paths that
+test_mode opens. Both modes hold scan_en and test_mode at constants, so the
+flow frees scan_en for the design repair at placement and test_mode for the
+design repair in the ECO, and each gets a buffer tree.
 
 The tree is checked against the targets below after the tree, at global
 route and on the final database (checks/clock_tree.tcl). The insertion and
