@@ -3,7 +3,7 @@
 set -euo pipefail
 netlist="$1"
 out_dir="$2"
-kit="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog"
+kit="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog"
 models="$out_dir/cell_models.v"
 
 for file in "$kit"/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_RVT_*.v "$kit"/stdcell/empty.v \

@@ -47,54 +47,6 @@ free_test_mode
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
-# tie cells
-# The resizer leaves constant nets alone too, and single tie cells drove up to 253 adder inputs
-# (1.9 ns of slew in runs/019). A tie net with more than 8 loads is cut into groups of 8 along
-# its loads' order in x, each with a tie cell of its own at the group's centre. The platform's
-# repair_tie_fanout would give each of the 6,416 loads its own cell and net.
-set tie_group 8
-set tie_copies 0
-set split_ties {}
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
-    }
-    if {$output eq ""} continue
-    set loads {}
-    foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list $x $y $iterm]
-        }
-    }
-    if {[llength $loads] <= $tie_group} continue
-    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
-    for {set first $tie_group} {$first < [llength $loads]} {incr first $tie_group} {
-        set group [lrange $loads $first [expr {$first + $tie_group - 1}]]
-        incr tie_copies
-        set copy [odb::dbInst_create $block [$inst getMaster] eco_tie_$tie_copies]
-        set net [odb::dbNet_create $block eco_tie_net_$tie_copies]
-        foreach pin [$copy getITerms] {
-            if {[$pin isOutputSignal]} { $pin connect $net }
-        }
-        set x_sum 0
-        set y_sum 0
-        foreach load $group {
-            lassign $load x y iterm
-            $iterm disconnect
-            $iterm connect $net
-            incr x_sum $x
-            incr y_sum $y
-        }
-        $copy setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
-        $copy setPlacementStatus PLACED
-    }
-    lappend split_ties [$output getNet]
-}
-puts "tie cells: $tie_copies added on [llength $split_ties] nets"
-
 # useful skew
 # A register that captures a failing path and launches only paths with room is clocked later
 # through a buffer on its leaf net. The ungated registers sit on branches up to 80 ps ahead of the
@@ -154,6 +106,56 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 report_slack "func, after repair, routed parasitics where the nets kept their wires"
+
+# tie cells
+# The resizer leaves constant nets alone too, and single tie cells drove up to 253 adder inputs
+# (1.9 ns of slew in runs/019). A tie net with more than 8 loads is cut into groups of 8 along
+# its loads' order in x, each with a tie cell of its own at the group's centre. The platform's
+# repair_tie_fanout would give each of the 6,416 loads its own cell and net.
+set tie_group 8
+set tie_copies 0
+set split_ties {}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+    }
+    if {$output eq ""} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $tie_group} continue
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    for {set first $tie_group} {$first < [llength $loads]} {incr first $tie_group} {
+        set group [lrange $loads $first [expr {$first + $tie_group - 1}]]
+        incr tie_copies
+        set copy [odb::dbInst_create $block [$inst getMaster] eco_tie_$tie_copies]
+        set net [odb::dbNet_create $block eco_tie_net_$tie_copies]
+        foreach pin [$copy getITerms] {
+            if {[$pin isOutputSignal]} { $pin connect $net }
+        }
+        set x_sum 0
+        set y_sum 0
+        foreach load $group {
+            lassign $load x y iterm
+            $iterm disconnect
+            $iterm connect $net
+            incr x_sum $x
+            incr y_sum $y
+        }
+        $copy setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+        $copy setPlacementStatus PLACED
+    }
+    lappend split_ties [$output getNet]
+}
+puts "tie cells: $tie_copies added on [llength $split_ties] nets"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # placement of new and resized cells
 # Cells that the repair left alone are locked, so that only new and resized cells move and the
