@@ -608,12 +608,13 @@ crossings from clk to axil_clk in csr, which carry the inter-clock
 uncertainty and are left to the repair after the clock tree.
 
 The first routed layout (run 015-first-full-pass) was timed by the sign-off
-command on extracted parasitics. Setup at SS misses by 19.0 ps on 37
-endpoints, all of them ref_fetch's label registers, which take the next
-strip's label when ``ref_rsp_valid`` ends a strip and sit on an early branch
-of the tree. Hold at FF misses by 12.6 ps on 28 endpoints, scan inputs into
-SI pins and clk to axil_clk paths in csr. The stage 10 path that bound the
-placement is met.
+command on extracted parasitics. Setup at SS missed by 19.0 ps on ref_fetch's
+label registers, which take the next strip's label when ``ref_rsp_valid``
+ends a strip and sit on an early branch of the tree, and hold at FF by
+12.6 ps on scan inputs into SI pins and crossings in csr. In the layout of
+run 019-timing-eco, after the ECO's useful skew and repair in both modes,
+setup misses by 0.085 ps on one label register and hold by 0.229 ps at TT on
+another, and every other endpoint is met in both modes at SS, TT and FF.
 
 Paths between clk and axil_clk have the 50 ps skew allowance added to the
 uncertainty, so a single-cycle crossing has ``(889 - 75 - 33 - 10) / 1.05 -

@@ -7,13 +7,14 @@ AXI4-Stream port, fetches 32-sample reference words from the decoder's
 reference cache over a credit-based link, filters them in four lanes of
 separable 8-tap filters, averages compound references, blends OBMC
 predictions parked in six SRAMs, and sends 4x4 prediction units to
-reconstruction. The first full pass is routed and streamed to GDS, and a
-full sign-off run has been made on it; it is not signed off (see the table
-and signoff/pending).
+reconstruction. The layout is routed, streamed to GDS and taken through
+the full sign-off command, rebuilt from an empty build folder with a timing
+ECO after routing; it is not signed off yet (see the table and
+signoff/pending).
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
-The picture is the final database of runs/015, drawn by `make picture`.
+The picture is the final database of runs/019, drawn by `make picture`.
 
 ## RTL freeze
 
@@ -27,63 +28,65 @@ fails when the floorplan's outline moves from the frozen one.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | -19.0 ps, 37 endpoints (ref_fetch's label registers behind ref_rsp_valid) | sign-off, runs/015, f6b1b93 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | -12.6 ps, 28 endpoints (scan inputs into SI pins, clk to axil_clk in csr) | sign-off, runs/015, f6b1b93 |
-| slew, capacitance, fanout | Liberty and SDC limits | fails: scan_en drives 12,711 SE pins from one buffer (398 ns slew); 13 scan ports have no port buffer | sign-off electrical, runs/015, f6b1b93 |
-| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/015, f6b1b93 |
-| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/015, f6b1b93 |
-| bench runs, RTL and both netlists | all pass | 12 of 12 on RTL; 24 of 24 gate-level (synthesized and final, three random starts and all ones) | sign-off bench, gatesim, runs/015, f6b1b93 |
-| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off coverage, runs/015, f6b1b93 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | sign-off mutants, runs/015, f6b1b93 |
-| SLVT share | at most 35% of cells | 0% (0 of 93,013 cells) | checks/targets.tcl, runs/015, f6b1b93 |
-| hold buffers | under 8% of cell area | 3.10% (5,949 buffers, 433.7 um2) | checks/targets.tcl, runs/015, f6b1b93 |
-| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl, runs/015, f6b1b93 |
-| starting utilization | 46% | 46.0% | checks/targets.tcl, runs/015, f6b1b93 |
-| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape | none | make check-keepout, runs/015, f6b1b93 |
-| clock trees | checks/clock_tree.tcl targets | clk 498 ps mean, 74 ps skew at SS; SRAMs 49 to 64 ps early; axil_clk 43.8 ps late at SS (target 25) | checks/clock_tree.tcl on the sign-off SPEF, runs/015, layout of f6b1b93, check of 03d57cc |
-| scan | 16 chains, shift through each | 16 chains, 12,711 flops, shift passes on the final netlist | checks/scan_shift, runs/015, f6b1b93 |
-| unknown outputs after reset (four-state) | none | none, on RTL and on the final netlist | checks/xcheck, runs/015, f6b1b93 |
-| cells | planned 50,000 placed; ceiling 100,000 | 90,890 synthesized; 93,013 placed without taps and fill | sign-off size, runs/015, f6b1b93 |
-| DRC, LVS, routing | clean | all pass; no router marker, 456,507 um of signal wire | sign-off drc, lvs, routing, runs/015, f6b1b93 |
-| power | (no limit) | 66.1 mW on the workload at TT, 36.9 mW of it in the SRAMs | sign-off power, runs/015, f6b1b93 |
-| static IR drop | 3% per rail | 1.10% VDD, 1.20% VSS (workload activity, grid fed over its M9 pins) | sign-off ir, runs/015, f6b1b93 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical fails; slack and rtl open (signoff/pending); antenna not applicable (no rules in the kit) | runs/signoff.csv, runs/015, f6b1b93 |
+| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | -0.085 ps, 1 of 26,118 endpoints (ref_rsp_valid into a label register) | sign-off slack, runs/019, 2537ba4 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | -0.229 ps at TT, -0.201 ps at SS, 1 endpoint (a label register that the ECO delayed); FF passes | sign-off slack, runs/019, 2537ba4 |
+| slew, capacitance, fanout | Liberty and SDC limits | slew fails on 1,476 pins of tie nets (single tie cells drive up to 253 inputs, 1.87 ns); capacitance passes; scan_en and test_mode are buffered | sign-off electrical, runs/019, 2537ba4 |
+| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/019, 2537ba4 |
+| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/019, 2537ba4 |
+| bench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level (synthesized and final, three random starts and all ones) | sign-off bench, gatesim, runs/019, 2537ba4 |
+| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off coverage, runs/019, 2537ba4 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | sign-off mutants, runs/019, 2537ba4 |
+| SLVT share | at most 35% of cells | 0% (0 of 93,471 cells) | checks/targets.tcl, runs/019, 2537ba4 |
+| hold buffers | under 8% of cell area | 3.17% (6,145 buffers, 448.0 um2) | checks/targets.tcl, runs/019, 2537ba4 |
+| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl, runs/019, 2537ba4 |
+| starting utilization | 46% | 46.0% | checks/targets.tcl, runs/019, 2537ba4 |
+| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape | none | flow/check_floorplan.tcl, runs/019, 2537ba4 |
+| clock trees | checks/clock_tree.tcl targets | pass: clk 500.6 ps mean, 82.7 ps skew at SS; axil_clk -9.3 ps (SS) and -10.6 ps (FF) from clk; SRAMs 38.7 to 69.0 ps early at SS, 12.1 to 36.8 at FF | checks/clock_tree.tcl on the sign-off SPEF, runs/019, 2537ba4 |
+| port registers against the clock mean | within 44.5 ps on clk (5% of the period) | 37.5 ps at SS | sign-off clocks, runs/019, 2537ba4 |
+| scan | 16 chains, shift through each | 16 chains, 12,711 flops, 884 shifts pass on the final netlist | checks/scan_shift, runs/019, 2537ba4 |
+| unknown outputs after reset (four-state) | none | none, on RTL and on the final netlist | checks/xcheck, runs/019, 2537ba4 |
+| cells | planned 50,000 placed; ceiling 100,000 | 90,884 synthesized (79,278 without buffers and ties); 93,471 placed without taps and fill | sign-off size, runs/019, 2537ba4 |
+| DRC, LVS, routing | clean | all pass; no router marker, 457,875 um of signal wire, 891,564 vias | sign-off drc, lvs, routing, runs/019, 2537ba4 |
+| power | (no limit) | 66.1 mW on the workload at TT, 36.9 mW of it in the SRAMs | sign-off power, runs/019, 2537ba4 |
+| static IR drop | 3% per rail | 1.10% VDD, 1.20% VSS (workload activity, grid fed over its M9 pins) | sign-off ir, runs/019, 2537ba4 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, electrical and rtl open (signoff/pending); antenna not applicable (no rules in the kit) | runs/signoff.csv, runs/019, 2537ba4 |
 
-Every figure of runs/015 comes from the layout built by the flow of commit
-f6b1b93 (RTL of 67e5ab5) and from one full `signoff run` on it with the
-configuration of that commit, made by `make signoff SIGNOFF_ARGS=--record`.
+Every figure of runs/019 comes from the layout built by the flow of commit
+2537ba4 (RTL of 67e5ab5) from an empty build folder, and from one full
+`signoff run` on it with the configuration of that commit, made by
+`make signoff SIGNOFF_ARGS=--record`. The project's checks ran on a copy of
+that final database.
 
 ## Closed and open
 
-Closed by the first full pass: the review fixes (neighbor limit, two-piece
-chroma jobs, synchronized resets with clocked port gates), the RTL timing
-changes, scan with 16 chains, the split clock gates and SRAM clock taps, a
-clean detailed route, fill and GDS, DRC, LVS, IR drop, power, coverage,
-mutants, gate-level simulation, equivalence, crossings, clock and constraint
-checks, and the RTL freeze with its outline.
+Closed: the review fixes (neighbor limit, two-piece chroma jobs,
+synchronized resets with clocked port gates), the RTL timing changes, scan
+with 16 chains and a buffered scan enable, the split clock gates and SRAM
+clock taps, the AXI4-Lite tree balance, hold in both modes at FF, a clean
+detailed route, fill and GDS, DRC, LVS, IR drop, power, coverage, mutants,
+gate-level simulation, equivalence, crossings, clock and constraint checks,
+a `make signoff` from an empty build folder, the hand-off views, and the RTL
+freeze with its outline.
 
-Open: the electrical failure from the unbuffered scan enable (fixed in the
-flow by runs/016, not yet routed), setup on the label registers, hold at FF
-on scan inputs and csr's crossings, shift-mode hold, the AXI4-Lite tree
-balance, the command's RTL comparison, a `make signoff` from a clean
-checkout, the hand-off views, and LANES 3 and 5 (signoff/pending).
+Open (signoff/pending): setup and hold misses under a picosecond on two
+label registers, slew on the tie nets, the command's RTL comparison, and
+LANES 3 and 5.
 
 ## Known weaknesses
 
-- In the signed-off layout (runs/015) the scan enable reaches all 12,711
-  scan flops from one buffer, because the flow's sessions held scan_en at a
-  constant and the repair never buffered it, and the scan ports had no
-  buffers of their own. Scan shift at 200 MHz would fail on that slew. The
-  flow now buffers both (runs/016), taken through the clock tree and global
-  route; the layout has not been routed and signed off from there.
-- Setup misses by 19 ps at SS on ref_fetch's label registers, which take
-  the next strip's label when `ref_rsp_valid` ends a strip. Their tree
-  branch is early and the path from the port fans out to about 45 registers.
-- The AXI4-Lite root was balanced on the tree stage's wire estimate, which
-  puts the core tree about 80 ps later than the extracted layout does, so
-  axil_clk comes 43.8 ps after clk at SS.
+- Single tie cells drive up to 253 adder inputs, so 1,476 pins see up to
+  1.87 ns of slew at SS in runs/019. The resizer leaves constant nets alone.
+  The ECO of the current flow splits every tie net into groups of eight
+  (a trial added 592 tie cells on 243 nets); that layout has not been signed
+  off.
+- The useful skew of the ECO delays registers through buffers whose nets
+  have no extracted parasitics in the ECO's session, so it estimates their
+  delay low. One delayed label register misses hold by 0.2 ps at SS and TT,
+  and one label register misses setup by 0.085 ps (runs/019).
+- test_mode is buffered by the ECO after routing rather than at placement,
+  where scan_en is buffered, because both modes hold it at a constant.
 - The command's comparison of the final netlist with the RTL (rtl) finds
-  ref_req_valid and 7,532 register next states different, because it gives
+  ref_req_valid and 7,535 register next states different, because it gives
   no partner to registers that synthesis merged or recoded, although its
   help says it handles them. The merged reset tree accounts for all but
   1,699 of them (runs/018). The comparison of the final netlist with the
@@ -107,9 +110,6 @@ checkout, the hand-off views, and LANES 3 and 5 (signoff/pending).
   so they are ungated or held by multiplexers too.
 - The fakeram Liberty views are typical only, so every SRAM timing figure,
   and the SRAMs' share of power and IR drop, is an estimate.
-- `make signoff` was run on the build of this session (every stage made by
-  the same make targets), not from a clean checkout; a clean build takes
-  about three hours before the sign-off run.
 
 ## Layout of the repository
 
@@ -138,14 +138,15 @@ in 23 minutes at commit 71e086e, sharing the machine with a clock-tree run.
 
 `make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
 macros, pins, power grid, scan, placement, clock trees, global and detailed
-route, fill, GDS), runs the full sign-off command and then the project's
+route, the sign-off command's extraction and the timing ECO, fill, GDS), runs the full sign-off command and then the project's
 checks on the final database. Each stage restarts from the last database
-whose inputs changed by content. On 8 threads the flow took about three
-hours (runs/015), most of it in detailed routing.
+whose inputs changed by content. On 8 threads the flow took about two and
+a half hours from an empty build folder (runs/019), most of it in detailed
+routing and the ECO.
 
 | target | does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make final`, `make gds` | the flow by stage |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow by stage |
 | `make timing`, `make cts-timing`, `make global-route-timing` | timing at SS and FF in both modes, one corner a session |
 | `make model` | the Murphi models (installs Debian's rumur), outside CI |
 | `make project-checks` | scan shift, targets, clock tree, keep-out and the netlist X check on the final database (`CHECK_DB=` for another) |
