@@ -611,10 +611,11 @@ The first routed layout (run 015-first-full-pass) was timed by the sign-off
 command on extracted parasitics. Setup at SS missed by 19.0 ps on ref_fetch's
 label registers, which take the next strip's label when ``ref_rsp_valid``
 ends a strip and sit on an early branch of the tree, and hold at FF by
-12.6 ps on scan inputs into SI pins and crossings in csr. In the layout of
+12.6 ps on scan inputs into SI pins and crossings in csr. In the final layout of
 run 019-timing-eco, after the ECO's useful skew and repair in both modes,
-setup misses by 0.085 ps on one label register and hold by 0.229 ps at TT on
-another, and every other endpoint is met in both modes at SS, TT and FF.
+setup misses by 3.7 ps at SS on three label registers behind
+``ref_rsp_valid``, and every other endpoint, hold included, is met in both
+modes at SS, TT and FF.
 
 Paths between clk and axil_clk have the 50 ps skew allowance added to the
 uncertainty, so a single-cycle crossing has ``(889 - 75 - 33 - 10) / 1.05 -

@@ -52,6 +52,12 @@ Stages
    * - timing ECO, first version
      - 83 cells, 164 nets routed again, 0 violations
      - 1,891
+   * - timing ECO, second version
+     - 157 cells, 279 nets routed again, 0 violations
+     - 2,480
+   * - timing ECO, third version
+     - 1,188 cells, 1,976 nets routed again, 0 violations, 462,207 um
+     - 2,760
    * - fill and GDS
      - 173 MB GDS with the six SRAMs as the platform's empty cells
      - 30 and 26
@@ -209,3 +215,75 @@ clock check:
 The sub-picosecond setup and hold misses come from the useful skew's buffers, whose nets had no
 extracted parasitics in the ECO's session, so their delay was estimated low. The tie nets are
 constants, which the resizer leaves alone like test_mode.
+
+Third ECO
+---------
+
+The third version splits every tie net with more than 8 loads into groups of 8 along the loads'
+order in x, each with a tie cell of its own, after the timing repair, and repairs hold with a
+10 ps margin. The platform's ``repair_tie_fanout`` would have given each of the 6,416 tie loads
+a cell and a net of its own. Placed ahead of the useful skew, the split was followed by a first
+round that delayed 145 registers and left -156.7 ps, although the split alone left the worst
+slack at -7.2 ps, so it was moved after the repair; the cause was not found.
+
+The ECO read -7.2 ps and -12.1 ps before, delayed 30 registers, added 36 buffers in the design
+repair (test_mode), 530 hold buffers in functional mode and 15 in shift mode, split 243 tie nets
+with 592 new tie cells, and read +7.8 ps and +10.0 ps afterwards. 1,188 cells and 1,976 nets
+were placed and routed again, and detailed routing ended with no violation.
+
+The full sign-off run on this layout (the flow of b1d3b68), ``make signoff FLOW_THREADS=13
+SIGNOFF_ARGS=--record``, gave SIGNOFF OPEN with 25 checks passed, and wrote runs/signoff.csv.
+The project's checks were run on the same database, by hand with the commands of ``make
+project-checks`` while the command finished its last checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second ECO
+     - third ECO
+   * - setup at SS, worst / endpoints missing
+     - -0.085 ps / 1
+     - -3.7 ps / 3 (``ref_rsp_valid`` into ``label_job[1]``, ``label_job[2]`` and
+       ``label_pass``, 9.9 ps in all)
+   * - hold, worst
+     - -0.229 ps at TT
+     - +5.6 ps, met in both modes at SS, TT and FF
+   * - slew (electrical)
+     - 1,476 pins at SS, tie nets
+     - 5 pins at SS, job_queue entry 6's clock-gate enables, 0.322 ns against 0.320 ns; TT
+       and FF pass
+   * - port registers against the clock mean, clk at SS
+     - 37.5 ps
+     - 37.4 ps (at most 44.5)
+   * - placed cells, cell area
+     - 93,471, 14,112 um2
+     - 94,502, 14,170 um2
+   * - wire, vias
+     - 457,875 um, 891,564
+     - 462,208 um, 895,325
+   * - power on the workload at TT
+     - 66.13 mW
+     - 66.15 mW
+   * - IR drop, VDD and VSS
+     - 1.10%, 1.20%
+     - 1.10%, 1.20%
+   * - rtl
+     - 7,535 registers differ
+     - 7,529 registers differ, ref_req_valid and 60 SRAM inputs (record 018)
+   * - hold buffers (checks/targets.tcl)
+     - 3.17%
+     - 3.36% (6,534 buffers, 476.3 um2)
+   * - clock trees (checks/clock_tree.tcl)
+     - pass
+     - pass: clk 500.2 ps mean, 82.7 ps skew at SS; axil_clk -9.0 ps (SS) and -10.4 ps (FF)
+       from clk; SRAMs 38.6 to 68.9 ps early at SS
+
+scan_shift (16 chains, 884 shifts), the floorplan and keep-out check, the X check on the final
+netlist and checks/targets.tcl (SLVT 0%, outline, frozen outline, 46.0% at the start) pass.
+
+The ECO read +7.8 ps of setup in its own session, and sign-off reads -3.7 ps on three label
+registers. The ECO's useful-skew buffers have no extracted parasitics in its session, and the
+ECO does not extract its own result again, so the gap is not closed by the flow. The five slew
+misses are 2 ps over the limit on one clock gate's copies, whose enable net the ECO left as it
+was. Neither was repaired, for lack of time in this run.

@@ -17,4 +17,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 016-scan-enable-tree,detailed placement,1.1,0,n/a,n/a,n/a,n/a
 017-netlist-checks-at-global-route,global route (netlist checks only),n/a,n/a,n/a,0,n/a,n/a
 018-rtl-comparison,synthesis and placement (rtl check only),n/a,n/a,n/a,n/a,n/a,n/a
-019-timing-eco,sign-off (routed; second ECO),-0.1,-0.1,-0.2,0,0,14112
+019-timing-eco,sign-off (routed; third ECO),-3.7,-9.9,5.6,0,0,14170

@@ -28,65 +28,64 @@ fails when the floorplan's outline moves from the frozen one.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | -0.085 ps, 1 of 26,118 endpoints (ref_rsp_valid into a label register) | sign-off slack, runs/019, 2537ba4 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | -0.229 ps at TT, -0.201 ps at SS, 1 endpoint (a label register that the ECO delayed); FF passes | sign-off slack, runs/019, 2537ba4 |
-| slew, capacitance, fanout | Liberty and SDC limits | slew fails on 1,476 pins of tie nets (single tie cells drive up to 253 inputs, 1.87 ns); capacitance passes; scan_en and test_mode are buffered | sign-off electrical, runs/019, 2537ba4 |
-| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/019, 2537ba4 |
-| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/019, 2537ba4 |
-| bench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level (synthesized and final, three random starts and all ones) | sign-off bench, gatesim, runs/019, 2537ba4 |
-| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off coverage, runs/019, 2537ba4 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | sign-off mutants, runs/019, 2537ba4 |
-| SLVT share | at most 35% of cells | 0% (0 of 93,471 cells) | checks/targets.tcl, runs/019, 2537ba4 |
-| hold buffers | under 8% of cell area | 3.17% (6,145 buffers, 448.0 um2) | checks/targets.tcl, runs/019, 2537ba4 |
-| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl, runs/019, 2537ba4 |
-| starting utilization | 46% | 46.0% | checks/targets.tcl, runs/019, 2537ba4 |
-| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape | none | flow/check_floorplan.tcl, runs/019, 2537ba4 |
-| clock trees | checks/clock_tree.tcl targets | pass: clk 500.6 ps mean, 82.7 ps skew at SS; axil_clk -9.3 ps (SS) and -10.6 ps (FF) from clk; SRAMs 38.7 to 69.0 ps early at SS, 12.1 to 36.8 at FF | checks/clock_tree.tcl on the sign-off SPEF, runs/019, 2537ba4 |
-| port registers against the clock mean | within 44.5 ps on clk (5% of the period) | 37.5 ps at SS | sign-off clocks, runs/019, 2537ba4 |
-| scan | 16 chains, shift through each | 16 chains, 12,711 flops, 884 shifts pass on the final netlist | checks/scan_shift, runs/019, 2537ba4 |
-| unknown outputs after reset (four-state) | none | none, on RTL and on the final netlist | checks/xcheck, runs/019, 2537ba4 |
-| cells | planned 50,000 placed; ceiling 100,000 | 90,884 synthesized (79,278 without buffers and ties); 93,471 placed without taps and fill | sign-off size, runs/019, 2537ba4 |
-| DRC, LVS, routing | clean | all pass; no router marker, 457,875 um of signal wire, 891,564 vias | sign-off drc, lvs, routing, runs/019, 2537ba4 |
-| power | (no limit) | 66.1 mW on the workload at TT, 36.9 mW of it in the SRAMs | sign-off power, runs/019, 2537ba4 |
-| static IR drop | 3% per rail | 1.10% VDD, 1.20% VSS (workload activity, grid fed over its M9 pins) | sign-off ir, runs/019, 2537ba4 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, electrical and rtl open (signoff/pending); antenna not applicable (no rules in the kit) | runs/signoff.csv, runs/019, 2537ba4 |
+| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | -3.7 ps, 3 of 26,118 endpoints (ref_rsp_valid into ref_fetch's label registers) | sign-off slack, runs/019, b1d3b68 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | met in both modes at every corner | sign-off slack, runs/019, b1d3b68 |
+| slew, capacitance, fanout | Liberty and SDC limits | slew 0.322 ns against 0.320 on 5 clock-gate enable pins at SS; TT, FF and capacitance pass; scan_en, test_mode and the tie nets are buffered or split | sign-off electrical, runs/019, b1d3b68 |
+| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/019, b1d3b68 |
+| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/019, b1d3b68 |
+| bench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level (synthesized and final, three random starts and all ones) | sign-off bench, gatesim, runs/019, b1d3b68 |
+| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off coverage, runs/019, b1d3b68 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | sign-off mutants, runs/019, b1d3b68 |
+| SLVT share | at most 35% of cells | 0% (0 of 94,502 cells) | checks/targets.tcl, runs/019, b1d3b68 |
+| hold buffers | under 8% of cell area | 3.36% (6,534 buffers, 476.3 um2) | checks/targets.tcl, runs/019, b1d3b68 |
+| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl, runs/019, b1d3b68 |
+| starting utilization | 46% | 46.0% | checks/targets.tcl, runs/019, b1d3b68 |
+| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape | none | flow/check_floorplan.tcl, runs/019, b1d3b68 |
+| clock trees | checks/clock_tree.tcl targets | pass: clk 500.2 ps mean, 82.7 ps skew at SS; axil_clk -9.0 ps (SS) and -10.4 ps (FF) from clk; SRAMs 38.6 to 68.9 ps early at SS, 12.1 to 36.6 at FF | checks/clock_tree.tcl on the sign-off SPEF, runs/019, b1d3b68 |
+| port registers against the clock mean | within 44.5 ps on clk (5% of the period) | 37.4 ps at SS | sign-off clocks, runs/019, b1d3b68 |
+| scan | 16 chains, shift through each | 16 chains, 12,711 flops, 884 shifts pass on the final netlist | checks/scan_shift, runs/019, b1d3b68 |
+| unknown outputs after reset (four-state) | none | none, on RTL and on the final netlist | checks/xcheck, runs/019, b1d3b68 |
+| cells | planned 50,000 placed; ceiling 100,000 | 90,884 synthesized (79,278 without buffers and ties); 94,502 placed without taps and fill | sign-off size, runs/019, b1d3b68 |
+| DRC, LVS, routing | clean | all pass; no router marker, 462,208 um of signal wire, 895,325 vias | sign-off drc, lvs, routing, runs/019, b1d3b68 |
+| power | (no limit) | 66.1 mW on the workload at TT, 36.9 mW of it in the SRAMs | sign-off power, runs/019, b1d3b68 |
+| static IR drop | 3% per rail | 1.10% VDD, 1.20% VSS (workload activity, grid fed over its M9 pins) | sign-off ir, runs/019, b1d3b68 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, electrical and rtl open (signoff/pending); antenna not applicable (no rules in the kit) | runs/signoff.csv, runs/019, b1d3b68 |
 
 Every figure of runs/019 comes from the layout built by the flow of commit
-2537ba4 (RTL of 67e5ab5) from an empty build folder, and from one full
-`signoff run` on it with the configuration of that commit, made by
-`make signoff SIGNOFF_ARGS=--record`. The project's checks ran on a copy of
-that final database.
+b1d3b68 (RTL of 67e5ab5, the third version of the ECO) from an empty build
+folder up to the ECO, and from one full `signoff run` on it with the
+configuration of that commit, made by `make signoff SIGNOFF_ARGS=--record`,
+which also ran the project's checks.
 
 ## Closed and open
 
 Closed: the review fixes (neighbor limit, two-piece chroma jobs,
 synchronized resets with clocked port gates), the RTL timing changes, scan
 with 16 chains and a buffered scan enable, the split clock gates and SRAM
-clock taps, the AXI4-Lite tree balance, hold in both modes at FF, a clean
+clock taps, the AXI4-Lite tree balance, hold in both modes at every
+corner, buffered test_mode and split tie nets, a clean
 detailed route, fill and GDS, DRC, LVS, IR drop, power, coverage, mutants,
 gate-level simulation, equivalence, crossings, clock and constraint checks,
 a `make signoff` from an empty build folder, the hand-off views, and the RTL
 freeze with its outline.
 
-Open (signoff/pending): setup and hold misses under a picosecond on two
-label registers, slew on the tie nets, the command's RTL comparison, and
-LANES 3 and 5.
+Open (signoff/pending): setup by 3.7 ps on three label registers, slew by
+2 ps on five clock-gate enables, the command's RTL comparison, and LANES 3
+and 5.
 
 ## Known weaknesses
 
-- Single tie cells drive up to 253 adder inputs, so 1,476 pins see up to
-  1.87 ns of slew at SS in runs/019. The resizer leaves constant nets alone.
-  The ECO of the current flow splits every tie net into groups of eight
-  (a trial added 592 tie cells on 243 nets); that layout has not been signed
-  off.
-- The useful skew of the ECO delays registers through buffers whose nets
-  have no extracted parasitics in the ECO's session, so it estimates their
-  delay low. One delayed label register misses hold by 0.2 ps at SS and TT,
-  and one label register misses setup by 0.085 ps (runs/019).
+- Setup misses by 3.7 ps at SS on three of ref_fetch's label registers
+  behind `ref_rsp_valid` (runs/019). The ECO's useful skew delays such
+  registers through buffers whose nets have no extracted parasitics in its
+  session, so it misjudges them by a few picoseconds; the earlier layout of
+  the same run missed by 0.085 ps on one of them.
+- Five clock-gate enables of job_queue's entry 6 see 0.322 ns of slew at SS
+  against the 0.320 ns limit (runs/019).
 - test_mode is buffered by the ECO after routing rather than at placement,
   where scan_en is buffered, because both modes hold it at a constant.
 - The command's comparison of the final netlist with the RTL (rtl) finds
-  ref_req_valid and 7,535 register next states different, because it gives
+  ref_req_valid and 7,529 register next states different, because it gives
   no partner to registers that synthesis merged or recoded, although its
   help says it handles them. The merged reset tree accounts for all but
   1,699 of them (runs/018). The comparison of the final netlist with the
@@ -133,8 +132,9 @@ It runs the model's unit tests, regenerates the vectors and compares them,
 runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
-`signoff run --early` on that database. A clean clone passed 6 of 6 steps
-in 23 minutes at commit 71e086e, sharing the machine with a clock-tree run.
+`signoff run --early` on that database. A clean clone with an empty
+environment passed 6 of 6 steps in 26 minutes at commit 709a96b, sharing the
+machine with the ECO's detailed route.
 
 `make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
 macros, pins, power grid, scan, placement, clock trees, global and detailed
