@@ -150,7 +150,7 @@ the case analysis of the functional mode, the reset bounds, loads and
 drivers, and the port budgets. Each budget counts from the register whose
 clock arrives nearest the mean at both corners, which is named by
 ``-reference_pin``, so the file needs neither this repository nor the
-sign-off command's helpers. Read back on the final database of the flow of
+sign-off command's SDC procedures. Read back on the final database of the flow of
 commit 975503d with its SPEF, one corner a session, the file gave the same
 hold slack as constraints/func.sdc, and a setup slack 0.15 ps lower at SS
 (-3.76 against -3.61 ps), since its reference register is chosen at both

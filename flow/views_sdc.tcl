@@ -1,5 +1,6 @@
 # Functional constraints of the final database for integration, written out by the timer with the
-# reference pins resolved, so that they need neither this repository nor the sign-off's helpers.
+# reference pins resolved, so that they need neither this repository nor the sign-off command's SDC
+# procedures.
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$::env(FLOW_DIR)/6_final.odb"}]
 set views $::env(VIEWS_DIR)
 source flow/corners.tcl

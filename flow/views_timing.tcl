@@ -6,6 +6,14 @@ set views $::env(VIEWS_DIR)
 set ::clock_tree_built 1
 read_db $database
 
+# The SPEF is read before the constraints, so that port delays count from the register nearest the
+# mean clock arrival on the extracted wires.
+if {![info exists ::env(SPEF)]} {
+    puts "views_timing: give the extracted SPEF of $database at $corner as SPEF"
+    exit 1
+}
+read_spef $::env(SPEF)
+
 # write_timing_model adds the clock port's driving cell to every arc, so the constraints are read
 # without their drivers.
 rename set_driving_cell set_driving_cell_kept
@@ -14,35 +22,7 @@ read_sdc constraints/func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 set_propagated_clock [all_clocks]
-
-# parasitics
-# A routed database needs its extracted SPEF. Before routing the model is an early view, on the
-# global-route or placement estimate.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-    set source $::env(SPEF)
-} elseif {$routed} {
-    puts "views_timing: $database is routed; give its extracted SPEF as SPEF"
-    exit 1
-} else {
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
-    if {[grt::have_routes]} {
-        estimate_parasitics -global_routing
-        set source "global-route estimate"
-    } else {
-        estimate_parasitics -placement
-        set source "placement estimate"
-    }
-}
-puts "views_timing: $database at $corner, parasitics from $source"
+puts "views_timing: $database at $corner, parasitics from $::env(SPEF)"
 
 set model $views/cotillion_mc_$corner.lib
 write_timing_model -library_name cotillion_mc_$corner -cell_name cotillion_mc $model

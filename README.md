@@ -154,7 +154,8 @@ routing and the ECO.
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in build/views, and their check (doc/integration.rst) |
 
 The hand-off views are written from the final database, which is not signed
-off yet.
+off yet. `make check-views` last passed on the first ECO's layout of runs/019
+(flow of 975503d, doc/integration.rst); it was not run on the final one.
 
 ## Tools
 
