@@ -123,13 +123,105 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock gate strength
+# The RTL's gates are the smallest RVT cell, which drives the leaf buffers below it slowly. The
+# LVT x4 gate has the same function and pins.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]]} { $gate swapMaster $gate_master }
+}
+
+# root buffer at the clock pin
+# Without it the pin's driving cell drives the 100 um trunk to the tree's root, which put that root
+# 120 ps after the pin at SS (runs/019).
+set clock_port [$block findBTerm clk]
+set box [$clock_port getBBox]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name clk_root_buffer -net_name clk_root
+
 # clock tree
 # The root nets get no non-default rule, since repair after the tree can stop on them (ODB-0445).
-set_wire_rc -clock -layer M5
+# Clock gates are clustered two at a time within 30 um. The default of four within 168 um gave the
+# gated branches long leaf wires, and the tighter clusters took the latest register from 535 to
+# 491 ps in a trial on the placement of runs/019.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
-    -apply_ndr none
+    -macro_clustering_size 2 -macro_clustering_max_diameter 30 -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# register tree balance
+# The tree builder hangs the ungated registers on a tree of their own beside the clock gates, and
+# that tree came out about 25 ps ahead of the gated registers. Each such register tree (the
+# builder names its root net after the clock net, with _regs) is lengthened at its root until its
+# registers' mean meets the gated registers' mean, so that the ungated registers, which carry the
+# port and label paths, sit at the tree's mean.
+proc leaf_origin {iterm} {
+    set net [$iterm getNet]
+    set gated 0
+    set tree ""
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        if {$tree eq "" && [string match *_regs [$net getName]]} { set tree [$net getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gated 1
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set next "NULL"
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { set next [$input getNet] }
+        }
+        set net $next
+    }
+    return [list $gated $tree]
+}
+
+proc register_means {block} {
+    set latencies [::clock_arrival::latencies {fakeram_256x128 fakeram_256x64}]
+    set gated {}
+    set trees {}
+    dict for {pin corners} [dict get $latencies clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        lassign [leaf_origin [$inst findITerm CLK]] is_gated tree
+        if {$is_gated} {
+            lappend gated [dict get $corners SS]
+        } elseif {$tree ne ""} {
+            dict lappend trees $tree [dict get $corners SS]
+        }
+    }
+    set means [dict create gated [expr {[::tcl::mathop::+ {*}$gated] / [llength $gated]}]]
+    dict for {tree times} $trees {
+        dict set means $tree [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+set step 25e-12
+set tree_buffers 0
+foreach round {1 2 3 4} {
+    sta::worst_slack_cmd max
+    set means [register_means $block]
+    set gated_mean [dict get $means gated]
+    set lengthened 0
+    dict for {tree mean} $means {
+        if {$tree eq "gated" || $gated_mean - $mean < $step / 2} continue
+        puts [format "register tree %s: mean %.1f ps against %.1f ps for the gated registers" $tree \
+            [expr {$mean * 1e12}] [expr {$gated_mean * 1e12}]]
+        set driver [[$block findNet $tree] getFirstOutput]
+        lassign [[$driver getInst] getLocation] x y
+        incr tree_buffers
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $tree \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name register_tree_delay_$tree_buffers -net_name register_tree_delayed_$tree_buffers
+        incr lengthened
+    }
+    estimate_parasitics -placement
+    if {!$lengthened} break
+}
+puts "register tree balance: $tree_buffers buffers"
 
 # ungated tree nets, down from the port through buffers only
 set ungated {}
@@ -171,7 +263,10 @@ dict for {pin corners} [dict get $latencies clk] {
     dict set flop_latency [get_full_name [$pin instance]] [dict get $corners SS]
 }
 set sram_advance 60e-12
+# The search widens from 40 um while no net comes within 20 ps of the target. Near the Cr SRAMs
+# only register leaf nets lie within 40 um, and the nearest arrived 67 ps after the target.
 set reach [expr {40 * $dbu}]
+set tap_tolerance 20e-12
 set sram_targets {}
 set arrivals {}
 foreach net $ungated { dict set arrivals $net [net_arrival $net] }
@@ -189,13 +284,13 @@ foreach iterm $sram_clock_pins {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
-    foreach limit [list $reach [expr {2 * $reach}] 1e9] {
+    foreach limit [list $reach [expr {2 * $reach}] [expr {4 * $reach}] 1e9] {
         foreach net $ungated {
             if {[net_distance $net $x $y] > $limit} continue
             set arrival [dict get $arrivals $net]
             if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { set best [list $net $arrival] }
         }
-        if {$best ne ""} break
+        if {$best ne "" && abs([lindex $best 1] - $target) <= $tap_tolerance} break
     }
     lassign $best net arrival
     $iterm connect $net
@@ -223,7 +318,7 @@ foreach pass {1 2 3} {
             [expr {$target * 1e12}] [$net getName]]
         if {abs($pin_arrival - $target) <= 10e-12} continue
         set best ""
-        foreach limit [list $reach [expr {2 * $reach}]] {
+        foreach limit [list $reach [expr {2 * $reach}] [expr {4 * $reach}]] {
             foreach candidate $ungated {
                 if {[net_distance $candidate $x $y] > $limit} continue
                 set predicted [expr {[net_arrival $candidate] + $wire}]
@@ -231,7 +326,7 @@ foreach pass {1 2 3} {
                     set best [list $candidate $predicted]
                 }
             }
-            if {$best ne ""} break
+            if {$best ne "" && abs([lindex $best 1] - $target) <= $tap_tolerance} break
         }
         if {$best ne "" && [lindex $best 0] ne $net} { lappend moves $iterm [lindex $best 0] }
     }
@@ -267,10 +362,9 @@ foreach iterm [[$block findNet axil_clk] getITerms] {
     if {[$iterm isInputSignal]} { set root_location [[$iterm getInst] getLocation] }
 }
 
-# The estimate here puts the core tree later against the AXI4-Lite tree than extraction does: the
-# AXI4-Lite mean came out 4.9 ps late at global route and 43.8 ps late on the sign-off parasitics
-# (runs/015), so the root aims that much ahead of the core mean.
-set axil_target [expr {$core_mean - 39e-12}]
+# With the wire RC fitted to extraction, the estimate's gap between the two trees' means came
+# within 1.6 ps of the sign-off SPEF's (runs/022), so the root aims at the core mean itself.
+set axil_target $core_mean
 set step 25e-12
 set arrival ""
 while {$delay_buffers < 60} {

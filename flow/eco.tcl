@@ -2,7 +2,9 @@
 source flow/corners.tcl
 source flow/clock_report.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route ""
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+load_stage $eco_from ""
 set block [ord::get_db_block]
 
 # The constraints are read after the parasitics, because the port budgets' reference register is
@@ -28,7 +30,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-report_slack "func, routed, before the ECO"
+report_slack "func, $eco_from, before the ECO"
 report_checks -path_delay max -scenes SS -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -scenes FF -group_path_count 5 -format end -digits 1
 
@@ -39,13 +41,8 @@ set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
 
-# test_mode fan-out
-# Both modes hold test_mode at a constant, and the resizer leaves a constant net alone, so the
-# test_mode net reached its 2,070 clock-gate SE pins and reset multiplexers with no buffer (4.7 ns
-# of slew at SS in runs/019). It is freed here for the design repair to build its buffer tree.
-free_test_mode
-repair_design
-set_case_analysis 0 [get_ports test_mode]
+# slew and capacitance, with the margins of the placement repair
+repair_design -slew_margin 15 -cap_margin 15
 
 # useful skew
 # A register that captures a failing path and launches only paths with room is clocked later
@@ -107,56 +104,6 @@ set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 report_slack "func, after repair, routed parasitics where the nets kept their wires"
 
-# tie cells
-# The resizer leaves constant nets alone too, and single tie cells drove up to 253 adder inputs
-# (1.9 ns of slew in runs/019). A tie net with more than 8 loads is cut into groups of 8 along
-# its loads' order in x, each with a tie cell of its own at the group's centre. The platform's
-# repair_tie_fanout would give each of the 6,416 loads its own cell and net.
-set tie_group 8
-set tie_copies 0
-set split_ties {}
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
-    }
-    if {$output eq ""} continue
-    set loads {}
-    foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list $x $y $iterm]
-        }
-    }
-    if {[llength $loads] <= $tie_group} continue
-    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
-    for {set first $tie_group} {$first < [llength $loads]} {incr first $tie_group} {
-        set group [lrange $loads $first [expr {$first + $tie_group - 1}]]
-        incr tie_copies
-        set copy [odb::dbInst_create $block [$inst getMaster] eco_tie_$tie_copies]
-        set net [odb::dbNet_create $block eco_tie_net_$tie_copies]
-        foreach pin [$copy getITerms] {
-            if {[$pin isOutputSignal]} { $pin connect $net }
-        }
-        set x_sum 0
-        set y_sum 0
-        foreach load $group {
-            lassign $load x y iterm
-            $iterm disconnect
-            $iterm connect $net
-            incr x_sum $x
-            incr y_sum $y
-        }
-        $copy setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
-        $copy setPlacementStatus PLACED
-    }
-    lappend split_ties [$output getNet]
-}
-puts "tie cells: $tie_copies added on [llength $split_ties] nets"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
 # placement of new and resized cells
 # Cells that the repair left alone are locked, so that only new and resized cells move and the
 # wires of every other net stay valid.
@@ -188,10 +135,6 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
-# the split tie nets keep their cells but lose loads
-foreach net $split_ties {
-    dict set touched [$net getName] $net
-}
 set removed 0
 dict for {name values} $before {
     if {[$block findInst $name] eq "NULL"} { incr removed }
@@ -202,12 +145,12 @@ global_connect
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/reports/${eco_to}_congestion.rpt
 if {[dict size $touched]} {
     set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
     set_thread_count $threads
-    detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 \
+    detailed_route -output_drc $flow_dir/reports/${eco_to}_drc.rpt -drc_report_iter_step 5 \
         -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -or_seed 1 -verbose 1
 }
 
-write_db $flow_dir/5_3_eco.odb
+write_db $flow_dir/$eco_to.odb

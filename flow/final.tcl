@@ -1,6 +1,6 @@
 # Fill, supply connections and the final database, with the DEF that the GDS is streamed from.
 source flow/setup.tcl
-load_stage 5_3_eco
+load_stage 5_4_eco
 
 # Decap cells are left out, since cells added after routing can break spacing to its wires. Each
 # Vt has its own implant, so the gaps beside LVT cells take LVT fillers.

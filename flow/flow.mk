@@ -157,28 +157,50 @@ global-route-timing: $(GLOBAL_ROUTE_TIMING_REPORTS) $(FLOW_DIR)/reports/cells_5_
 $(eval $(call post_place_stage,5_2_route,5_1_global_route,detail_route))
 
 # timing ECO
-# The ECO repairs on the sign-off command's own extraction of the routed database, so that it sees
-# the slack that sign-off will see.
+# Each round repairs on the sign-off command's own extraction of the database before it, so that it
+# sees the slack that sign-off will see. The second round repairs what the first one's new wires
+# and cells left, and the result is extracted once more and must meet timing there.
 SIGNOFF ?= signoff
-ECO_EXTRACTION = $(FLOW_DIR)/eco_extraction
 
-$(ECO_EXTRACTION)/parasitics/SS.spef: $(FLOW_DIR)/5_2_route.odb
+define extraction
+$(FLOW_DIR)/extraction_$(1)/parasitics/SS.spef: $(FLOW_DIR)/$(1).odb
 	@mkdir -p $(FLOW_DIR)/logs
-	-$(TIMED) $(SIGNOFF) run signoff/cotillion_mc.toml --only parasitics -D flow=$(FLOW_DIR) -D layout=5_2_route \
-		--out $(ECO_EXTRACTION) -j $(FLOW_THREADS) > $(FLOW_DIR)/logs/5_3_eco_extraction.log 2>&1
-	@tail -3 $(FLOW_DIR)/logs/5_3_eco_extraction.log
-	test -s $(ECO_EXTRACTION)/parasitics/SS.spef && test -s $(ECO_EXTRACTION)/parasitics/FF.spef
+	-$(TIMED) $(SIGNOFF) run signoff/cotillion_mc.toml --only parasitics -D flow=$(FLOW_DIR) -D layout=$(1) \
+		--out $(FLOW_DIR)/extraction_$(1) -j $(FLOW_THREADS) > $(FLOW_DIR)/logs/extraction_$(1).log 2>&1
+	@tail -3 $(FLOW_DIR)/logs/extraction_$(1).log
+	test -s $(FLOW_DIR)/extraction_$(1)/parasitics/SS.spef && test -s $(FLOW_DIR)/extraction_$(1)/parasitics/FF.spef
+endef
 
-$(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_route.odb $(ECO_EXTRACTION)/parasitics/SS.spef FORCE
-	$(call record_inputs,$(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(POST_PLACE_SCRIPTS) constraints/func.sdc constraints/shift.sdc,$(VT_LIST) $(MAX_ROUTING_LAYER))
+define eco_round
+$(call extraction,$(2))
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
+$(FLOW_DIR)/$(1).inputs: $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/extraction_$(2)/parasitics/SS.spef FORCE
+	$$(call record_inputs,$(FLOW_DIR)/$(2).odb $(FLOW_DIR)/extraction_$(2)/parasitics/SS.spef flow/eco.tcl $(POST_PLACE_SCRIPTS) constraints/func.sdc constraints/shift.sdc,$(VT_LIST) $(MAX_ROUTING_LAYER))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 	@mkdir -p $(FLOW_DIR)/logs
-	@echo "openroad flow/eco.tcl -> $(FLOW_DIR)/logs/5_3_eco.log"
-	@ECO_EXTRACTION=$(ECO_EXTRACTION)/parasitics $(TIMED) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/5_3_eco.log; exit 1; }
-	@tail -1 $(FLOW_DIR)/logs/5_3_eco.log
+	@echo "openroad flow/eco.tcl -> $(FLOW_DIR)/logs/$(1).log"
+	@ECO_FROM=$(2) ECO_TO=$(1) ECO_EXTRACTION=$(FLOW_DIR)/extraction_$(2)/parasitics $(TIMED) $(OPENROAD) flow/eco.tcl \
+		> $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/$(1).log
+endef
 
-$(eval $(call post_place_stage,6_final,5_3_eco,final))
+$(eval $(call eco_round,5_3_eco,5_2_route))
+$(eval $(call eco_round,5_4_eco,5_3_eco))
+$(eval $(call extraction,5_4_eco))
+
+$(FLOW_DIR)/reports/5_4_eco_check.txt: $(FLOW_DIR)/extraction_5_4_eco/parasitics/SS.spef flow/eco_check.tcl
+	@mkdir -p $(@D)
+	STAGE=5_4_eco EXTRACTION=$(FLOW_DIR)/extraction_5_4_eco/parasitics $(TIMED) $(OPENROAD) flow/eco_check.tcl \
+		> $(FLOW_DIR)/logs/5_4_eco_check.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/5_4_eco_check.log; exit 1; }
+	cp $(FLOW_DIR)/logs/5_4_eco_check.log $@
+	@tail -1 $@
+
+.PHONY: eco
+eco: $(FLOW_DIR)/reports/5_4_eco_check.txt
+
+$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/reports/5_4_eco_check.txt
+$(eval $(call post_place_stage,6_final,5_4_eco,final))
 
 KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

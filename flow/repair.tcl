@@ -27,16 +27,95 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
-estimate_parasitics -placement
-repair_design
+# tie cells
+# The resizer leaves constant nets alone, and single tie cells drove up to 253 adder inputs
+# (1.9 ns of slew in runs/019). A tie net with more than 8 loads is halved along the longer side
+# of its loads until each group has 8 or fewer, and each group gets a tie cell of its own at its
+# centre, which the detailed placement then legalizes.
+proc split_by_location {loads limit} {
+    if {[llength $loads] <= $limit} { return [list $loads] }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 0]
+        lappend ys [lindex $load 1]
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis [lsort -integer -index 2 $loads]]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_location [lrange $sorted $half end] $limit]]
+}
 
-# scan_en is static in functional mode, so its paths are left out of the timing repair
+set tie_group 8
+set tie_copies 0
+set tie_nets 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+    }
+    if {$output eq ""} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y [$iterm getId] $iterm]
+        }
+    }
+    if {[llength $loads] <= $tie_group} continue
+    incr tie_nets
+    set groups [split_by_location $loads $tie_group]
+    foreach group $groups {
+        set x_sum 0
+        set y_sum 0
+        foreach load $group {
+            incr x_sum [lindex $load 0]
+            incr y_sum [lindex $load 1]
+        }
+        set x [expr {$x_sum / [llength $group]}]
+        set y [expr {$y_sum / [llength $group]}]
+        if {$group eq [lindex $groups 0]} {
+            $inst setLocation $x $y
+            continue
+        }
+        incr tie_copies
+        set copy [odb::dbInst_create $block [$inst getMaster] tie_split_$tie_copies]
+        set net [odb::dbNet_create $block tie_split_net_$tie_copies]
+        foreach pin [$copy getITerms] {
+            if {[$pin isOutputSignal]} { $pin connect $net }
+        }
+        foreach load $group {
+            set iterm [lindex $load 3]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "tie cells: $tie_copies added on $tie_nets nets"
+global_connect
+
+# design repair
+# Both modes hold test_mode at a constant, and the resizer leaves a constant net alone, so it is
+# freed here with scan_en for its buffer tree. The margins leave room for the routed wires, which
+# put five clock-gate enables 2 ps over the slew limit in runs/019.
+free_test_mode
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
+
+# scan_en and test_mode are static in functional mode, so their paths are left out of the timing repair
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # ref_rsp_valid is budgeted from the tree's mean arrival, and the ungated registers it reaches in
-# ref_fetch sat on a branch 74 ps ahead of that mean after the tree (runs/015), so its paths are
-# repaired here with 75 ps less than their budget.
-set_input_delay {*}[at_mean_arrival clk] -max [expr {485 + 75}] [get_ports ref_rsp_valid]
+# ref_fetch sat on a branch 74 ps ahead of that mean after the tree (runs/015). The tree stage now
+# brings each ungated leaf to within half a buffer of the gated registers' mean, so its paths are
+# repaired here with 25 ps less than their budget, a buffer's delay.
+set_input_delay {*}[at_mean_arrival clk] -max [expr {485 + 25}] [get_ports ref_rsp_valid]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement

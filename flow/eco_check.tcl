@@ -1,0 +1,42 @@
+# Timing of an ECO's result on the sign-off command's own extraction of it. The stage fails on any
+# setup or hold miss in either mode at SS or FF, and on any slew, capacitance or fanout violation.
+source flow/corners.tcl
+set ::clock_tree_built 1
+set stage $::env(STAGE)
+load_stage $stage ""
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(EXTRACTION)/$corner.spef
+}
+
+set misses {}
+foreach mode {func shift} {
+    read_sdc constraints/$mode.sdc
+    if {$mode eq "shift"} {
+        free_test_mode
+    }
+    set_propagated_clock [all_clocks]
+    puts "$stage, $mode mode, extracted parasitics"
+    report_checks -path_delay max -group_path_count 5 -format end -digits 1
+    report_checks -path_delay min -group_path_count 5 -format end -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    if {$setup < 0} { lappend misses [format "%s setup %.1f ps" $mode [expr {$setup * 1e12}]] }
+    if {$hold < 0} { lappend misses [format "%s hold %.1f ps" $mode [expr {$hold * 1e12}]] }
+}
+
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+foreach check {slew capacitance fanout} {
+    set count [sta::max_${check}_violation_count]
+    if {$count > 0} { lappend misses "$count $check violations" }
+}
+
+if {[llength $misses]} {
+    puts "FAIL: $stage on its extraction: [join $misses {, }]"
+    exit 1
+}
+puts "pass: $stage meets setup, hold, slew, capacitance and fanout on its extraction"
