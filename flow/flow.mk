@@ -204,3 +204,21 @@ route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
+
+# RC correlation
+# The flow's placement and global-route estimates on a routed database, against the sign-off SPEF.
+DATABASE ?= $(FLOW_DIR)/5_2_route.odb
+SPEF_SS ?= $(ECO_EXTRACTION)/parasitics/SS.spef
+SPEF_FF ?= $(dir $(SPEF_SS))FF.spef
+RC_OUT ?= $(FLOW_DIR)/rc_correlation
+RC_SOURCES = spef placement global_route
+
+$(RC_OUT)/%_slacks.txt: $(DATABASE) flow/rc_correlation.tcl $(POST_PLACE_SCRIPTS) constraints/func.sdc FORCE
+	@mkdir -p $(RC_OUT)
+	DATABASE=$(DATABASE) SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF) OUT=$(RC_OUT) PARASITICS=$* \
+		$(TIMED) $(OPENROAD) flow/rc_correlation.tcl > $(RC_OUT)/$*.log 2>&1 || { tail -20 $(RC_OUT)/$*.log; exit 1; }
+
+.PHONY: rc-correlation
+rc-correlation: $(foreach source,$(RC_SOURCES),$(RC_OUT)/$(source)_slacks.txt)
+	python3 flow/rc_correlation.py --dir $(RC_OUT) --spef $(SPEF_SS) --layer-rc $(RC_OUT)/spef_layer_rc.txt \
+		--set-rc $(PLATFORM_DIR)/setRC.tcl | tee $(RC_OUT)/comparison.txt; exit $${PIPESTATUS[0]}
