@@ -25,8 +25,23 @@ proc load_stage {name {mode func}} {
     # The platform gives M8 and M9 no resistance, which stops the grid analysis.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
-    # The platform estimates clock wires at 51 ohm/um, and a tree on M5 sees 19.
-    set_wire_rc -clock -layer M5
+    # The estimates are fitted to the sign-off extraction of a routed database (runs/022). The
+    # global-route layers are the platform's divided by that estimate's net sums over the
+    # extraction, 1.27 for R and 1.28 for C. M4 to M7 carry the tree's trunks and lose another 16% of C, without
+    # which the clock arrivals read 27 ps late.
+    set_layer_rc -layer M2 -resistance 0.0364 -capacitance 0.1442
+    set_layer_rc -layer M3 -resistance 0.0286 -capacitance 0.1203
+    set_layer_rc -layer M4 -resistance 0.01599 -capacitance 0.1243
+    set_layer_rc -layer M5 -resistance 0.0152 -capacitance 0.1126
+    set_layer_rc -layer M6 -resistance 0.00934 -capacitance 0.1156
+    set_layer_rc -layer M7 -resistance 0.009867 -capacitance 0.09652
+    # Placement clock C is near that of the extraction's M5 clock wires (0.10 fF/um), which carry
+    # the port net to the roots and most of the latency. Clock R is M5's divided by the net sums (0.77).
+    set_wire_rc -clock -resistance 0.0252 -capacitance 0.109
+    # Signal C is the platform's divided by the net sums (1.07). Signal R stays the platform's,
+    # because the estimate carries only the pin vias and the summed ratio (0.68) made paths 10 ps
+    # slower than the extraction.
+    set_wire_rc -signal -resistance 0.0323151 -capacitance 0.1618
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
     }
