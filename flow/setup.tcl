@@ -27,8 +27,8 @@ proc load_stage {name {mode func}} {
     set_layer_rc -layer M9 -resistance 8.9e-3
     # The estimates are fitted to the sign-off extraction of a routed database (runs/022). The
     # global-route layers are the platform's divided by that estimate's net sums over the
-    # extraction, 1.27 for R and 1.28 for C. M4 to M7 carry the tree's trunks and lose another 16% of C, without
-    # which the clock arrivals read 27 ps late.
+    # extraction, 1.27 for R and 1.28 for C. M4 to M7 carry the tree's trunks and lose another
+    # 16% of C, without which the clock arrivals read 27 ps late.
     set_layer_rc -layer M2 -resistance 0.0364 -capacitance 0.1442
     set_layer_rc -layer M3 -resistance 0.0286 -capacitance 0.1203
     set_layer_rc -layer M4 -resistance 0.01599 -capacitance 0.1243
