@@ -47,7 +47,7 @@ def read_spef(path):
                 fields = line.split()
                 if len(fields) == 4:
                     res[net] += float(fields[3]) * unit_r
-            elif line.startswith("*") and net is None and not names.get("_done"):
+            elif line.startswith("*") and net is None:
                 fields = line.split()
                 if len(fields) == 2 and fields[0][1:].isdigit():
                     names[fields[0]] = fields[1]
@@ -182,6 +182,15 @@ def read_slacks(path):
     if not found:
         sys.exit(f"{path}: no endpoint slacks")
     return found
+
+
+cache = {}
+
+
+def read_slacks_cache(folder, source):
+    if source not in cache:
+        cache[source] = read_slacks(f"{folder}/{source}_slacks.txt")
+    return cache[source]
 
 
 def main():
@@ -322,15 +331,6 @@ def main():
             print(f"FAIL {failure}")
         sys.exit(1)
     print(f"pass: clk arrivals and the worst {options.paths} endpoints within {options.tolerance:g} ps of the SPEF")
-
-
-cache = {}
-
-
-def read_slacks_cache(folder, source):
-    if source not in cache:
-        cache[source] = read_slacks(f"{folder}/{source}_slacks.txt")
-    return cache[source]
 
 
 if __name__ == "__main__":
