@@ -148,6 +148,7 @@ routing and the ECO.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow by stage |
 | `make timing`, `make cts-timing`, `make global-route-timing` | timing at SS and FF in both modes, one corner a session |
+| `make rc-correlation` | the placement and global-route estimates against a sign-off SPEF of a routed database (`DATABASE=`, `SPEF_SS=`), failing beyond 10 ps of clock arrival or mean slack over the 20 worst endpoints (runs/022) |
 | `make model` | the Murphi models (installs Debian's rumur), outside CI |
 | `make project-checks` | scan shift, targets, clock tree, keep-out and the netlist X check on the final database (`CHECK_DB=` for another) |
 | `make signoff` | the flow to GDS, the sign-off command and the project checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
