@@ -25,8 +25,7 @@ source flow/clock_report.tcl
 set ::clock_tree_built 1
 read_db $database
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_flow_rc
 set_propagated_clock [all_clocks]
 
 # parasitics

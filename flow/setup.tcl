@@ -15,12 +15,8 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-proc load_stage {name {mode func}} {
-    global flow_dir platform
-    read_db $flow_dir/$name.odb
-    if {$mode ne ""} {
-        read_sdc constraints/$mode.sdc
-    }
+proc set_flow_rc {} {
+    global platform
     source $platform/setRC.tcl
     # The platform gives M8 and M9 no resistance, which stops the grid analysis.
     set_layer_rc -layer M8 -resistance 8.4e-3
@@ -42,6 +38,15 @@ proc load_stage {name {mode func}} {
     # because the estimate carries only the pin vias and the summed ratio (0.68) made paths 10 ps
     # slower than the extraction.
     set_wire_rc -signal -resistance 0.0323151 -capacitance 0.1618
+}
+
+proc load_stage {name {mode func}} {
+    global flow_dir platform
+    read_db $flow_dir/$name.odb
+    if {$mode ne ""} {
+        read_sdc constraints/$mode.sdc
+    }
+    set_flow_rc
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
     }
