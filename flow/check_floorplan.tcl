@@ -80,7 +80,7 @@ foreach obstruction [$block getObstructions] {
     }
 }
 set missing {}
-foreach layer {M1 M2 M3 M4 M5} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     if {$layer ni $obstructed} {
         lappend missing $layer
     }
@@ -112,13 +112,13 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             set level [shape_level $box]
-            if {$level >= 1 && $level <= 5 && [overlaps $box {*}$keepout]} {
+            if {$level >= 1 && $level <= 7 && [overlaps $box {*}$keepout]} {
                 incr shapes
             }
         }
     }
 }
-verdict [expr {$shapes == 0}] keepout_supply "$shapes supply shapes on M1 to M5 over it"
+verdict [expr {$shapes == 0}] keepout_supply "$shapes supply shapes on M1 to M7 over it"
 
 set routed 0
 set wired {}
@@ -136,7 +136,7 @@ foreach net [$block getNets] {
         while {[$walker getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
             set level [shape_level $shape]
-            if {$level >= 1 && $level <= 5 && [overlaps $shape {*}$keepout]} {
+            if {$level >= 1 && $level <= 7 && [overlaps $shape {*}$keepout]} {
                 lappend wired [$net getName]
             }
         }
@@ -144,7 +144,7 @@ foreach net [$block getNets] {
 }
 set wired [lsort -unique $wired]
 verdict [expr {![llength $wired]}] keepout_signal \
-    "[llength $wired] of $routed routed nets on M1 to M5 over it [lrange $wired 0 4]"
+    "[llength $wired] of $routed routed nets on M1 to M7 over it [lrange $wired 0 4]"
 
 # pin sides
 # Each group gets its edge, its stretch of that edge as fractions of the side, and the edge's layers.

@@ -47,7 +47,9 @@ set keepout_end_x [expr {$keepout_x + round($keepout_side * $dbu)}]
 set keepout_end_y [expr {$keepout_y + round($keepout_side * $dbu)}]
 set keepout [list $keepout_x $keepout_y $keepout_end_x $keepout_end_y]
 odb::dbBlockage_create $block {*}$keepout
-foreach layer {M1 M2 M3 M4 M5} {
+# M6 and M7 stay free over it as well, grid straps included, so that the SoC can bring the
+# monitor's wires down from M8 and M9 through the site.
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
 }
 
