@@ -1,8 +1,8 @@
 # clock tree targets on a database after the tree: insertion, skew, AXI4-Lite balance, SRAM clock advance
 set database $::env(DATABASE)
 set limits [dict create \
-    insertion_ps [expr {[info exists ::env(INSERTION_MAX_PS)] ? $::env(INSERTION_MAX_PS) : 600.0}] \
-    skew_ps [expr {[info exists ::env(SKEW_MAX_PS)] ? $::env(SKEW_MAX_PS) : 150.0}] \
+    insertion_ps [expr {[info exists ::env(INSERTION_MAX_PS)] ? $::env(INSERTION_MAX_PS) : 350.0}] \
+    skew_ps [expr {[info exists ::env(SKEW_MAX_PS)] ? $::env(SKEW_MAX_PS) : 50.0}] \
     balance_ps [expr {[info exists ::env(BALANCE_MAX_PS)] ? $::env(BALANCE_MAX_PS) : 25.0}] \
     early_min_ps [expr {[info exists ::env(SRAM_EARLY_MIN_PS)] ? $::env(SRAM_EARLY_MIN_PS) : 30.0}] \
     early_min_fast_ps [expr {[info exists ::env(SRAM_EARLY_MIN_FAST_PS)] ? $::env(SRAM_EARLY_MIN_FAST_PS) : 0.0}] \

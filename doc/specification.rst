@@ -1141,34 +1141,60 @@ A clock gate's clock pin arrives ahead of its registers by the depth of the
 subtree below it, and its enable loses that time. Before the tree is built,
 every gate with more than 32 registers is therefore copied once for each
 group of at most 32, split by halving along the group's longer side, and
-each copy is placed at its group's centre. The SRAM clock pins are taken off
-the net before the tree is built and then hung on the ungated tree net whose
-arrival comes closest to the target, first by the net driver's arrival and
-then again with the wire to the pin counted. The AXI4-Lite root is
-lengthened by buffers until its registers' mean arrival lies within half a
-buffer of a point 39 ps ahead of the core tree's mean at SS. The tree
-stage's wire estimate puts the core tree later, against the AXI4-Lite tree,
-than extraction does by that much (4.9 ps late at global route and 43.8 ps
-late on the extracted layout in run 015-first-full-pass).
+each copy is placed at its group's centre. Every gate is then the LVT x4 cell
+(ICGx4_ASAP7_75t_L), since the RTL's x1 RVT gate drove its leaf buffers
+slowly. The clk pin gets a BUFx16f buffer of its own at the pin, because the
+pin's driving cell otherwise drives the 100 um trunk to the tree's root,
+which put that root 120 ps after the pin at SS in run 019-timing-eco. The
+tree builder clusters the gates two at a time within 30 um.
 
-Most registers sit behind a clock gate, so the ungated ones are clocked up
-to 80 ps ahead of the tree's mean, while the port budgets count from that
-mean. The timing ECO on the routed layout therefore hangs each register
-that captures a failing setup path, and whose own launches have at least
-60 ps to spare, behind a buffer on its leaf net, in up to three rounds,
-before the remaining setup and hold repair. Hold is repaired in both modes,
-since the shift mode times the scan inputs into SI pins and the paths that
-test_mode opens. Both modes hold scan_en and test_mode at constants, so the
-flow frees scan_en for the design repair at placement and test_mode for the
-design repair in the ECO, and each gets a buffer tree.
+The builder hangs the ungated registers on a tree of their own beside the
+gates, and that tree's leaves come out 15 to 35 ps ahead of the gated
+registers' mean. Each such leaf that is more than half a buffer early gets
+one BUFx12 buffer at its driver, so that every ungated leaf lies within half
+a buffer of the gated mean. The SRAM clock pins are taken off the net before
+the tree is built and then hung on the ungated tree net whose arrival comes
+closest to the target, first by the net driver's arrival and then again with
+the wire to the pin counted. The search starts within 40 um of the pin and
+widens while no net comes within 20 ps of the target. The AXI4-Lite root is
+lengthened by buffers until its registers' mean arrival lies within half a
+buffer of the core tree's mean at SS.
+
+The flow's wire RC is fitted to the sign-off extraction of a routed layout
+(run 022-rc-correlation), so that the tree stage, the repairs and the checks
+before routing see the clock arrivals that sign-off sees, within about
+10 ps. Both modes hold scan_en and test_mode at constants, so the flow frees
+both for the design repair at placement, where each gets a buffer tree. Tie
+cells that drive more than 8 inputs are split there too, by halving their
+loads along the longer side, with a tie cell at each group's centre.
+
+The timing ECO after routing runs in two rounds, each on the sign-off
+command's extraction of the database before it. A round repairs slew and
+capacitance with the placement repair's margins, hangs each register that
+captures a failing setup path, and whose own launches have at least 60 ps to
+spare, behind a buffer on its leaf net, and repairs setup and hold in both
+modes. The result of the second round is extracted again, and the stage
+fails unless setup, hold, slew, capacitance and fanout are met on that
+extraction.
+
+The insertion and skew targets follow from the period budget. Its 10 ps of
+derate on uncommon clock branches covers 100 ps of branch on each side of a
+path at 5% each way. Registers of one unit share the tree down to their
+clock gate or leaf cluster, whose last levels (gate or leaf buffer, one
+buffer below it and the leaf wire) are about 100 ps at SS, so that paths
+inside a unit stay within the budget. A path between units shares only the
+pin buffer and the trunk to the first branch, about 100 ps. Holding the
+insertion to 350 ps keeps such a path's uncommon branch to 250 ps each way,
+25 ps of derate, so that it loses at most 15 ps beyond the budget. Skew adds
+to a path directly, and a skew of at most 50 ps keeps every register within
+25 ps of a centred mean, half the 44.5 ps that the port registers may lie
+from it, and keeps the worst hold requirement (skew and the 8 ps hold
+uncertainty) under the SRAM window's 60 ps advance. The AXI4-Lite tree's
+mean is held within 25 ps of the core tree's at SS and FF, half the 50 ps
+that the integration allows between the two pins.
 
 The tree is checked against the targets below after the tree, at global
-route and on the final database (checks/clock_tree.tcl). The insertion and
-skew bounds are not derived. They hold the tree near what the flow reached
-in run 013-clock-gate-split (575 ps mean, 141 ps skew), so that a change in
-the flow that lengthens the tree shows. The period budget's 10 ps of derate
-assumes about 100 ps of uncommon branch, which this tree exceeds, and the
-excess comes out of the logic budget and is repaired there. The SRAM window
+route and on the final database (checks/clock_tree.tcl). The SRAM window
 keeps the SRAM write hold margin and the read path derived under Period
 budget within about 30 ps of their planned values.
 
@@ -1178,9 +1204,9 @@ budget within about 30 ps of their planned values.
    * - figure
      - target
    * - mean register clock arrival (insertion delay) on clk and axil_clk, SS
-     - at most 600 ps
+     - at most 350 ps
    * - register skew on clk and on axil_clk, SS
-     - at most 150 ps
+     - at most 50 ps
    * - axil_clk mean arrival against clk, SS and FF
      - within 25 ps
    * - SRAM clock pin ahead of the mean of its driving registers, SS
