@@ -106,7 +106,9 @@ endef
 # one session at a time, even under make -j
 .NOTPARALLEL: views
 
-views: $(foreach view,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef .sdc,$(VIEWS)/cotillion_mc$(view))
+VIEW_FILES = .gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc
+
+views: $(foreach view,$(VIEW_FILES),$(VIEWS)/cotillion_mc$(view))
 
 $(EXTRACTION)/parasitics/SS.spef $(EXTRACTION)/parasitics/FF.spef &: $(VIEWS_DB)
 	$(SIGNOFF) run $(CONFIG) --only parasitics -D flow=$(FLOW_DIR) -D layout=6_final --out $(EXTRACTION) \
@@ -125,9 +127,10 @@ $(VIEWS)/cotillion_mc.lef $(VIEWS)/cotillion_mc.v &: $(VIEWS_DB) flow/views_abst
 $(VIEWS)/cotillion_mc_%.lib: $(VIEWS_DB) $(VIEWS)/cotillion_mc_%.spef flow/views_timing.tcl flow/setup.tcl constraints/func.sdc
 	$(call views_session,flow/views_timing.tcl,timing_$*,CORNER=$* SPEF=$(VIEWS)/cotillion_mc_$*.spef)
 
-$(VIEWS)/cotillion_mc.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/cotillion_mc_FF.spef flow/views_sdc.tcl \
-		flow/corners.tcl constraints/func.sdc
-	$(call views_session,flow/views_sdc.tcl,sdc,SPEF_SS=$(VIEWS)/cotillion_mc_SS.spef SPEF_FF=$(VIEWS)/cotillion_mc_FF.spef)
+$(VIEWS)/cotillion_mc_%.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/cotillion_mc_FF.spef flow/views_sdc.tcl \
+		flow/corners.tcl constraints/%.sdc
+	$(call views_session,flow/views_sdc.tcl,sdc_$*,MODE=$* SPEF_SS=$(VIEWS)/cotillion_mc_SS.spef \
+		SPEF_FF=$(VIEWS)/cotillion_mc_FF.spef)
 
 check-views: views
 	DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) $(VIEWS_OPENROAD) checks/views.tcl

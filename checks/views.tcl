@@ -26,7 +26,7 @@ proc port_clock {name} {
     return clk
 }
 
-foreach file [list $database {*}[lmap view {.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef .sdc} {
+foreach file [list $database {*}[lmap view {.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc} {
         string cat $views/cotillion_mc$view }]] {
     if {![file exists $file] || [file size $file] == 0} {
         puts "views: no file $file, or an empty one"
@@ -98,9 +98,35 @@ foreach corner [dict keys $corners] {
     verdict [regexp -line {^\*DESIGN "cotillion_mc"} [head $views/cotillion_mc_$corner.spef 20]] spef_design_$corner \
         "*DESIGN cotillion_mc in cotillion_mc_$corner.spef"
 }
-set clocks [regexp -all -inline -line {^create_clock -name (\w+)} [head $views/cotillion_mc.sdc 100]]
-verdict [expr {[lsort [lmap {line name} $clocks {set name}]] eq {axil_clk clk}}] sdc_clocks \
-    "clocks in cotillion_mc.sdc: [lmap {line name} $clocks {set name}]"
+# constraints of each mode: clock periods and the mode pins' constants
+set modes {func {clk 889 axil_clk 1778 constant 0} shift {clk 5000 axil_clk 5000 constant 1}}
+dict for {mode want} $modes {
+    set file $views/cotillion_mc_$mode.sdc
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set clocks {}
+    foreach {line name period} [regexp -all -inline -line {^create_clock -name (\w+) -period ([0-9.]+)} $text] {
+        dict set clocks $name $period
+    }
+    set periods [lmap name {clk axil_clk} {
+        expr {[dict exists $clocks $name] ? [dict get $clocks $name] : "none"}
+    }]
+    verdict [expr {[dict size $clocks] == 2 && [lindex $periods 0] == [dict get $want clk]
+        && [lindex $periods 1] == [dict get $want axil_clk]}] sdc_clocks_$mode \
+        "clk [lindex $periods 0], axil_clk [lindex $periods 1] ps in [file tail $file]"
+    set constants {}
+    foreach pin {scan_en test_mode} {
+        if {[regexp -line "^set_case_analysis (\\d) \\\[get_ports \\{?$pin\\}?\\\]" $text -> value]} {
+            lappend constants "$pin $value"
+        } else {
+            lappend constants "$pin none"
+        }
+    }
+    set constant [dict get $want constant]
+    verdict [expr {$constants eq [list "scan_en $constant" "test_mode $constant"]}] sdc_mode_$mode \
+        "case analysis [join $constants {, }]"
+}
 
 # abstract
 set lef $views/cotillion_mc.lef

@@ -1,8 +1,9 @@
-# Functional constraints of the final database for integration, written out by the timer with the
-# reference pins resolved, so that they need neither this repository nor the sign-off command's SDC
-# procedures.
+# Constraints of one mode (MODE, func or shift) on the final database for integration, written out by
+# the timer with the reference pins resolved, so that they need neither this repository nor the
+# sign-off command's SDC procedures.
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$::env(FLOW_DIR)/6_final.odb"}]
 set views $::env(VIEWS_DIR)
+set mode $::env(MODE)
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_db $database
@@ -11,6 +12,7 @@ read_db $database
 # mean clock arrival on the extracted wires. Chosen before the SPEF, that register lay 12 ps early.
 read_spef -corner SS $::env(SPEF_SS)
 read_spef -corner FF $::env(SPEF_FF)
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
+puts "views_sdc: $database in $mode mode"
 
-write_sdc -no_timestamp $views/cotillion_mc.sdc
+write_sdc -no_timestamp $views/cotillion_mc_$mode.sdc
