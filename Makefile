@@ -101,7 +101,7 @@ define views_session
 	@tail -1 $(VIEWS)/logs/$(2).log
 endef
 
-.PHONY: views check-views
+.PHONY: views check-views check-views-closed
 
 # one session at a time, even under make -j
 .NOTPARALLEL: views
@@ -134,3 +134,18 @@ $(VIEWS)/cotillion_mc_%.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/
 
 check-views: views
 	DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) $(VIEWS_OPENROAD) checks/views.tcl
+
+# The same check on a copy of the abstract with the monitor site closed on M5 must fail on the site.
+CLOSED = $(VIEWS)/closed
+
+check-views-closed: views checks/close_site.py
+	$(PYTHON) checks/close_site.py $(VIEWS)/cotillion_mc.lef $(CLOSED)/cotillion_mc.lef --layer M5
+	DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) LEF=$(CLOSED)/cotillion_mc.lef $(VIEWS_OPENROAD) checks/views.tcl \
+		> $(CLOSED)/views.log 2>&1; status=$$?; \
+	grep -E '^(monitor_site|lef_blockage|views:)' $(CLOSED)/views.log; \
+	if [ $$status -ne 0 ] && grep -q '^monitor_site .*FAIL$$' $(CLOSED)/views.log; then \
+		echo "check-views-closed: PASS, the closed site fails the check"; \
+	else \
+		echo "check-views-closed: FAIL, the closed site was not caught"; exit 1; \
+	fi
+

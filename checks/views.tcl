@@ -1,5 +1,6 @@
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/6_final.odb"}]
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
+set lef [expr {[info exists ::env(LEF)] ? $::env(LEF) : "$views/cotillion_mc.lef"}]
 # corner, volts and degrees
 set corners {SS {0.63 100} FF {0.77 0}}
 set failures 0
@@ -26,7 +27,7 @@ proc port_clock {name} {
     return clk
 }
 
-foreach file [list $database {*}[lmap view {.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc} {
+foreach file [list $database $lef {*}[lmap view {.gds .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc} {
         string cat $views/cotillion_mc$view }]] {
     if {![file exists $file] || [file size $file] == 0} {
         puts "views: no file $file, or an empty one"
@@ -98,6 +99,7 @@ foreach corner [dict keys $corners] {
     verdict [regexp -line {^\*DESIGN "cotillion_mc"} [head $views/cotillion_mc_$corner.spef 20]] spef_design_$corner \
         "*DESIGN cotillion_mc in cotillion_mc_$corner.spef"
 }
+
 # constraints of each mode: clock periods and the mode pins' constants
 set modes {func {clk 889 axil_clk 1778 constant 0} shift {clk 5000 axil_clk 5000 constant 1}}
 dict for {mode want} $modes {
@@ -129,7 +131,6 @@ dict for {mode want} $modes {
 }
 
 # abstract
-set lef $views/cotillion_mc.lef
 set channel [open $lef]
 set text [read $channel]
 close $channel
@@ -185,7 +186,47 @@ verdict [expr {![llength $missing] && ![llength $extra]}] lef_pins \
     "[llength [$master getMTerms]] pins; missing [llength $missing] [lrange $missing 0 2], extra [llength $extra] [lrange $extra 0 2]"
 verdict [expr {![llength $moved]}] lef_pin_shapes "[llength $moved] pins off their port's shapes [lrange $moved 0 2]"
 
-# blockage over the whole die on every routing layer up to the highest pin
+# monitor site
+# The 15 x 15 um keep-out at 35% of the die's width and 30% of its height, in the macro's coordinates.
+set dbu [$block getDbUnitsPerMicron]
+set side [expr {round(15.0 * $dbu)}]
+set site_x [expr {round((0.35 * [$die dx] / $dbu - 7.5) * $dbu)}]
+set site_y [expr {round((0.30 * [$die dy] / $dbu - 7.5) * $dbu)}]
+set site [list $site_x $site_y [expr {$site_x + $side}] [expr {$site_y + $side}]]
+proc over_site {box} {
+    global site
+    lassign $site x0 y0 x1 y1
+    expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+set intruders {}
+set above {}
+foreach box [$master getObstructions] {
+    set level [[$box getTechLayer] getRoutingLevel]
+    if {$level >= 1 && $level <= 5 && [over_site $box]} {
+        lappend intruders "[[$box getTechLayer] getName] obstruction"
+    } elseif {$level > 5 && [over_site $box]} {
+        lappend above [[$box getTechLayer] getName]
+    }
+}
+foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level >= 1 && $level <= 5 && [over_site $box]} {
+                lappend intruders "[[$box getTechLayer] getName] [$mterm getName]"
+            }
+        }
+    }
+}
+verdict [expr {![llength $intruders]}] monitor_site \
+    [format "x %.3f to %.3f, y %.3f to %.3f um; %d M1 to M5 shapes over it %s" \
+        {*}[lmap index {0 2 1 3} {expr {[lindex $site $index] / double($dbu)}}] [llength $intruders] \
+        [lrange $intruders 0 2]]
+puts "    covered over the site: [join [lsort -unique $above] {, }]"
+
+# blockage over the whole die on every routing layer up to the highest pin, but for the site on M1 to M5
+# Each layer is cut along every edge of its boxes, and each cell of that grid that must be covered
+# is looked up in the boxes.
 set top 0
 foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
@@ -194,20 +235,56 @@ foreach mterm [$master getMTerms] {
         }
     }
 }
-set covered {}
+set boxes {}
 foreach box [$master getObstructions] {
-    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= [$die dx] && [$box yMax] >= [$die dy]} {
-        lappend covered [[$box getTechLayer] getRoutingLevel]
-    }
+    dict lappend boxes [[$box getTechLayer] getRoutingLevel] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set open {}
 foreach layer [[[ord::get_db] getTech] getLayers] {
     set level [$layer getRoutingLevel]
-    if {$level > 0 && $level <= $top && $level ni $covered} {
+    if {$level < 1 || $level > $top} {
+        continue
+    }
+    set layer_boxes [expr {[dict exists $boxes $level] ? [dict get $boxes $level] : {}}]
+    set xs [list 0 [$die dx]]
+    set ys [list 0 [$die dy]]
+    if {$level <= 5} {
+        lappend xs [lindex $site 0] [lindex $site 2]
+        lappend ys [lindex $site 1] [lindex $site 3]
+    }
+    foreach rect $layer_boxes {
+        lassign $rect x0 y0 x1 y1
+        lappend xs [expr {min(max($x0, 0), [$die dx])}] [expr {min(max($x1, 0), [$die dx])}]
+        lappend ys [expr {min(max($y0, 0), [$die dy])}] [expr {min(max($y1, 0), [$die dy])}]
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set uncovered 0
+    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+        foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+            lassign $site site_x0 site_y0 site_x1 site_y1
+            if {$level <= 5 && $x0 >= $site_x0 && $x1 <= $site_x1 && $y0 >= $site_y0 && $y1 <= $site_y1} {
+                continue
+            }
+            set covered 0
+            foreach rect $layer_boxes {
+                lassign $rect bx0 by0 bx1 by1
+                if {$bx0 <= $x0 && $by0 <= $y0 && $bx1 >= $x1 && $by1 >= $y1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                set uncovered 1
+            }
+        }
+    }
+    if {$uncovered} {
         lappend open [$layer getName]
     }
 }
-verdict [expr {$top > 0 && ![llength $open]}] lef_blockage "routing layers 1 to $top covered, open: [join $open {, }]"
+verdict [expr {$top > 0 && ![llength $open]}] lef_blockage \
+    "routing layers 1 to $top covered but for the site on M1 to M5, open: [join $open {, }]"
 
 # Liberty
 # Only the groups between pins and values are read here: {pin {clock {table {loads values}}}} for
