@@ -101,7 +101,7 @@ define views_session
 	@tail -1 $(VIEWS)/logs/$(2).log
 endef
 
-.PHONY: views check-views check-views-closed
+.PHONY: views check-views check-views-closed site-report
 
 # one session at a time, even under make -j
 .NOTPARALLEL: views
@@ -149,3 +149,9 @@ check-views-closed: views checks/close_site.py
 		echo "check-views-closed: FAIL, the closed site was not caught"; exit 1; \
 	fi
 
+# every shape of the final database over the monitor site
+site-report: $(VIEWS_DB) flow/site_report.tcl
+	@mkdir -p $(VIEWS)
+	DATABASE=$(VIEWS_DB) $(VIEWS_OPENROAD) flow/site_report.tcl > $(VIEWS)/site_report.txt 2>&1 \
+		|| { tail -20 $(VIEWS)/site_report.txt; exit 1; }
+	grep -E '^(site|supply|signal|cell|obstruction)' $(VIEWS)/site_report.txt
