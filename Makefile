@@ -101,7 +101,7 @@ define views_session
 	@tail -1 $(VIEWS)/logs/$(2).log
 endef
 
-.PHONY: views check-views check-views-closed site-report
+.PHONY: views check-views check-views-closed pin-table site-report
 
 # one session at a time, even under make -j
 .NOTPARALLEL: views
@@ -148,6 +148,12 @@ check-views-closed: views checks/close_site.py
 	else \
 		echo "check-views-closed: FAIL, the closed site was not caught"; exit 1; \
 	fi
+
+# the pin tables of doc/integration.rst, from the abstract; PIN_SOURCE names the layout in the tables' head
+PIN_SOURCE ?= $(VIEWS_DB)
+
+pin-table: $(VIEWS)/cotillion_mc.lef doc/pin_table.py
+	$(PYTHON) doc/pin_table.py $(VIEWS)/cotillion_mc.lef doc/integration.rst --source "$(PIN_SOURCE)"
 
 # every shape of the final database over the monitor site
 site-report: $(VIEWS_DB) flow/site_report.tcl
