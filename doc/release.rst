@@ -1,0 +1,151 @@
+Release 1.0 of cotillion_mc
+===========================
+
+Release 1.0 hands cotillion_mc to the decoder's integration as one flat ASAP7
+hard macro of 219.024 x 187.920 um for 1.125 GHz (889 ps) at SS, 0.63 V,
+100 C. It consists of the hand-off views of the final layout, written by
+``make views`` and checked by ``make check-views``, and of the repository
+commit from which they were built. Their use is described in Integration of
+cotillion_mc.
+
+This page is a draft. The layout that it will release has not been built
+yet, and no figure on it is final.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - cotillion_mc.gds
+     - layout, with the six SRAM cells empty (the platform's SRAMs have no
+       layout)
+   * - cotillion_mc.lef
+     - abstract: outline, pins, blockage over the whole die on M1 to M9
+       with the monitor site open on M1 to M5
+   * - cotillion_mc.v
+     - netlist without taps, fill and supplies
+   * - cotillion_mc_SS.lib, cotillion_mc_FF.lib
+     - functional timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - cotillion_mc_SS.spef, cotillion_mc_FF.spef
+     - parasitics of the sign-off command's extraction
+   * - cotillion_mc_func.sdc, cotillion_mc_shift.sdc
+     - constraints of the functional and the scan shift mode
+
+Checks on the views
+-------------------
+
+``make check-views`` (checks/views.tcl) reads every view back against the
+final database and passes only when every item passes:
+
+* every view is present and not empty, the netlist declares
+  ``module cotillion_mc``, and each SPEF names the design;
+* each SDC creates clk and axil_clk with the periods of its mode (889 and
+  1,778 ps in func, 5,000 ps in shift) and holds ``scan_en`` and
+  ``test_mode`` at the mode's constant (0 in func, 1 in shift);
+* the LEF names no SRAM, its macro is a BLOCK of the die's size, it has a pin
+  with the port's own shapes for every port, supplies included, and no
+  other;
+* no M1 to M5 obstruction or pin shape of the LEF lies over the monitor
+  site, and every routing layer up to M9 is blocked over the rest of the
+  die;
+* each Liberty model loads, states its corner's voltage and temperature,
+  has every signal port with its direction, VDD and VSS as pg_pins and both
+  clocks as clock pins, a setup and hold arc on every input that reaches a
+  cell (setup only on the resets) and a clock-to-output arc on every output
+  that is not tied, each from its own clock;
+* every clock-to-output value of the FF model is at most 90% of the SS
+  model's at the same load.
+
+``make check-views-closed`` closes the monitor site on M5 in a copy of the
+abstract and passes only when checks/views.tcl then fails on the site.
+
+The views are not simulated at the top, and the timing models are not
+compared with a flat timing of the netlist on the SPEF. The shift mode has
+constraints but no timing model.
+
+Rebuilding
+----------
+
+From a clean checkout, with the tools listed in the README, three commands
+rebuild and judge everything:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - does
+   * - ``make signoff``
+     - the flow from the RTL to GDS in build/flow, the full sign-off command
+       and the project's checks on the final database
+   * - ``make views check-views``
+     - the views in build/views from build/flow/6_final.odb, with the
+       sign-off command's extraction of that database, and their check
+   * - ``signoff run signoff/cotillion_mc.toml --release``
+     - the sign-off command with the release bars, under which an open item
+       fails
+
+The flow took about two and a half hours on 8 threads from an empty build
+folder in run 019-timing-eco, most of it in detailed routing and the timing
+ECO. Release 1.0 is made only from a run of the third command that ends in
+SIGNOFF PASS, on the same commit and the same build folder as the views.
+
+Known weaknesses
+----------------
+
+These stand as of run 019-timing-eco and will be restated from the final
+build.
+
+* Setup misses by 3.7 ps at SS on three of ref_fetch's label registers
+  behind ``ref_rsp_valid``. The ECO's useful skew delays such registers
+  through buffers whose nets have no extracted parasitics in its session, so
+  it misjudges them by a few picoseconds.
+* Five clock-gate enables of job_queue's entry 6 see 0.322 ns of slew at SS
+  against the 0.320 ns limit.
+* test_mode is buffered by the ECO after routing rather than at placement.
+* The sign-off command's comparison of the final netlist with the RTL gives
+  no partner to registers that synthesis merged or recoded, and finds
+  ``ref_req_valid`` and 7,529 register next states different. The
+  comparison of the final netlist with the synthesized one and every
+  gate-level bench run pass, and stand in for it.
+* Synthesis merges the reset tree's unit registers into ``reset_blend[0]``
+  and ``reset_axil_ports``, so one register drives the reset of every unit
+  through the repair's buffers.
+* Two mutants survive. By reasoning neither changes a port.
+* The model of the scoreboard's own claim and release rules has two spans of
+  one bank, and leaves chroma, span-base rotation and luma write pairing
+  out.
+* LANES 3 and 5 elaborate and synthesize but give wrong units.
+* Register groups of four bits or fewer, and the registers whose enables
+  arrive late in the cycle, hold their value through a multiplexer or are
+  ungated instead of being clock-gated.
+* The fakeram Liberty views are typical only, so every SRAM timing figure,
+  and the SRAMs' share of power and IR drop, is an estimate.
+* The monitor can be placed in its site but not connected through the
+  abstract, since M6 to M9 are blocked over it and the block's straps and
+  signal wires cross it on M6 and M7 (Integration of cotillion_mc, section
+  Monitor site).
+
+Release record
+--------------
+
+The verdict of the release run, the released commit and the table of
+targets and results are filled in from the final clean build, and nothing
+is entered here before that build exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commit
+     - to be filled from the final clean build
+   * - ``signoff run signoff/cotillion_mc.toml --release``
+     - to be filled from the final clean build
+   * - ``make check-views``
+     - to be filled from the final clean build
+   * - targets and results
+     - to be filled from the final clean build, in the form of the README's
+       table

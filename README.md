@@ -107,6 +107,12 @@ and 5.
   multiplexer instead of a clock gate. The shuffle's input register, the
   label registers and pred_out's head take their enables late in the cycle,
   so they are ungated or held by multiplexers too.
+- The abstract leaves the monitor site open on M1 to M5, but the monitor
+  can be placed there and not connected: M6 to M9 stay blocked over the
+  whole die, and the block's straps and signal wires cross the site on M6
+  and M7. A window over the site on M6 and M7 in the floorplan and an M8 or
+  M9 corridor in the abstract are needed (doc/integration.rst, Monitor
+  site).
 - The fakeram Liberty views are typical only, so every SRAM timing figure,
   and the SRAMs' share of power and IR drop, is an estimate.
 
@@ -114,7 +120,7 @@ and 5.
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface, protocol models, design review, integration |
+| doc/ | specification, interface, protocol models, design review, integration, release draft |
 | rtl/ | Verilog, one module per file, top `cotillion_mc` |
 | tb/ | self-checking testbench `cotillion_mc_tb` |
 | model/ | Python reference model, vector generator, Murphi models |
@@ -151,11 +157,14 @@ routing and the ECO.
 | `make model` | the Murphi models (installs Debian's rumur), outside CI |
 | `make project-checks` | scan shift, targets, clock tree, keep-out and the netlist X check on the final database (`CHECK_DB=` for another) |
 | `make signoff` | the flow to GDS, the sign-off command and the project checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in build/views, and their check (doc/integration.rst) |
+| `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of the func and shift modes) in build/views, and their check (doc/integration.rst) |
+| `make check-views-closed` | the views check on a copy of the LEF with the monitor site closed, which must fail |
+| `make pin-table`, `make site-report` | the pin tables of doc/integration.rst from the LEF, and every shape of the final database over the monitor site |
 
 The hand-off views are written from the final database, which is not signed
-off yet. `make check-views` last passed on the first ECO's layout of runs/019
-(flow of 975503d, doc/integration.rst); it was not run on the final one.
+off yet. `make check-views` passed all 28 items on the final layout of
+runs/019 (flow of b1d3b68, doc/integration.rst). The release is drafted in
+doc/release.rst.
 
 ## Tools
 
