@@ -38,26 +38,38 @@ Checks on the views
 -------------------
 
 ``make check-views`` (checks/views.tcl) reads every view back against the
-final database and passes only when every item passes:
+final database and passes only when every item passes.
 
-* every view is present and not empty, the netlist declares
-  ``module cotillion_mc``, and each SPEF names the design;
-* each SDC creates clk and axil_clk with the periods of its mode (889 and
-  1,778 ps in func, 5,000 ps in shift) and holds ``scan_en`` and
-  ``test_mode`` at the mode's constant (0 in func, 1 in shift);
-* the LEF names no SRAM, its macro is a BLOCK of the die's size, it has a pin
-  with the port's own shapes for every port, supplies included, and no
-  other;
-* no M1 to M5 obstruction or pin shape of the LEF lies over the monitor
-  site, and every routing layer up to M9 is blocked over the rest of the
-  die;
-* each Liberty model loads, states its corner's voltage and temperature,
-  has every signal port with its direction, VDD and VSS as pg_pins and both
-  clocks as clock pins, a setup and hold arc on every input that reaches a
-  cell (setup only on the resets) and a clock-to-output arc on every output
-  that is not tied, each from its own clock;
-* every clock-to-output value of the FF model is at most 90% of the SS
-  model's at the same load.
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - passes when
+   * - all
+     - every view is present and not empty
+   * - netlist, SPEF
+     - the netlist declares ``module cotillion_mc`` and each SPEF names the
+       design
+   * - SDC
+     - each file creates clk and axil_clk with its mode's periods (889 and
+       1,778 ps in func, 5,000 ps in shift) and holds ``scan_en`` and
+       ``test_mode`` at the mode's constant (0 in func, 1 in shift)
+   * - LEF
+     - the macro is a BLOCK of the die's size that names no SRAM, with a pin
+       on the port's own shapes for every port, supplies included, and no
+       other pin
+   * - LEF, monitor site
+     - no M1 to M5 obstruction or pin shape lies over the site, and every
+       routing layer up to M9 is blocked over the rest of the die
+   * - Liberty
+     - each model loads, states its corner's voltage and temperature, and
+       has every signal port with its direction, VDD and VSS as pg_pins,
+       both clocks as clock pins, setup and hold on every input that reaches
+       a cell (setup only on the resets) and clock-to-output on every output
+       that is not tied, each from its own clock
+   * - Liberty, SS and FF
+     - every clock-to-output value of the FF model is at most 90% of the SS
+       model's at the same load
 
 ``make check-views-closed`` closes the monitor site on M5 in a copy of the
 abstract and passes only when checks/views.tcl then fails on the site.
@@ -123,6 +135,11 @@ build.
   ungated instead of being clock-gated.
 * The fakeram Liberty views are typical only, so every SRAM timing figure,
   and the SRAMs' share of power and IR drop, is an estimate.
+* In OpenSTA the shift constraints leave every register behind a clock gate
+  untimed (18,871 endpoints on the layout of run 019-timing-eco), because
+  test_mode is held at 1 by case analysis. The top must drive test_mode as
+  an input instead, as the flow does (Integration of cotillion_mc, section
+  Constraints).
 * The monitor can be placed in its site but not connected through the
   abstract, since M6 to M9 are blocked over it and the block's straps and
   signal wires cross it on M6 and M7 (Integration of cotillion_mc, section

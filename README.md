@@ -113,6 +113,11 @@ and 5.
   and M7. A window over the site on M6 and M7 in the floorplan and an M8 or
   M9 corridor in the abstract are needed (doc/integration.rst, Monitor
   site).
+- The hand-off shift constraints hold test_mode at 1 by case analysis, as
+  constraints/shift.sdc does, and OpenSTA then leaves every register behind
+  a clock gate untimed in shift mode (18,871 endpoints on the runs/019
+  layout). The flow's shift sessions drive test_mode as an input instead,
+  and the top must do the same (doc/integration.rst, Constraints).
 - The fakeram Liberty views are typical only, so every SRAM timing figure,
   and the SRAMs' share of power and IR drop, is an estimate.
 
