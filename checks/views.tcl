@@ -221,7 +221,7 @@ foreach mterm [$master getMTerms] {
 verdict [expr {![llength $intruders]}] monitor_site \
     [format "x %.3f to %.3f, y %.3f to %.3f um; %d M1 to M5 shapes over it %s" \
         {*}[lmap index {0 2 1 3} {expr {[lindex $site $index] / double($dbu)}}] [llength $intruders] \
-        [lrange $intruders 0 2]]
+        [join [lrange $intruders 0 2] {, }]]
 puts "    covered over the site: [join [lsort -unique $above] {, }]"
 
 # blockage over the whole die on every routing layer up to the highest pin, but for the site on M1 to M5
