@@ -101,7 +101,7 @@ define views_session
 	@tail -1 $(VIEWS)/logs/$(2).log
 endef
 
-.PHONY: views check-views check-views-closed pin-table site-report
+.PHONY: views check-views check-views-closed pin-table site-report views-readback
 
 # one session at a time, even under make -j
 .NOTPARALLEL: views
@@ -161,3 +161,19 @@ site-report: $(VIEWS_DB) flow/site_report.tcl
 	DATABASE=$(VIEWS_DB) $(VIEWS_OPENROAD) flow/site_report.tcl > $(VIEWS)/site_report.txt 2>&1 \
 		|| { tail -20 $(VIEWS)/site_report.txt; exit 1; }
 	grep -E '^(site|supply|signal|cell|obstruction)' $(VIEWS)/site_report.txt
+
+# each hand-off SDC beside its source at SS, and the shift view with test_mode driven as an input
+READBACK = $(VIEWS)/readback
+
+views-readback: $(VIEWS)/cotillion_mc_func.sdc $(VIEWS)/cotillion_mc_shift.sdc $(VIEWS)/cotillion_mc_SS.spef \
+		flow/views_readback.tcl
+	@mkdir -p $(READBACK)
+	@for run in func:constraints/func.sdc:0 func_view:$(VIEWS)/cotillion_mc_func.sdc:0 \
+			shift:constraints/shift.sdc:0 shift_view:$(VIEWS)/cotillion_mc_shift.sdc:0 \
+			shift_view_free:$(VIEWS)/cotillion_mc_shift.sdc:1; do \
+		IFS=: read name sdc free <<< "$$run"; \
+		DATABASE=$(VIEWS_DB) CORNER=SS SPEF=$(VIEWS)/cotillion_mc_SS.spef SDC=$$sdc FREE_TEST_MODE=$$free \
+			REPORT=$(READBACK)/$$name.unconstrained $(VIEWS_OPENROAD) flow/views_readback.tcl \
+			> $(READBACK)/$$name.log 2>&1 || { tail -20 $(READBACK)/$$name.log; exit 1; }; \
+		grep -E '^(readback|worst slack|tns|unconstrained)' $(READBACK)/$$name.log; \
+	done

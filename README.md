@@ -164,7 +164,7 @@ routing and the ECO.
 | `make signoff` | the flow to GDS, the sign-off command and the project checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of the func and shift modes) in build/views, and their check (doc/integration.rst) |
 | `make check-views-closed` | the views check on a copy of the LEF with the monitor site closed, which must fail |
-| `make pin-table`, `make site-report` | the pin tables of doc/integration.rst from the LEF, and every shape of the final database over the monitor site |
+| `make pin-table`, `make site-report`, `make views-readback` | the pin tables of doc/integration.rst from the LEF, every shape of the final database over the monitor site, and each hand-off SDC timed beside its source |
 
 The hand-off views are written from the final database, which is not signed
 off yet. `make check-views` passed all 28 items on the final layout of
