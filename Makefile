@@ -101,12 +101,14 @@ define views_session
 	@tail -1 $(VIEWS)/logs/$(2).log
 endef
 
-.PHONY: views check-views
+.PHONY: views check-views check-views-closed pin-table site-report views-readback
 
 # one session at a time, even under make -j
 .NOTPARALLEL: views
 
-views: $(foreach view,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef .sdc,$(VIEWS)/cotillion_mc$(view))
+VIEW_FILES = .gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc
+
+views: $(foreach view,$(VIEW_FILES),$(VIEWS)/cotillion_mc$(view))
 
 $(EXTRACTION)/parasitics/SS.spef $(EXTRACTION)/parasitics/FF.spef &: $(VIEWS_DB)
 	$(SIGNOFF) run $(CONFIG) --only parasitics -D flow=$(FLOW_DIR) -D layout=6_final --out $(EXTRACTION) \
@@ -125,9 +127,53 @@ $(VIEWS)/cotillion_mc.lef $(VIEWS)/cotillion_mc.v &: $(VIEWS_DB) flow/views_abst
 $(VIEWS)/cotillion_mc_%.lib: $(VIEWS_DB) $(VIEWS)/cotillion_mc_%.spef flow/views_timing.tcl flow/setup.tcl constraints/func.sdc
 	$(call views_session,flow/views_timing.tcl,timing_$*,CORNER=$* SPEF=$(VIEWS)/cotillion_mc_$*.spef)
 
-$(VIEWS)/cotillion_mc.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/cotillion_mc_FF.spef flow/views_sdc.tcl \
-		flow/corners.tcl constraints/func.sdc
-	$(call views_session,flow/views_sdc.tcl,sdc,SPEF_SS=$(VIEWS)/cotillion_mc_SS.spef SPEF_FF=$(VIEWS)/cotillion_mc_FF.spef)
+$(VIEWS)/cotillion_mc_%.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/cotillion_mc_FF.spef flow/views_sdc.tcl \
+		flow/corners.tcl constraints/%.sdc
+	$(call views_session,flow/views_sdc.tcl,sdc_$*,MODE=$* SPEF_SS=$(VIEWS)/cotillion_mc_SS.spef \
+		SPEF_FF=$(VIEWS)/cotillion_mc_FF.spef)
 
 check-views: views
 	DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) $(VIEWS_OPENROAD) checks/views.tcl
+
+# The same check on a copy of the abstract with the monitor site closed on M5 must fail on the site.
+CLOSED = $(VIEWS)/closed
+
+check-views-closed: views checks/close_site.py
+	$(PYTHON) checks/close_site.py $(VIEWS)/cotillion_mc.lef $(CLOSED)/cotillion_mc.lef --layer M5
+	DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) LEF=$(CLOSED)/cotillion_mc.lef $(VIEWS_OPENROAD) checks/views.tcl \
+		> $(CLOSED)/views.log 2>&1; status=$$?; \
+	grep -E '^(monitor_site|lef_blockage|views:)' $(CLOSED)/views.log; \
+	if [ $$status -ne 0 ] && grep -q '^monitor_site .*FAIL$$' $(CLOSED)/views.log; then \
+		echo "check-views-closed: PASS, the closed site fails the check"; \
+	else \
+		echo "check-views-closed: FAIL, the closed site was not caught"; exit 1; \
+	fi
+
+# the pin tables of doc/integration.rst, from the abstract; PIN_SOURCE names the layout in the tables' head
+PIN_SOURCE ?= $(VIEWS_DB)
+
+pin-table: $(VIEWS)/cotillion_mc.lef doc/pin_table.py
+	$(PYTHON) doc/pin_table.py $(VIEWS)/cotillion_mc.lef doc/integration.rst --source "$(PIN_SOURCE)"
+
+# every shape of the final database over the monitor site
+site-report: $(VIEWS_DB) flow/site_report.tcl
+	@mkdir -p $(VIEWS)
+	DATABASE=$(VIEWS_DB) $(VIEWS_OPENROAD) flow/site_report.tcl > $(VIEWS)/site_report.txt 2>&1 \
+		|| { tail -20 $(VIEWS)/site_report.txt; exit 1; }
+	grep -E '^(site|supply|signal|cell|obstruction)' $(VIEWS)/site_report.txt
+
+# each hand-off SDC beside its source at SS, and the shift view with test_mode driven as an input
+READBACK = $(VIEWS)/readback
+
+views-readback: $(VIEWS)/cotillion_mc_func.sdc $(VIEWS)/cotillion_mc_shift.sdc $(VIEWS)/cotillion_mc_SS.spef \
+		flow/views_readback.tcl
+	@mkdir -p $(READBACK)
+	@for run in func:constraints/func.sdc:0 func_view:$(VIEWS)/cotillion_mc_func.sdc:0 \
+			shift:constraints/shift.sdc:0 shift_view:$(VIEWS)/cotillion_mc_shift.sdc:0 \
+			shift_view_free:$(VIEWS)/cotillion_mc_shift.sdc:1; do \
+		IFS=: read name sdc free <<< "$$run"; \
+		DATABASE=$(VIEWS_DB) CORNER=SS SPEF=$(VIEWS)/cotillion_mc_SS.spef SDC=$$sdc FREE_TEST_MODE=$$free \
+			REPORT=$(READBACK)/$$name.unconstrained $(VIEWS_OPENROAD) flow/views_readback.tcl \
+			> $(READBACK)/$$name.log 2>&1 || { tail -20 $(READBACK)/$$name.log; exit 1; }; \
+		grep -E '^(readback|worst slack|tns|unconstrained)' $(READBACK)/$$name.log; \
+	done
