@@ -17,8 +17,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM
 export CORNER = WC
 # With SLVT offered, ABC maps two thirds of a filter lane to it.
 export ASAP7_USE_VT = RVT LVT
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The stock adder map (FAx1, HAxp5) gives slow carry-save trees in this kit.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

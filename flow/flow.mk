@@ -42,7 +42,7 @@ endef
 
 # synthesis
 $(FLOW_DIR)/synth.inputs: FORCE
-	$(call record_inputs,$(RTL_FILES) flow/config.mk constraints/func.sdc,$(SYNTH_DONT_USE))
+	$(call record_inputs,$(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc,$(SYNTH_DONT_USE))
 
 $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/synth.inputs
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports

@@ -1,0 +1,73 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# hierarchy
+setattr -mod -set keep_hierarchy 1 *
+
+# registers
+# The RTL's registers stay as written, among them the unit resets that share one source and the
+# lanes' overlapping window copies. opt_merge leaves a pair of cells alone when both are marked keep,
+# and wreduce is kept off the registers, which it would cut where their data bits repeat. State
+# machines keep their RTL encoding.
+yosys proc
+setattr -set keep 1 {t:$*dff*} {t:$*latch*}
+
+# coarse
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce {t:$*dff*} %n
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap
+opt_clean
+
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+# fine
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -top $::env(DESIGN_NAME) {*}$synth_args -run fine:
+chformal -remove
+delete {t:$print}
+opt -purge
+
+# flip-flops
+# Each flip-flop is named after the register bit it holds, which the comparison with the RTL matches.
+techmap -map $::env(LATCH_MAP_FILE)
+splitnets
+yosys rename -wire {t:*DFF*}
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+setattr -set keep 1 {t:*DFF*} {t:DHL*} {t:DLL*}
+opt
+
+# logic
+setundef -zero
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+# ties and buffers
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+if { $::env(SYNTH_INSBUF) } {
+  insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+}
+
+# reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
