@@ -19,9 +19,10 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export SYNTH_HIERARCHICAL = 1
+export ARITHMETIC_MODULES = booth_partial_product blend_product carry_save_adder carry_save_level \
+	filter_products prefix_adder
 # The stock adder map (FAx1, HAxp5) gives slow carry-save trees in this kit.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 # The filter tables (256 x 69) read as a ROM and map to logic, which the stock memory limit would refuse.
 export SYNTH_MEMORY_MAX_BITS = 20000

@@ -3,30 +3,39 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # hierarchy
+# Each unit keeps its boundary, so the reports and the layout picture find it by its instance name.
+# The arithmetic leaves are flattened into their unit, because the constants at their ports would
+# otherwise each take a tie cell.
 setattr -mod -set keep_hierarchy 1 *
+foreach module [env_var_or_empty ARITHMETIC_MODULES] {
+  setattr -mod -unset keep_hierarchy *$module*
+}
 
 # registers
 # The RTL's registers stay as written, among them the unit resets that share one source and the
 # lanes' overlapping window copies. opt_merge leaves a pair of cells alone when both are marked keep,
-# and wreduce is kept off the registers, which it would cut where their data bits repeat. State
-# machines keep their RTL encoding.
+# wreduce is kept off the registers, which it would cut where their data bits repeat, and opt_dff is
+# not run, because it drops register bits whose input is constant once the arithmetic is flattened.
+# The kit has no enable or synchronous-reset flip-flop for opt_dff to map to. State machines keep
+# their RTL encoding.
 yosys proc
 setattr -set keep 1 {t:$*dff*} {t:$*latch*}
 
 # coarse
 check
 flatten
+# A register takes the name of its unit's net rather than that of a flattened leaf's port.
+yosys rename -hide w:* a:hdlname %i
 opt_expr
 opt_clean
 check
-opt -nodffe -nosdff
-opt
+opt -noff
 wreduce {t:$*dff*} %n
 peepopt
 opt_clean
 alumacc
 share
-opt
+opt -noff
 memory -nomap
 opt_clean
 
@@ -35,12 +44,15 @@ exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 # fine
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -top $::env(DESIGN_NAME) {*}$synth_args -run fine:
+opt -fast -full -noff
+memory_map
+opt -full -noff
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -noff
+check
 chformal -remove
 delete {t:$print}
-opt -purge
+opt -purge -noff
 
 # flip-flops
 # Each flip-flop is named after the register bit it holds, which the comparison with the RTL matches.
