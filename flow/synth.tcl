@@ -16,8 +16,9 @@ foreach module [env_var_or_empty ARITHMETIC_MODULES] {
 # lanes' overlapping window copies. opt_merge leaves a pair of cells alone when both are marked keep,
 # wreduce is kept off the registers, which it would cut where their data bits repeat, and opt_dff is
 # not run, because it drops register bits whose input is constant once the arithmetic is flattened.
-# The kit has no enable or synchronous-reset flip-flop for opt_dff to map to. State machines keep
-# their RTL encoding.
+# The kit has no enable or synchronous-reset flip-flop for opt_dff to map to. The coefficient
+# registers stay out of the filter table's read port (memory -nordff), and state machines keep their
+# RTL encoding.
 yosys proc
 setattr -set keep 1 {t:$*dff*} {t:$*latch*}
 
@@ -36,7 +37,7 @@ opt_clean
 alumacc
 share
 opt -noff
-memory -nomap
+memory -nomap -nordff
 opt_clean
 
 json -o $::env(RESULTS_DIR)/mem.json
