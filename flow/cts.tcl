@@ -302,8 +302,11 @@ foreach iterm $sram_clock_pins {
 # second choice
 # The first choice sees only the arrival at the tap net's driver, and the wire and pin behind it
 # add 20 to 60 ps. Each pin is therefore timed with all six hung, and a pin more than 10 ps off
-# its target moves to the net whose driver arrival plus that same wire delay comes closest.
-foreach pass {1 2 3} {
+# its target moves to the net whose driver arrival plus that same wire delay comes closest. A
+# move can land further off than the net it left, so each pin ends on the best net that it was
+# timed on.
+set best_tap {}
+foreach pass {1 2 3 4} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set moves {}
@@ -316,7 +319,11 @@ foreach pass {1 2 3} {
         set wire [expr {$pin_arrival - [net_arrival $net]}]
         puts [format "pass %d: %s at %.1f ps against %.1f ps on %s" $pass $name [expr {$pin_arrival * 1e12}] \
             [expr {$target * 1e12}] [$net getName]]
-        if {abs($pin_arrival - $target) <= 10e-12} continue
+        set error [expr {abs($pin_arrival - $target)}]
+        if {![dict exists $best_tap $name] || $error < [lindex [dict get $best_tap $name] 0]} {
+            dict set best_tap $name [list $error $net]
+        }
+        if {$error <= 10e-12 || $pass == 4} continue
         set best ""
         foreach limit [list $reach [expr {2 * $reach}] [expr {4 * $reach}]] {
             foreach candidate $ungated {
@@ -335,6 +342,14 @@ foreach pass {1 2 3} {
         $iterm connect $net
     }
     if {![llength $moves]} break
+}
+foreach iterm $sram_clock_pins {
+    lassign [dict get $best_tap [[$iterm getInst] getName]] error net
+    if {$net ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts [format "%s: on %s, %.1f ps off its target" [[$iterm getInst] getName] [$net getName] [expr {$error * 1e12}]]
 }
 
 # AXI4-Lite tree latency
