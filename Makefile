@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/cotillion_mc.toml
 
-.PHONY: all cases check-cases test-model model bench mutants early signoff check ci-bench ci-early check-x check-scan check-targets picture
+.PHONY: all cases check-cases test-model model bench mutants mutant-proofs early signoff check ci-bench ci-early check-x check-scan check-targets picture
 
 all: place
 
@@ -30,6 +30,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+# the two survivors of the mutants check, proved to change no port
+mutant-proofs:
+	checks/mutants/prove
 
 early: build/flow/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.odb

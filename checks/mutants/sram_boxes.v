@@ -1,0 +1,21 @@
+(* blackbox *)
+module fakeram_256x128 (
+    output [127:0] rd_out,
+    input  [7:0]   addr_in,
+    input          we_in,
+    input  [127:0] wd_in,
+    input          clk,
+    input          ce_in
+);
+endmodule
+
+(* blackbox *)
+module fakeram_256x64 (
+    output [63:0] rd_out,
+    input  [7:0]  addr_in,
+    input         we_in,
+    input  [63:0] wd_in,
+    input         clk,
+    input         ce_in
+);
+endmodule
