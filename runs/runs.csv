@@ -18,3 +18,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 017-netlist-checks-at-global-route,global route (netlist checks only),n/a,n/a,n/a,0,n/a,n/a
 018-rtl-comparison,synthesis and placement (rtl check only),n/a,n/a,n/a,n/a,n/a,n/a
 019-timing-eco,sign-off (routed; third ECO),-3.7,-9.9,5.6,0,0,14170
+021-surviving-mutants,RTL (mutants check and proofs only),n/a,n/a,n/a,n/a,n/a,n/a

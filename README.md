@@ -94,11 +94,12 @@ and 5.
 - Synthesis merges the reset tree's unit registers, which the RTL marks
   keep, into reset_blend[0] and reset_axil_ports. One register therefore
   drives the reset of every unit through the repair's buffers (runs/018).
-- Two mutants survive and by reasoning neither changes a port: bit 0 of a
-  neighbor offset in job_queue is used only for offsets that the descriptor
-  checks have already passed (a multiple of 8 or 4), and the scoreboard's
-  Cr above span 11 reader count is always 1, so the span is freed either
-  way.
+- Two mutants survive the sign-off command's mutants check: bit 0 of an
+  above neighbor offset in job_queue's comparison for the selection start,
+  and bit 0 of the decremented reader count of the scoreboard's Cr above
+  span 11. `make mutant-proofs` proves by induction that neither changes a
+  port (checks/README.rst, runs/021). The command still counts both as
+  survivors, within its bars (29 of 30 and 19 of 20).
 - The model of the scoreboard's own claim and release rules
   (park_rtl_rules) has two spans of one bank; chroma, span-base rotation and
   luma write pairing are left out (doc/models.rst).
@@ -149,6 +150,7 @@ routing and the ECO.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow by stage |
 | `make timing`, `make cts-timing`, `make global-route-timing` | timing at SS and FF in both modes, one corner a session |
 | `make model` | the Murphi models (installs Debian's rumur), outside CI |
+| `make mutant-proofs` | the proofs that the two surviving mutants change no port, and their runs on bad inputs (SymbiYosys), outside CI |
 | `make project-checks` | scan shift, targets, clock tree, keep-out and the netlist X check on the final database (`CHECK_DB=` for another) |
 | `make signoff` | the flow to GDS, the sign-off command and the project checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in build/views, and their check (doc/integration.rst) |
@@ -161,6 +163,6 @@ off yet. `make check-views` last passed on the first ECO's layout of runs/019
 
 The project needs the installed `signoff` command, which is its sign-off;
 OpenROAD and OpenROAD-flow-scripts ($FLOW_HOME) with the ASAP7 platform;
-KLayout; Yosys with read_slang; Verilator; Icarus Verilog; Python 3.11; and
-rumur for `make model`. The design is one flat level, so the check of flat
+KLayout; Yosys with read_slang; Verilator; Icarus Verilog; Python 3.11;
+rumur for `make model`; and SymbiYosys with Yices for `make mutant-proofs`. The design is one flat level, so the check of flat
 timing across a hierarchy does not apply.
