@@ -19,4 +19,5 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 018-rtl-comparison,synthesis and placement (rtl check only),n/a,n/a,n/a,n/a,n/a,n/a
 019-timing-eco,sign-off (routed; third ECO),-3.7,-9.9,5.6,0,0,14170
 020-synthesis-registers,placement (rtl check on synthesis),1.9,0,n/a,n/a,n/a,12124
+021-surviving-mutants,RTL (mutants check and proofs only),n/a,n/a,n/a,n/a,n/a,n/a
 022-rc-correlation,RC correlation on record 019's routed database (no build),n/a,n/a,n/a,n/a,n/a,n/a
