@@ -64,7 +64,7 @@ check-keepout: build/flow/6_final.odb
 check-x-netlist: build/flow/6_final.odb
 	checks/xcheck --netlist build/flow/6_final.v
 
-project-checks: check-scan check-targets check-clock check-keepout check-x-netlist
+project-checks: check-scan check-targets check-clock check-keepout check-x-netlist mutant-proofs
 
 picture: build/flow/6_final.odb
 	openroad -python -no_init -exit flow/picture.py build/flow/6_final.odb doc/images/layout.png
