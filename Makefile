@@ -101,7 +101,7 @@ define views_session
 	@tail -1 $(VIEWS)/logs/$(2).log
 endef
 
-.PHONY: views check-views check-views-closed pin-table site-report views-readback
+.PHONY: views check-views check-abstract check-views-closed pin-table site-report views-readback
 
 # one session at a time, even under make -j
 .NOTPARALLEL: views
@@ -135,19 +135,32 @@ $(VIEWS)/cotillion_mc_%.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/
 check-views: views
 	DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) $(VIEWS_OPENROAD) checks/views.tcl
 
-# The same check on a copy of the abstract with the monitor site closed on M5 must fail on the site.
-CLOSED = $(VIEWS)/closed
+# the abstract alone, for a layout that has no other views (VIEWS_DB=build/flow/2_4_pdn.odb)
+check-abstract: $(VIEWS)/cotillion_mc.lef
+	DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) ABSTRACT_ONLY=1 $(VIEWS_OPENROAD) checks/views.tcl
 
-check-views-closed: views checks/close_site.py
-	$(PYTHON) checks/close_site.py $(VIEWS)/cotillion_mc.lef $(CLOSED)/cotillion_mc.lef --layer M5
-	DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) LEF=$(CLOSED)/cotillion_mc.lef $(VIEWS_OPENROAD) checks/views.tcl \
-		> $(CLOSED)/views.log 2>&1; status=$$?; \
-	grep -E '^(monitor_site|lef_blockage|views:)' $(CLOSED)/views.log; \
-	if [ $$status -ne 0 ] && grep -q '^monitor_site .*FAIL$$' $(CLOSED)/views.log; then \
-		echo "check-views-closed: PASS, the closed site fails the check"; \
-	else \
-		echo "check-views-closed: FAIL, the closed site was not caught"; exit 1; \
-	fi
+# The abstract check on copies of the LEF with the site closed on M7, the window closed on M8 and the
+# corridor closed on M9 must fail on that item alone.
+CLOSED = $(VIEWS)/closed
+CLOSED_CASES = M7:site:monitor_site M8:site:monitor_window M9:corridor:monitor_corridor
+
+check-views-closed: $(VIEWS)/cotillion_mc.lef checks/close_site.py
+	@status=0; \
+	for case in $(CLOSED_CASES); do \
+		IFS=: read layer area item <<< "$$case"; \
+		lef=$(CLOSED)/$$layer/cotillion_mc.lef; \
+		$(PYTHON) checks/close_site.py $(VIEWS)/cotillion_mc.lef $$lef --layer $$layer --area $$area || exit 1; \
+		DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) LEF=$$lef ABSTRACT_ONLY=1 $(VIEWS_OPENROAD) checks/views.tcl \
+			> $(CLOSED)/$$layer/views.log 2>&1; result=$$?; \
+		grep -E "^($$item|views:)" $(CLOSED)/$$layer/views.log; \
+		failed=$$(grep -E ' FAIL$$' $(CLOSED)/$$layer/views.log | cut -d' ' -f1 | xargs); \
+		if [ $$result -ne 0 ] && [ "$$failed" = "$$item" ]; then \
+			echo "check-views-closed: PASS, the $$area closed on $$layer fails $$item alone"; \
+		else \
+			echo "check-views-closed: FAIL, the $$area closed on $$layer fails: $${failed:-nothing}"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # the pin tables of doc/integration.rst, from the abstract; PIN_SOURCE names the layout in the tables' head
 PIN_SOURCE ?= $(VIEWS_DB)

@@ -27,8 +27,10 @@ proc port_clock {name} {
     return clk
 }
 
-foreach file [list $database $lef {*}[lmap view {.gds .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc} {
-        string cat $views/cotillion_mc$view }]] {
+# ABSTRACT_ONLY=1 checks the LEF against a database that has no other views, such as one of the floorplan
+set abstract_only [expr {[info exists ::env(ABSTRACT_ONLY)] && $::env(ABSTRACT_ONLY)}]
+set others [expr {$abstract_only ? {} : {.gds .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc}}]
+foreach file [list $database $lef {*}[lmap view $others {string cat $views/cotillion_mc$view}]] {
     if {![file exists $file] || [file size $file] == 0} {
         puts "views: no file $file, or an empty one"
         exit 1
@@ -83,52 +85,6 @@ foreach bterm [$block getBTerms] {
 }
 set ports [concat [dict keys $inputs] [dict keys $outputs]]
 puts "views: $database, [dict size $inputs] inputs, [dict size $outputs] outputs, [llength $supplies] supplies"
-
-# heads of the netlist, the parasitics and the constraints
-proc head {file lines} {
-    set channel [open $file]
-    set text {}
-    for {set line 0} {$line < $lines && [gets $channel row] >= 0} {incr line} {
-        append text $row \n
-    }
-    close $channel
-    return $text
-}
-verdict [regexp -line {^module cotillion_mc\M} [head $views/cotillion_mc.v 20]] netlist_module "module cotillion_mc in cotillion_mc.v"
-foreach corner [dict keys $corners] {
-    verdict [regexp -line {^\*DESIGN "cotillion_mc"} [head $views/cotillion_mc_$corner.spef 20]] spef_design_$corner \
-        "*DESIGN cotillion_mc in cotillion_mc_$corner.spef"
-}
-
-# constraints of each mode: clock periods and the mode pins' constants
-set modes {func {clk 889 axil_clk 1778 constant 0} shift {clk 5000 axil_clk 5000 constant 1}}
-dict for {mode want} $modes {
-    set file $views/cotillion_mc_$mode.sdc
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set clocks {}
-    foreach {line name period} [regexp -all -inline -line {^create_clock -name (\w+) -period ([0-9.]+)} $text] {
-        dict set clocks $name $period
-    }
-    set periods [lmap name {clk axil_clk} {
-        expr {[dict exists $clocks $name] ? [dict get $clocks $name] : "none"}
-    }]
-    verdict [expr {[dict size $clocks] == 2 && [lindex $periods 0] == [dict get $want clk]
-        && [lindex $periods 1] == [dict get $want axil_clk]}] sdc_clocks_$mode \
-        "clk [lindex $periods 0], axil_clk [lindex $periods 1] ps in [file tail $file]"
-    set constants {}
-    foreach pin {scan_en test_mode} {
-        if {[regexp -line "^set_case_analysis (\\d) \\\[get_ports \\{?$pin\\}?\\\]" $text -> value]} {
-            lappend constants "$pin $value"
-        } else {
-            lappend constants "$pin none"
-        }
-    }
-    set constant [dict get $want constant]
-    verdict [expr {$constants eq [list "scan_en $constant" "test_mode $constant"]}] sdc_mode_$mode \
-        "case analysis [join $constants {, }]"
-}
 
 # abstract
 set channel [open $lef]
@@ -190,43 +146,223 @@ verdict [expr {![llength $moved]}] lef_pin_shapes "[llength $moved] pins off the
 # The 15 x 15 um keep-out at 35% of the die's width and 30% of its height, in the macro's coordinates.
 set dbu [$block getDbUnitsPerMicron]
 set side [expr {round(15.0 * $dbu)}]
-set site_x [expr {round((0.35 * [$die dx] / $dbu - 7.5) * $dbu)}]
-set site_y [expr {round((0.30 * [$die dy] / $dbu - 7.5) * $dbu)}]
-set site [list $site_x $site_y [expr {$site_x + $side}] [expr {$site_y + $side}]]
-proc over_site {box} {
-    global site
-    lassign $site x0 y0 x1 y1
-    expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+set site_x0 [expr {round((0.35 * [$die dx] / $dbu - 7.5) * $dbu)}]
+set site_y0 [expr {round((0.30 * [$die dy] / $dbu - 7.5) * $dbu)}]
+set site_x1 [expr {$site_x0 + $side}]
+set site_y1 [expr {$site_y0 + $side}]
+set site [list $site_x0 $site_y0 $site_x1 $site_y1]
+
+proc box_of {box} {
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
-set intruders {}
-set above {}
-foreach box [$master getObstructions] {
-    set level [[$box getTechLayer] getRoutingLevel]
-    if {$level >= 1 && $level <= 5 && [over_site $box]} {
-        lappend intruders "[[$box getTechLayer] getName] obstruction"
-    } elseif {$level > 5 && [over_site $box]} {
-        lappend above [[$box getTechLayer] getName]
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}
+}
+
+proc microns {values} {
+    global dbu
+    lmap value $values {format %.3f [expr {$value / double($dbu)}]}
+}
+
+# Area of a rectangle that the boxes leave uncovered. The rectangle is cut along every edge of the
+# boxes, and each cell of that grid is looked up in the boxes.
+proc uncovered {area boxes} {
+    lassign $area x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    set inside {}
+    foreach box $boxes {
+        if {[overlaps $box $area]} {
+            lassign $box bx0 by0 bx1 by1
+            lappend xs [expr {min(max($bx0, $x0), $x1)}] [expr {min(max($bx1, $x0), $x1)}]
+            lappend ys [expr {min(max($by0, $y0), $y1)}] [expr {min(max($by1, $y0), $y1)}]
+            lappend inside $box
+        }
     }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set open 0
+    foreach cell_x0 [lrange $xs 0 end-1] cell_x1 [lrange $xs 1 end] {
+        foreach cell_y0 [lrange $ys 0 end-1] cell_y1 [lrange $ys 1 end] {
+            set covered 0
+            foreach box $inside {
+                lassign $box bx0 by0 bx1 by1
+                if {$bx0 <= $cell_x0 && $by0 <= $cell_y0 && $bx1 >= $cell_x1 && $by1 >= $cell_y1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                set open [expr {$open + ($cell_x1 - $cell_x0) * double($cell_y1 - $cell_y0)}]
+            }
+        }
+    }
+    return $open
+}
+
+# shapes of the abstract, by routing level
+set lef_shapes {}
+foreach box [$master getObstructions] {
+    dict lappend lef_shapes [[$box getTechLayer] getRoutingLevel] [list obstruction [box_of $box]]
 }
 foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
-            set level [[$box getTechLayer] getRoutingLevel]
-            if {$level >= 1 && $level <= 5 && [over_site $box]} {
-                lappend intruders "[[$box getTechLayer] getName] [$mterm getName]"
+            dict lappend lef_shapes [[$box getTechLayer] getRoutingLevel] [list [$mterm getName] [box_of $box]]
+        }
+    }
+}
+proc lef_boxes {level} {
+    global lef_shapes
+    expr {[dict exists $lef_shapes $level] ? [lmap shape [dict get $lef_shapes $level] {lindex $shape 1}] : {}}
+}
+
+# shapes of the database
+# Supply shapes on M8 and M9 are the block's own straps and their vias. Over the site, every supply
+# or signal shape, cell and pin that reaches M1 to M7 is listed. A via counts on both of its metals.
+proc via_of {shape} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL" && [catch {set via [$shape getBlockVia]}]} {
+        set via [$shape getVia]
+    }
+    return $via
+}
+proc levels {shape} {
+    if {[$shape isVia]} {
+        set via [via_of $shape]
+        return [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+    }
+    set level [[$shape getTechLayer] getRoutingLevel]
+    return [list $level $level]
+}
+set straps {8 {} 9 {}}
+set layout {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            lassign [levels $box] bottom top
+            foreach level [list $bottom $top] {
+                if {$level == 8 || $level == 9} {
+                    dict lappend straps $level [box_of $box]
+                }
+            }
+            if {$bottom >= 1 && $bottom <= 7 && [overlaps [box_of $box] $site]} {
+                lappend layout "supply [$net getName] M$bottom"
             }
         }
     }
 }
-verdict [expr {![llength $intruders]}] monitor_site \
-    [format "x %.3f to %.3f, y %.3f to %.3f um; %d M1 to M5 shapes over it %s" \
-        {*}[lmap index {0 2 1 3} {expr {[lindex $site $index] / double($dbu)}}] [llength $intruders] \
-        [join [lrange $intruders 0 2] {, }]]
-puts "    covered over the site: [join [lsort -unique $above] {, }]"
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set walker [odb::dbWirePathItr]
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+        while {[$walker getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set bottom [lindex [levels $shape] 0]
+            if {$bottom >= 1 && $bottom <= 7 && [overlaps [box_of $shape] $site]} {
+                lappend layout "signal [$net getName] M$bottom"
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[overlaps [box_of [$inst getBBox]] $site]} {
+        lappend layout "cell [$inst getName]"
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level >= 1 && $level <= 7 && [overlaps [box_of $box] $site]} {
+                lappend layout "pin [$bterm getName]"
+            }
+        }
+    }
+}
+set layout [lsort -unique $layout]
+verdict [expr {![llength $layout]}] site_layout \
+    "[llength $layout] shapes of the database on M1 to M7 over the site [join [lrange $layout 0 2] {, }]"
 
-# blockage over the whole die on every routing layer up to the highest pin, but for the site on M1 to M5
-# Each layer is cut along every edge of its boxes, and each cell of that grid that must be covered
-# is looked up in the boxes.
+# site on M1 to M7
+set intruders {}
+dict for {level shapes} $lef_shapes {
+    foreach shape $shapes {
+        lassign $shape name box
+        if {$level >= 1 && $level <= 7 && [overlaps $box $site]} {
+            lappend intruders "M$level $name"
+        }
+    }
+}
+verdict [expr {![llength $intruders]}] monitor_site \
+    [format "x %s to %s, y %s to %s um; %d M1 to M7 shapes over it %s" {*}[microns [list $site_x0 $site_x1 \
+        $site_y0 $site_y1]] [llength $intruders] [join [lrange $intruders 0 2] {, }]]
+
+# window on M8 and M9
+# Over the site the abstract may block only what the block's own straps and their vias occupy.
+set foreign {}
+set free {}
+foreach level {8 9} {
+    foreach shape [expr {[dict exists $lef_shapes $level] ? [dict get $lef_shapes $level] : {}}] {
+        lassign $shape name box
+        if {![overlaps $box $site]} {
+            continue
+        }
+        lassign $box x0 y0 x1 y1
+        set part [list [expr {max($x0, $site_x0)}] [expr {max($y0, $site_y0)}] [expr {min($x1, $site_x1)}] \
+            [expr {min($y1, $site_y1)}]]
+        if {[uncovered $part [dict get $straps $level]] > 0} {
+            lappend foreign "M$level $name"
+        }
+    }
+    lappend free [format "M%d %.1f um2" $level [expr {[uncovered $site [lef_boxes $level]] / double($dbu * $dbu)}]]
+}
+verdict [expr {![llength $foreign]}] monitor_window \
+    "[llength $foreign] M8 and M9 shapes over the site off the block's straps [join [lrange $foreign 0 2] {, }]"
+puts "    open over the site of [expr {$side * $side / double($dbu * $dbu)}] um2: [join $free {, }]"
+
+# corridor on M9
+# The widest gap across the site's width between the block's M9 straps that run south of the site's
+# north edge, from the die's south edge up to the site.
+set taken [list [list $site_x1 $site_x1]]
+foreach box [dict get $straps 9] {
+    lassign $box x0 y0 x1 y1
+    if {$x1 > $site_x0 && $x0 < $site_x1 && $y0 < $site_y1} {
+        lappend taken [list [expr {max($x0, $site_x0)}] [expr {min($x1, $site_x1)}]]
+    }
+}
+set corridor [list $site_x0 0 $site_x0 $site_y0]
+set from $site_x0
+foreach span [lsort -integer -index 0 $taken] {
+    lassign $span x0 x1
+    if {$x0 - $from > [lindex $corridor 2] - [lindex $corridor 0]} {
+        set corridor [list $from 0 $x0 $site_y0]
+    }
+    set from [expr {max($from, $x1)}]
+}
+set blocking {}
+foreach shape [expr {[dict exists $lef_shapes 9] ? [dict get $lef_shapes 9] : {}}] {
+    lassign $shape name box
+    if {[overlaps $box $corridor]} {
+        lappend blocking "M9 $name"
+    }
+}
+verdict [expr {[lindex $corridor 2] > [lindex $corridor 0] && ![llength $blocking]}] monitor_corridor \
+    [format "M9 x %s to %s, y %s to %s um; %d shapes in it %s" {*}[microns [list [lindex $corridor 0] \
+        [lindex $corridor 2] [lindex $corridor 1] [lindex $corridor 3]]] [llength $blocking] \
+        [join [lrange $blocking 0 2] {, }]]
+
+# blockage over the whole die on every routing layer up to the highest pin, but for the site and,
+# on M9, the corridor
 set top 0
 foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
@@ -235,56 +371,79 @@ foreach mterm [$master getMTerms] {
         }
     }
 }
-set boxes {}
-foreach box [$master getObstructions] {
-    dict lappend boxes [[$box getTechLayer] getRoutingLevel] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 set open {}
-foreach layer [[[ord::get_db] getTech] getLayers] {
-    set level [$layer getRoutingLevel]
-    if {$level < 1 || $level > $top} {
-        continue
-    }
-    set layer_boxes [expr {[dict exists $boxes $level] ? [dict get $boxes $level] : {}}]
-    set xs [list 0 [$die dx]]
-    set ys [list 0 [$die dy]]
-    if {$level <= 5} {
-        lappend xs [lindex $site 0] [lindex $site 2]
-        lappend ys [lindex $site 1] [lindex $site 3]
-    }
-    foreach rect $layer_boxes {
-        lassign $rect x0 y0 x1 y1
-        lappend xs [expr {min(max($x0, 0), [$die dx])}] [expr {min(max($x1, 0), [$die dx])}]
-        lappend ys [expr {min(max($y0, 0), [$die dy])}] [expr {min(max($y1, 0), [$die dy])}]
-    }
-    set xs [lsort -integer -unique $xs]
-    set ys [lsort -integer -unique $ys]
-    set uncovered 0
-    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
-        foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
-            lassign $site site_x0 site_y0 site_x1 site_y1
-            if {$level <= 5 && $x0 >= $site_x0 && $x1 <= $site_x1 && $y0 >= $site_y0 && $y1 <= $site_y1} {
-                continue
-            }
-            set covered 0
-            foreach rect $layer_boxes {
-                lassign $rect bx0 by0 bx1 by1
-                if {$bx0 <= $x0 && $by0 <= $y0 && $bx1 >= $x1 && $by1 >= $y1} {
-                    set covered 1
-                    break
-                }
-            }
-            if {!$covered} {
-                set uncovered 1
-            }
+for {set level 1} {$level <= $top} {incr level} {
+    set boxes [lef_boxes $level]
+    set missed 0
+    foreach part [list [list 0 0 [$die dx] $site_y0] [list 0 $site_y1 [$die dx] [$die dy]] \
+            [list 0 $site_y0 $site_x0 $site_y1] [list $site_x1 $site_y0 [$die dx] $site_y1]] {
+        if {$level == 9 && [overlaps $part $corridor]} {
+            lassign $part x0 y0 x1 y1
+            set parts [list [list $x0 $y0 [lindex $corridor 0] $y1] [list [lindex $corridor 2] $y0 $x1 $y1]]
+        } else {
+            set parts [list $part]
+        }
+        foreach piece $parts {
+            set missed [expr {$missed + [uncovered $piece $boxes]}]
         }
     }
-    if {$uncovered} {
-        lappend open [$layer getName]
+    if {$missed > 0} {
+        lappend open [format "M%d %.1f um2" $level [expr {$missed / double($dbu * $dbu)}]]
     }
 }
 verdict [expr {$top > 0 && ![llength $open]}] lef_blockage \
-    "routing layers 1 to $top covered but for the site on M1 to M5, open: [join $open {, }]"
+    "routing layers 1 to $top covered but for the site and the M9 corridor, open: [join $open {, }]"
+
+if {$abstract_only} {
+    puts "views: abstract only, so the netlist, SPEF, SDC and Liberty views were not checked"
+    finish
+}
+
+# heads of the netlist, the parasitics and the constraints
+proc head {file lines} {
+    set channel [open $file]
+    set text {}
+    for {set line 0} {$line < $lines && [gets $channel row] >= 0} {incr line} {
+        append text $row \n
+    }
+    close $channel
+    return $text
+}
+verdict [regexp -line {^module cotillion_mc\M} [head $views/cotillion_mc.v 20]] netlist_module "module cotillion_mc in cotillion_mc.v"
+foreach corner [dict keys $corners] {
+    verdict [regexp -line {^\*DESIGN "cotillion_mc"} [head $views/cotillion_mc_$corner.spef 20]] spef_design_$corner \
+        "*DESIGN cotillion_mc in cotillion_mc_$corner.spef"
+}
+
+# constraints of each mode: clock periods and the mode pins' constants
+set modes {func {clk 889 axil_clk 1778 constant 0} shift {clk 5000 axil_clk 5000 constant 1}}
+dict for {mode want} $modes {
+    set file $views/cotillion_mc_$mode.sdc
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set clocks {}
+    foreach {line name period} [regexp -all -inline -line {^create_clock -name (\w+) -period ([0-9.]+)} $text] {
+        dict set clocks $name $period
+    }
+    set periods [lmap name {clk axil_clk} {
+        expr {[dict exists $clocks $name] ? [dict get $clocks $name] : "none"}
+    }]
+    verdict [expr {[dict size $clocks] == 2 && [lindex $periods 0] == [dict get $want clk]
+        && [lindex $periods 1] == [dict get $want axil_clk]}] sdc_clocks_$mode \
+        "clk [lindex $periods 0], axil_clk [lindex $periods 1] ps in [file tail $file]"
+    set constants {}
+    foreach pin {scan_en test_mode} {
+        if {[regexp -line "^set_case_analysis (\\d) \\\[get_ports \\{?$pin\\}?\\\]" $text -> value]} {
+            lappend constants "$pin $value"
+        } else {
+            lappend constants "$pin none"
+        }
+    }
+    set constant [dict get $want constant]
+    verdict [expr {$constants eq [list "scan_en $constant" "test_mode $constant"]}] sdc_mode_$mode \
+        "case analysis [join $constants {, }]"
+}
 
 # Liberty
 # Only the groups between pins and values are read here: {pin {clock {table {loads values}}}} for
