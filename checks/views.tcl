@@ -289,9 +289,8 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set layout [lsort -unique $layout]
 verdict [expr {![llength $layout]}] site_layout \
-    "[llength $layout] shapes of the database on M1 to M7 over the site [join [lrange $layout 0 2] {, }]"
+    "[llength $layout] shapes of the database on M1 to M7 over the site [join [lrange [lsort -unique $layout] 0 2] {, }]"
 
 # site on M1 to M7
 set intruders {}
