@@ -24,7 +24,8 @@ Views
        layout)
    * - cotillion_mc.lef
      - abstract: outline, pins, blockage over the whole die on M1 to M9
-       with the monitor site open on M1 to M5
+       with the monitor site open on M1 to M7 and off the block's straps on
+       M8 and M9, and an M9 corridor to it from the south edge
    * - cotillion_mc.v
      - netlist without taps, fill and supplies
    * - cotillion_mc_SS.lib, cotillion_mc_FF.lib
@@ -59,8 +60,12 @@ final database and passes only when every item passes.
        on the port's own shapes for every port, supplies included, and no
        other pin
    * - LEF, monitor site
-     - no M1 to M5 obstruction or pin shape lies over the site, and every
-       routing layer up to M9 is blocked over the rest of the die
+     - no M1 to M7 obstruction or pin shape lies over the site, no M8 or M9
+       shape over it lies off the block's straps, nothing on M9 lies in the
+       corridor from the south edge, and every routing layer up to M9 is
+       blocked over the rest of the die
+   * - layout, monitor site
+     - the database has no shape on M1 to M7 over the site
    * - Liberty
      - each model loads, states its corner's voltage and temperature, and
        has every signal port with its direction, VDD and VSS as pg_pins,
@@ -71,8 +76,9 @@ final database and passes only when every item passes.
      - every clock-to-output value of the FF model is at most 90% of the SS
        model's at the same load
 
-``make check-views-closed`` closes the monitor site on M5 in a copy of the
-abstract and passes only when checks/views.tcl then fails on the site.
+``make check-views-closed`` closes the site on M7, the site on M8 and the
+corridor on M9, each in a copy of the abstract, and passes only when
+checks/views.tcl fails each copy on its own item alone.
 
 The views are not simulated at the top, and the timing models are not
 compared with a flat timing of the netlist on the SPEF. The shift mode has
@@ -140,10 +146,11 @@ build.
   test_mode is held at 1 by case analysis. The top must drive test_mode as
   an input instead, as the flow does (Integration of cotillion_mc, section
   Constraints).
-* The monitor can be placed in its site but not connected through the
-  abstract, since M6 to M9 are blocked over it and the block's straps and
-  signal wires cross it on M6 and M7 (Integration of cotillion_mc, section
-  Monitor site).
+* The monitor's connection (down from the SoC's M9 through the corridor
+  and the site) was checked on the abstract of the floorplan and grid
+  database only, since no routed layout of the present floorplan exists
+  yet. No route to the monitor has been made, because there is no monitor
+  view (Integration of cotillion_mc, section Monitor site).
 
 Release record
 --------------

@@ -1054,9 +1054,10 @@ Placement
 ~~~~~~~~~
 
 The thermal monitor keep-out has a hard placement blockage and routing
-obstructions on M1 to M5, and the power grid below M6 is cut around it. A
-project script checks that no cell and no M1 to M5 shape of the design lies
-there.
+obstructions on M1 to M7, and the power grid below M8 is cut around it, so
+that the SoC can bring the monitor's wires down from M9 (Integration of
+cotillion_mc, section Monitor site). A project script checks that no cell
+and no M1 to M7 shape of the design lies there.
 
 The input register and the shuffle sit under the reference data pins, north
 of the keep-out, so that the spread from 320 input bits to the lanes' taps

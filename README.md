@@ -107,12 +107,12 @@ and 5.
   multiplexer instead of a clock gate. The shuffle's input register, the
   label registers and pred_out's head take their enables late in the cycle,
   so they are ungated or held by multiplexers too.
-- The abstract leaves the monitor site open on M1 to M5, but the monitor
-  can be placed there and not connected: M6 to M9 stay blocked over the
-  whole die, and the block's straps and signal wires cross the site on M6
-  and M7. A window over the site on M6 and M7 in the floorplan and an M8 or
-  M9 corridor in the abstract are needed (doc/integration.rst, Monitor
-  site).
+- The abstract leaves the monitor site open on M1 to M7 and on M8 and M9
+  off the block's straps, with an M9 corridor from the south edge, so the
+  SoC reaches the monitor from its M9 (doc/integration.rst, Monitor site).
+  This was checked on the floorplan and grid database only (`make
+  check-abstract` on 2_4_pdn), since no routed layout of the present
+  floorplan exists yet, and no route to the monitor has been made.
 - The hand-off shift constraints hold test_mode at 1 by case analysis, as
   constraints/shift.sdc does, and OpenSTA then leaves every register behind
   a clock gate untimed in shift mode (18,871 endpoints on the runs/019
@@ -164,13 +164,16 @@ routing and the ECO.
 | `make project-checks` | scan shift, targets, clock tree, keep-out and the netlist X check on the final database (`CHECK_DB=` for another) |
 | `make signoff` | the flow to GDS, the sign-off command and the project checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of the func and shift modes) in build/views, and their check (doc/integration.rst) |
-| `make check-views-closed` | the views check on a copy of the LEF with the monitor site closed, which must fail |
+| `make check-abstract`, `make check-views-closed` | the abstract's items of the views check alone (`VIEWS_DB=` for a layout without the other views), and the same on copies of the LEF with the site closed on M7 or M8 or the corridor on M9, each of which must fail |
 | `make pin-table`, `make site-report`, `make views-readback` | the pin tables of doc/integration.rst from the LEF, every shape of the final database over the monitor site, and each hand-off SDC timed beside its source |
 
 The hand-off views are written from the final database, which is not signed
-off yet. `make check-views` passed all 28 items on the final layout of
-runs/019 (flow of b1d3b68, doc/integration.rst). The release is drafted in
-doc/release.rst.
+off yet. On the final layout of runs/019 (flow of b1d3b68) `make
+check-views` passes 27 of its 31 items and fails the four of the monitor
+site, because that layout and its abstract predate the site's opening on M6
+to M9. The abstract of the present floorplan passed `make check-abstract`
+on the floorplan and grid database (doc/integration.rst). The release is
+drafted in doc/release.rst.
 
 ## Tools
 
