@@ -183,3 +183,71 @@ the RTL of that time, as stated in the last column.
        mid-traffic, and every change of these outputs is timed against the
        last rising edge); both runs failed with the outputs falling 0.273 ns
        after an edge
+
+Implementation review
+---------------------
+
+A later reading of run records 015 to 019, the flow scripts and the
+specification found the faults below in the implementation. Each fix was made
+in the stage that caused the fault, and the last column names the run record
+that shows it fixed, with its figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The clk tree had a 500 ps mean insertion and 82.7 ps of skew at SS on
+       the sign-off extraction, against bounds of 600 and 150 ps that were
+       not derived. Ungated registers were clocked up to 80 ps ahead of the
+       mean, and the port and label paths that capture there missed setup.
+       The ECO's useful skew only patched that after routing.
+     - high
+     - Targets of 350 ps and 50 ps derived from the period budget. A root
+       buffer at the clk pin, LVT x4 clock gates, gates clustered two at a
+       time within 30 um, and every ungated leaf brought to within half a
+       buffer of the gated registers' mean in the tree stage.
+     - record 023-closure
+   * - P2
+     - The flow's estimates did not track sign-off. The placement estimate
+       put the core tree 63 ps later than the sign-off extraction, the tree
+       stage aimed the AXI4-Lite root 39 ps ahead to make up for it, and the
+       ECO read +7.8 ps of setup where sign-off read -3.7 ps.
+     - medium
+     - Wire RC fitted to the sign-off extraction, layer by layer, and a
+       comparison that fails beyond 10 ps (``make rc-correlation``). The
+       ECO runs in two rounds, each on the sign-off extraction of the
+       database before it, and the stage fails unless its result meets
+       timing on its own extraction.
+     - records 022-rc-correlation and 023-closure
+   * - P3
+     - Tie nets of up to 253 loads were split, and test_mode was buffered,
+       only in the ECO after routing. The design repair had no margin, and
+       five clock-gate enables ended at 0.322 ns of slew against 0.320.
+     - medium
+     - Tie nets split by location and test_mode buffered in the placement
+       repair, which repairs slew and capacitance with 15% margins, as the
+       ECO does.
+     - record 023-closure
+   * - P4
+     - Synthesis kept every arithmetic leaf as a module, so the constant
+       inputs at their boundaries took 4,064 of the 4,111 tie loads.
+     - low
+     - The arithmetic leaves are flattened into their units, and the units
+       keep their boundaries.
+     - record 020-synthesis-registers
+   * - P5
+     - Synthesis merged registers that the RTL keeps, such as 17 unit reset
+       registers into reset_blend[0], and folded coefficient registers into a
+       ROM read port. The command's rtl comparison failed on 7,532
+       registers.
+     - high
+     - The project's own synthesis script marks every register keep, keeps
+       the RTL's state encoding, keeps memories from absorbing registers,
+       and names each flip-flop after its register.
+     - records 020-synthesis-registers and 023-closure
