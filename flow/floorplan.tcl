@@ -19,16 +19,12 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# Core sides step by 8 rows (2.16 um, also 45 M4 tracks) and by 8 sites (0.432 um, also 9 M5 tracks),
-# so rows, macro pins and tracks share one grid.
-set utilization 0.46
-set aspect 1.17
-set row_step 2.16
-set column_step 0.432
+# The die was fixed at RTL freeze, from 46% starting utilization of that synthesis, and stays at
+# 219.024 x 187.920 um. Core sides step by 8 rows (2.16 um, also 45 M4 tracks) and by 8 sites
+# (0.432 um, also 9 M5 tracks), so rows, macro pins and tracks share one grid.
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_step * round(sqrt($core_area / $aspect) / $row_step)}]
-set core_width [expr {$column_step * round($core_area / $core_height / $column_step)}]
+set core_width 214.704
+set core_height 183.600
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
