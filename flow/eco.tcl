@@ -146,11 +146,38 @@ dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $flow_dir/reports/${eco_to}_congestion.rpt
+# The router can stop on a pin of an unchanged net that a new neighbour left without an access
+# point (DRT-1231, in the closure build's first round). The nets of that pin's cell then lose
+# their wires as well, and the route starts again, up to three times.
 if {[dict size $touched]} {
     set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
     set_thread_count $threads
-    detailed_route -output_drc $flow_dir/reports/${eco_to}_drc.rpt -drc_report_iter_step 5 \
-        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -or_seed 1 -verbose 1
+    foreach attempt {1 2 3 4} {
+        set capture $flow_dir/logs/${eco_to}_route_$attempt.log
+        utl::redirectFileBegin $capture
+        set failed [catch {
+            detailed_route -output_drc $flow_dir/reports/${eco_to}_drc.rpt -drc_report_iter_step 5 \
+                -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -or_seed 1 -verbose 1
+        } message]
+        utl::redirectFileEnd
+        set channel [open $capture]
+        set text [read $channel]
+        close $channel
+        puts $text
+        if {!$failed} break
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {$attempt == 4 || ![llength $pins]} { error "detailed route: $message" }
+        foreach {line pin} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} { error "detailed route: no cell for $pin" }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                puts "route again: [$net getName], for $pin"
+            }
+        }
+    }
 }
 
 write_db $flow_dir/$eco_to.odb
