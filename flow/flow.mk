@@ -159,7 +159,7 @@ $(eval $(call post_place_stage,5_2_route,5_1_global_route,detail_route))
 # timing ECO
 # Each round repairs on the sign-off command's own extraction of the database before it, so that it
 # sees the slack that sign-off will see. The second round repairs what the first one's new wires
-# and cells left, and the result is extracted once more and must meet timing there.
+# and cells left, and its result must meet timing on its own extraction.
 SIGNOFF ?= signoff
 
 define extraction
@@ -172,8 +172,6 @@ $(FLOW_DIR)/extraction_$(1)/parasitics/SS.spef: $(FLOW_DIR)/$(1).odb
 endef
 
 define eco_round
-$(call extraction,$(2))
-
 $(FLOW_DIR)/$(1).inputs: $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/extraction_$(2)/parasitics/SS.spef FORCE
 	$$(call record_inputs,$(FLOW_DIR)/$(2).odb $(FLOW_DIR)/extraction_$(2)/parasitics/SS.spef flow/eco.tcl $(POST_PLACE_SCRIPTS) constraints/func.sdc constraints/shift.sdc,$(VT_LIST) $(MAX_ROUTING_LAYER))
 
@@ -185,8 +183,31 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 	@tail -1 $(FLOW_DIR)/logs/$(1).log
 endef
 
+$(eval $(call extraction,5_2_route))
 $(eval $(call eco_round,5_3_eco,5_2_route))
-$(eval $(call eco_round,5_4_eco,5_3_eco))
+$(eval $(call extraction,5_3_eco))
+
+# The second round runs only where the first one's result misses on its own extraction. Otherwise
+# it is a copy of the first, and so is that extraction.
+$(FLOW_DIR)/5_4_eco.inputs: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/extraction_5_3_eco/parasitics/SS.spef FORCE
+	$(call record_inputs,$(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/extraction_5_3_eco/parasitics/SS.spef flow/eco.tcl flow/eco_check.tcl $(POST_PLACE_SCRIPTS) constraints/func.sdc constraints/shift.sdc,$(VT_LIST) $(MAX_ROUTING_LAYER))
+
+$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	@if STAGE=5_3_eco EXTRACTION=$(FLOW_DIR)/extraction_5_3_eco/parasitics $(OPENROAD) flow/eco_check.tcl \
+			> $(FLOW_DIR)/logs/5_3_eco_check.log 2>&1; then \
+		tail -1 $(FLOW_DIR)/logs/5_3_eco_check.log; \
+		echo "5_4_eco is 5_3_eco, which needs no second round"; \
+		cp $(FLOW_DIR)/5_3_eco.odb $@; \
+		rm -rf $(FLOW_DIR)/extraction_5_4_eco; \
+		cp -r $(FLOW_DIR)/extraction_5_3_eco $(FLOW_DIR)/extraction_5_4_eco; \
+	else \
+		tail -1 $(FLOW_DIR)/logs/5_3_eco_check.log; \
+		echo "openroad flow/eco.tcl -> $(FLOW_DIR)/logs/5_4_eco.log"; \
+		ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_EXTRACTION=$(FLOW_DIR)/extraction_5_3_eco/parasitics $(TIMED) $(OPENROAD) \
+			flow/eco.tcl > $(FLOW_DIR)/logs/5_4_eco.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/5_4_eco.log; exit 1; }; \
+	fi
+
 $(eval $(call extraction,5_4_eco))
 
 $(FLOW_DIR)/reports/5_4_eco_check.txt: $(FLOW_DIR)/extraction_5_4_eco/parasitics/SS.spef flow/eco_check.tcl
