@@ -1189,8 +1189,7 @@ insertion to 350 ps keeps such a path's uncommon branch to 250 ps each way,
 25 ps of derate, so that it loses at most 15 ps beyond the budget. Skew adds
 to a path directly, and a skew of at most 50 ps keeps every register within
 25 ps of a centred mean, half the 44.5 ps that the port registers may lie
-from it, and keeps the worst hold requirement (skew and the 8 ps hold
-uncertainty) under the SRAM window's 60 ps advance. The AXI4-Lite tree's
+from it. The AXI4-Lite tree's
 mean is held within 25 ps of the core tree's at SS and FF, half the 50 ps
 that the integration allows between the two pins.
 
