@@ -7,10 +7,11 @@ AXI4-Stream port, fetches 32-sample reference words from the decoder's
 reference cache over a credit-based link, filters them in four lanes of
 separable 8-tap filters, averages compound references, blends OBMC
 predictions parked in six SRAMs, and sends 4x4 prediction units to
-reconstruction. The layout is routed, streamed to GDS and taken through
-the full sign-off command, rebuilt from an empty build folder with a timing
-ECO after routing; it is not signed off yet (see the table and
-signoff/pending).
+reconstruction. The last layout taken through the full sign-off command
+is that of runs/019, which is not signed off (see the table). The flow has
+since been changed at the stage of each miss (runs/020 to 024), and the
+closure build of those changes (runs/023) is routed but had not reached
+sign-off when this was written.
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
@@ -20,11 +21,19 @@ The picture is the final database of runs/019, drawn by `make picture`.
 
 The RTL is frozen as it stands at commit 67e5ab5 (no file under rtl/ has
 changed since), with the die at 219.024 x 187.920 um
-(core 214.704 x 183.600 um, 2.16 um inset). From here an RTL change needs a
-reason from a report, a review or a failing test. `checks/targets.tcl`
-fails when the floorplan's outline moves from the frozen one.
+(core 214.704 x 183.600 um, 2.16 um inset), which gave 46% starting
+utilization with the synthesis of that time. From here an RTL change needs a
+reason from a report, a review or a failing test. The floorplan keeps that
+outline, and `checks/targets.tcl` fails when it moves. Since synthesis
+flattens the arithmetic leaves (runs/020), the starting utilization is 42.5%
+against the frozen outline (runs/023).
 
 ## Targets and results
+
+The table gives the last run through the full sign-off command, runs/019,
+with the flow of b1d3b68. Where a later run has measured a target again, its
+row says so. The closure build (runs/023) had been routed and was in its
+timing ECO when this table was written.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -39,9 +48,9 @@ fails when the floorplan's outline moves from the frozen one.
 | SLVT share | at most 35% of cells | 0% (0 of 94,502 cells) | checks/targets.tcl, runs/019, b1d3b68 |
 | hold buffers | under 8% of cell area | 3.36% (6,534 buffers, 476.3 um2) | checks/targets.tcl, runs/019, b1d3b68 |
 | outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl, runs/019, b1d3b68 |
-| starting utilization | 46% | 46.0% | checks/targets.tcl, runs/019, b1d3b68 |
-| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape | none | flow/check_floorplan.tcl, runs/019, b1d3b68 |
-| clock trees | checks/clock_tree.tcl targets | pass: clk 500.2 ps mean, 82.7 ps skew at SS; axil_clk -9.0 ps (SS) and -10.4 ps (FF) from clk; SRAMs 38.6 to 68.9 ps early at SS, 12.1 to 36.6 at FF | checks/clock_tree.tcl on the sign-off SPEF, runs/019, b1d3b68 |
+| starting utilization | 46% when the outline was frozen | 46.0% (runs/019); 42.5% against the frozen outline after the synthesis change | checks/targets.tcl, runs/019, b1d3b68; floorplan of runs/023, 58570b2 |
+| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape; the flow keeps M6 and M7 free too, for the monitor's connection | none on M1 to M5 (runs/019); none on M1 to M7 on the power grid of runs/023 | flow/check_floorplan.tcl, runs/019, b1d3b68; 2_4_pdn of runs/023 |
+| clock trees | insertion at most 350 ps, skew at most 50 ps on clk at SS (derived in the specification; runs/019 was judged against the earlier bounds of 600 and 150 ps) | runs/019: clk 500.2 ps mean, 82.7 ps skew at SS; axil_clk -9.0 ps (SS) and -10.4 ps (FF) from clk; SRAMs 38.6 to 68.9 ps early at SS, 12.1 to 36.6 at FF. Global-route estimate of runs/023: 428.4 ps mean, 84.3 ps skew (missed); trial of runs/024: 431.5 ps, 48.5 ps | checks/clock_tree.tcl on the sign-off SPEF, runs/019, b1d3b68; reports/5_1_clock_tree.txt of runs/023 (58570b2) and runs/024 (49b1457) |
 | port registers against the clock mean | within 44.5 ps on clk (5% of the period) | 37.4 ps at SS | sign-off clocks, runs/019, b1d3b68 |
 | scan | 16 chains, shift through each | 16 chains, 12,711 flops, 884 shifts pass on the final netlist | checks/scan_shift, runs/019, b1d3b68 |
 | unknown outputs after reset (four-state) | none | none, on RTL and on the final netlist | checks/xcheck, runs/019, b1d3b68 |
@@ -49,7 +58,7 @@ fails when the floorplan's outline moves from the frozen one.
 | DRC, LVS, routing | clean | all pass; no router marker, 462,208 um of signal wire, 895,325 vias | sign-off drc, lvs, routing, runs/019, b1d3b68 |
 | power | (no limit) | 66.1 mW on the workload at TT, 36.9 mW of it in the SRAMs | sign-off power, runs/019, b1d3b68 |
 | static IR drop | 3% per rail | 1.10% VDD, 1.20% VSS (workload activity, grid fed over its M9 pins) | sign-off ir, runs/019, b1d3b68 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, electrical and rtl open (signoff/pending); antenna not applicable (no rules in the kit) | runs/signoff.csv, runs/019, b1d3b68 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, electrical and rtl open; antenna not applicable (no rules in the kit). The rtl comparison passes on the synthesized netlist of the present synthesis (12,904 of 12,904 registers, runs/020) | runs/signoff.csv, runs/019, b1d3b68; `signoff run --only rtl` on 1_synth of runs/020 |
 
 Every figure of runs/019 comes from the layout built by the flow of commit
 b1d3b68 (RTL of 67e5ab5, the third version of the ECO) from an empty build
@@ -62,38 +71,41 @@ which also ran the project's checks.
 Closed: the review fixes (neighbor limit, two-piece chroma jobs,
 synchronized resets with clocked port gates), the RTL timing changes, scan
 with 16 chains and a buffered scan enable, the split clock gates and SRAM
-clock taps, the AXI4-Lite tree balance, hold in both modes at every
-corner, buffered test_mode and split tie nets, a clean
-detailed route, fill and GDS, DRC, LVS, IR drop, power, coverage, mutants,
-gate-level simulation, equivalence, crossings, clock and constraint checks,
-a `make signoff` from an empty build folder, the hand-off views, and the RTL
-freeze with its outline.
+clock taps, the AXI4-Lite tree balance, a clean detailed route, fill and
+GDS, DRC, LVS, IR drop, power, coverage, mutants, gate-level simulation,
+equivalence, crossings, clock and constraint checks, a `make signoff` from
+an empty build folder, the hand-off views, and the RTL freeze with its
+outline. Since runs/019 the flow fixes each of its misses at the stage that
+caused it: synthesis keeps the RTL's registers (runs/020), the wire RC is
+fitted to the sign-off extraction (runs/022), tie nets are split and
+test_mode is buffered at placement with slew and capacitance margins, the
+tree stage has a pin buffer and balanced ungated leaves, and the ECO repairs
+on the sign-off extraction in up to two rounds and must meet timing on its
+own result (runs/023). The surviving mutants are proved harmless
+(runs/021).
 
-Open (signoff/pending): setup by 3.7 ps on three label registers, slew by
-2 ps on five clock-gate enables, the command's RTL comparison, and LANES 3
-and 5.
+Open: the closure build's sign-off (runs/023), the clock tree's derived
+targets of 350 ps insertion and 50 ps skew (runs/023, 024), and LANES 3
+and 5 (signoff/pending).
 
 ## Known weaknesses
 
-- Setup misses by 3.7 ps at SS on three of ref_fetch's label registers
-  behind `ref_rsp_valid` (runs/019). The ECO's useful skew delays such
-  registers through buffers whose nets have no extracted parasitics in its
-  session, so it misjudges them by a few picoseconds; the earlier layout of
-  the same run missed by 0.085 ps on one of them.
-- Five clock-gate enables of job_queue's entry 6 see 0.322 ns of slew at SS
-  against the 0.320 ns limit (runs/019).
-- test_mode is buffered by the ECO after routing rather than at placement,
-  where scan_en is buffered, because both modes hold it at a constant.
-- The command's comparison of the final netlist with the RTL (rtl) finds
-  ref_req_valid and 7,529 register next states different, because it gives
-  no partner to registers that synthesis merged or recoded, although its
-  help says it handles them. The merged reset tree accounts for all but
-  1,699 of them (runs/018). The comparison of the final netlist with the
-  synthesized one (equiv) and every gate-level bench run pass, and stand in
-  for it.
-- Synthesis merges the reset tree's unit registers, which the RTL marks
-  keep, into reset_blend[0] and reset_axil_ports. One register therefore
-  drives the reset of every unit through the repair's buffers (runs/018).
+- No layout of the present flow has been through the sign-off command yet.
+  The figures of the table are those of runs/019, whose setup missed by
+  3.7 ps on three label registers and whose slew missed by 2 ps on five
+  clock-gate enables, both at SS. The flow changes that answer those misses
+  were judged up to the first ECO round of runs/023.
+- The clk tree misses its derived targets at global route in runs/023:
+  428.4 ps of mean insertion against 350 ps, and 84.3 ps of skew against
+  50 ps. Leaf balance (runs/024) brought the skew to 48.5 ps at global route
+  on the same placement, but was not routed or signed off. The insertion is
+  set by the trunk from the pin to the root, five levels of the clock
+  gates' tree and two levels below each gate.
+- The ECO's detailed route on the routed database stopped twice in
+  runs/023 with a pin left without an access point (DRT-1231), and each
+  retry costs about 25 minutes.
+- Synthesis now keeps every register as written, including about 700
+  registers whose inputs are constant after flattening (runs/020).
 - Two mutants survive the sign-off command's mutants check: bit 0 of an
   above neighbor offset in job_queue's comparison for the selection start,
   and bit 0 of the decremented reader count of the scoreboard's Cr above
@@ -112,8 +124,7 @@ and 5.
   off the block's straps, with an M9 corridor from the south edge, so the
   SoC reaches the monitor from its M9 (doc/integration.rst, Monitor site).
   This was checked on the floorplan and grid database only (`make
-  check-abstract` on 2_4_pdn), since no routed layout of the present
-  floorplan exists yet, and no route to the monitor has been made.
+  check-abstract` on 2_4_pdn), and no route to the monitor has been made.
 - The hand-off shift constraints hold test_mode at 1 by case analysis, as
   constraints/shift.sdc does, and OpenSTA then leaves every register behind
   a clock gate untimed in shift mode (18,871 endpoints on the runs/019
@@ -145,8 +156,9 @@ runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mu
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
 `signoff run --early` on that database. A clean clone with an empty
-environment passed 6 of 6 steps in 26 minutes at commit 709a96b, sharing the
-machine with the ECO's detailed route.
+environment passed 6 of 6 steps in 22.5 minutes (1,353 s) at commit 38e6089,
+with the flow to placement beside the bench steps, sharing the
+machine with the closure build's placement and clock-tree stage.
 
 `make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
 macros, pins, power grid, scan, placement, clock trees, global and detailed
