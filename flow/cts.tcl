@@ -150,79 +150,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# register tree balance
-# The tree builder hangs the ungated registers on a tree of their own beside the clock gates, and
-# that tree came out about 25 ps ahead of the gated registers. Each such register tree (the
-# builder names its root net after the clock net, with _regs) is lengthened at its root until its
-# registers' mean meets the gated registers' mean, so that the ungated registers, which carry the
-# port and label paths, sit at the tree's mean.
-proc leaf_origin {iterm} {
-    set net [$iterm getNet]
-    set gated 0
-    set tree ""
-    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-        if {$tree eq "" && [string match *_regs [$net getName]]} { set tree [$net getName] }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            set gated 1
-            set net [[$inst findITerm CLK] getNet]
-            continue
-        }
-        set next "NULL"
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal]} { set next [$input getNet] }
-        }
-        set net $next
-    }
-    return [list $gated $tree]
-}
-
-proc register_means {block} {
-    set latencies [::clock_arrival::latencies {fakeram_256x128 fakeram_256x64}]
-    set gated {}
-    set trees {}
-    dict for {pin corners} [dict get $latencies clk] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        lassign [leaf_origin [$inst findITerm CLK]] is_gated tree
-        if {$is_gated} {
-            lappend gated [dict get $corners SS]
-        } elseif {$tree ne ""} {
-            dict lappend trees $tree [dict get $corners SS]
-        }
-    }
-    set means [dict create gated [expr {[::tcl::mathop::+ {*}$gated] / [llength $gated]}]]
-    dict for {tree times} $trees {
-        dict set means $tree [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
-    return $means
-}
-
-set step 25e-12
-set tree_buffers 0
-foreach round {1 2 3 4} {
-    sta::worst_slack_cmd max
-    set means [register_means $block]
-    set gated_mean [dict get $means gated]
-    set lengthened 0
-    dict for {tree mean} $means {
-        if {$tree eq "gated" || $gated_mean - $mean < $step / 2} continue
-        puts [format "register tree %s: mean %.1f ps against %.1f ps for the gated registers" $tree \
-            [expr {$mean * 1e12}] [expr {$gated_mean * 1e12}]]
-        set driver [[$block findNet $tree] getFirstOutput]
-        lassign [[$driver getInst] getLocation] x y
-        incr tree_buffers
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $tree \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name register_tree_delay_$tree_buffers -net_name register_tree_delayed_$tree_buffers
-        incr lengthened
-    }
-    estimate_parasitics -placement
-    if {!$lengthened} break
-}
-puts "register tree balance: $tree_buffers buffers"
-
 # ungated tree nets, down from the port through buffers only
 set ungated {}
 set queue [list [$block findNet clk]]
@@ -351,6 +278,52 @@ foreach iterm $sram_clock_pins {
     }
     puts [format "%s: on %s, %.1f ps off its target" [[$iterm getInst] getName] [$net getName] [expr {$error * 1e12}]]
 }
+
+# leaf balance
+# The builder balances the clock gates' subtrees coarsely, and one leaf group's mean arrival lay
+# anywhere from 390 to 463 ps at SS (runs/023). Each leaf net whose registers' mean lies more
+# than half a step ahead of the median gets a BUFx4f at its driver, in rounds, so that the early
+# groups meet the median and the latest groups alone set the skew. It follows the SRAM taps,
+# whose pins load some leaf nets.
+proc leaf_means {block} {
+    set latencies [::clock_arrival::latencies {fakeram_256x128 fakeram_256x64}]
+    set all {}
+    set groups {}
+    dict for {pin corners} [dict get $latencies clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set time [dict get $corners SS]
+        lappend all $time
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $time
+    }
+    set sorted [lsort -real $all]
+    set means {}
+    dict for {net times} $groups {
+        dict set means $net [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return [list [lindex $sorted [expr {[llength $sorted] / 2}]] $means]
+}
+
+set step 20e-12
+set leaf_buffers 0
+foreach round {1 2 3 4} {
+    sta::worst_slack_cmd max
+    lassign [leaf_means $block] median means
+    if {$round == 1} { set leaf_target $median }
+    set lengthened 0
+    dict for {net mean} $means {
+        if {$leaf_target - $mean < $step / 2} continue
+        set driver [[$block findNet $net] getFirstOutput]
+        lassign [[$driver getInst] getLocation] x y
+        incr leaf_buffers
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name leaf_delay_$leaf_buffers -net_name leaf_delayed_$leaf_buffers
+        incr lengthened
+    }
+    estimate_parasitics -placement
+    if {!$lengthened} break
+}
+puts [format "leaf balance: %d buffers, median %.1f ps" $leaf_buffers [expr {$leaf_target * 1e12}]]
 
 # AXI4-Lite tree latency
 # The tree builder balances each clock on its own, so the AXI4-Lite tree is lengthened at its root
