@@ -1149,15 +1149,16 @@ pin's driving cell otherwise drives the 100 um trunk to the tree's root,
 which put that root 120 ps after the pin at SS in run 019-timing-eco. The
 tree builder clusters the gates two at a time within 30 um.
 
-The builder hangs the ungated registers on a tree of their own beside the
-gates, and that tree's leaves come out 15 to 35 ps ahead of the gated
-registers' mean. Each such leaf that is more than half a buffer early gets
-one BUFx12 buffer at its driver, so that every ungated leaf lies within half
-a buffer of the gated mean. The SRAM clock pins are taken off the net before
+The builder balances the gates' subtrees coarsely, and the mean arrivals of
+the leaf groups (the registers on one leaf net) spread over about 70 ps.
+The SRAM clock pins are taken off the net before
 the tree is built and then hung on the ungated tree net whose arrival comes
 closest to the target, first by the net driver's arrival and then again with
 the wire to the pin counted. The search starts within 40 um of the pin and
-widens while no net comes within 20 ps of the target. The AXI4-Lite root is
+widens while no net comes within 20 ps of the target. After the taps, every
+leaf group whose mean lies more than 10 ps ahead of the median arrival gets
+a BUFx4f at its leaf driver, in rounds, so that the latest groups alone set
+the skew. The taps come first because an SRAM pin makes its leaf later. The AXI4-Lite root is
 lengthened by buffers until its registers' mean arrival lies within half a
 buffer of the core tree's mean at SS.
 
@@ -1174,9 +1175,11 @@ command's extraction of the database before it. A round repairs slew and
 capacitance with the placement repair's margins, hangs each register that
 captures a failing setup path, and whose own launches have at least 60 ps to
 spare, behind a buffer on its leaf net, and repairs setup and hold in both
-modes. The result of the second round is extracted again, and the stage
-fails unless setup, hold, slew, capacitance and fanout are met on that
-extraction.
+modes. The second round runs only when the first round's result misses on
+its own extraction, and the router starts again with a cell's nets unrouted
+when it stops on a pin without an access point. The final result is
+extracted again, and the stage fails unless setup, hold, slew, capacitance
+and fanout are met on that extraction.
 
 The insertion and skew targets follow from the period budget. Its 10 ps of
 derate on uncommon clock branches covers 100 ps of branch on each side of a

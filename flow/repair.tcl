@@ -113,8 +113,8 @@ set_case_analysis 0 [get_ports test_mode]
 
 # ref_rsp_valid is budgeted from the tree's mean arrival, and the ungated registers it reaches in
 # ref_fetch sat on a branch 74 ps ahead of that mean after the tree (runs/015). The tree stage now
-# brings each ungated leaf to within half a buffer of the gated registers' mean, so its paths are
-# repaired here with 25 ps less than their budget, a buffer's delay.
+# brings every early leaf to within half a step of the median, so its paths are repaired here with
+# 25 ps less than their budget, about a buffer's delay.
 set_input_delay {*}[at_mean_arrival clk] -max [expr {485 + 25}] [get_ports ref_rsp_valid]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
