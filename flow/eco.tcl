@@ -123,12 +123,14 @@ check_placement -verbose
 # nets to route again
 # Every net on a pin of a new, resized or moved cell loses its wires.
 set changed 0
+set changed_cells {}
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     incr changed
+    lappend changed_cells $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -139,44 +141,58 @@ set removed 0
 dict for {name values} $before {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-puts "ECO: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
+set own_nets [dict size $touched]
+
+# neighbours
+# A new or moved cell can take the access points of its neighbours' pins, and the router then
+# stopped on such a pin of an unchanged net (DRT-1231, twice in the first round of runs/023). The
+# nets of every cell within 0.5 um of a changed one in its row, or overlapping it in the rows
+# above and below, are routed again as well.
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set neighbours {}
+foreach inst $changed_cells {
+    set box [$inst getBBox]
+    foreach {y reach} [list [$box yMin] $margin [expr {[$box yMin] - $row_height}] 0 [expr {[$box yMin] + $row_height}] 0] {
+        if {![dict exists $rows $y]} continue
+        foreach entry [dict get $rows $y] {
+            lassign $entry low high other
+            if {$high < [$box xMin] - $reach || $low > [$box xMax] + $reach} continue
+            dict set neighbours [$other getName] $other
+        }
+    }
+}
+dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+puts "ECO: $changed cells new, resized or moved, $removed removed, $own_nets nets on them and\
+    [expr {[dict size $touched] - $own_nets}] more on [dict size $neighbours] neighbouring cells to route again"
 
 global_connect
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $flow_dir/reports/${eco_to}_congestion.rpt
-# The router can stop on a pin of an unchanged net that a new neighbour left without an access
-# point (DRT-1231, in the closure build's first round). The nets of that pin's cell then lose
-# their wires as well, and the route starts again, up to three times.
 if {[dict size $touched]} {
     set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
     set_thread_count $threads
-    foreach attempt {1 2 3 4} {
-        set capture $flow_dir/logs/${eco_to}_route_$attempt.log
-        utl::redirectFileBegin $capture
-        set failed [catch {
-            detailed_route -output_drc $flow_dir/reports/${eco_to}_drc.rpt -drc_report_iter_step 5 \
-                -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -or_seed 1 -verbose 1
-        } message]
-        utl::redirectFileEnd
-        set channel [open $capture]
-        set text [read $channel]
-        close $channel
-        puts $text
-        if {!$failed} break
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {$attempt == 4 || ![llength $pins]} { error "detailed route: $message" }
-        foreach {line pin} $pins {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} { error "detailed route: no cell for $pin" }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                puts "route again: [$net getName], for $pin"
-            }
-        }
+    detailed_route -output_drc $flow_dir/reports/${eco_to}_drc.rpt -drc_report_iter_step 5 \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -or_seed 1 -verbose 1
+
+    # A route that ends with violations is no result.
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "ECO: $violations routing violations after detailed route"
     }
 }
 
