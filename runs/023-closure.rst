@@ -108,20 +108,29 @@ on reg-to-reg paths inside the filter lanes (``v_partial``), which the fitted RC
 Detailed route of the ECO
 -------------------------
 
-The first round's detailed route stopped after its first pass with ``DRT-1231`` on the scan
-enable pin of ``u_ref_fetch/g_stage[14].label[23]``, an unchanged cell next to new ones. The ECO
-now routes again with that cell's nets unrouted when the router stops so, up to three times
-(58570b2). The second attempt stopped the same way after its third pass, on
-``u_pred_out/g_entry[0].data[74]``, and a third attempt was started. Each attempt took about
-25 minutes to reach the point where it stopped.
+The first round's detailed route stopped at the start of its second pass with ``DRT-1231`` on
+the scan enable pin of ``u_ref_fetch/g_stage[14].label[23]``, an unchanged cell next to new
+ones. The ECO was then given a retry in the same session: on that error the nets of the pin's
+cell lost their wires and the route started again, up to three times (58570b2). The second
+attempt stopped the same way on ``u_pred_out/g_entry[0].data[74]``. The third ran its 64 passes
+and ended with 2,161 violations (880 shorts, 654 end-of-line keep-outs, 159 metal spacings and
+others, spread over the die), stuck from its fourth pass on. A route restarted in a session
+that a failed route had left half done does not converge, and the router still wrote the
+database, 5_3_eco.odb, with those violations. The run took 5,230 s and 18.4 GB.
+
+The build was stopped there, with the second round just started on that database. The retry is
+gone (c9dd559). The ECO now routes again, up front, the nets of every cell within 0.5 um of a
+changed cell in its row or overlapping it in the rows above and below, since a new neighbour
+can take a pin's access points, and it fails when the route ends with any violation.
 
 The second round now runs only when the first round's result misses on its own extraction
-(b07c456). Otherwise 5_4_eco is a copy of 5_3_eco, with its extraction. The flow of the first
-round is unchanged by that commit.
+(b07c456). Otherwise 5_4_eco is a copy of 5_3_eco, with its extraction.
 
 Not run
 -------
 
-At the time of this record the first round's third route attempt was running. Its extraction,
-the check of the ECO's result on it, fill, GDS, the sign-off command and the project's checks
-on the final database had not been run on this build, and none of their figures exist yet.
+The closure build has no ECO result without routing violations, so fill, GDS, the sign-off
+command and the project's checks on a final database were not run, and none of their figures
+exist for this build. A first round with the neighbours' nets routed again was started on the
+build's 5_2_route.odb and its extraction, in a folder of its own, and had not finished when
+this record was written.

@@ -9,9 +9,9 @@ separable 8-tap filters, averages compound references, blends OBMC
 predictions parked in six SRAMs, and sends 4x4 prediction units to
 reconstruction. The last layout taken through the full sign-off command
 is that of runs/019, which is not signed off (see the table). The flow has
-since been changed at the stage of each miss (runs/020 to 024), and the
-closure build of those changes (runs/023) is routed but had not reached
-sign-off when this was written.
+since been changed at the stage of each miss (runs/020 to 024). The
+closure build of those changes (runs/023) was routed, but its timing ECO's
+route ended with 2,161 violations, so it did not reach sign-off.
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
@@ -32,8 +32,8 @@ against the frozen outline (runs/023).
 
 The table gives the last run through the full sign-off command, runs/019,
 with the flow of b1d3b68. Where a later run has measured a target again, its
-row says so. The closure build (runs/023) had been routed and was in its
-timing ECO when this table was written.
+row says so. The closure build (runs/023) did not get past its timing
+ECO.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -84,7 +84,7 @@ on the sign-off extraction in up to two rounds and must meet timing on its
 own result (runs/023). The surviving mutants are proved harmless
 (runs/021).
 
-Open: the closure build's sign-off (runs/023), the clock tree's derived
+Open: the closure build's timing ECO and sign-off (runs/023), the clock tree's derived
 targets of 350 ps insertion and 50 ps skew (runs/023, 024), and LANES 3
 and 5 (signoff/pending).
 
@@ -102,8 +102,10 @@ and 5 (signoff/pending).
   set by the trunk from the pin to the root, five levels of the clock
   gates' tree and two levels below each gate.
 - The ECO's detailed route on the routed database stopped twice in
-  runs/023 with a pin left without an access point (DRT-1231), and each
-  retry costs about 25 minutes.
+  runs/023 with a pin left without an access point (DRT-1231), and a retry
+  in the same session ended with 2,161 violations. The ECO now routes the
+  changed cells' neighbours again up front and fails on any violation, which
+  had not been run to its end when this was written.
 - Synthesis now keeps every register as written, including about 700
   registers whose inputs are constant after flattening (runs/020).
 - Two mutants survive the sign-off command's mutants check: bit 0 of an
