@@ -21,5 +21,5 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 020-synthesis-registers,placement (rtl check on synthesis),1.9,0,n/a,n/a,n/a,12124
 021-surviving-mutants,RTL (mutants check and proofs only),n/a,n/a,n/a,n/a,n/a,n/a
 022-rc-correlation,RC correlation on record 019's routed database (no build),n/a,n/a,n/a,n/a,n/a,n/a
-023-closure,detailed route on the sign-off extraction before the ECO (sign-off not yet run),-25.7,-483.1,-6.5,0,0,13403
+023-closure,timing ECO first round (WNS and hold on the extraction before it; its route ended with 2161 violations and the build stopped),-25.7,-483.1,-6.5,0,2161,13403
 024-leaf-balance,global route (tree stage trial on record 023's placement),3.7,0,-2.8,0,n/a,13419
