@@ -190,7 +190,9 @@ Implementation review
 A later reading of run records 015 to 019, the flow scripts and the
 specification found the faults below in the implementation. Each fix was made
 in the stage that caused the fault, and the last column names the run record
-that shows it fixed, with its figures before and after.
+with its figures before and after. The closure build of record 023 did not
+get past its timing ECO, so no fix has been judged by the sign-off command
+yet.
 
 .. list-table::
    :header-rows: 1
