@@ -8,8 +8,10 @@ hard macro of 219.024 x 187.920 um for 1.125 GHz (889 ps) at SS, 0.63 V,
 commit from which they were built. Their use is described in Integration of
 cotillion_mc.
 
-This page is a draft. The layout that it will release has not been built
-yet, and no figure on it is final.
+This page is a draft, and release 1.0 has not been made. The closure build
+of run 023-closure did not get past its timing ECO, so no layout of the
+present flow has been through the sign-off command, and no views have been
+written from one.
 
 Views
 -----
@@ -113,44 +115,21 @@ SIGNOFF PASS, on the same commit and the same build folder as the views.
 Known weaknesses
 ----------------
 
-These stand as of run 019-timing-eco and will be restated from the final
-build.
+The README lists the known weaknesses of the present flow and of the last
+signed-off layout (run 019-timing-eco). Those that concern the views are
+these.
 
-* Setup misses by 3.7 ps at SS on three of ref_fetch's label registers
-  behind ``ref_rsp_valid``. The ECO's useful skew delays such registers
-  through buffers whose nets have no extracted parasitics in its session, so
-  it misjudges them by a few picoseconds.
-* Five clock-gate enables of job_queue's entry 6 see 0.322 ns of slew at SS
-  against the 0.320 ns limit.
-* test_mode is buffered by the ECO after routing rather than at placement.
-* The sign-off command's comparison of the final netlist with the RTL gives
-  no partner to registers that synthesis merged or recoded, and finds
-  ``ref_req_valid`` and 7,529 register next states different. The
-  comparison of the final netlist with the synthesized one and every
-  gate-level bench run pass, and stand in for it.
-* Synthesis merges the reset tree's unit registers into ``reset_blend[0]``
-  and ``reset_axil_ports``, so one register drives the reset of every unit
-  through the repair's buffers.
-* Two mutants survive. By reasoning neither changes a port.
-* The model of the scoreboard's own claim and release rules has two spans of
-  one bank, and leaves chroma, span-base rotation and luma write pairing
-  out.
-* LANES 3 and 5 elaborate and synthesize but give wrong units.
-* Register groups of four bits or fewer, and the registers whose enables
-  arrive late in the cycle, hold their value through a multiplexer or are
-  ungated instead of being clock-gated.
-* The fakeram Liberty views are typical only, so every SRAM timing figure,
-  and the SRAMs' share of power and IR drop, is an estimate.
+* The abstract's monitor opening was checked on the floorplan and grid
+  database only (``make check-abstract`` on 2_4_pdn), and no route to the
+  monitor has been made, because there is no monitor view (Integration of
+  cotillion_mc, section Monitor site).
 * In OpenSTA the shift constraints leave every register behind a clock gate
   untimed (18,871 endpoints on the layout of run 019-timing-eco), because
   test_mode is held at 1 by case analysis. The top must drive test_mode as
   an input instead, as the flow does (Integration of cotillion_mc, section
   Constraints).
-* The monitor's connection (down from the SoC's M9 through the corridor
-  and the site) was checked on the abstract of the floorplan and grid
-  database only, since no routed layout of the present floorplan exists
-  yet. No route to the monitor has been made, because there is no monitor
-  view (Integration of cotillion_mc, section Monitor site).
+* The fakeram Liberty views are typical only, so every SRAM timing figure,
+  and the SRAMs' share of power and IR drop, is an estimate.
 
 Release record
 --------------
