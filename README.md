@@ -158,9 +158,9 @@ runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mu
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
 `signoff run --early` on that database. A clean clone with an empty
-environment passed 6 of 6 steps in 22.5 minutes (1,353 s) at commit 38e6089,
-with the flow to placement beside the bench steps, sharing the
-machine with the closure build's placement and clock-tree stage.
+environment passed 6 of 6 steps in 22.4 minutes (1,344 s) at commit d5380c8,
+with the flow to placement beside the bench steps, at low priority beside
+the closure build's timing ECO.
 
 `make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
 macros, pins, power grid, scan, placement, clock trees, global and detailed
