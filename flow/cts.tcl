@@ -374,6 +374,15 @@ repair_clock_nets
 detailed_placement
 report_clock_arrivals $flow_dir/reports/4_cts_clock_tree.txt
 
+# design repair after the gate split
+# The gate copies share their original's enable and test_mode nets, which the placement repair had
+# buffered for one gate each, and those nets reached 0.76 ns of slew on the routed layout of
+# runs/023. They are repaired again here, with test_mode freed as at placement.
+free_test_mode
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports test_mode]
+
 # post-tree constraints
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
