@@ -126,11 +126,44 @@ can take a pin's access points, and it fails when the route ends with any violat
 The second round now runs only when the first round's result misses on its own extraction
 (b07c456). Otherwise 5_4_eco is a copy of 5_3_eco, with its extraction.
 
+First round with the neighbours routed again
+--------------------------------------------
+
+The first round of c9dd559 was run on the build's 5_2_route.odb and its extraction, in a
+folder of its own, with 8 threads. Its repairs were those of the first attempt, and it routed
+again 2,002 nets on the 1,022 changed cells and 7,630 more on 4,501 neighbouring cells. The
+route converged: 0 violations after its optimization passes, 2,984 s and 18.2 GB for the whole
+round. The sign-off command's extraction of that result (300 s) and flow/eco_check.tcl on it
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - in the ECO's session, after its repair
+     - on the extraction of its result
+   * - func setup WNS / TNS (ps)
+     - +10.3 / 0
+     - -13.9 / -63.7
+   * - hold WNS, func and shift (ps)
+     - +10.0
+     - +7.4
+   * - slew violations
+     - (repaired with 15% margin)
+     - 389
+
+The check failed, as it must, so the flow would have run the second round. The setup misses
+are the filter lanes' ``v_partial`` registers again, whose neighbours' nets were routed anew.
+The slew misses are the clock-gate SE pins on the test_mode net (up to 0.756 ns against
+0.320 ns): the tree stage's gate split gives every copy its original's test_mode and enable
+nets after the placement repair has buffered them for one gate each, and the ECO's design
+repair leaves the constant test_mode net alone. The tree stage now repairs both nets after the
+split, with test_mode freed as at placement (fe607fc).
+
 Not run
 -------
 
-The closure build has no ECO result without routing violations, so fill, GDS, the sign-off
-command and the project's checks on a final database were not run, and none of their figures
-exist for this build. A first round with the neighbours' nets routed again was started on the
-build's 5_2_route.odb and its extraction, in a folder of its own, and had not finished when
-this record was written.
+The closure build has no ECO result that meets timing on its own extraction, so the second
+round, fill, GDS, the sign-off command and the project's checks on a final database were not
+run, and none of their figures exist for this build. The tree stage's repair after the gate
+split has not been routed.

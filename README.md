@@ -103,9 +103,11 @@ and 5 (signoff/pending).
   gates' tree and two levels below each gate.
 - The ECO's detailed route on the routed database stopped twice in
   runs/023 with a pin left without an access point (DRT-1231), and a retry
-  in the same session ended with 2,161 violations. The ECO now routes the
-  changed cells' neighbours again up front and fails on any violation, which
-  had not been run to its end when this was written.
+  in the same session ended with 2,161 violations. With the changed cells'
+  neighbours routed again up front the route converged to 0 violations, but
+  the result read -13.9 ps of setup on filter-lane registers and 389 slew
+  violations on the test_mode net on its own extraction (runs/023). The tree
+  stage now repairs that net after the gate split; this was not routed.
 - Synthesis now keeps every register as written, including about 700
   registers whose inputs are constant after flattening (runs/020).
 - Two mutants survive the sign-off command's mutants check: bit 0 of an
