@@ -57,3 +57,9 @@ since the change only adds delay to early leaves. What sets the insertion is the
 the pin buffer to the tree's root (about 100 ps at SS), five levels of the gates' H-tree, the
 gate itself and two buffer levels below each gate, with the builder's delay buffers on the
 shorter branches. Not run: detailed route, the ECO, extraction and sign-off on this tree.
+
+The tree stage of fe607fc, which also repairs the enable and test_mode nets after the gate split
+(record 023), was run the same way on 8 threads. Its design repair found 32 slew violations and
+inserted 84 buffers in 31 nets. At global route clk read 411.4 / 431.5 / 459.7 ps (min, mean,
+max) at SS, 48.3 ps of skew, and 35.3 ps at FF; setup was +9.4 ps and hold -2.8 ps in func,
+with no overflow. Hold buffers were 2.68% of cell area. It was not routed either.

@@ -107,7 +107,8 @@ and 5 (signoff/pending).
   neighbours routed again up front the route converged to 0 violations, but
   the result read -13.9 ps of setup on filter-lane registers and 389 slew
   violations on the test_mode net on its own extraction (runs/023). The tree
-  stage now repairs that net after the gate split; this was not routed.
+  stage now repairs that net after the gate split, which found 32 slew
+  violations there at the tree stage (runs/024); this was not routed.
 - Synthesis now keeps every register as written, including about 700
   registers whose inputs are constant after flattening (runs/020).
 - Two mutants survive the sign-off command's mutants check: bit 0 of an
