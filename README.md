@@ -15,7 +15,7 @@ route ended with 2,161 violations, so it did not reach sign-off.
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
-The picture is the final database of runs/019, drawn by `make picture`.
+The picture is the routed database of the closure build after its first ECO round with the neighbours routed again (runs/023, not signed off), drawn by flow/picture.py.
 
 ## RTL freeze
 
