@@ -161,9 +161,9 @@ runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mu
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
 `signoff run --early` on that database. A clean clone with an empty
-environment passed 6 of 6 steps in 22.4 minutes (1,344 s) at commit d5380c8,
-with the flow to placement beside the bench steps, at low priority beside
-the closure build's timing ECO.
+environment passed 6 of 6 steps in 17.2 minutes (1,032 s) at commit 137055a,
+with the flow to placement beside the bench steps, on an otherwise idle
+machine.
 
 `make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
 macros, pins, power grid, scan, placement, clock trees, global and detailed
