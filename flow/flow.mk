@@ -171,20 +171,21 @@ $(FLOW_DIR)/extraction_$(1)/parasitics/SS.spef: $(FLOW_DIR)/$(1).odb
 	test -s $(FLOW_DIR)/extraction_$(1)/parasitics/SS.spef && test -s $(FLOW_DIR)/extraction_$(1)/parasitics/FF.spef
 endef
 
-define eco_round
-$(FLOW_DIR)/$(1).inputs: $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/extraction_$(2)/parasitics/SS.spef FORCE
-	$$(call record_inputs,$(FLOW_DIR)/$(2).odb $(FLOW_DIR)/extraction_$(2)/parasitics/SS.spef flow/eco.tcl $(POST_PLACE_SCRIPTS) constraints/func.sdc constraints/shift.sdc,$(VT_LIST) $(MAX_ROUTING_LAYER))
-
-$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
-	@mkdir -p $(FLOW_DIR)/logs
-	@echo "openroad flow/eco.tcl -> $(FLOW_DIR)/logs/$(1).log"
-	@ECO_FROM=$(2) ECO_TO=$(1) ECO_EXTRACTION=$(FLOW_DIR)/extraction_$(2)/parasitics $(TIMED) $(OPENROAD) flow/eco.tcl \
-		> $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
-	@tail -1 $(FLOW_DIR)/logs/$(1).log
-endef
+# one ECO round: from the database $(2) to $(1)
+eco_round = echo "openroad flow/eco.tcl -> $(FLOW_DIR)/logs/$(1).log"; \
+	ECO_FROM=$(2) ECO_TO=$(1) ECO_EXTRACTION=$(FLOW_DIR)/extraction_$(2)/parasitics $(TIMED) $(OPENROAD) flow/eco.tcl \
+		> $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
+	tail -1 $(FLOW_DIR)/logs/$(1).log
 
 $(eval $(call extraction,5_2_route))
-$(eval $(call eco_round,5_3_eco,5_2_route))
+
+$(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/extraction_5_2_route/parasitics/SS.spef FORCE
+	$(call record_inputs,$(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/extraction_5_2_route/parasitics/SS.spef flow/eco.tcl $(POST_PLACE_SCRIPTS) constraints/func.sdc constraints/shift.sdc,$(VT_LIST) $(MAX_ROUTING_LAYER))
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	@$(call eco_round,5_3_eco,5_2_route)
+
 $(eval $(call extraction,5_3_eco))
 
 # The second round runs only where the first one's result misses on its own extraction. Otherwise
@@ -203,9 +204,7 @@ $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.inputs
 		cp -r $(FLOW_DIR)/extraction_5_3_eco $(FLOW_DIR)/extraction_5_4_eco; \
 	else \
 		tail -1 $(FLOW_DIR)/logs/5_3_eco_check.log; \
-		echo "openroad flow/eco.tcl -> $(FLOW_DIR)/logs/5_4_eco.log"; \
-		ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_EXTRACTION=$(FLOW_DIR)/extraction_5_3_eco/parasitics $(TIMED) $(OPENROAD) \
-			flow/eco.tcl > $(FLOW_DIR)/logs/5_4_eco.log 2>&1 || { tail -40 $(FLOW_DIR)/logs/5_4_eco.log; exit 1; }; \
+		$(call eco_round,5_4_eco,5_3_eco); \
 	fi
 
 $(eval $(call extraction,5_4_eco))

@@ -166,4 +166,5 @@ Not run
 The closure build has no ECO result that meets timing on its own extraction, so the second
 round, fill, GDS, the sign-off command and the project's checks on a final database were not
 run, and none of their figures exist for this build. The tree stage's repair after the gate
-split has not been routed.
+split has not been routed. The ECO's new stop on routing violations ran once, on the route that
+converged, and has not yet been seen to fail.
