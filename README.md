@@ -10,8 +10,9 @@ predictions parked in six SRAMs, and sends 4x4 prediction units to
 reconstruction. The last layout taken through the full sign-off command
 is that of runs/019, which is not signed off (see the table). The flow has
 since been changed at the stage of each miss (runs/020 to 024). The
-closure build of those changes (runs/023) was routed, but its timing ECO's
-route ended with 2,161 violations, so it did not reach sign-off.
+closure build of those changes (runs/023) was routed, but its timing ECO
+did not give a result that meets timing on its own extraction, so it did
+not reach sign-off.
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
@@ -79,7 +80,7 @@ outline. Since runs/019 the flow fixes each of its misses at the stage that
 caused it: synthesis keeps the RTL's registers (runs/020), the wire RC is
 fitted to the sign-off extraction (runs/022), tie nets are split and
 test_mode is buffered at placement with slew and capacitance margins, the
-tree stage has a pin buffer and balanced ungated leaves, and the ECO repairs
+tree stage has a pin buffer and balanced leaves (runs/024), and the ECO repairs
 on the sign-off extraction in up to two rounds and must meet timing on its
 own result (runs/023). The surviving mutants are proved harmless
 (runs/021).
