@@ -162,7 +162,7 @@ runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mu
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
 `signoff run --early` on that database. A clean clone with an empty
-environment passed 6 of 6 steps in 17.2 minutes (1,032 s) at commit 137055a,
+environment passed 6 of 6 steps in 16.4 minutes (985 s) at commit 31826c1,
 with the flow to placement beside the bench steps, on an otherwise idle
 machine.
 
