@@ -16,6 +16,10 @@ foreach corner {SS FF} {
 }
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+# repair_design and the useful-skew buffers estimate the nets that they change from wire-load
+# models (EST-0027). Setting the parasitics source to detailed_routing here, as repair_timing does
+# for itself on a routed database, stopped repair_design with RSZ-0074 on a net that its global
+# route did not reach (trial on the first round of runs/023), so it is left as it is.
 
 proc report_slack {label} {
     puts "$label"
@@ -90,7 +94,11 @@ foreach round {1 2 3} {
 }
 
 # functional setup and hold
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# No gate cloning here: a clone adds a load to a net that keeps its routed wire and gets only an
+# estimate for the new branch. In the first round of runs/023 one clone of a coefficient inverter
+# took the x1 scan register's QN from 3.0 to 5.5 fF on the routed result, 17 ps slower, and that
+# path became the worst one (-13.9 ps).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 
 # shift-mode hold
@@ -101,7 +109,7 @@ report_slack "shift, routed, before its hold repair"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
 report_slack "func, after repair, routed parasitics where the nets kept their wires"
 
 # placement of new and resized cells
