@@ -116,15 +116,24 @@ report_slack "func, after repair, routed parasitics where the nets kept their wi
 # Cells that the repair left alone are locked, so that only new and resized cells move and the
 # wires of every other net stay valid.
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } else {
+        lappend moving $inst
     }
 }
+
+# A pin without an access point stopped the route of the first round in record 025 (DRT-1231 on
+# u_compound/_11766_/A). New and resized cells keep one clear site on each side, so that they
+# cannot close the access to a neighbour's pins.
+foreach inst $moving { dpl::set_padding_inst $inst 1 1 }
 detailed_placement
+foreach inst $moving { dpl::set_padding_inst $inst 0 0 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
@@ -154,8 +163,8 @@ set own_nets [dict size $touched]
 # neighbours
 # A new or moved cell can take the access points of its neighbours' pins, and the router then
 # stopped on such a pin of an unchanged net (DRT-1231, twice in the first round of runs/023). The
-# nets of every cell within 0.5 um of a changed one in its row, or overlapping it in the rows
-# above and below, are routed again as well.
+# nets of every cell within 1 um of a changed one in its row, or within 0.5 um in the rows above
+# and below, are routed again as well.
 set rows {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -163,11 +172,12 @@ foreach inst [$block getInsts] {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set neighbours {}
 foreach inst $changed_cells {
     set box [$inst getBBox]
-    foreach {y reach} [list [$box yMin] $margin [expr {[$box yMin] - $row_height}] 0 [expr {[$box yMin] + $row_height}] 0] {
+    foreach {y reach} [list [$box yMin] $margin [expr {[$box yMin] - $row_height}] [expr {$margin / 2}] \
+            [expr {[$box yMin] + $row_height}] [expr {$margin / 2}]] {
         if {![dict exists $rows $y]} continue
         foreach entry [dict get $rows $y] {
             lassign $entry low high other
