@@ -201,6 +201,19 @@ dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $flow_dir/reports/${eco_to}_congestion.rpt
+
+# every signal net routed again
+# The first round of record 025 stopped on u_compound/_11766_/A (DRT-1231), a pin of an untouched
+# net with no changed cell within 3 um, once the router ripped that net up. Signal nets lose their
+# wires and keep their guides, so the route starts as the first detailed route did. Clock nets
+# keep their wires unless a change touched them.
+set signal_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr signal_nets
+}
+puts "ECO: $signal_nets signal nets to route again from their guides"
 if {[dict size $touched]} {
     set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
     set_thread_count $threads
