@@ -253,3 +253,22 @@ yet.
        the RTL's state encoding, keeps memories from absorbing registers,
        and names each flip-flop after its register.
      - records 020-synthesis-registers and 023-closure
+   * - P6
+     - The first ECO round cloned a coefficient inverter on the routed
+       database. The clone added a load to an x1 scan register's QN, whose
+       net kept its routed wire with only an estimate for the new branch.
+       On the extraction of the result that net went from 3.0 to 5.5 fF,
+       17 ps slower, and the path became the round's worst (-13.9 ps).
+     - medium
+     - The ECO's setup repair runs without gate cloning.
+     - record 025-signoff-build
+   * - P7
+     - Synthesis keeps 147 registers in park_ctrl that hold the local
+       variables of functions called inside clocked blocks (bank_address,
+       span_rotate, obmc_mask). Only the scan chain reads them, and their names carry
+       the path of the checkout, so netlists from two checkouts differ in
+       those names.
+     - low
+     - Not fixed. Calling the functions from continuous assignments would
+       leave only the registers that the RTL means.
+     - record 025-signoff-build

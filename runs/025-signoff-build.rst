@@ -1,0 +1,147 @@
+Sign-off build from a clean clone
+=================================
+
+The flow was built from a new clone with build/ linked to an empty folder, with ``make signoff
+SIGNOFF_ARGS=--record`` on 8 threads. The clone was made at d6cb3d1, the flow of record 023 with
+the tree stage of record 024 (leaf balance after the SRAM taps, and the design repair after the
+gate split). Two changes to flow/eco.tcl were pulled into the clone while the build ran, each
+before the ECO stage that reads it, and no other file changed. Every stage records its inputs by
+content, so stages up to 5_2_route are those of d6cb3d1, and the ECO stages and everything after
+them are those of the final commit (below).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time (s)
+   * - synthesis
+     - 79,742 cells, 16,636 um2 with the SRAMs
+     - 213
+   * - floorplan, macros, pins, power grid, scan replacement
+     - the frozen outline
+     - 168
+   * - global placement, scan stitching, repair, detailed placement
+     - 93 tie cells on 7 nets, 272 buffers on 10 nets by the design repair; setup +0.5 ps at SS
+       with ideal clocks
+     - 962
+   * - clock trees and repair
+     - 164 gates split into 561, 306 leaf balance buffers (median 428.9 ps), 11 AXI4-Lite root
+       buffers; hold buffers 2.68% of cell area; setup +8.1 ps, hold +7.9 ps on the estimate
+     - 1,390
+   * - global route
+     - no overflow, 584,521 um; setup +9.4 ps, hold -2.8 ps
+     - 158
+   * - detailed route
+     - 0 violations, 438,949 um, 861,796 vias, 16.4 GB peak
+     - 3,159
+   * - extraction of 5_2_route by the sign-off command
+     - SS, TT and FF SPEF
+     - 322
+
+The tree and global route repeat the trial of record 024 exactly (skew 48.3 ps and mean 431.5 ps
+on clk at SS at global route), though that trial ran on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - record 023
+     - this build
+   * - clk at SS after the tree, estimate: mean / skew (ps)
+     - 430.5 / 73.9
+     - 434.2 / 47.3
+   * - clk at SS at global route, estimate: min / mean / max / skew (ps)
+     - 381.9 / 428.4 / 466.2 / 84.3
+     - 411.4 / 431.5 / 459.7 / 48.3
+   * - axil_clk mean against clk at global route, SS (ps)
+     - +15.9
+     - +12.8
+   * - setup / hold WNS at global route, func (ps)
+     - +2.7 / -2.4
+     - +9.4 / -2.8
+   * - setup WNS / TNS of 5_2_route on the sign-off extraction (ps)
+     - -25.7 / -483.1
+     - -13.0 / -61.9
+   * - hold WNS of 5_2_route on the sign-off extraction (ps)
+     - -6.5
+     - -0.7
+
+The worst paths on the extraction are still the filter lanes' ``v_partial`` registers, which
+capture from the coefficient registers of filter_coeff. Those registers sit behind their clock
+gate on the latest leaves (about 470 ps at SS), while the lane registers are clocked near 385 ps,
+so each such path starts about 85 ps behind. Leaf balance raises early leaves only, so it leaves
+that offset in place.
+
+Timing ECO
+----------
+
+The first round repaired on the extraction of 5_2_route: 2 slew buffers, 19 registers delayed on
+17 leaf nets, 39 cells resized (35 of them to LVT), 1 buffer, and 615 hold buffers in the two
+modes. Its session read +10.1 ps of setup and +10.0 ps of hold afterwards, with the nets that
+kept their wires on the extraction and the others on estimates. 673 cells were new, resized or
+moved.
+
+Three versions of its route were run on that repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - what the route rerouted
+     - result
+   * - 5bfa1c5
+     - 1,351 nets on the changed cells and 5,475 more on 2,977 neighbouring cells (within 0.5 um
+       in the row)
+     - stopped in its second optimization pass with DRT-1231 on u_compound/_11766_/A, 2,746 s
+   * - 10780f3
+     - as above with a clear site beside every new or resized cell, and neighbours within 1 um
+       in the row and 0.5 um in the rows above and below (8,192 more nets on 4,579 cells)
+     - stopped in its second optimization pass with DRT-1231 on
+       u_job_queue/c_slot[3][2]$_DFF_P_/D, 2,916 s
+   * - 4e3995a
+     - every signal net (75,371) from its guides; clock nets keep their wires unless a change
+       touched them
+     - 0 violations after its optimization passes, 4,369 s for the whole round, 18.2 GB
+
+A session that stopped at the route of 5bfa1c5 was run again up to that point to look at the
+failing pin. u_compound/_11766_ was neither changed nor a neighbour, none of its nets was
+rerouted, and no cell within 3 um of it in its row or the rows beside it had changed. The router
+had ripped up an untouched net whose pin then had no access point on the routed database, so
+neither the clear sites nor the wider reach address that case. The ECO now routes every signal
+net again from its guides, as the first detailed route did, at the cost of a full route's time.
+
+In a trial of 5bfa1c5's repair on record 023's 5_2_route (the first round of that build, its
+route with neighbours at 0.5 um), leaving out gate cloning turned the result's setup from
+-13.9 ps to +2.2 ps on its own extraction, with hold at +7.4 ps. The same 389 slew violations on
+the test_mode net of the gate copies remained there, since that build predates the tree stage's
+repair of that net. A second round on c9dd559's first round (with cloning) read +7.1 ps of setup
+and +7.2 ps of hold on its extraction, with those 389 slew violations as well.
+
+The sign-off command's extraction of the routed result (322 s) and flow/eco_check.tcl on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 5_2_route on its extraction
+     - in the ECO's session, after its repair
+     - 5_3_eco on its extraction
+   * - func setup WNS / TNS (ps)
+     - -13.0 / -61.9
+     - +10.1 / 0
+     - +5.0 / 0
+   * - hold WNS, func and shift (ps)
+     - -0.7
+     - +10.0
+     - +8.4
+   * - slew, capacitance and fanout violations
+     - not read
+     - none left by the repair
+     - none
+
+So the first round met every item of the check, and 5_4_eco is a copy of 5_3_eco. The route of
+the result has 438,555 um of wire and 858,886 vias.

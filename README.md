@@ -111,7 +111,15 @@ and 5 (signoff/pending).
   stage now repairs that net after the gate split, which found 32 slew
   violations there at the tree stage (runs/024); this was not routed.
 - Synthesis now keeps every register as written, including about 700
-  registers whose inputs are constant after flattening (runs/020).
+  registers whose inputs are constant after flattening (runs/020), and 147
+  registers in park_ctrl that hold the local variables of functions called
+  inside clocked blocks (bank_address, span_rotate, obmc_mask). Only the scan
+  chain reads those 147, and their names carry the path of the checkout, so
+  netlists built in two checkouts differ in those names (runs/025).
+- The ECO's partial reroute on the routed database stopped twice in runs/025
+  with DRT-1231 on pins of untouched nets, one of them with no changed cell
+  within 3 um. The ECO therefore routes every signal net again from its
+  guides, which costs the time of a full detailed route each round.
 - Two mutants survive the sign-off command's mutants check: bit 0 of an
   above neighbor offset in job_queue's comparison for the selection start,
   and bit 0 of the decremented reader count of the scoreboard's Cr above
