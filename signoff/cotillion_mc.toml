@@ -27,11 +27,6 @@ reason = "the chains are stitched by the flow after placement, and scan_out is t
 # ports whose bits the interface leaves unused
 [[allow]]
 what = "unread_input"
-names = ["ref_rsp_data[260]", "ref_rsp_data[261]", "ref_rsp_data[262]", "ref_rsp_data[263]", "ref_rsp_data[264]", "ref_rsp_data[265]", "ref_rsp_data[266]", "ref_rsp_data[267]", "ref_rsp_data[268]", "ref_rsp_data[269]", "ref_rsp_data[270]", "ref_rsp_data[271]", "ref_rsp_data[272]", "ref_rsp_data[273]", "ref_rsp_data[274]", "ref_rsp_data[275]", "ref_rsp_data[276]", "ref_rsp_data[277]", "ref_rsp_data[278]", "ref_rsp_data[279]", "ref_rsp_data[280]", "ref_rsp_data[281]", "ref_rsp_data[282]", "ref_rsp_data[283]", "ref_rsp_data[284]", "ref_rsp_data[285]", "ref_rsp_data[286]", "ref_rsp_data[287]", "ref_rsp_data[288]", "ref_rsp_data[289]", "ref_rsp_data[290]", "ref_rsp_data[291]", "ref_rsp_data[292]", "ref_rsp_data[293]", "ref_rsp_data[294]", "ref_rsp_data[295]", "ref_rsp_data[296]", "ref_rsp_data[297]", "ref_rsp_data[298]", "ref_rsp_data[299]", "ref_rsp_data[300]", "ref_rsp_data[301]", "ref_rsp_data[302]", "ref_rsp_data[303]", "ref_rsp_data[304]", "ref_rsp_data[305]", "ref_rsp_data[306]", "ref_rsp_data[307]", "ref_rsp_data[308]", "ref_rsp_data[309]", "ref_rsp_data[310]", "ref_rsp_data[311]", "ref_rsp_data[312]", "ref_rsp_data[313]", "ref_rsp_data[314]", "ref_rsp_data[315]", "ref_rsp_data[316]", "ref_rsp_data[317]", "ref_rsp_data[318]", "ref_rsp_data[319]"]
-reason = "samples 26 to 31 of a reference word lie beyond the last tap of the last lane at the largest offset (15 + 3 + 7)"
-
-[[allow]]
-what = "unread_input"
 names = ["s_job_tdata[85]", "s_job_tdata[86]", "s_job_tdata[87]", "s_job_tdata[88]", "s_job_tdata[89]", "s_job_tdata[90]", "s_job_tdata[91]", "s_job_tdata[92]", "s_job_tdata[93]", "s_job_tdata[94]", "s_job_tdata[95]", "s_job_tdata[96]", "s_job_tdata[97]", "s_job_tdata[98]", "s_job_tdata[99]", "s_job_tdata[100]", "s_job_tdata[101]", "s_job_tdata[102]", "s_job_tdata[103]", "s_job_tdata[104]", "s_job_tdata[105]", "s_job_tdata[106]", "s_job_tdata[107]", "s_job_tdata[108]", "s_job_tdata[109]", "s_job_tdata[110]", "s_job_tdata[111]", "s_job_tdata[112]", "s_job_tdata[113]", "s_job_tdata[114]", "s_job_tdata[115]", "s_job_tdata[116]", "s_job_tdata[117]", "s_job_tdata[118]", "s_job_tdata[119]", "s_job_tdata[120]", "s_job_tdata[121]", "s_job_tdata[122]", "s_job_tdata[123]", "s_job_tdata[124]", "s_job_tdata[125]", "s_job_tdata[126]", "s_job_tdata[127]"]
 reason = "reserved descriptor bits, which the interface says are ignored"
 
