@@ -145,3 +145,37 @@ The sign-off command's extraction of the routed result (322 s) and flow/eco_chec
 
 So the first round met every item of the check, and 5_4_eco is a copy of 5_3_eco. The route of
 the result has 438,555 um of wire and 858,886 vias.
+
+Sign-off
+--------
+
+The full sign-off command ran on 6_final from the same make, after one restart: its first run
+failed structure on an allowance for reference samples 26 to 31 as unread inputs, which matched
+no finding any more, because synthesis now keeps the registers that capture those samples. The
+allowance was removed (4910f94) and the run made again on the same database.
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 2914 s
+            fail slew/func/TT: 67.284 ps (at most 60), u_park_ctrl/left_index_11[0]$_DFF_P_/CLK; 21 of 13658 pins over
+            fail slew/shift/TT: 67.284 ps (at most 60), u_park_ctrl/left_index_11[0]$_DFF_P_/CLK; 21 of 13658 pins over
+    figures: bench_block_cycles=92 bench_workload_excess_cycles=0 synth_cells=79736 die_area_um2=41159
+      core_area_um2=39420 cell_area_um2=13335 wire_length_um=4.3856e+05 power_mw=69.304 period_ns=0.889
+      setup_slack_ns=0.004987 hold_slack_ns=0.007975 timed_endpoints=56072 exceptions=12
+      excepted_endpoints=20 max_delays_ns=7.667
+    SIGNOFF FAIL cotillion_mc (not signed off): 27 passed; failed: clocks; not applicable: frozen,
+      antenna, rebuilt, levels, faults, record
+
+Slack, electrical and rtl, the three checks that were open in record 019, pass. Setup at SS is
++5.0 ps, exactly what flow/eco_check.tcl read on the same extraction, and hold is +8.0 ps at FF.
+
+The clocks check fails on clock slew at TT. The worst pin, u_park_ctrl/left_index_11[0], sits on
+one of two leaves of park_ctrl's read_11 gate that the tree stage's leaf balance lengthened: a
+BUFx4f at the leaf driver now drives the whole leaf, 12 and 15 registers. The other 19 pins over
+the limit were not traced. The flow's constraints give clock nets no slew limit of their own,
+so neither the tree stage's repair nor the ECO's check saw it. The fix belongs in the tree stage,
+which should size the leaf-balance buffer by its leaf's load (or add it under the leaf driver in
+place of at it), with the clock slew limit in the flow's checks. It needs a new tree, route and
+ECO, which did not fit in this build.
+
+Not run on this build: `make rc-correlation`.

@@ -8,15 +8,16 @@ reference cache over a credit-based link, filters them in four lanes of
 separable 8-tap filters, averages compound references, blends OBMC
 predictions parked in six SRAMs, and sends 4x4 prediction units to
 reconstruction. The last layout taken through the full sign-off command
-is that of runs/019, which is not signed off (see the table). The flow has
-since been changed at the stage of each miss (runs/020 to 024). The
-closure build of those changes (runs/023) was routed, but its timing ECO
-did not give a result that meets timing on its own extraction, so it did
-not reach sign-off.
+is that of runs/025, built by `make signoff` in a new clone with an empty
+build folder (flow of 4910f94). Every check of the command passes on it
+but one: the clocks check finds 21 of 13,658 clock pins at up to 67.3 ps
+of slew at TT against 60 ps, on leaves that the tree stage's leaf-balance
+buffers drive. So the verdict is SIGNOFF FAIL, and the layout is not
+signed off (see the table).
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
-The picture is the routed database of the closure build after its first ECO round with the neighbours routed again (runs/023, not signed off), drawn by flow/picture.py.
+The picture is the final database of runs/025 (flow of 4910f94), drawn by flow/picture.py.
 
 ## RTL freeze
 
@@ -31,41 +32,31 @@ against the frozen outline (runs/023).
 
 ## Targets and results
 
-The table gives the last run through the full sign-off command, runs/019,
-with the flow of b1d3b68. Where a later run has measured a target again, its
-row says so. The closure build (runs/023) did not get past its timing
-ECO.
+The table gives runs/025: the layout built by `make signoff
+SIGNOFF_ARGS=--record` from a new clone with build/ linked to an empty
+folder, with the flow of 4910f94 (RTL of 67e5ab5), and the full sign-off
+command and the project's checks run on it by that make.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | -3.7 ps, 3 of 26,118 endpoints (ref_rsp_valid into ref_fetch's label registers) | sign-off slack, runs/019, b1d3b68 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | met in both modes at every corner | sign-off slack, runs/019, b1d3b68 |
-| slew, capacitance, fanout | Liberty and SDC limits | slew 0.322 ns against 0.320 on 5 clock-gate enable pins at SS; TT, FF and capacitance pass; scan_en, test_mode and the tie nets are buffered or split | sign-off electrical, runs/019, b1d3b68 |
-| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/019, b1d3b68 |
-| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/019, b1d3b68 |
-| bench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level (synthesized and final, three random starts and all ones) | sign-off bench, gatesim, runs/019, b1d3b68 |
-| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off coverage, runs/019, b1d3b68 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | sign-off mutants, runs/019, b1d3b68 |
-| SLVT share | at most 35% of cells | 0% (0 of 94,502 cells) | checks/targets.tcl, runs/019, b1d3b68 |
-| hold buffers | under 8% of cell area | 3.36% (6,534 buffers, 476.3 um2) | checks/targets.tcl, runs/019, b1d3b68 |
-| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl, runs/019, b1d3b68 |
-| starting utilization | 46% when the outline was frozen | 46.0% (runs/019); 42.5% against the frozen outline after the synthesis change | checks/targets.tcl, runs/019, b1d3b68; floorplan of runs/023, 58570b2 |
-| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape; the flow keeps M6 and M7 free too, for the monitor's connection | none on M1 to M5 (runs/019); none on M1 to M7 on the power grid of runs/023 | flow/check_floorplan.tcl, runs/019, b1d3b68; 2_4_pdn of runs/023 |
-| clock trees | insertion at most 350 ps, skew at most 50 ps on clk at SS (derived in the specification; runs/019 was judged against the earlier bounds of 600 and 150 ps) | runs/019: clk 500.2 ps mean, 82.7 ps skew at SS; axil_clk -9.0 ps (SS) and -10.4 ps (FF) from clk; SRAMs 38.6 to 68.9 ps early at SS, 12.1 to 36.6 at FF. Global-route estimate of runs/023: 428.4 ps mean, 84.3 ps skew (missed); trial of runs/024: 431.5 ps, 48.5 ps | checks/clock_tree.tcl on the sign-off SPEF, runs/019, b1d3b68; reports/5_1_clock_tree.txt of runs/023 (58570b2) and runs/024 (49b1457) |
-| port registers against the clock mean | within 44.5 ps on clk (5% of the period) | 37.4 ps at SS | sign-off clocks, runs/019, b1d3b68 |
-| scan | 16 chains, shift through each | 16 chains, 12,711 flops, 884 shifts pass on the final netlist | checks/scan_shift, runs/019, b1d3b68 |
-| unknown outputs after reset (four-state) | none | none, on RTL and on the final netlist | checks/xcheck, runs/019, b1d3b68 |
-| cells | planned 50,000 placed; ceiling 100,000 | 90,884 synthesized (79,278 without buffers and ties); 94,502 placed without taps and fill | sign-off size, runs/019, b1d3b68 |
-| DRC, LVS, routing | clean | all pass; no router marker, 462,208 um of signal wire, 895,325 vias | sign-off drc, lvs, routing, runs/019, b1d3b68 |
-| power | (no limit) | 66.1 mW on the workload at TT, 36.9 mW of it in the SRAMs | sign-off power, runs/019, b1d3b68 |
-| static IR drop | 3% per rail | 1.10% VDD, 1.20% VSS (workload activity, grid fed over its M9 pins) | sign-off ir, runs/019, b1d3b68 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, electrical and rtl open; antenna not applicable (no rules in the kit). The rtl comparison passes on the synthesized netlist of the present synthesis (12,904 of 12,904 registers, runs/020) | runs/signoff.csv, runs/019, b1d3b68; `signoff run --only rtl` on 1_synth of runs/020 |
-
-Every figure of runs/019 comes from the layout built by the flow of commit
-b1d3b68 (RTL of 67e5ab5, the third version of the ECO) from an empty build
-folder up to the ECO, and from one full `signoff run` on it with the
-configuration of that commit, made by `make signoff SIGNOFF_ARGS=--record`,
-which also ran the project's checks.
+| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +5.0 ps (g_lane[2] filter lane, v_partial[107]); +114.1 ps at TT, +163.9 ps at FF | sign-off slack, runs/025, 4910f94 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +8.0 ps at FF (park_ctrl write_address_12[7]), +17.7 ps at TT, +27.0 ps at SS, the same in the shift mode | sign-off slack, runs/025, 4910f94 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass (13 of 13 items) | sign-off electrical, runs/025, 4910f94 |
+| clock slew | at most 60 ps at TT | 67.3 ps, 21 of 13,658 clock pins over (worst u_park_ctrl/left_index_11[0], on two leaves that a leaf-balance BUFx4f drives with 12 and 15 registers); missed | sign-off clocks, runs/025, 4910f94 |
+| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/025, 4910f94 |
+| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/025, 4910f94 |
+| bench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level | sign-off bench, gatesim, runs/025, 4910f94 |
+| coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage, runs/025, 4910f94 |
+| mutants | 26 of 30, 14 of 20 in control | pass, with the two survivors of runs/019, which `make mutant-proofs` proves harmless | sign-off mutants, runs/025, 4910f94 |
+| RTL against the final netlist | every output, register and macro input | pass (7 of 7 items) | sign-off rtl, runs/025, 4910f94 |
+| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | frozen at RTL freeze; checks/targets.tcl |
+| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape; the flow keeps M6 and M7 free too | none on M1 to M7 in the final layout (`make check-views`, site_layout) | checks/views.tcl, runs/025, 4910f94 |
+| DRC, LVS, routing | clean | all pass; no router marker, 438,560 um of signal wire | sign-off drc, lvs, routing, runs/025, 4910f94 |
+| power | (no limit) | 69.3 mW on the workload at TT | sign-off power, runs/025, 4910f94 |
+| cells | planned 50,000 placed; ceiling 100,000 | 79,736 synthesized; 13,335 um2 of standard cells in the final layout | sign-off size and figures, runs/025, 4910f94 |
+| static IR drop | 3% per rail | 1.10% VDD (7.70 mV), 1.20% VSS (8.41 mV) of 0.70 V (grid fed over its M9 pins) | sign-off ir, runs/025, 4910f94 |
+| hand-off views | `make check-views` | 32 of 32 items pass, including the monitor site, window and corridor | `make views check-views` on runs/025, 4910f94 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, clocks fails on the clock slew above; frozen, antenna (no rules in the kit), rebuilt, levels, faults and record do not apply | runs/signoff.csv, runs/025, 4910f94 |
 
 ## Closed and open
 
