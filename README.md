@@ -55,7 +55,7 @@ command and the project's checks run on it by that make.
 | power | (no limit) | 69.3 mW on the workload at TT | sign-off power, runs/025, 4910f94 |
 | cells | planned 50,000 placed; ceiling 100,000 | 79,736 synthesized; 13,335 um2 of standard cells in the final layout | sign-off size and figures, runs/025, 4910f94 |
 | static IR drop | 3% per rail | 1.10% VDD (7.70 mV), 1.20% VSS (8.41 mV) of 0.70 V (grid fed over its M9 pins) | sign-off ir, runs/025, 4910f94 |
-| hand-off views | `make check-views` | 32 of 32 items pass, including the monitor site, window and corridor | `make views check-views` on runs/025, 4910f94 |
+| hand-off views | `make check-views` | 31 of 31 items pass, including the monitor site, window and corridor | `make views check-views` on runs/025, 4910f94 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, clocks fails on the clock slew above; frozen, antenna (no rules in the kit), rebuilt, levels, faults and record do not apply | runs/signoff.csv, runs/025, 4910f94 |
 
 ## Closed and open
