@@ -190,9 +190,10 @@ Implementation review
 A later reading of run records 015 to 019, the flow scripts and the
 specification found the faults below in the implementation. Each fix was made
 in the stage that caused the fault, and the last column names the run record
-with its figures before and after. The closure build of record 023 did not
-get past its timing ECO, so no fix has been judged by the sign-off command
-yet.
+with its figures before and after. The sign-off build of record 025 judged
+the fixes of P1 to P6 with the sign-off command: slack, electrical and rtl
+pass there, and clocks fails on P8. P7 and P8 were found in that build and
+are not fixed.
 
 .. list-table::
    :header-rows: 1
@@ -271,4 +272,15 @@ yet.
      - low
      - Not fixed. Calling the functions from continuous assignments would
        leave only the registers that the RTL means.
+     - record 025-signoff-build
+   * - P8
+     - The tree stage's leaf balance puts a BUFx4f at a leaf's driver, so the
+       buffer drives the whole leaf. On two leaves of park_ctrl's read_11
+       gate (12 and 15 registers) the clock pins reach 67.3 ps of slew at
+       TT against the sign-off limit of 60 ps, and 21 of 13,658 clock pins
+       are over it in all. The flow's constraints set no clock slew limit,
+       so neither the tree's repair nor the ECO's check saw it.
+     - high
+     - Not fixed. The leaf-balance buffer should be sized by its leaf's
+       load, and the flow's checks should carry the clock slew limit.
      - record 025-signoff-build
