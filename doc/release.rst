@@ -8,10 +8,11 @@ hard macro of 219.024 x 187.920 um for 1.125 GHz (889 ps) at SS, 0.63 V,
 commit from which they were built. Their use is described in Integration of
 cotillion_mc.
 
-This page is a draft, and release 1.0 has not been made. The closure build
-of run 023-closure did not get past its timing ECO, so no layout of the
-present flow has been through the sign-off command, and no views have been
-written from one.
+Release 1.0 has not been made. The layout of run 025-signoff-build (flow of
+4910f94), built by ``make signoff`` from a new clone with an empty build
+folder, passes 27 checks of the sign-off command and fails its clocks check
+on clock slew at TT, so it is not signed off. Its views were written and
+checked, and are described below as they stand.
 
 Views
 -----
@@ -107,24 +108,27 @@ rebuild and judge everything:
      - the sign-off command with the release bars, under which an open item
        fails
 
-The flow took about two and a half hours on 8 threads from an empty build
-folder in run 019-timing-eco, most of it in detailed routing and the timing
-ECO. Release 1.0 is made only from a run of the third command that ends in
-SIGNOFF PASS, on the same commit and the same build folder as the views.
+The flow took about three and a half hours on 8 threads from an empty build
+folder to the end of the ECO in run 025-signoff-build, most of it in
+detailed routing and the ECO's full reroute, and the sign-off command about
+50 minutes more. Release 1.0 is made only from a run of the third command
+that ends in SIGNOFF PASS, on the same commit and the same build folder as
+the views.
 
 Known weaknesses
 ----------------
 
-The README lists the known weaknesses of the present flow and of the last
-signed-off layout (run 019-timing-eco). Those that concern the views are
-these.
+The README lists the known weaknesses of the present flow and of the layout
+of run 025-signoff-build. Those that concern the views are these.
 
-* The abstract's monitor opening was checked on the floorplan and grid
-  database only (``make check-abstract`` on 2_4_pdn), and no route to the
-  monitor has been made, because there is no monitor view (Integration of
-  cotillion_mc, section Monitor site).
+* The layout fails the sign-off command's clocks check: 21 of 13,658 clock
+  pins reach up to 67.3 ps of slew at TT against 60 ps.
+* The abstract's monitor opening passes ``make check-views`` on the final
+  layout, but no route to the monitor has been made, because there is no
+  monitor view (Integration of cotillion_mc, section Monitor site).
 * In OpenSTA the shift constraints leave every register behind a clock gate
-  untimed (18,871 endpoints on the layout of run 019-timing-eco), because
+  untimed (18,871 endpoints on the layout of run 019-timing-eco; not counted
+  on run 025-signoff-build), because
   test_mode is held at 1 by case analysis. The top must drive test_mode as
   an input instead, as the flow does (Integration of cotillion_mc, section
   Constraints).
@@ -134,21 +138,18 @@ these.
 Release record
 --------------
 
-The verdict of the release run, the released commit and the table of
-targets and results are filled in from the final clean build, and nothing
-is entered here before that build exists.
-
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
    * - commit
-     - to be filled from the final clean build
+     - 4910f94 (flow, RTL of 67e5ab5); no release is made from it
+   * - ``make signoff`` from a new clone with an empty build folder
+     - SIGNOFF FAIL: 27 checks pass, clocks fails (run 025-signoff-build)
    * - ``signoff run signoff/cotillion_mc.toml --release``
-     - to be filled from the final clean build
+     - RELEASE_VERDICT
    * - ``make check-views``
-     - to be filled from the final clean build
+     - 31 of 31 items pass
    * - targets and results
-     - to be filled from the final clean build, in the form of the README's
-       table
+     - the README's table, from run 025-signoff-build

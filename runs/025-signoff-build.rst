@@ -70,11 +70,11 @@ on clk at SS at global route), though that trial ran on 4 threads.
      - -6.5
      - -0.7
 
-The worst paths on the extraction are still the filter lanes' ``v_partial`` registers, which
-capture from the coefficient registers of filter_coeff. Those registers sit behind their clock
-gate on the latest leaves (about 470 ps at SS), while the lane registers are clocked near 385 ps,
-so each such path starts about 85 ps behind. Leaf balance raises early leaves only, so it leaves
-that offset in place.
+The worst paths are still those from the coefficient registers of filter_coeff into the filter
+lanes' partial-sum registers. On the sign-off extraction of the final layout the three worst
+(+5.0, +7.9 and +8.2 ps) launch at 472.6 to 480.5 ps at SS and capture at 386.5 to 394.4 ps, so
+each starts 78 to 94 ps behind. Leaf balance raises early leaves only, so it leaves that offset
+in place.
 
 Timing ECO
 ----------

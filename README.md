@@ -49,7 +49,11 @@ command and the project's checks run on it by that make.
 | coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage, runs/025, 4910f94 |
 | mutants | 26 of 30, 14 of 20 in control | pass, with the two survivors of runs/019, which `make mutant-proofs` proves harmless | sign-off mutants, runs/025, 4910f94 |
 | RTL against the final netlist | every output, register and macro input | pass (7 of 7 items) | sign-off rtl, runs/025, 4910f94 |
-| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | frozen at RTL freeze; checks/targets.tcl |
+| clock trees | insertion at most 350 ps, skew at most 50 ps on clk at SS (derived in the specification); axil_clk within 25 ps of clk | clk 430.4 ps mean, 52.1 ps skew at SS (both missed); axil_clk +13.5 ps (SS) and -11.4 ps (FF) from clk; SRAMs 63.7 to 85.4 ps early at SS, 31.9 to 51.2 at FF | checks/clock_tree.tcl on the sign-off SPEF, runs/025, 4910f94 |
+| SLVT share | at most 35% of cells | 0% (0 of 87,481 cells) | checks/targets.tcl, runs/025, 4910f94 |
+| hold buffers | under 8% of cell area | 2.94% (5,378 buffers, 392.1 um2) | checks/targets.tcl, runs/025, 4910f94 |
+| scan | 16 chains, shift through each | 16 chains, 13,654 flops, 947 shifts pass on the final netlist | checks/scan_shift, runs/025, 4910f94 |
+| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1; 42.5% utilization at the start, 48.1% in the final layout | checks/targets.tcl, runs/025, 4910f94 |
 | keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape; the flow keeps M6 and M7 free too | none on M1 to M7 in the final layout (`make check-views`, site_layout) | checks/views.tcl, runs/025, 4910f94 |
 | DRC, LVS, routing | clean | all pass; no router marker, 438,560 um of signal wire | sign-off drc, lvs, routing, runs/025, 4910f94 |
 | power | (no limit) | 69.3 mW on the workload at TT | sign-off power, runs/025, 4910f94 |
@@ -73,34 +77,33 @@ fitted to the sign-off extraction (runs/022), tie nets are split and
 test_mode is buffered at placement with slew and capacitance margins, the
 tree stage has a pin buffer and balanced leaves (runs/024), and the ECO repairs
 on the sign-off extraction in up to two rounds and must meet timing on its
-own result (runs/023). The surviving mutants are proved harmless
-(runs/021).
+own result (runs/023), without gate cloning and with every signal net routed
+again (runs/025). The surviving mutants are proved harmless (runs/021).
+In runs/025 the command's slack, electrical and rtl checks, open since
+runs/019, pass.
 
-Open: the closure build's timing ECO and sign-off (runs/023), the clock tree's derived
-targets of 350 ps insertion and 50 ps skew (runs/023, 024), and LANES 3
-and 5 (signoff/pending).
+Open: the clocks check of the sign-off command, which fails on 21 clock
+pins at up to 67.3 ps of slew at TT against 60 ps (runs/025); the clock
+tree's derived targets of 350 ps insertion and 50 ps skew, which three
+trees missed (runs/019, 023 and 025, the last at 430.4 ps and 52.1 ps on
+the sign-off SPEF); and LANES 3 and 5 (signoff/pending). Release 1.0 is not
+made, since the layout fails the clocks check (doc/release.rst).
 
 ## Known weaknesses
 
-- No layout of the present flow has been through the sign-off command yet.
-  The figures of the table are those of runs/019, whose setup missed by
-  3.7 ps on three label registers and whose slew missed by 2 ps on five
-  clock-gate enables, both at SS. The flow changes that answer those misses
-  were judged up to the first ECO round of runs/023.
-- The clk tree misses its derived targets at global route in runs/023:
-  428.4 ps of mean insertion against 350 ps, and 84.3 ps of skew against
-  50 ps. Leaf balance (runs/024) brought the skew to 48.5 ps at global route
-  on the same placement, but was not routed or signed off. The insertion is
-  set by the trunk from the pin to the root, five levels of the clock
-  gates' tree and two levels below each gate.
-- The ECO's detailed route on the routed database stopped twice in
-  runs/023 with a pin left without an access point (DRT-1231), and a retry
-  in the same session ended with 2,161 violations. With the changed cells'
-  neighbours routed again up front the route converged to 0 violations, but
-  the result read -13.9 ps of setup on filter-lane registers and 389 slew
-  violations on the test_mode net on its own extraction (runs/023). The tree
-  stage now repairs that net after the gate split, which found 32 slew
-  violations there at the tree stage (runs/024); this was not routed.
+- The layout of runs/025 fails the sign-off command's clocks check: 21 of
+  13,658 clock pins reach up to 67.3 ps of slew at TT against 60 ps. The
+  worst pin sits on a leaf that a leaf-balance BUFx4f drives with 12 and 15
+  registers on its two leaves, and the other 19 pins were not traced. The
+  flow's constraints set no clock slew limit, so neither the tree stage nor
+  the ECO's check saw it (doc/design_review.rst, P8).
+- The clk tree misses its derived targets on the sign-off SPEF of runs/025:
+  430.4 ps of mean insertion against 350 ps, and 52.1 ps of skew against
+  50 ps. The insertion is set by the trunk from the pin to the root, five
+  levels of the clock gates' tree and two levels below each gate. The
+  coefficient registers of filter_coeff sit on late leaves (473 to 481 ps
+  at SS), 78 to 94 ps after the filter-lane registers that capture from
+  them, and those are the three worst paths of the layout (+5.0 to +8.2 ps).
 - Synthesis now keeps every register as written, including about 700
   registers whose inputs are constant after flattening (runs/020), and 147
   registers in park_ctrl that hold the local variables of functions called
@@ -169,9 +172,10 @@ machine.
 macros, pins, power grid, scan, placement, clock trees, global and detailed
 route, the sign-off command's extraction and the timing ECO, fill, GDS), runs the full sign-off command and then the project's
 checks on the final database. Each stage restarts from the last database
-whose inputs changed by content. On 8 threads the flow took about two and
-a half hours from an empty build folder (runs/019), most of it in detailed
-routing and the ECO.
+whose inputs changed by content. On 8 threads the flow took about three
+and a half hours from an empty build folder to the end of the ECO in
+runs/025, most of it in detailed routing and the ECO's full reroute, and the
+sign-off command about 50 minutes more.
 
 | target | does |
 |---|---|
@@ -186,13 +190,11 @@ routing and the ECO.
 | `make check-abstract`, `make check-views-closed` | the abstract's items of the views check alone (`VIEWS_DB=` for a layout without the other views), and the same on copies of the LEF with the site closed on M7 or M8 or the corridor on M9, each of which must fail |
 | `make pin-table`, `make site-report`, `make views-readback` | the pin tables of doc/integration.rst from the LEF, every shape of the final database over the monitor site, and each hand-off SDC timed beside its source |
 
-The hand-off views are written from the final database, which is not signed
-off yet. On the final layout of runs/019 (flow of b1d3b68) `make
-check-views` passes 27 of its 31 items and fails the four of the monitor
-site, because that layout and its abstract predate the site's opening on M6
-to M9. The abstract of the present floorplan passed `make check-abstract`
-on the floorplan and grid database (doc/integration.rst). The release is
-drafted in doc/release.rst.
+The hand-off views of runs/025 were written by `make views` in the
+checkout of 4910f94 from the final database of its `make signoff`, and
+`make check-views` passes 31 of 31 items on them, the monitor site's
+included (doc/integration.rst). The layout is not signed off (clocks
+fails), so doc/release.rst records release 1.0 as not made.
 
 ## Tools
 
