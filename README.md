@@ -54,7 +54,8 @@ command and the project's checks run on it by that make.
 | hold buffers | under 8% of cell area | 2.94% (5,378 buffers, 392.1 um2) | checks/targets.tcl, runs/025, 4910f94 |
 | scan | 16 chains, shift through each | 16 chains, 13,654 flops, 947 shifts pass on the final netlist | checks/scan_shift, runs/025, 4910f94 |
 | outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1; 42.5% utilization at the start, 48.1% in the final layout | checks/targets.tcl, runs/025, 4910f94 |
-| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape; the flow keeps M6 and M7 free too | none on M1 to M7 in the final layout (`make check-views`, site_layout) | checks/views.tcl, runs/025, 4910f94 |
+| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape; the flow keeps M6 and M7 free too | no cell, no supply shape and none of 87,386 routed nets on M1 to M7 over it | flow/check_floorplan.tcl (`make check-keepout`), runs/025, 4910f94 |
+| unknown outputs after reset (four-state) | none | none on the final netlist | checks/xcheck, runs/025, 4910f94 |
 | DRC, LVS, routing | clean | all pass; no router marker, 438,560 um of signal wire | sign-off drc, lvs, routing, runs/025, 4910f94 |
 | power | (no limit) | 69.3 mW on the workload at TT | sign-off power, runs/025, 4910f94 |
 | cells | planned 50,000 placed; ceiling 100,000 | 79,736 synthesized; 13,335 um2 of standard cells in the final layout | sign-off size and figures, runs/025, 4910f94 |
@@ -164,9 +165,10 @@ runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mu
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
 `signoff run --early` on that database. A clean clone with an empty
-environment passed 6 of 6 steps in 16.4 minutes (985 s) at commit 31826c1,
-with the flow to placement beside the bench steps, on an otherwise idle
-machine.
+environment passed 6 of 6 steps in 20.7 minutes (1,243 s) at commit 90c1890,
+with the flow to placement beside the bench steps, while a sign-off run
+on 6 threads shared the machine (16.4 minutes on an idle machine at
+31826c1).
 
 `make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
 macros, pins, power grid, scan, placement, clock trees, global and detailed
