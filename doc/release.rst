@@ -148,7 +148,9 @@ Release record
    * - ``make signoff`` from a new clone with an empty build folder
      - SIGNOFF FAIL: 27 checks pass, clocks fails (run 025-signoff-build)
    * - ``signoff run signoff/cotillion_mc.toml --release``
-     - RELEASE_VERDICT
+     - SIGNOFF FAIL: 28 checks pass (record among them, against runs/signoff.csv of the
+       same build), clocks fails on the same clock slew at TT; run on the build folder of
+       run 025-signoff-build at 4910f94
    * - ``make check-views``
      - 31 of 31 items pass
    * - targets and results

@@ -88,7 +88,8 @@ pins at up to 67.3 ps of slew at TT against 60 ps (runs/025); the clock
 tree's derived targets of 350 ps insertion and 50 ps skew, which three
 trees missed (runs/019, 023 and 025, the last at 430.4 ps and 52.1 ps on
 the sign-off SPEF); and LANES 3 and 5 (signoff/pending). Release 1.0 is not
-made, since the layout fails the clocks check (doc/release.rst).
+made: `signoff run signoff/cotillion_mc.toml --release` on the same build
+gave SIGNOFF FAIL, 28 checks passing and clocks failing (doc/release.rst).
 
 ## Known weaknesses
 
