@@ -171,8 +171,11 @@ Slack, electrical and rtl, the three checks that were open in record 019, pass. 
 
 The clocks check fails on clock slew at TT. The worst pin, u_park_ctrl/left_index_11[0], sits on
 one of two leaves of park_ctrl's read_11 gate that the tree stage's leaf balance lengthened: a
-BUFx4f at the leaf driver now drives the whole leaf, 12 and 15 registers. The other 19 pins over
-the limit were not traced. The flow's constraints give clock nets no slew limit of their own,
+BUFx4f at the leaf driver now drives the whole leaf, 12 and 15 registers. An STA session on the
+final database and the sign-off SPEF, at SS with a 60 ps limit on every pin, put the 22 slowest
+clock pins (83 to 91 ps) all on park_ctrl registers (the read_10 and read_11 stages, tag_10 and
+blend_tag), with a gap to the next at 74.8 ps. Of their leaves, three were traced, and a
+leaf-balance BUFx4f drives each of them (12, 12 and 15 registers). The rest were not traced. The flow's constraints give clock nets no slew limit of their own,
 so neither the tree stage's repair nor the ECO's check saw it. The fix belongs in the tree stage,
 which should size the leaf-balance buffer by its leaf's load (or add it under the leaf driver in
 place of at it), with the clock slew limit in the flow's checks. It needs a new tree, route and

@@ -95,8 +95,9 @@ gave SIGNOFF FAIL, 28 checks passing and clocks failing (doc/release.rst).
 
 - The layout of runs/025 fails the sign-off command's clocks check: 21 of
   13,658 clock pins reach up to 67.3 ps of slew at TT against 60 ps. The
-  worst pin sits on a leaf that a leaf-balance BUFx4f drives with 12 and 15
-  registers on its two leaves, and the other 19 pins were not traced. The
+  slowest clock pins are all park_ctrl registers, and each of the three
+  leaves traced among them is driven by a leaf-balance BUFx4f with 12 to 15
+  registers (runs/025). The
   flow's constraints set no clock slew limit, so neither the tree stage nor
   the ECO's check saw it (doc/design_review.rst, P8).
 - The clk tree misses its derived targets on the sign-off SPEF of runs/025:
