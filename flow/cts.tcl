@@ -282,7 +282,7 @@ foreach iterm $sram_clock_pins {
 # leaf balance
 # The builder balances the clock gates' subtrees coarsely, and one leaf group's mean arrival lay
 # anywhere from 390 to 463 ps at SS (runs/023). Each leaf net whose registers' mean lies more
-# than half a step ahead of the median gets a BUFx4f at its driver, in rounds, so that the early
+# than half a step ahead of the median gets a buffer at its driver, in rounds, so that the early
 # groups meet the median and the latest groups alone set the skew. It follows the SRAM taps,
 # whose pins load some leaf nets.
 proc leaf_means {block} {
@@ -314,8 +314,13 @@ foreach round {1 2 3 4} {
         if {$leaf_target - $mean < $step / 2} continue
         set driver [[$block findNet $net] getFirstOutput]
         lassign [[$driver getInst] getLocation] x y
+        # The new buffer drives the whole leaf, so it takes the cell of the buffer that drove the
+        # leaf before it. A BUFx4f on leaves of 12 to 15 registers gave 67.3 ps of clock slew at
+        # TT against 60 ps in the sign-off of record 025.
+        set cell [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $cell]} { set cell BUFx4f_ASAP7_75t_L }
         incr leaf_buffers
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net \
+        insert_buffer -buffer_cell $cell -net $net \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name leaf_delay_$leaf_buffers -net_name leaf_delayed_$leaf_buffers
         incr lengthened
