@@ -281,6 +281,7 @@ are not fixed.
        are over it in all. The flow's constraints set no clock slew limit,
        so neither the tree's repair nor the ECO's check saw it.
      - high
-     - Not fixed. The leaf-balance buffer should be sized by its leaf's
-       load, and the flow's checks should carry the clock slew limit.
-     - record 025-signoff-build
+     - The leaf-balance buffer takes the cell of its leaf's driver. Judged
+       at global route only; the flow's checks do not yet carry the clock
+       slew limit.
+     - records 025-signoff-build and 026-leaf-drive

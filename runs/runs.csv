@@ -26,3 +26,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 023-closure (ECO of c9dd559),timing ECO first round on its own extraction (second round not run),-13.9,-63.7,7.4,0,0,n/a
 024-leaf-balance (fe607fc),global route (tree stage with the repair after the gate split),9.4,0,-2.8,0,n/a,n/a
 025-signoff-build,full sign-off (SIGNOFF FAIL on clock slew at TT),5.0,0,8.0,0,0,13335
+026-leaf-drive,global route (tree stage trial on record 025's placement),2.1,0,-2.0,0,n/a,n/a

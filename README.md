@@ -99,7 +99,11 @@ gave SIGNOFF FAIL, 28 checks passing and clocks failing (doc/release.rst).
   leaves traced among them is driven by a leaf-balance BUFx4f with 12 to 15
   registers (runs/025). The
   flow's constraints set no clock slew limit, so neither the tree stage nor
-  the ECO's check saw it (doc/design_review.rst, P8).
+  the ECO's check saw it (doc/design_review.rst, P8). The tree stage now
+  gives each leaf-balance buffer the cell of its leaf's driver (62656dc),
+  which left 1 clock pin over 60 ps at SS at global route in place of 38
+  (runs/026). That tree was not routed or signed off, so the present flow
+  differs from the layout of the table at the tree stage.
 - The clk tree misses its derived targets on the sign-off SPEF of runs/025:
   430.4 ps of mean insertion against 350 ps, and 52.1 ps of skew against
   50 ps. The insertion is set by the trunk from the pin to the root, five
