@@ -192,8 +192,9 @@ specification found the faults below in the implementation. Each fix was made
 in the stage that caused the fault, and the last column names the run record
 with its figures before and after. The sign-off build of record 025 judged
 the fixes of P1 to P6 with the sign-off command: slack, electrical and rtl
-pass there, and clocks fails on P8. P7 and P8 were found in that build and
-are not fixed.
+pass there, and clocks fails on P8. P7 and P8 were found in that build. P7
+is not fixed, and the fix of P8 has been judged at global route only
+(record 026).
 
 .. list-table::
    :header-rows: 1
