@@ -171,10 +171,9 @@ runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mu
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
 `signoff run --early` on that database. A clean clone with an empty
-environment passed 6 of 6 steps in 20.7 minutes (1,243 s) at commit 90c1890,
-with the flow to placement beside the bench steps, while a sign-off run
-on 6 threads shared the machine (16.4 minutes on an idle machine at
-31826c1).
+environment passed 6 of 6 steps in 20.6 minutes (1,237 s) at commit 41e81e2,
+with the flow to placement beside the bench steps, on an otherwise idle
+machine.
 
 `make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
 macros, pins, power grid, scan, placement, clock trees, global and detailed
