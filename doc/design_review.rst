@@ -282,7 +282,7 @@ is not fixed, and the fix of P8 has been judged at global route only
        are over it in all. The flow's constraints set no clock slew limit,
        so neither the tree's repair nor the ECO's check saw it.
      - high
-     - The leaf-balance buffer takes the cell of its leaf's driver. Judged
-       at global route only; the flow's checks do not yet carry the clock
-       slew limit.
+     - The leaf-balance buffer takes the cell of its leaf's driver, judged
+       at global route only. The ECO's check fails any clock pin over 80 ps
+       of slew at SS, which it does on the routed result of record 025.
      - records 025-signoff-build and 026-leaf-drive

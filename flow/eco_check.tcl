@@ -35,8 +35,22 @@ foreach check {slew capacitance fanout} {
     if {$count > 0} { lappend misses "$count $check violations" }
 }
 
+# clock pin slew
+# The flow's constraints set no clock slew limit, and sign-off judges clock pins at 60 ps at TT.
+# On record 025's extraction the worst clock pin read 67.3 ps at TT and 91.2 ps at SS, so the
+# limit is taken here as 80 ps at SS.
+set clock_pins_over 0
+set clock_slew_worst 0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_worst} { set clock_slew_worst $slew }
+    if {$slew > 80} { incr clock_pins_over }
+}
+puts [format "clock pin slew: worst %.1f ps, %d pins over 80 ps" $clock_slew_worst $clock_pins_over]
+if {$clock_pins_over > 0} { lappend misses "$clock_pins_over clock pins over 80 ps of slew" }
+
 if {[llength $misses]} {
     puts "FAIL: $stage on its extraction: [join $misses {, }]"
     exit 1
 }
-puts "pass: $stage meets setup, hold, slew, capacitance and fanout on its extraction"
+puts "pass: $stage meets setup, hold, slew, clock slew, capacitance and fanout on its extraction"

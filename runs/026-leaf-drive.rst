@@ -48,3 +48,13 @@ The one pin left over 60 ps at SS is a clock gate's CLK pin, which read 74.8 ps 
 sign-off extraction of record 025 and was not among the 21 pins over the limit at TT there. The
 tree's insertion and skew do not change. Not run: detailed route, the ECO, extraction and
 sign-off on this tree, so the clocks check has not been seen to pass.
+
+The ECO's check (flow/eco_check.tcl) now also fails when any clock pin reads more than 80 ps of
+slew at SS, the sign-off limit of 60 ps at TT scaled by the ratio of record 025's worst pin (91.2
+ps at SS against 67.3 ps at TT). Run on record 025's ECO result and its extraction, it failed as
+it should::
+
+    clock pin slew: worst 91.2 ps, 22 pins over 80 ps
+    FAIL: 5_4_eco on its extraction: 22 clock pins over 80 ps of slew
+
+It has not yet run on a routed result of this tree.

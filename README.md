@@ -102,8 +102,11 @@ gave SIGNOFF FAIL, 28 checks passing and clocks failing (doc/release.rst).
   the ECO's check saw it (doc/design_review.rst, P8). The tree stage now
   gives each leaf-balance buffer the cell of its leaf's driver (62656dc),
   which left 1 clock pin over 60 ps at SS at global route in place of 38
-  (runs/026). That tree was not routed or signed off, so the present flow
-  differs from the layout of the table at the tree stage.
+  (runs/026), and flow/eco_check.tcl now fails any clock pin over 80 ps at
+  SS, the TT limit scaled by the ratio seen in runs/025; it fails the ECO
+  result of runs/025 on 22 pins. That tree was not routed or signed off,
+  so the present flow differs from the layout of the table at the tree
+  stage and in the ECO's check.
 - The clk tree misses its derived targets on the sign-off SPEF of runs/025:
   430.4 ps of mean insertion against 350 ps, and 52.1 ps of skew against
   50 ps. The insertion is set by the trunk from the pin to the root, five
