@@ -123,7 +123,9 @@ gave SIGNOFF FAIL, 28 checks passing and clocks failing (doc/release.rst).
 - The ECO's partial reroute on the routed database stopped twice in runs/025
   with DRT-1231 on pins of untouched nets, one of them with no changed cell
   within 3 um. The ECO therefore routes every signal net again from its
-  guides, which costs the time of a full detailed route each round.
+  guides, which costs the time of a full detailed route each round. It
+  still keeps a clear site beside new cells and counts the neighbours'
+  nets, from the two attempts before; neither was shown to help.
 - Two mutants survive the sign-off command's mutants check: bit 0 of an
   above neighbor offset in job_queue's comparison for the selection start,
   and bit 0 of the decremented reader count of the scoreboard's Cr above
