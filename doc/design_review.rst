@@ -193,8 +193,8 @@ in the stage that caused the fault, and the last column names the run record
 with its figures before and after. The sign-off build of record 025 judged
 the fixes of P1 to P6 with the sign-off command: slack, electrical and rtl
 pass there, and clocks fails on P8. P7 and P8 were found in that build. P7
-is not fixed, and the fix of P8 has been judged at global route only
-(record 026).
+is not fixed. The sign-off build of record 027, with the fix of P8, gives
+SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -269,11 +269,12 @@ is not fixed, and the fix of P8 has been judged at global route only
        variables of functions called inside clocked blocks (bank_address,
        span_rotate, obmc_mask). Only the scan chain reads them, and their names carry
        the path of the checkout, so netlists from two checkouts differ in
-       those names.
+       those names. The names hold '/', so the flow's own timing sessions
+       cannot match them in the sign-off SPEF (record 027).
      - low
      - Not fixed. Calling the functions from continuous assignments would
        leave only the registers that the RTL means.
-     - record 025-signoff-build
+     - records 025-signoff-build and 027-clean-signoff
    * - P8
      - The tree stage's leaf balance puts a BUFx4f at a leaf's driver, so the
        buffer drives the whole leaf. On two leaves of park_ctrl's read_11
@@ -282,7 +283,8 @@ is not fixed, and the fix of P8 has been judged at global route only
        are over it in all. The flow's constraints set no clock slew limit,
        so neither the tree's repair nor the ECO's check saw it.
      - high
-     - The leaf-balance buffer takes the cell of its leaf's driver, judged
-       at global route only. The ECO's check fails any clock pin over 80 ps
-       of slew at SS, which it does on the routed result of record 025.
-     - records 025-signoff-build and 026-leaf-drive
+     - The leaf-balance buffer takes the cell of its leaf's driver. The
+       ECO's check fails any clock pin over 80 ps of slew at SS, which it
+       does on the routed result of record 025. In record 027 the worst
+       clock pin reads 45.1 ps at TT, and no pin is over the limit.
+     - records 025-signoff-build, 026-leaf-drive and 027-clean-signoff

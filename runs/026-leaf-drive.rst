@@ -58,3 +58,6 @@ it should::
     FAIL: 5_4_eco on its extraction: 22 clock pins over 80 ps of slew
 
 It has not yet run on a routed result of this tree.
+
+Record 027-clean-signoff built this tree from a new clone, routed it and signed it off: the worst
+clock pin there reads 45.1 ps at TT on the sign-off extraction, and the clocks check passes.

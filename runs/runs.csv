@@ -27,3 +27,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 024-leaf-balance (fe607fc),global route (tree stage with the repair after the gate split),9.4,0,-2.8,0,n/a,n/a
 025-signoff-build,full sign-off (SIGNOFF FAIL on clock slew at TT),5.0,0,8.0,0,0,13335
 026-leaf-drive,global route (tree stage trial on record 025's placement),2.1,0,-2.0,0,n/a,n/a
+027-clean-signoff,full sign-off (SIGNOFF PASS; clock tree targets missed),8.8,0,9.4,0,0,13359
