@@ -8,11 +8,11 @@ hard macro of 219.024 x 187.920 um for 1.125 GHz (889 ps) at SS, 0.63 V,
 commit from which they were built. Their use is described in Integration of
 cotillion_mc.
 
-Release 1.0 has not been made. The layout of run 025-signoff-build (flow of
-4910f94), built by ``make signoff`` from a new clone with an empty build
-folder, passes 27 checks of the sign-off command and fails its clocks check
-on clock slew at TT, so it is not signed off. Its views were written and
-checked, and are described below as they stand.
+Release 1.0 is the layout of run 027-clean-signoff, built by ``make
+signoff`` from a new clone of commit cec2a08 with an empty build folder.
+The sign-off command gives SIGNOFF PASS on it, and so does its run with
+the release bars. The views below were written from that layout and
+pass ``make check-views``.
 
 Views
 -----
@@ -108,27 +108,30 @@ rebuild and judge everything:
      - the sign-off command with the release bars, under which an open item
        fails
 
-The flow took about three and a half hours on 8 threads from an empty build
-folder to the end of the ECO in run 025-signoff-build, most of it in
-detailed routing and the ECO's full reroute, and the sign-off command about
-50 minutes more. Release 1.0 is made only from a run of the third command
+The flow took 4 hours on 8 threads from an empty build folder to GDS in run
+027-clean-signoff, half of it in the ECO's two full reroutes, and the
+sign-off command 46 minutes more. Release 1.0 is made only from a run of the third command
 that ends in SIGNOFF PASS, on the same commit and the same build folder as
 the views.
 
 Known weaknesses
 ----------------
 
-The README lists the known weaknesses of the present flow and of the layout
-of run 025-signoff-build. Those that concern the views are these.
+The README lists the known weaknesses of the flow and of the layout of run
+027-clean-signoff. Those that concern the views are these.
 
-* The layout fails the sign-off command's clocks check: 21 of 13,658 clock
-  pins reach up to 67.3 ps of slew at TT against 60 ps.
+* The clk tree misses the derived targets of the specification: 432.3 ps of
+  mean insertion against 350 ps and 68.0 ps of skew against 50 ps at SS on
+  the sign-off SPEF (run 027-clean-signoff). The top must balance its tree
+  to the insertion of the timing models, which carry it.
+* LANES 3 and 5 elaborate and synthesize but give wrong units. The release
+  holds LANES at 4.
 * The abstract's monitor opening passes ``make check-views`` on the final
   layout, but no route to the monitor has been made, because there is no
   monitor view (Integration of cotillion_mc, section Monitor site).
 * In OpenSTA the shift constraints leave every register behind a clock gate
   untimed (18,871 endpoints on the layout of run 019-timing-eco; not counted
-  on run 025-signoff-build), because
+  on later layouts), because
   test_mode is held at 1 by case analysis. The top must drive test_mode as
   an input instead, as the flow does (Integration of cotillion_mc, section
   Constraints).
@@ -144,14 +147,21 @@ Release record
    * - item
      - value
    * - commit
-     - 4910f94 (flow, RTL of 67e5ab5); no release is made from it
+     - cec2a08 (flow and RTL; RTL of 67e5ab5), with the build's sign-off record
+       (runs/signoff.csv) and these documents in the commit tagged v1.0
    * - ``make signoff`` from a new clone with an empty build folder
-     - SIGNOFF FAIL: 27 checks pass, clocks fails (run 025-signoff-build)
+     - SIGNOFF PASS: 28 checks pass, frozen, antenna, rebuilt, levels, faults
+       and record do not apply (run 027-clean-signoff); the project's clock
+       tree check fails on the derived targets (432.3 ps, 68.0 ps), and
+       every other project check passes
    * - ``signoff run signoff/cotillion_mc.toml --release``
-     - SIGNOFF FAIL: 28 checks pass (record among them, against runs/signoff.csv of the
-       same build), clocks fails on the same clock slew at TT; run on the build folder of
-       run 025-signoff-build at 4910f94
+     - SIGNOFF PASS: 29 checks pass, record among them (17 of 17 figures
+       within 2% of runs/signoff.csv of the same build), frozen, antenna,
+       rebuilt, levels and faults do not apply; run on the build folder of
+       run 027-clean-signoff at cec2a08 (43 minutes on 6 threads)
    * - ``make check-views``
-     - 31 of 31 items pass
+     - 31 of 31 items pass on the views of run 027-clean-signoff
+   * - open
+     - the clock tree's derived targets and LANES 3 and 5 (signoff/pending)
    * - targets and results
-     - the README's table, from run 025-signoff-build
+     - the README's table, from run 027-clean-signoff

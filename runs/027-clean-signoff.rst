@@ -196,4 +196,15 @@ the rest span 409.6 to 461.7 ps, 52.1 ps, the skew of record 025. So the skew ta
 the ECO's useful skew on top of a tree 2.1 ps over it, and the insertion target by 82 ps, as in
 records 019, 023 and 025. Neither was changed in this build.
 
+Views and release
+-----------------
+
+``make views`` and ``make check-views`` ran in the clone on 6_final beside the sign-off command,
+and the views check passed 31 of 31 items, the monitor site's included. After the sign-off run had
+written runs/signoff.csv, ``signoff run signoff/cotillion_mc.toml --release --out build/release
+-j 6`` ran on the same build folder (43 minutes)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cotillion_mc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run on this build: ``make rc-correlation``.

@@ -7,17 +7,15 @@ AXI4-Stream port, fetches 32-sample reference words from the decoder's
 reference cache over a credit-based link, filters them in four lanes of
 separable 8-tap filters, averages compound references, blends OBMC
 predictions parked in six SRAMs, and sends 4x4 prediction units to
-reconstruction. The last layout taken through the full sign-off command
-is that of runs/025, built by `make signoff` in a new clone with an empty
-build folder (flow of 4910f94). Every check of the command passes on it
-but one: the clocks check finds 21 of 13,658 clock pins at up to 67.3 ps
-of slew at TT against 60 ps, on leaves that the tree stage's leaf-balance
-buffers drive. So the verdict is SIGNOFF FAIL, and the layout is not
-signed off (see the table).
+reconstruction. The layout of runs/027, built by `make signoff` in a new
+clone of commit cec2a08 with an empty build folder, is signed off: the
+sign-off command gives SIGNOFF PASS on it (28 checks pass, the other six
+do not apply). Of the project's own checks, the clock tree's derived
+targets of 350 ps insertion and 50 ps skew are missed (see the table).
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
-The picture is the final database of runs/025 (flow of 4910f94), drawn by flow/picture.py.
+The picture is the final database of runs/027 (commit cec2a08), drawn by flow/picture.py.
 
 ## RTL freeze
 
@@ -32,36 +30,39 @@ against the frozen outline (runs/023).
 
 ## Targets and results
 
-The table gives runs/025: the layout built by `make signoff
-SIGNOFF_ARGS=--record` from a new clone with build/ linked to an empty
-folder, with the flow of 4910f94 (RTL of 67e5ab5), and the full sign-off
-command and the project's checks run on it by that make.
+The table gives runs/027: the layout built by `make signoff
+SIGNOFF_ARGS=--record` from a new clone of cec2a08 (RTL of 67e5ab5) with
+build/ linked to an empty folder, and the full sign-off command and the
+project's checks run on it by that make. No file of the clone changed
+while it ran.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +5.0 ps (g_lane[2] filter lane, v_partial[107]); +114.1 ps at TT, +163.9 ps at FF | sign-off slack, runs/025, 4910f94 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +8.0 ps at FF (park_ctrl write_address_12[7]), +17.7 ps at TT, +27.0 ps at SS, the same in the shift mode | sign-off slack, runs/025, 4910f94 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass (13 of 13 items) | sign-off electrical, runs/025, 4910f94 |
-| clock slew | at most 60 ps at TT | 67.3 ps, 21 of 13,658 clock pins over (worst u_park_ctrl/left_index_11[0], on two leaves that a leaf-balance BUFx4f drives with 12 and 15 registers); missed | sign-off clocks, runs/025, 4910f94 |
-| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/025, 4910f94 |
-| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/025, 4910f94 |
-| bench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level | sign-off bench, gatesim, runs/025, 4910f94 |
-| coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage, runs/025, 4910f94 |
-| mutants | 26 of 30, 14 of 20 in control | pass, with the two survivors of runs/019, which `make mutant-proofs` proves harmless | sign-off mutants, runs/025, 4910f94 |
-| RTL against the final netlist | every output, register and macro input | pass (7 of 7 items) | sign-off rtl, runs/025, 4910f94 |
-| clock trees | insertion at most 350 ps, skew at most 50 ps on clk at SS (derived in the specification); axil_clk within 25 ps of clk | clk 430.4 ps mean, 52.1 ps skew at SS (both missed); axil_clk +13.5 ps (SS) and -11.4 ps (FF) from clk; SRAMs 63.7 to 85.4 ps early at SS, 31.9 to 51.2 at FF | checks/clock_tree.tcl on the sign-off SPEF, runs/025, 4910f94 |
-| SLVT share | at most 35% of cells | 0% (0 of 87,481 cells) | checks/targets.tcl, runs/025, 4910f94 |
-| hold buffers | under 8% of cell area | 2.94% (5,378 buffers, 392.1 um2) | checks/targets.tcl, runs/025, 4910f94 |
-| scan | 16 chains, shift through each | 16 chains, 13,654 flops, 947 shifts pass on the final netlist | checks/scan_shift, runs/025, 4910f94 |
-| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1; 42.5% utilization at the start, 48.1% in the final layout | checks/targets.tcl, runs/025, 4910f94 |
-| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape; the flow keeps M6 and M7 free too | no cell, no supply shape and none of 87,386 routed nets on M1 to M7 over it | flow/check_floorplan.tcl (`make check-keepout`), runs/025, 4910f94 |
-| unknown outputs after reset (four-state) | none | none on the final netlist | checks/xcheck, runs/025, 4910f94 |
-| DRC, LVS, routing | clean | all pass; no router marker, 438,560 um of signal wire | sign-off drc, lvs, routing, runs/025, 4910f94 |
-| power | (no limit) | 69.3 mW on the workload at TT | sign-off power, runs/025, 4910f94 |
-| cells | planned 50,000 placed; ceiling 100,000 | 79,736 synthesized; 13,335 um2 of standard cells in the final layout | sign-off size and figures, runs/025, 4910f94 |
-| static IR drop | 3% per rail | 1.10% VDD (7.70 mV), 1.20% VSS (8.41 mV) of 0.70 V (grid fed over its M9 pins) | sign-off ir, runs/025, 4910f94 |
-| hand-off views | `make check-views` | 31 of 31 items pass, including the monitor site, window and corridor | `make views check-views` on runs/025, 4910f94 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, clocks fails on the clock slew above; frozen, antenna (no rules in the kit), rebuilt, levels, faults and record do not apply | runs/signoff.csv, runs/025, 4910f94 |
+| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +8.8 ps (filter_coeff h_coeff[10] to g_lane[0] h_partial[7]); +111.0 ps at TT, +164.7 ps at FF | sign-off slack, runs/027, cec2a08 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +9.4 ps at FF (pred_out held_q[111] scan input), +18.2 ps at TT, +30.4 ps at SS, the same in the shift mode | sign-off slack, runs/027, cec2a08 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass (13 of 13 items) | sign-off electrical, runs/027, cec2a08 |
+| clock slew | at most 60 ps at TT | 45.1 ps (u_park_ctrl/blend_tag[0]), 0 of 13,658 clock pins over | sign-off clocks, runs/027, cec2a08 |
+| port register skew | within 5% of the period of the mean, every corner | clk 26.5 ps at SS (at most 44.5), axil_clk 5.8 ps (at most 88.9), 0 of 912 port registers over | sign-off clocks, runs/027, cec2a08 |
+| 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/027, cec2a08 |
+| sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/027, cec2a08 |
+| bench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level | sign-off bench, gatesim, runs/027, cec2a08 |
+| coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage, runs/027, cec2a08 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, with the two survivors of runs/019, which `make mutant-proofs` proves harmless | sign-off mutants, runs/027, cec2a08 |
+| RTL against the final netlist | every output, register and macro input | pass (7 of 7 items) | sign-off rtl, runs/027, cec2a08 |
+| clock trees | insertion at most 350 ps, skew at most 50 ps on clk at SS (derived in the specification); axil_clk within 25 ps of clk | clk 432.3 ps mean, 68.0 ps skew at SS (both missed; 52.1 ps without the 87 registers that the ECO delays); axil_clk 443.5 ps mean, +11.2 ps (SS) and -13.1 ps (FF) from clk; SRAMs 65.2 to 87.0 ps early at SS, 34.4 to 51.8 at FF | checks/clock_tree.tcl on the sign-off SPEF, runs/027, cec2a08 |
+| SLVT share | at most 35% of cells | 0% (0 of 87,321 cells) | checks/targets.tcl, runs/027, cec2a08 |
+| hold buffers | under 8% of cell area | 2.83% (5,186 buffers, 378.1 um2) | checks/targets.tcl, runs/027, cec2a08 |
+| scan | 16 chains, shift through each | 16 chains, 13,654 flops, 947 shifts pass on the final netlist | checks/scan_shift, runs/027, cec2a08 |
+| outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1; 42.5% utilization at the start, 48.1% in the final layout | checks/targets.tcl, runs/027, cec2a08 |
+| keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape; the flow keeps M6 and M7 free too | no cell, no supply shape and none of 87,226 routed nets on M1 to M7 over it | flow/check_floorplan.tcl (`make check-keepout`), runs/027, cec2a08 |
+| unknown outputs after reset (four-state) | none | none on the final netlist | checks/xcheck, runs/027, cec2a08 |
+| DRC, LVS, routing | clean | all pass; no router marker, 438,309 um of signal wire, 857,334 vias | sign-off drc, lvs, routing, runs/027, cec2a08 |
+| power | (no limit) | 70.2 mW on the workload at TT, 36.9 mW of it in the SRAMs (estimate) | sign-off power, runs/027, cec2a08 |
+| cells | planned 50,000 placed; ceiling 100,000 | 79,736 synthesized; 13,359 um2 of standard cells in the final layout | sign-off size and figures, runs/027, cec2a08 |
+| static IR drop | 3% per rail | 1.10% VDD (7.70 mV), 1.20% VSS (8.41 mV) of 0.70 V (grid fed over its M9 pins) | sign-off ir, runs/027, cec2a08 |
+| hand-off views | `make check-views` | 31 of 31 items pass, including the monitor site, window and corridor | `make views check-views` on runs/027, cec2a08 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna (no rules in the kit), rebuilt, levels, faults and record do not apply | runs/signoff.csv, runs/027, cec2a08 |
+| release | `signoff run --release` passes | SIGNOFF PASS: 29 checks pass, record among them (17 of 17 figures within 2% of runs/signoff.csv) | `signoff run signoff/cotillion_mc.toml --release` on the build folder of runs/027, cec2a08 |
 
 ## Closed and open
 
@@ -81,45 +82,53 @@ on the sign-off extraction in up to two rounds and must meet timing on its
 own result (runs/023), without gate cloning and with every signal net routed
 again (runs/025). The surviving mutants are proved harmless (runs/021).
 In runs/025 the command's slack, electrical and rtl checks, open since
-runs/019, pass.
+runs/019, pass. The tree stage sizes each leaf-balance buffer like its leaf's
+driver (runs/026), and the ECO's check fails clock pins over 80 ps at SS,
+so the clocks check passes in runs/027, whose `make signoff` from a new
+clone gives SIGNOFF PASS.
 
-Open: the clocks check of the sign-off command, which fails on 21 clock
-pins at up to 67.3 ps of slew at TT against 60 ps (runs/025); the clock
-tree's derived targets of 350 ps insertion and 50 ps skew, which three
-trees missed (runs/019, 023 and 025, the last at 430.4 ps and 52.1 ps on
-the sign-off SPEF); and LANES 3 and 5 (signoff/pending). Release 1.0 is not
-made: `signoff run signoff/cotillion_mc.toml --release` on the same build
-gave SIGNOFF FAIL, 28 checks passing and clocks failing (doc/release.rst).
+Open, each in signoff/pending with its figure: the clock tree's derived
+targets of 350 ps insertion and 50 ps skew on clk at SS, which four trees
+missed (runs/019, 023, 025 and 027; best 430.4 ps mean in runs/025, and
+52.1 ps of skew in runs/025 and in runs/027 without the registers that the
+ECO delays), so `make project-checks` fails on checks/clock_tree.tcl; and
+LANES 3 and 5. Release 1.0 is made from this build: `signoff run
+signoff/cotillion_mc.toml --release` on its build folder gives SIGNOFF PASS
+(doc/release.rst, tag v1.0).
 
 ## Known weaknesses
 
-- The layout of runs/025 fails the sign-off command's clocks check: 21 of
-  13,658 clock pins reach up to 67.3 ps of slew at TT against 60 ps. The
-  slowest clock pins are all park_ctrl registers, and each of the three
-  leaves traced among them is driven by a leaf-balance BUFx4f with 12 to 15
-  registers (runs/025). The
-  flow's constraints set no clock slew limit, so neither the tree stage nor
-  the ECO's check saw it (doc/design_review.rst, P8). The tree stage now
-  gives each leaf-balance buffer the cell of its leaf's driver (62656dc),
-  which left 1 clock pin over 60 ps at SS at global route in place of 38
-  (runs/026), and flow/eco_check.tcl now fails any clock pin over 80 ps at
-  SS, the TT limit scaled by the ratio seen in runs/025; it fails the ECO
-  result of runs/025 on 22 pins. That tree was not routed or signed off,
-  so the present flow differs from the layout of the table at the tree
-  stage and in the ECO's check.
-- The clk tree misses its derived targets on the sign-off SPEF of runs/025:
-  430.4 ps of mean insertion against 350 ps, and 52.1 ps of skew against
-  50 ps. The insertion is set by the trunk from the pin to the root, five
-  levels of the clock gates' tree and two levels below each gate. The
-  coefficient registers of filter_coeff sit on late leaves (473 to 481 ps
-  at SS), 78 to 94 ps after the filter-lane registers that capture from
-  them, and those are the three worst paths of the layout (+5.0 to +8.2 ps).
+- The clk tree misses its derived targets on the sign-off SPEF of runs/027:
+  432.3 ps of mean insertion against 350 ps, and 68.0 ps of skew against
+  50 ps. Without the 87 registers that the ECO's useful skew moved to
+  delayed leaves (up to 477.7 ps), the arrivals span 409.6 to 461.7 ps, the
+  52.1 ps of runs/025. The insertion is set by the trunk from the pin to
+  the root, five levels of the clock gates' tree and two levels below each
+  gate. The worst setup paths still run from the coefficient registers of
+  filter_coeff, on late leaves, into the filter lanes' partial sums, and
+  the ECO delays capture registers there, an offset that lives in the ECO
+  and not in the tree stage.
+- The ECO's delayed registers make clk's latest insertion in the timing
+  models 58.0 ps later than axil_clk's at SS (471.7 against 413.7 ps), so
+  the SoC balances the two clock pins to the mean register arrivals, not
+  to the latest insertions (doc/integration.rst, Clocks).
+- The sign-off command's rtl comparison proves 13,014 of 13,439 registers'
+  next states; 425 of 40,228 compare points (blend-lane product carries
+  among them) rest on 20,000 random cycles, where no difference was seen.
+- The ECO routes every signal net again from its guides, so its session
+  cannot see the new route's slack. In runs/027 the first round read
+  +10.0 ps of setup in its session and -6.4 ps on its own extraction, and a
+  second round was needed (+8.7 ps). Each round costs the time of a full
+  detailed route (4,279 and 3,141 s).
 - Synthesis now keeps every register as written, including about 700
   registers whose inputs are constant after flattening (runs/020), and 147
   registers in park_ctrl that hold the local variables of functions called
   inside clocked blocks (bank_address, span_rotate, obmc_mask). Only the scan
   chain reads those 147, and their names carry the path of the checkout, so
-  netlists built in two checkouts differ in those names (runs/025).
+  netlists built in two checkouts differ in those names (runs/025). Because
+  those names hold '/', the flow's own timing sessions cannot match them in
+  the sign-off SPEF (OpenSTA warnings STA-1648 and STA-1650 in the ECO and
+  its check), so their scan nets are timed there without parasitics.
 - The ECO's partial reroute on the routed database stopped twice in runs/025
   with DRT-1231 on pins of untouched nets, one of them with no changed cell
   within 3 um. The ECO therefore routes every signal net again from its
@@ -184,10 +193,10 @@ machine.
 macros, pins, power grid, scan, placement, clock trees, global and detailed
 route, the sign-off command's extraction and the timing ECO, fill, GDS), runs the full sign-off command and then the project's
 checks on the final database. Each stage restarts from the last database
-whose inputs changed by content. On 8 threads the flow took about three
-and a half hours from an empty build folder to the end of the ECO in
-runs/025, most of it in detailed routing and the ECO's full reroute, and the
-sign-off command about 50 minutes more.
+whose inputs changed by content. On 8 threads the flow took 4 hours from
+an empty build folder to GDS in runs/027, half of it in the ECO's two full
+reroutes and a third in the first detailed route, and the sign-off command
+46 minutes more.
 
 | target | does |
 |---|---|
@@ -202,11 +211,10 @@ sign-off command about 50 minutes more.
 | `make check-abstract`, `make check-views-closed` | the abstract's items of the views check alone (`VIEWS_DB=` for a layout without the other views), and the same on copies of the LEF with the site closed on M7 or M8 or the corridor on M9, each of which must fail |
 | `make pin-table`, `make site-report`, `make views-readback` | the pin tables of doc/integration.rst from the LEF, every shape of the final database over the monitor site, and each hand-off SDC timed beside its source |
 
-The hand-off views of runs/025 were written by `make views` in the
-checkout of 4910f94 from the final database of its `make signoff`, and
+The hand-off views of runs/027 were written by `make views` in the
+clone of cec2a08 from the final database of its `make signoff`, and
 `make check-views` passes 31 of 31 items on them, the monitor site's
-included (doc/integration.rst). The layout is not signed off (clocks
-fails), so doc/release.rst records release 1.0 as not made.
+included (doc/integration.rst). Release 1.0 is recorded in doc/release.rst.
 
 ## Tools
 
