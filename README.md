@@ -188,7 +188,7 @@ stitching with its constraint and floorplan checks, and
 environment passed 6 of 6 steps in 14.4 minutes at commit cec2a08, with
 the flow to placement beside the bench steps, while the first stages of
 runs/027 ran on 8 other threads (20.6 minutes at 41e81e2 on an otherwise
-idle machine of an earlier kind).
+idle machine).
 
 `make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
 macros, pins, power grid, scan, placement, clock trees, global and detailed
