@@ -122,8 +122,11 @@ The README lists the known weaknesses of the flow and of the layout of run
 
 * The clk tree misses the derived targets of the specification: 432.3 ps of
   mean insertion against 350 ps and 68.0 ps of skew against 50 ps at SS on
-  the sign-off SPEF (run 027-clean-signoff). The top must balance its tree
-  to the insertion of the timing models, which carry it.
+  the sign-off SPEF (run 027-clean-signoff). The registers that the ECO
+  delays put clk's latest insertion in the models 58.0 ps after axil_clk's
+  at SS, so the top balances the two clock pins to the mean register
+  arrivals, not to the latest insertions (Integration of cotillion_mc,
+  section Clocks).
 * LANES 3 and 5 elaborate and synthesize but give wrong units. The release
   holds LANES at 4.
 * The abstract's monitor opening passes ``make check-views`` on the final

@@ -200,7 +200,9 @@ Views and release
 -----------------
 
 ``make views`` and ``make check-views`` ran in the clone on 6_final beside the sign-off command,
-and the views check passed 31 of 31 items, the monitor site's included. After the sign-off run had
+and the views check passed 31 of 31 items, the monitor site's included. ``make check-views-closed``
+on its abstract passed: the copies with the site closed on M7 or M8, or the corridor closed on M9,
+failed monitor_site, monitor_window and monitor_corridor alone. After the sign-off run had
 written runs/signoff.csv, ``signoff run signoff/cotillion_mc.toml --release --out build/release
 -j 6`` ran on the same build folder (43 minutes)::
 

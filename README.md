@@ -83,9 +83,10 @@ own result (runs/023), without gate cloning and with every signal net routed
 again (runs/025). The surviving mutants are proved harmless (runs/021).
 In runs/025 the command's slack, electrical and rtl checks, open since
 runs/019, pass. The tree stage sizes each leaf-balance buffer like its leaf's
-driver (runs/026), and the ECO's check fails clock pins over 80 ps at SS,
-so the clocks check passes in runs/027, whose `make signoff` from a new
-clone gives SIGNOFF PASS.
+driver (runs/026), which brings the worst clock pin from 67.3 to 45.1 ps at
+TT, so the clocks check passes in runs/027, whose `make signoff` from a new
+clone gives SIGNOFF PASS. The ECO's check also fails any clock pin over
+80 ps at SS (75.5 ps at worst in runs/027).
 
 Open, each in signoff/pending with its figure: the clock tree's derived
 targets of 350 ps insertion and 50 ps skew on clk at SS, which four trees
@@ -196,7 +197,7 @@ route, the sign-off command's extraction and the timing ECO, fill, GDS), runs th
 checks on the final database. Each stage restarts from the last database
 whose inputs changed by content. On 8 threads the flow took 4 hours from
 an empty build folder to GDS in runs/027, half of it in the ECO's two full
-reroutes and a third in the first detailed route, and the sign-off command
+reroutes and a quarter in the first detailed route, and the sign-off command
 46 minutes more.
 
 | target | does |
