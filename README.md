@@ -186,10 +186,10 @@ runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mu
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
 `signoff run --early` on that database. A clean clone with an empty
-environment passed 6 of 6 steps in 14.4 minutes at commit cec2a08, with
-the flow to placement beside the bench steps, while the first stages of
-runs/027 ran on 8 other threads (20.6 minutes at 41e81e2 on an otherwise
-idle machine).
+environment passed 6 of 6 steps in 21.5 minutes (1,292 s) at commit
+aa2f1bd, with the flow to placement beside the bench steps, on an otherwise
+idle machine, and in 14.4 minutes at cec2a08 beside the first stages of
+runs/027.
 
 `make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
 macros, pins, power grid, scan, placement, clock trees, global and detailed
