@@ -132,7 +132,7 @@ $(VIEWS)/cotillion_mc_%.lib: $(VIEWS_DB) $(VIEWS)/cotillion_mc_%.spef flow/views
 	$(call views_session,flow/views_timing.tcl,timing_$*,CORNER=$* SPEF=$(VIEWS)/cotillion_mc_$*.spef)
 
 $(VIEWS)/cotillion_mc_%.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/cotillion_mc_FF.spef flow/views_sdc.tcl \
-		flow/corners.tcl constraints/%.sdc
+		flow/corners.tcl flow/handoff_constraints.tcl constraints/%.sdc
 	$(call views_session,flow/views_sdc.tcl,sdc_$*,MODE=$* SPEF_SS=$(VIEWS)/cotillion_mc_SS.spef \
 		SPEF_FF=$(VIEWS)/cotillion_mc_FF.spef)
 

@@ -5,6 +5,7 @@ set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$::env(F
 set views $::env(VIEWS_DIR)
 set mode $::env(MODE)
 source flow/corners.tcl
+source flow/handoff_constraints.tcl
 set ::clock_tree_built 1
 read_db $database
 
@@ -12,7 +13,7 @@ read_db $database
 # mean clock arrival on the extracted wires. Chosen before the SPEF, that register lay 12 ps early.
 read_spef -corner SS $::env(SPEF_SS)
 read_spef -corner FF $::env(SPEF_FF)
-read_sdc constraints/$mode.sdc
+read_handoff_constraints $mode
 puts "views_sdc: $database in $mode mode"
 
 write_sdc -no_timestamp $views/cotillion_mc_$mode.sdc
