@@ -105,7 +105,7 @@ define views_session
 	@tail -1 $(VIEWS)/logs/$(2).log
 endef
 
-.PHONY: views check-views check-abstract check-views-closed pin-table site-report views-readback
+.PHONY: views check-views check-abstract check-views-closed pin-table site-report views-readback readback-sdc
 
 # one session at a time, even under make -j
 .NOTPARALLEL: views
@@ -136,7 +136,7 @@ $(VIEWS)/cotillion_mc_%.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/
 	$(call views_session,flow/views_sdc.tcl,sdc_$*,MODE=$* SPEF_SS=$(VIEWS)/cotillion_mc_SS.spef \
 		SPEF_FF=$(VIEWS)/cotillion_mc_FF.spef)
 
-check-views: views
+check-views: views views-readback
 	DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) $(VIEWS_OPENROAD) checks/views.tcl
 
 # the abstract alone, for a layout that has no other views (VIEWS_DB=build/flow/2_4_pdn.odb)
@@ -179,18 +179,34 @@ site-report: $(VIEWS_DB) flow/site_report.tcl
 		|| { tail -20 $(VIEWS)/site_report.txt; exit 1; }
 	grep -E '^(site|supply|signal|cell|obstruction)' $(VIEWS)/site_report.txt
 
-# each hand-off SDC beside its source at SS, and the shift view with test_mode driven as an input
+# Each hand-off SDC, and the SDCs as the flow's sessions read them, with the kit's Liberty as installed.
+# The runs marked 1 at the end fail on an unconstrained endpoint outside the reset synchronizers' first
+# stages. The sign-off SDC of the shift mode, read as it stands, is reported only.
 READBACK = $(VIEWS)/readback
+READBACK_RUNS = func:SS:constraints/func.sdc:0:1 shift_flow:SS:constraints/shift.sdc:1:1 \
+	func_view:SS:$(VIEWS)/cotillion_mc_func.sdc:0:1 func_view:FF:$(VIEWS)/cotillion_mc_func.sdc:0:1 \
+	shift_view:SS:$(VIEWS)/cotillion_mc_shift.sdc:0:1 shift_view:FF:$(VIEWS)/cotillion_mc_shift.sdc:0:1 \
+	shift:SS:constraints/shift.sdc:0:0
 
-views-readback: $(VIEWS)/cotillion_mc_func.sdc $(VIEWS)/cotillion_mc_shift.sdc $(VIEWS)/cotillion_mc_SS.spef \
-		flow/views_readback.tcl
+define readback_run
+$(READBACK)/$(1)_$(2).log: $(VIEWS_DB) $(VIEWS)/cotillion_mc_$(2).spef $(3) flow/views_readback.tcl flow/setup.tcl
 	@mkdir -p $(READBACK)
-	@for run in func:constraints/func.sdc:0 func_view:$(VIEWS)/cotillion_mc_func.sdc:0 \
-			shift:constraints/shift.sdc:0 shift_view:$(VIEWS)/cotillion_mc_shift.sdc:0 \
-			shift_view_free:$(VIEWS)/cotillion_mc_shift.sdc:1; do \
-		IFS=: read name sdc free <<< "$$run"; \
-		DATABASE=$(VIEWS_DB) CORNER=SS SPEF=$(VIEWS)/cotillion_mc_SS.spef SDC=$$sdc FREE_TEST_MODE=$$free \
-			REPORT=$(READBACK)/$$name.unconstrained $(VIEWS_OPENROAD) flow/views_readback.tcl \
-			> $(READBACK)/$$name.log 2>&1 || { tail -20 $(READBACK)/$$name.log; exit 1; }; \
-		grep -E '^(readback|worst slack|tns|unconstrained)' $(READBACK)/$$name.log; \
-	done
+	@echo "openroad flow/views_readback.tcl -> $$@"
+	@DATABASE=$(VIEWS_DB) CORNER=$(2) SPEF=$(VIEWS)/cotillion_mc_$(2).spef SDC=$(3) FREE_TEST_MODE=$(4) STRICT=$(5) \
+		REPORT=$(READBACK)/$(1)_$(2).unconstrained $(VIEWS_OPENROAD) flow/views_readback.tcl > $$@.new 2>&1 \
+		|| { grep -E '^(readback|unconstrained)' $$@.new; tail -5 $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach run,$(READBACK_RUNS),$(eval $(call readback_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run))),$(word 4,$(subst :, ,$(run))),$(word 5,$(subst :, ,$(run))))))
+
+READBACK_LOGS = $(foreach run,$(READBACK_RUNS),$(READBACK)/$(word 1,$(subst :, ,$(run)))_$(word 2,$(subst :, ,$(run))).log)
+
+views-readback: $(READBACK_LOGS)
+	@for log in $^; do grep -E '^(readback|worst slack|tns|unconstrained)' $$log; done
+
+# one SDC (READBACK_SDC) read back strictly at SS, such as the shift SDC of an earlier release
+readback-sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef flow/views_readback.tcl
+	@mkdir -p $(READBACK)/other
+	DATABASE=$(VIEWS_DB) CORNER=SS SPEF=$(VIEWS)/cotillion_mc_SS.spef SDC=$(READBACK_SDC) FREE_TEST_MODE=0 STRICT=1 \
+		REPORT=$(READBACK)/other/unconstrained $(VIEWS_OPENROAD) flow/views_readback.tcl > $(READBACK)/other/readback.log 2>&1; \
+		status=$$?; grep -E '^(readback|worst slack|tns|unconstrained)' $(READBACK)/other/readback.log; exit $$status

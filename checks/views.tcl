@@ -414,8 +414,11 @@ foreach corner [dict keys $corners] {
         "*DESIGN cotillion_mc in cotillion_mc_$corner.spef"
 }
 
-# constraints of each mode: clock periods and the mode pins' constants
-set modes {func {clk 889 axil_clk 1778 constant 0} shift {clk 5000 axil_clk 5000 constant 1}}
+# constraints of each mode: clock periods, the mode pins' constants, and test_mode driven in shift
+set modes {
+    func {clk 889 axil_clk 1778 constants {scan_en 0 test_mode 0} driven {}}
+    shift {clk 5000 axil_clk 5000 constants {scan_en 1 test_mode none} driven {test_mode}}
+}
 dict for {mode want} $modes {
     set file $views/cotillion_mc_$mode.sdc
     set channel [open $file]
@@ -434,14 +437,28 @@ dict for {mode want} $modes {
     set constants {}
     foreach pin {scan_en test_mode} {
         if {[regexp -line "^set_case_analysis (\\d) \\\[get_ports \\{?$pin\\}?\\\]" $text -> value]} {
-            lappend constants "$pin $value"
+            dict set constants $pin $value
         } else {
-            lappend constants "$pin none"
+            dict set constants $pin none
         }
     }
-    set constant [dict get $want constant]
-    verdict [expr {$constants eq [list "scan_en $constant" "test_mode $constant"]}] sdc_mode_$mode \
-        "case analysis [join $constants {, }]"
+    set delays {}
+    foreach pin {scan_en test_mode} {
+        set limits {}
+        foreach line [regexp -all -inline -line "^set_input_delay .*\\\[get_ports \\{?$pin\\}?\\\]\$" $text] {
+            set found [lmap limit {max min} {expr {[string match "* -$limit *" $line] ? $limit : [continue]}}]
+            lappend limits {*}[expr {[llength $found] ? $found : {max min}}]
+        }
+        foreach limit {max min} {
+            if {$limit in $limits} {
+                lappend delays "$pin -$limit"
+            }
+        }
+    }
+    set driven [concat {*}[lmap pin [dict get $want driven] {list "$pin -max" "$pin -min"}]]
+    set cases [join [lmap {pin value} $constants {string cat $pin " " $value}] {, }]
+    verdict [expr {$constants eq [dict get $want constants] && $delays eq $driven}] sdc_mode_$mode \
+        "case analysis $cases; input delays on [expr {[llength $delays] ? [join $delays {, }] : {neither}}]"
 }
 
 # Liberty

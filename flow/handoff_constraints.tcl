@@ -1,9 +1,7 @@
-# Constraints of one mode as they are handed off and as the views are timed.
-#
 # In shift mode test_mode is driven from the tester 1,000 ps after the mean clock arrival, as in the
 # flow's shift sessions, instead of being held at 1. With the kit's Liberty as installed, holding a
-# clock gate's SE at 1 leaves it only the conditional CLK to GCLK arc, which is combinational_fall, so a
-# timer would pass no rising edge to the registers behind the gates and leave them untimed.
+# clock gate's SE at 1 disables its unconditional CLK to GCLK arc, and the conditional arc that is left
+# is combinational_fall only, so a timer would pass no rising edge to the registers behind the gates.
 proc read_handoff_constraints {mode} {
     read_sdc constraints/$mode.sdc
     if {$mode eq "shift"} {
