@@ -266,15 +266,17 @@ SIGNOFF PASS.
      - record 025-signoff-build
    * - P7
      - Synthesis keeps 147 registers in park_ctrl that hold the local
-       variables of functions called inside clocked blocks (bank_address,
-       span_rotate, obmc_mask). Only the scan chain reads them, and their names carry
-       the path of the checkout, so netlists from two checkouts differ in
-       those names. The names hold '/', so the flow's own timing sessions
-       cannot match them in the sign-off SPEF (record 027).
+       variables of functions called inside clocked blocks (64 in
+       bank_address, 61 in span_rotate and 22 in obmc_mask, counted in the
+       final netlist of record 027). Only the scan chain reads them, and
+       their names carry the path of the checkout, so netlists from two
+       checkouts differ in those names. The names hold '/', so the flow's
+       own timing sessions cannot match them in the sign-off SPEF (record
+       027).
      - low
      - Not fixed. Calling the functions from continuous assignments would
        leave only the registers that the RTL means.
-     - records 025-signoff-build and 027-clean-signoff
+     - record 027-clean-signoff
    * - P8
      - The tree stage's leaf balance puts a BUFx4f at a leaf's driver, so the
        buffer drives the whole leaf. On two leaves of park_ctrl's read_11

@@ -192,9 +192,24 @@ passes and the mutant proofs pass. checks/clock_tree.tcl fails, so the make ends
 The SRAM clock advance passes at both corners (65.2 to 87.0 ps early at SS, 34.4 to 51.8 ps at
 FF). An STA session on the final database and the sign-off SPEF listed the registers by arrival at
 SS. The 87 latest at or above 468.8 ps hang on the ECO's delay leaves (eco_clock_delayed_*), and
-the rest span 409.6 to 461.7 ps, 52.1 ps, the skew of record 025. So the skew target is missed by
+the rest span 409.6 to 461.7 ps, 52.1 ps. So the skew target is missed by
 the ECO's useful skew on top of a tree 2.1 ps over it, and the insertion target by 82 ps, as in
 records 019, 023 and 025. Neither was changed in this build.
+
+The final netlist (6_final.v) holds 147 registers of park_ctrl named after the local variables of
+functions called inside clocked blocks, 64 in bank_address, 61 in span_rotate and 22 in obmc_mask
+(Design review, P7), and 67 nets of filter_coeff's filter_taps function. Their names carry the
+path of the clone and hold '/', so the flow's own timing sessions cannot match them in the
+sign-off SPEF. The ECO rounds, their checks and checks/clock_tree.tcl each print STA-1650 (net not
+found) and STA-1648 (instance pin not found) until OpenSTA's limit of 1,000 messages each, so the
+number of unmatched objects is not known. In the check of the second round, 285 of the 1,000
+STA-1650 lines name filter_taps nets, which lie on functional paths, and the rest name nets of the
+park_ctrl functions. The STA-1648 lines name the clock, data, output, scan and scan-enable pins of
+the park_ctrl registers. How OpenSTA times a net whose SPEF it reads only in part was not traced::
+
+    [WARNING STA-1650] build/flow/extraction_5_4_eco/parasitics/SS.spef line 203813, net u_filter_coeff/filter_taps$func$/.../filter_coeff.v:293$9664.$result\[32\] not found.
+    [WARNING STA-1648] build/flow/extraction_5_4_eco/parasitics/SS.spef line 294926, instance u_park_ctrl/obmc_mask$func$/.../park_ctrl.v:572$9175.$result\[0\]$_DFF_P_:SI not found.
+    [WARNING STA-1650] message limit (1000) reached. This message will no longer print.
 
 Views and release
 -----------------

@@ -10,8 +10,10 @@ predictions parked in six SRAMs, and sends 4x4 prediction units to
 reconstruction. The layout of runs/027, built by `make signoff` in a new
 clone of commit cec2a08 with an empty build folder, is signed off: the
 sign-off command gives SIGNOFF PASS on it (28 checks pass, the other six
-do not apply). Of the project's own checks, the clock tree's derived
-targets of 350 ps insertion and 50 ps skew are missed (see the table).
+do not apply). Of the project's own checks, checks/clock_tree.tcl misses
+three derived targets at SS: 432.3 ps of mean insertion on clk and 443.5 ps
+on axil_clk against at most 350 ps, and 68.0 ps of skew on clk against at
+most 50 ps (see the table).
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
@@ -40,29 +42,29 @@ while it ran.
 |---|---|---|---|
 | setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +8.8 ps (filter_coeff h_coeff[10] to g_lane[0] h_partial[7]); +111.0 ps at TT, +164.7 ps at FF | sign-off slack, runs/027, cec2a08 |
 | hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +9.4 ps at FF (pred_out held_q[111] scan input), +18.2 ps at TT, +30.4 ps at SS, the same in the shift mode | sign-off slack, runs/027, cec2a08 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass (13 of 13 items) | sign-off electrical, runs/027, cec2a08 |
+| slew and capacitance | Liberty and SDC limits | pass (13 of 13 items). Fanout is not judged, since neither Liberty nor the SDC limits it | sign-off electrical, runs/027, cec2a08 |
 | clock slew | at most 60 ps at TT | 45.1 ps (u_park_ctrl/blend_tag[0]), 0 of 13,658 clock pins over | sign-off clocks, runs/027, cec2a08 |
 | port register skew | within 5% of the period of the mean, every corner | clk 26.5 ps at SS (at most 44.5), axil_clk 5.8 ps (at most 88.9), 0 of 912 port registers over | sign-off clocks, runs/027, cec2a08 |
 | 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench, runs/027, cec2a08 |
 | sustained workload excess over 92 per block and the model's overlap cycles | at most 0 | 0 | sign-off bench, runs/027, cec2a08 |
 | bench runs, RTL and both netlists | all pass | 16 of 16 bench items; 24 of 24 gate-level | sign-off bench, gatesim, runs/027, cec2a08 |
 | coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage, runs/027, cec2a08 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, with the two survivors of runs/019, which `make mutant-proofs` proves harmless | sign-off mutants, runs/027, cec2a08 |
-| RTL against the final netlist | every output, register and macro input | pass (7 of 7 items) | sign-off rtl, runs/027, cec2a08 |
-| clock trees | insertion at most 350 ps, skew at most 50 ps on clk at SS (derived in the specification); axil_clk within 25 ps of clk | clk 432.3 ps mean, 68.0 ps skew at SS (both missed; 52.1 ps without the 87 registers that the ECO delays); axil_clk 443.5 ps mean, +11.2 ps (SS) and -13.1 ps (FF) from clk; SRAMs 65.2 to 87.0 ps early at SS, 34.4 to 51.8 at FF | checks/clock_tree.tcl on the sign-off SPEF, runs/027, cec2a08 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, with the two survivors named in runs/021, which `make mutant-proofs` proves harmless | sign-off mutants, runs/027, cec2a08 |
+| RTL against the final netlist | every output, register and macro input | pass (7 of 7 items) with scan_en and test_mode at 0, so the 16 scan_out outputs are not compared (see Known weaknesses) | sign-off rtl, runs/027, cec2a08 |
+| clock trees | insertion at most 350 ps on clk and axil_clk, skew at most 50 ps, at SS (derived in the specification); axil_clk within 25 ps of clk | clk 432.3 ps mean, 68.0 ps skew at SS (both missed; 52.1 ps without the 87 registers that the ECO delays); axil_clk 443.5 ps mean (missed), +11.2 ps (SS) and -13.1 ps (FF) from clk; SRAMs 65.2 to 87.0 ps early at SS, 34.4 to 51.8 at FF | checks/clock_tree.tcl on the sign-off SPEF, runs/027, cec2a08 |
 | SLVT share | at most 35% of cells | 0% (0 of 87,321 cells) | checks/targets.tcl, runs/027, cec2a08 |
 | hold buffers | under 8% of cell area | 2.83% (5,186 buffers, 378.1 um2) | checks/targets.tcl, runs/027, cec2a08 |
 | scan | 16 chains, shift through each | 16 chains, 13,654 flops, 947 shifts pass on the final netlist | checks/scan_shift, runs/027, cec2a08 |
 | outline | rectangular, 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1; 42.5% utilization at the start, 48.1% in the final layout | checks/targets.tcl, runs/027, cec2a08 |
 | keep-out (15 x 15 um at 35% W, 30% H) | no cell, no M1 to M5 shape; the flow keeps M6 and M7 free too | no cell, no supply shape and none of 87,226 routed nets on M1 to M7 over it | flow/check_floorplan.tcl (`make check-keepout`), runs/027, cec2a08 |
 | unknown outputs after reset (four-state) | none | none on the final netlist | checks/xcheck, runs/027, cec2a08 |
-| DRC, LVS, routing | clean | all pass; no router marker, 438,309 um of signal wire, 857,334 vias | sign-off drc, lvs, routing, runs/027, cec2a08 |
+| DRC, LVS, routing | clean | all pass. DRC ran on 84 of the die's 418 windows, and 45,381 markers in 17 rules that stock blocks also break were not judged. LVS traced metal and vias to the cells' pins and extracted no device. The SRAMs are black boxes in both. No router marker, 438,309 um of signal wire, 857,334 vias | sign-off drc, lvs, routing, runs/027, cec2a08 |
 | power | (no limit) | 70.2 mW on the workload at TT, 36.9 mW of it in the SRAMs (estimate) | sign-off power, runs/027, cec2a08 |
-| cells | planned 50,000 placed; ceiling 100,000 | 79,736 synthesized; 13,359 um2 of standard cells in the final layout | sign-off size and figures, runs/027, cec2a08 |
+| cells | planned 50,000 placed; the sign-off limits give 100,000, and the size check allows at most 150,000 | 74,096 cells without buffers and ties (the size check), 79,736 synthesized, 87,321 placed in the final layout, 13,359 um2 of standard cells | sign-off size and figures, runs/027, cec2a08 |
 | static IR drop | 3% per rail | 1.10% VDD (7.70 mV), 1.20% VSS (8.41 mV) of 0.70 V (grid fed over its M9 pins) | sign-off ir, runs/027, cec2a08 |
 | hand-off views | `make check-views` | 31 of 31 items pass, including the monitor site, window and corridor | `make views check-views` on runs/027, cec2a08 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna (no rules in the kit), rebuilt, levels, faults and record do not apply | runs/signoff.csv, runs/027, cec2a08 |
-| release | `signoff run --release` passes | SIGNOFF PASS: 29 checks pass, record among them (17 of 17 figures within 2% of runs/signoff.csv) | `signoff run signoff/cotillion_mc.toml --release` on the build folder of runs/027, cec2a08 |
+| release | `signoff run --release` passes | SIGNOFF PASS: 29 checks pass, record among them (17 of 17 items, each of the 15 figures of runs/signoff.csv measured again and within the command's bound) | `signoff run signoff/cotillion_mc.toml --release` on the build folder of runs/027, cec2a08 |
 
 ## Closed and open
 
@@ -89,26 +91,32 @@ clone gives SIGNOFF PASS. The ECO's check also fails any clock pin over
 80 ps at SS (75.5 ps at worst in runs/027).
 
 Open, each in signoff/pending with its figure: the clock tree's derived
-targets of 350 ps insertion and 50 ps skew on clk at SS, which four trees
-missed (runs/019, 023, 025 and 027; best 430.4 ps mean in runs/025, and
-52.1 ps of skew in runs/025 and in runs/027 without the registers that the
-ECO delays), so `make project-checks` fails on checks/clock_tree.tcl; and
-LANES 3 and 5. Release 1.0 is made from this build: `signoff run
-signoff/cotillion_mc.toml --release` on its build folder gives SIGNOFF PASS
-(doc/release.rst, tag v1.0).
+targets of 350 ps insertion and 50 ps skew at SS, and LANES 3 and 5. The
+insertion target on clk was missed by four trees (runs/019, 023, 025 and
+027) and the skew target by three (runs/019, 023 and 027). Run 025 gave
+its skew only on the global-route estimate (48.3 ps). In runs/027
+axil_clk's mean insertion of 443.5 ps misses its target too, and clk's
+skew is 52.1 ps without the 87 registers that the ECO delays. `make
+project-checks` therefore fails on checks/clock_tree.tcl.
+
+Release 1.0 is the layout of runs/027 (commit cec2a08) with its documents
+at commit aa2f1bd. The repository holds no tags, so releases are named by
+commit. `signoff run signoff/cotillion_mc.toml --release` on the build
+folder of runs/027 gives SIGNOFF PASS.
 
 ## Known weaknesses
 
 - The clk tree misses its derived targets on the sign-off SPEF of runs/027:
   432.3 ps of mean insertion against 350 ps, and 68.0 ps of skew against
   50 ps. Without the 87 registers that the ECO's useful skew moved to
-  delayed leaves (up to 477.7 ps), the arrivals span 409.6 to 461.7 ps, the
-  52.1 ps of runs/025. The insertion is set by the trunk from the pin to
+  delayed leaves (up to 477.7 ps), the arrivals span 409.6 to 461.7 ps
+  (52.1 ps, runs/027). The insertion is set by the trunk from the pin to
   the root, five levels of the clock gates' tree and two levels below each
   gate. The worst setup paths still run from the coefficient registers of
   filter_coeff, on late leaves, into the filter lanes' partial sums, and
   the ECO delays capture registers there, an offset that lives in the ECO
-  and not in the tree stage.
+  and not in the tree stage. The axil_clk tree is balanced to clk's mean,
+  so its mean insertion of 443.5 ps misses the 350 ps as well.
 - The ECO's delayed registers make clk's latest insertion in the timing
   models 58.0 ps later than axil_clk's at SS (471.7 against 413.7 ps), so
   the SoC balances the two clock pins to the mean register arrivals, not
@@ -116,6 +124,8 @@ signoff/cotillion_mc.toml --release` on its build folder gives SIGNOFF PASS
 - The sign-off command's rtl comparison proves 13,014 of 13,439 registers'
   next states; 425 of 40,228 compare points (blend-lane product carries
   among them) rest on 20,000 random cycles, where no difference was seen.
+  The comparison holds scan_en and test_mode at 0, so the 16 scan_out
+  outputs and the shift path are not compared.
 - The ECO routes every signal net again from its guides, so its session
   cannot see the new route's slack. In runs/027 the first round read
   +10.0 ps of setup in its session and -6.4 ps on its own extraction, and a
@@ -124,12 +134,16 @@ signoff/cotillion_mc.toml --release` on its build folder gives SIGNOFF PASS
 - Synthesis now keeps every register as written, including about 700
   registers whose inputs are constant after flattening (runs/020), and 147
   registers in park_ctrl that hold the local variables of functions called
-  inside clocked blocks (bank_address, span_rotate, obmc_mask). Only the scan
-  chain reads those 147, and their names carry the path of the checkout, so
-  netlists built in two checkouts differ in those names (runs/025). Because
-  those names hold '/', the flow's own timing sessions cannot match them in
-  the sign-off SPEF (OpenSTA warnings STA-1648 and STA-1650 in the ECO and
-  its check), so their scan nets are timed there without parasitics.
+  inside clocked blocks (bank_address, span_rotate, obmc_mask), counted in
+  the final netlist of runs/027. Only the scan chain reads those 147, and
+  their names carry the path of the checkout, so netlists built in two
+  checkouts differ in those names. Because those names hold '/', the flow's
+  own timing sessions (the ECO, its check and checks/clock_tree.tcl) cannot
+  match them in the sign-off SPEF (OpenSTA warnings STA-1648 and STA-1650,
+  each stopped at its limit of 1,000). The same holds for 67 nets of
+  filter_coeff's filter_taps function, which lie on functional paths. Those
+  nets, and the nets at the 147 registers' clock, data and scan pins, are
+  therefore timed there without their full parasitics (runs/027).
 - The ECO's partial reroute on the routed database stopped twice in runs/025
   with DRT-1231 on pins of untouched nets, one of them with no changed cell
   within 3 um. The ECO therefore routes every signal net again from its
@@ -153,8 +167,11 @@ signoff/cotillion_mc.toml --release` on its build folder gives SIGNOFF PASS
 - The abstract leaves the monitor site open on M1 to M7 and on M8 and M9
   off the block's straps, with an M9 corridor from the south edge, so the
   SoC reaches the monitor from its M9 (doc/integration.rst, Monitor site).
-  This was checked on the floorplan and grid database only (`make
-  check-abstract` on 2_4_pdn), and no route to the monitor has been made.
+  `make check-views` passed its site, window and corridor items on the
+  abstract and final database of runs/027, and each copy of that abstract
+  with the site closed on M7 or M8, or the corridor closed on M9, failed its
+  own item alone (`make check-views-closed`). No route to the monitor has
+  been made, since there is no monitor view.
 - The hand-off shift constraints hold test_mode at 1 by case analysis, as
   constraints/shift.sdc does, and OpenSTA then leaves every register behind
   a clock gate untimed in shift mode (18,871 endpoints on the runs/019
@@ -167,7 +184,7 @@ signoff/cotillion_mc.toml --release` on its build folder gives SIGNOFF PASS
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface, protocol models, design review, integration, release draft |
+| doc/ | specification, interface, protocol models, design review, integration, release notes |
 | rtl/ | Verilog, one module per file, top `cotillion_mc` |
 | tb/ | self-checking testbench `cotillion_mc_tb` |
 | model/ | Python reference model, vector generator, Murphi models |
@@ -207,7 +224,7 @@ reroutes and a quarter in the first detailed route, and the sign-off command
 | `make rc-correlation` | the placement and global-route estimates against a sign-off SPEF of a routed database (`DATABASE=`, `SPEF_SS=`), failing beyond 10 ps of clock arrival or mean slack over the 20 worst endpoints (runs/022) |
 | `make model` | the Murphi models (installs Debian's rumur), outside CI |
 | `make mutant-proofs` | the proofs that the two surviving mutants change no port, and their runs on bad inputs (SymbiYosys), outside CI |
-| `make project-checks` | scan shift, targets, clock tree, keep-out and the netlist X check on the final database (`CHECK_DB=` for another) |
+| `make project-checks` | scan shift, targets, clock tree, keep-out and the netlist X check on the final database (`CHECK_DB=` for another), and the mutant proofs |
 | `make signoff` | the flow to GDS, the sign-off command and the project checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of the func and shift modes) in build/views, and their check (doc/integration.rst) |
 | `make check-abstract`, `make check-views-closed` | the abstract's items of the views check alone (`VIEWS_DB=` for a layout without the other views), and the same on copies of the LEF with the site closed on M7 or M8 or the corridor on M9, each of which must fail |
@@ -216,7 +233,8 @@ reroutes and a quarter in the first detailed route, and the sign-off command
 The hand-off views of runs/027 were written by `make views` in the
 clone of cec2a08 from the final database of its `make signoff`, and
 `make check-views` passes 31 of 31 items on them, the monitor site's
-included (doc/integration.rst). Release 1.0 is recorded in doc/release.rst.
+included (doc/integration.rst).
+Release 1.0.1 (views and documents of the layout of release 1.0) is described in doc/release.rst.
 
 ## Tools
 
