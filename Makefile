@@ -202,11 +202,11 @@ $(foreach run,$(READBACK_RUNS),$(eval $(call readback_run,$(word 1,$(subst :, ,$
 READBACK_LOGS = $(foreach run,$(READBACK_RUNS),$(READBACK)/$(word 1,$(subst :, ,$(run)))_$(word 2,$(subst :, ,$(run))).log)
 
 views-readback: $(READBACK_LOGS)
-	@for log in $^; do grep -E '^(readback|worst slack|tns|unconstrained)' $$log; done
+	@for log in $^; do grep -E '^(readback|worst|tns|unconstrained)' $$log; done
 
 # one SDC (READBACK_SDC) read back strictly at SS, such as the shift SDC of an earlier release
 readback-sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef flow/views_readback.tcl
 	@mkdir -p $(READBACK)/other
 	DATABASE=$(VIEWS_DB) CORNER=SS SPEF=$(VIEWS)/cotillion_mc_SS.spef SDC=$(READBACK_SDC) FREE_TEST_MODE=0 STRICT=1 \
 		REPORT=$(READBACK)/other/unconstrained $(VIEWS_OPENROAD) flow/views_readback.tcl > $(READBACK)/other/readback.log 2>&1; \
-		status=$$?; grep -E '^(readback|worst slack|tns|unconstrained)' $(READBACK)/other/readback.log; exit $$status
+		status=$$?; grep -E '^(readback|worst|tns|unconstrained)' $(READBACK)/other/readback.log; exit $$status

@@ -1,18 +1,41 @@
-Release 1.0 of cotillion_mc
-===========================
+Releases of cotillion_mc
+========================
 
-Release 1.0 hands cotillion_mc to the decoder's integration as one flat ASAP7
+A release of cotillion_mc hands the decoder's integration one flat ASAP7
 hard macro of 219.024 x 187.920 um for 1.125 GHz (889 ps) at SS, 0.63 V,
-100 C. It consists of the hand-off views of the final layout, written by
+100 C. It consists of the hand-off views of a signed-off layout, written by
 ``make views`` and checked by ``make check-views``, and of the repository
-commit from which they were built. Their use is described in Integration of
-cotillion_mc.
+commits from which the layout and the views were built. Their use is
+described in Integration of cotillion_mc. The repository holds no tags, so
+each release is named by its commits.
 
-Release 1.0 is the layout of run 027-clean-signoff, built by ``make
-signoff`` from a new clone of commit cec2a08 with an empty build folder.
-The sign-off command gives SIGNOFF PASS on it, and so does its run with
-the release bars. The views below were written from that layout and
-pass ``make check-views``.
+Release history
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - layout
+     - views and documents
+     - changes
+   * - 1.0
+     - commit cec2a08 (RTL of 67e5ab5), run 027-clean-signoff
+     - views of cec2a08, documents at commit aa2f1bd
+     - first release
+   * - 1.0.1
+     - the layout of 1.0, unchanged (run 028-release-1.0.1)
+     - commit COMMIT_1_0_1
+     - the shift SDC drives test_mode, so a timer reading the kit's Liberty
+       as installed times every register; timing models of the shift mode;
+       every model compared with flat timing; the views readback fails on
+       an unconstrained endpoint; documents read against the runs
+
+Release 1.0.1 keeps the layout of release 1.0. Its flow inputs are those of
+cec2a08, so ``make signoff`` rebuilds no stage of the build folder of run
+027-clean-signoff, and the release run of record 028-release-1.0.1 read
+6_final.odb and 6_final.gds with the same SHA-256 checksums as the release
+run of 1.0. Only the views and the documents changed.
 
 Views
 -----
@@ -31,18 +54,27 @@ Views
        M8 and M9, and an M9 corridor to it from the south edge
    * - cotillion_mc.v
      - netlist without taps, fill and supplies
-   * - cotillion_mc_SS.lib, cotillion_mc_FF.lib
-     - functional timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - cotillion_mc_func_SS.lib, cotillion_mc_func_FF.lib
+     - timing models of the functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C)
+   * - cotillion_mc_shift_SS.lib, cotillion_mc_shift_FF.lib
+     - timing models of the scan shift mode at SS and FF
    * - cotillion_mc_SS.spef, cotillion_mc_FF.spef
      - parasitics of the sign-off command's extraction
    * - cotillion_mc_func.sdc, cotillion_mc_shift.sdc
      - constraints of the functional and the scan shift mode
 
+In release 1.0 the functional models were named cotillion_mc_SS.lib and
+cotillion_mc_FF.lib, there was no model of the shift mode, and
+cotillion_mc_shift.sdc held test_mode at 1.
+
 Checks on the views
 -------------------
 
-``make check-views`` (checks/views.tcl) reads every view back against the
-final database and passes only when every item passes.
+``make check-views`` (checks/views.tcl) checks each view as the table below
+gives, and passes only when every item passes. The GDS is checked for its
+presence only, the netlist for its module line and each SPEF for its design
+name. It also runs ``make views-readback`` and ``make check-models``.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +88,13 @@ final database and passes only when every item passes.
        design
    * - SDC
      - each file creates clk and axil_clk with its mode's periods (889 and
-       1,778 ps in func, 5,000 ps in shift) and holds ``scan_en`` and
-       ``test_mode`` at the mode's constant (0 in func, 1 in shift)
+       1,778 ps in func, 5,000 ps in shift), holds ``scan_en`` at the mode's
+       constant (0 in func, 1 in shift), holds ``test_mode`` at 0 in func
+       and drives it as an input in shift
+   * - SDC, readback
+     - each file, timed on the final database with the kit's Liberty as
+       installed at SS and FF, leaves no endpoint unconstrained but the first
+       stages of the two reset synchronizers
    * - LEF
      - the macro is a BLOCK of the die's size that names no SRAM, with a pin
        on the port's own shapes for every port, supplies included, and no
@@ -76,16 +113,21 @@ final database and passes only when every item passes.
        a cell (setup only on the resets) and clock-to-output on every output
        that is not tied, each from its own clock
    * - Liberty, SS and FF
-     - every clock-to-output value of the FF model is at most 90% of the SS
-       model's at the same load
+     - in each mode, every clock-to-output value of the FF model is at most
+       90% of the SS model's at the same load
+   * - Liberty against flat timing
+     - MODEL_CHECK_ROW
 
 ``make check-views-closed`` closes the site on M7, the site on M8 and the
 corridor on M9, each in a copy of the abstract, and passes only when
 checks/views.tcl fails each copy on its own item alone.
+``make check-models-perturbed`` moves one arc of a copy of a model beyond
+the tolerance and passes only when the model check fails that copy on that
+arc alone. ``make readback-sdc READBACK_SDC=FILE`` reads any SDC back as
+the readback does.
 
-The views are not simulated at the top, and the timing models are not
-compared with a flat timing of the netlist on the SPEF. The shift mode has
-constraints but no timing model.
+The views are not simulated at the top, and no top-level placement,
+routing or timing has been made with them.
 
 Rebuilding
 ----------
@@ -110,9 +152,9 @@ rebuild and judge everything:
 
 The flow took 4 hours on 8 threads from an empty build folder to GDS in run
 027-clean-signoff, half of it in the ECO's two full reroutes, and the
-sign-off command 46 minutes more. Release 1.0 is made only from a run of the third command
-that ends in SIGNOFF PASS, on the same commit and the same build folder as
-the views.
+sign-off command 46 minutes more. A release is made only from a run of the
+third command that ends in SIGNOFF PASS, on the same build folder as the
+views.
 
 Known weaknesses
 ----------------
@@ -120,23 +162,23 @@ Known weaknesses
 The README lists the known weaknesses of the flow and of the layout of run
 027-clean-signoff. Those that concern the views are these.
 
-* The clk tree misses the derived targets of the specification: 432.3 ps of
-  mean insertion against 350 ps and 68.0 ps of skew against 50 ps at SS on
-  the sign-off SPEF (run 027-clean-signoff). The registers that the ECO
-  delays put clk's latest insertion in the models 58.0 ps after axil_clk's
-  at SS, so the top balances the two clock pins to the mean register
-  arrivals, not to the latest insertions (Integration of cotillion_mc,
-  section Clocks).
+* The clock trees miss the derived targets of the specification at SS on
+  the sign-off SPEF (run 027-clean-signoff): 432.3 ps of mean insertion on
+  clk and 443.5 ps on axil_clk against 350 ps, and 68.0 ps of skew on clk
+  against 50 ps. The registers that the ECO delays put clk's latest
+  insertion in the models 58.0 ps after axil_clk's at SS, so the top
+  balances the two clock pins to the mean register arrivals, not to the
+  latest insertions (Integration of cotillion_mc, section Clocks).
+* MODEL_WEAKNESS
 * LANES 3 and 5 elaborate and synthesize but give wrong units. The release
   holds LANES at 4.
 * The abstract's monitor opening passes ``make check-views`` on the final
   layout, but no route to the monitor has been made, because there is no
   monitor view (Integration of cotillion_mc, section Monitor site).
-* In OpenSTA the shift constraints leave every register behind a clock gate
-  untimed (18,871 endpoints on the layout of run 019-timing-eco; not counted
-  on later layouts), because
-  test_mode is held at 1 by case analysis. The top must drive test_mode as
-  an input instead, as the flow does (Integration of cotillion_mc, section
+* The sign-off command times the shift mode with test_mode held at 1, on a
+  copy of the kit's Liberty without the clock gates' arc condition. The
+  hand-off shift SDC drives test_mode instead, so its figures differ
+  slightly from the command's (Integration of cotillion_mc, section
   Constraints).
 * The fakeram Liberty views are typical only, so every SRAM timing figure,
   and the SRAMs' share of power and IR drop, is an estimate.
@@ -148,23 +190,32 @@ Release record
    :header-rows: 1
 
    * - item
-     - value
-   * - commit
-     - cec2a08 (flow and RTL; RTL of 67e5ab5), with the build's sign-off record
-       (runs/signoff.csv) and these documents in the commit tagged v1.0
+     - 1.0.1
+     - 1.0
+   * - commits
+     - layout of cec2a08; views and these documents at COMMIT_1_0_1
+     - layout and views of cec2a08 (RTL of 67e5ab5); documents at aa2f1bd
    * - ``make signoff`` from a new clone with an empty build folder
-     - SIGNOFF PASS: 28 checks pass, frozen, antenna, rebuilt, levels, faults
-       and record do not apply (run 027-clean-signoff); the project's clock
-       tree check fails on the derived targets (432.3 ps, 68.0 ps), and
-       every other project check passes
+     - not run again; the build folder of run 027-clean-signoff, whose flow
+       inputs are unchanged (run 028-release-1.0.1)
+     - SIGNOFF PASS: 28 checks pass, frozen, antenna, rebuilt, levels,
+       faults and record do not apply (run 027-clean-signoff); the
+       project's clock tree check fails three derived targets at SS
+       (432.3 ps and 443.5 ps of mean insertion on clk and axil_clk,
+       68.0 ps of skew on clk), and every other project check passes
    * - ``signoff run signoff/cotillion_mc.toml --release``
-     - SIGNOFF PASS: 29 checks pass, record among them (17 of 17 figures
-       within 2% of runs/signoff.csv of the same build), frozen, antenna,
-       rebuilt, levels and faults do not apply; run on the build folder of
-       run 027-clean-signoff at cec2a08 (43 minutes on 6 threads)
+     - RELEASE_ROW
+     - SIGNOFF PASS: 29 checks pass, record among them (17 of 17 items, each
+       of the 15 figures of runs/signoff.csv measured again and within the
+       command's bound), frozen, antenna, rebuilt, levels and faults do not
+       apply; run on the build folder of run 027-clean-signoff (43 minutes
+       on 6 threads)
    * - ``make check-views``
+     - VIEWS_ROW
      - 31 of 31 items pass on the views of run 027-clean-signoff
    * - open
      - the clock tree's derived targets and LANES 3 and 5 (signoff/pending)
+     - the same
    * - targets and results
      - the README's table, from run 027-clean-signoff
+     - the same

@@ -19,6 +19,10 @@ report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_tns -max -digits 2
 report_tns -min -digits 2
+foreach limit {max min} {
+    set path [lindex [find_timing_paths -path_delay $limit -group_path_count 1 -sort_by_slack] 0]
+    puts "worst $limit path: [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+}
 
 # The first stage of each reset synchronizer samples the asynchronous reset pin, which has no clock.
 set allowed {

@@ -172,11 +172,17 @@ folder of runs/027 gives SIGNOFF PASS.
   with the site closed on M7 or M8, or the corridor closed on M9, failed its
   own item alone (`make check-views-closed`). No route to the monitor has
   been made, since there is no monitor view.
-- The hand-off shift constraints hold test_mode at 1 by case analysis, as
-  constraints/shift.sdc does, and OpenSTA then leaves every register behind
-  a clock gate untimed in shift mode (18,871 endpoints on the runs/019
-  layout). The flow's shift sessions drive test_mode as an input instead,
-  and the top must do the same (doc/integration.rst, Constraints).
+- The sign-off command times the shift mode with test_mode held at 1, as
+  constraints/shift.sdc has it, and on a copy of the kit's sequential
+  Liberty in which the clock gates' conditional CLK to GCLK arc has no
+  `when`, so it times every register (28,037 setup endpoints in each mode
+  and corner, all 13,654 scan inputs among them, runs/027). With the kit's
+  Liberty as installed, the same file leaves 20,345 endpoints untimed in
+  OpenSTA, and so did the hand-off shift SDC of release 1.0. Since release
+  1.0.1 the hand-off shift SDC drives test_mode from the tester, as the
+  flow's shift sessions do, and `make views-readback` fails any hand-off
+  SDC that leaves an endpoint untimed beyond the reset synchronizers' first
+  stages (runs/028, doc/integration.rst, Constraints).
 - The fakeram Liberty views are typical only, so every SRAM timing figure,
   and the SRAMs' share of power and IR drop, is an estimate.
 
