@@ -105,12 +105,13 @@ define views_session
 	@tail -1 $(VIEWS)/logs/$(2).log
 endef
 
-.PHONY: views check-views check-abstract check-views-closed pin-table site-report views-readback readback-sdc
+.PHONY: views check-views check-models check-models-perturbed check-abstract check-views-closed pin-table site-report \
+	views-readback readback-sdc
 
 # one session at a time, even under make -j
 .NOTPARALLEL: views
 
-VIEW_FILES = .gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc
+VIEW_FILES = .gds .lef .v _func_SS.lib _func_FF.lib _shift_SS.lib _shift_FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc
 
 views: $(foreach view,$(VIEW_FILES),$(VIEWS)/cotillion_mc$(view))
 
@@ -128,16 +129,72 @@ $(VIEWS)/cotillion_mc.gds: $(FLOW_DIR)/6_final.gds
 $(VIEWS)/cotillion_mc.lef $(VIEWS)/cotillion_mc.v &: $(VIEWS_DB) flow/views_abstract.tcl
 	$(call views_session,flow/views_abstract.tcl,abstract)
 
-$(VIEWS)/cotillion_mc_%.lib: $(VIEWS_DB) $(VIEWS)/cotillion_mc_%.spef flow/views_timing.tcl flow/setup.tcl constraints/func.sdc
-	$(call views_session,flow/views_timing.tcl,timing_$*,CORNER=$* SPEF=$(VIEWS)/cotillion_mc_$*.spef)
+MODEL_INPUTS = $(VIEWS_DB) flow/views_timing.tcl flow/setup.tcl flow/handoff_constraints.tcl
+
+$(VIEWS)/cotillion_mc_func_%.lib: $(MODEL_INPUTS) $(VIEWS)/cotillion_mc_%.spef constraints/func.sdc
+	$(call views_session,flow/views_timing.tcl,timing_func_$*,MODE=func CORNER=$* SPEF=$(VIEWS)/cotillion_mc_$*.spef)
+
+$(VIEWS)/cotillion_mc_shift_%.lib: $(MODEL_INPUTS) $(VIEWS)/cotillion_mc_%.spef constraints/shift.sdc
+	$(call views_session,flow/views_timing.tcl,timing_shift_$*,MODE=shift CORNER=$* SPEF=$(VIEWS)/cotillion_mc_$*.spef)
 
 $(VIEWS)/cotillion_mc_%.sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef $(VIEWS)/cotillion_mc_FF.spef flow/views_sdc.tcl \
 		flow/corners.tcl flow/handoff_constraints.tcl constraints/%.sdc
 	$(call views_session,flow/views_sdc.tcl,sdc_$*,MODE=$* SPEF_SS=$(VIEWS)/cotillion_mc_SS.spef \
 		SPEF_FF=$(VIEWS)/cotillion_mc_FF.spef)
 
-check-views: views views-readback
+check-views: views views-readback check-models
 	DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) $(VIEWS_OPENROAD) checks/views.tcl
+
+# Each timing model against flat timing of the final database in the model's mode, on its corner's
+# SPEF. DERATES=1 also times the flat side with the mode's derates and prints how far that lies from
+# each model. Two sessions can run side by side (make -j2). Make passes DERATES on to the sessions'
+# environment, so the plain session sets it to 0.
+MODEL_CHECK = $(VIEWS)/model_check
+MODELS = func_SS func_FF shift_SS shift_FF
+model_mode = $(word 1,$(subst _, ,$(1)))
+model_corner = $(word 2,$(subst _, ,$(1)))
+FLAT_INPUTS = $(VIEWS_DB) checks/timing_models.tcl flow/setup.tcl flow/handoff_constraints.tcl
+
+$(MODEL_CHECK)/cotillion_mc_%.flat.tsv: $(VIEWS)/cotillion_mc_%.lib $(FLAT_INPUTS)
+	$(call views_session,checks/timing_models.tcl,model_check_$*,MODE=$(call model_mode,$*) \
+		CORNER=$(call model_corner,$*) SPEF=$(VIEWS)/cotillion_mc_$(call model_corner,$*).spef DERATES=0)
+
+$(MODEL_CHECK)/cotillion_mc_%_derated.flat.tsv: $(VIEWS)/cotillion_mc_%.lib $(FLAT_INPUTS)
+	$(call views_session,checks/timing_models.tcl,model_check_$*_derated,MODE=$(call model_mode,$*) \
+		CORNER=$(call model_corner,$*) SPEF=$(VIEWS)/cotillion_mc_$(call model_corner,$*).spef DERATES=1)
+
+check-models: $(foreach model,$(MODELS),$(MODEL_CHECK)/cotillion_mc_$(model).flat.tsv \
+		$(if $(filter 1,$(DERATES)),$(MODEL_CHECK)/cotillion_mc_$(model)_derated.flat.tsv)) checks/timing_models.py
+	@status=0; \
+	for model in $(MODELS); do \
+		$(PYTHON) checks/timing_models.py $(VIEWS)/cotillion_mc_$$model.lib \
+			$(MODEL_CHECK)/cotillion_mc_$$model.flat.tsv --out $(MODEL_CHECK)/cotillion_mc_$$model.tsv \
+			$(if $(filter 1,$(DERATES)),--derated $(MODEL_CHECK)/cotillion_mc_$${model}_derated.flat.tsv) \
+			> $(MODEL_CHECK)/cotillion_mc_$$model.log 2>&1 || status=1; \
+		grep -v ': FAIL ' $(MODEL_CHECK)/cotillion_mc_$$model.log; \
+		grep ': FAIL ' $(MODEL_CHECK)/cotillion_mc_$$model.log | head -20; \
+	done; \
+	exit $$status
+
+# A copy of the functional SS model with the setup of ref_rsp_valid and the clock-to-output of irq
+# moved past their tolerance must fail on those two values alone.
+PERTURBED = $(MODEL_CHECK)/perturbed
+PERTURB_PS = 3
+
+check-models-perturbed: $(MODEL_CHECK)/cotillion_mc_func_SS.flat.tsv checks/perturb_model.py checks/timing_models.py
+	@mkdir -p $(PERTURBED)
+	@moved=$$($(PYTHON) checks/perturb_model.py $(VIEWS)/cotillion_mc_func_SS.lib $(PERTURBED)/cotillion_mc_func_SS.lib \
+		--setup ref_rsp_valid --output irq --by $(PERTURB_PS)) || exit 1; \
+	moved=$$(sort <<< "$$moved"); \
+	$(PYTHON) checks/timing_models.py $(PERTURBED)/cotillion_mc_func_SS.lib $(MODEL_CHECK)/cotillion_mc_func_SS.flat.tsv \
+		> $(PERTURBED)/check.log 2>&1; result=$$?; \
+	grep -E ': FAIL |^timing_models:' $(PERTURBED)/check.log; \
+	failed=$$(sed -n 's/^cotillion_mc_func_SS: FAIL \([^:]*\):.*/\1/p' $(PERTURBED)/check.log | sort); \
+	if [ $$result -ne 0 ] && [ "$$failed" = "$$moved" ]; then \
+		echo "check-models-perturbed: PASS, the moved values fail alone"; \
+	else \
+		echo "check-models-perturbed: FAIL, moved: $$(echo $$moved), failed: $${failed:-nothing}"; exit 1; \
+	fi
 
 # the abstract alone, for a layout that has no other views (VIEWS_DB=build/flow/2_4_pdn.odb)
 check-abstract: $(VIEWS)/cotillion_mc.lef

@@ -29,7 +29,8 @@ proc port_clock {name} {
 
 # ABSTRACT_ONLY=1 checks the LEF against a database that has no other views, such as one of the floorplan
 set abstract_only [expr {[info exists ::env(ABSTRACT_ONLY)] && $::env(ABSTRACT_ONLY)}]
-set others [expr {$abstract_only ? {} : {.gds .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc}}]
+set others [expr {$abstract_only ? {} : {.gds .v _func_SS.lib _func_FF.lib _shift_SS.lib _shift_FF.lib _SS.spef _FF.spef
+    _func.sdc _shift.sdc}}]
 foreach file [list $database $lef {*}[lmap view $others {string cat $views/cotillion_mc$view}]] {
     if {![file exists $file] || [file size $file] == 0} {
         puts "views: no file $file, or an empty one"
@@ -484,122 +485,132 @@ proc clock_to_output {file} {
     return $found
 }
 
-dict for {corner point} $corners {
-    set file $views/cotillion_mc_$corner.lib
-    if {[catch {read_liberty $file} message]} {
-        verdict 0 liberty_reads_$corner [string range $message 0 63]
-        continue
-    }
-    set cell [get_lib_cells -quiet cotillion_mc_$corner/cotillion_mc]
-    if {$cell eq ""} {
-        verdict 0 liberty_reads_$corner "no cell cotillion_mc in library cotillion_mc_$corner"
-        continue
-    }
-    verdict 1 liberty_reads_$corner "[file tail $file]"
-
-    # operating point
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set volts ""
-    set degrees ""
-    regexp {nom_voltage\s*:\s*([-0-9.]+);} $text -> volts
-    regexp {nom_temperature\s*:\s*([-0-9.]+);} $text -> degrees
-    lassign $point want_volts want_degrees
-    verdict [expr {[string is double -strict $volts] && [string is double -strict $degrees]
-        && $volts == $want_volts && $degrees == $want_degrees}] liberty_corner_$corner \
-        "$volts V, $degrees C; the kit's $corner is $want_volts V, $want_degrees C"
-
-    # pins
-    set missing {}
-    foreach name $ports {
-        set port [$cell find_liberty_port $name]
-        set direction [expr {[dict exists $inputs $name] ? "input" : "output"}]
-        if {$port eq "NULL" || [get_property $port direction] ne $direction} {
-            lappend missing $name
-        }
-    }
-    set bits 0
-    set iterator [$cell liberty_port_iterator]
-    while {[$iterator has_next]} {
-        set port [$iterator next]
-        if {[$port is_pwr_gnd]} {
+# Inputs without arcs in each mode: the clocks, and the mode pins that the mode holds. In shift
+# mode test_mode is driven from the tester, so it has arcs.
+set held {func {clk axil_clk scan_en test_mode} shift {clk axil_clk scan_en}}
+foreach mode {func shift} {
+    dict for {corner point} $corners {
+        set view ${mode}_$corner
+        set file $views/cotillion_mc_$view.lib
+        if {[catch {read_liberty $file} message]} {
+            verdict 0 liberty_reads_$view [string range $message 0 63]
             continue
-        } elseif {[$port is_bus]} {
-            set members [$port member_iterator]
-            while {[$members has_next]} {
-                $members next
+        }
+        set cell [get_lib_cells -quiet cotillion_mc_$view/cotillion_mc]
+        if {$cell eq ""} {
+            verdict 0 liberty_reads_$view "no cell cotillion_mc in library cotillion_mc_$view"
+            continue
+        }
+        verdict 1 liberty_reads_$view "[file tail $file]"
+
+        # operating point
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        set volts ""
+        set degrees ""
+        regexp {nom_voltage\s*:\s*([-0-9.]+);} $text -> volts
+        regexp {nom_temperature\s*:\s*([-0-9.]+);} $text -> degrees
+        lassign $point want_volts want_degrees
+        verdict [expr {[string is double -strict $volts] && [string is double -strict $degrees]
+            && $volts == $want_volts && $degrees == $want_degrees}] liberty_corner_$view \
+            "$volts V, $degrees C; the kit's $corner is $want_volts V, $want_degrees C"
+
+        # pins
+        set missing {}
+        foreach name $ports {
+            set port [$cell find_liberty_port $name]
+            set direction [expr {[dict exists $inputs $name] ? "input" : "output"}]
+            if {$port eq "NULL" || [get_property $port direction] ne $direction} {
+                lappend missing $name
+            }
+        }
+        set bits 0
+        set iterator [$cell liberty_port_iterator]
+        while {[$iterator has_next]} {
+            set port [$iterator next]
+            if {[$port is_pwr_gnd]} {
+                continue
+            } elseif {[$port is_bus]} {
+                set members [$port member_iterator]
+                while {[$members has_next]} {
+                    $members next
+                    incr bits
+                }
+                $members finish
+            } else {
                 incr bits
             }
-            $members finish
-        } else {
-            incr bits
         }
-    }
-    $iterator finish
-    verdict [expr {![llength $missing] && $bits == [llength $ports]}] liberty_pins_$corner \
-        "$bits pins for [llength $ports] ports; missing or turned [llength $missing] [lrange $missing 0 2]"
-    set supply_pins {}
-    foreach name $supplies {
-        set port [$cell find_liberty_port $name]
-        if {$port ne "NULL" && [$port is_pwr_gnd]} {
-            lappend supply_pins $name
-        }
-    }
-    verdict [expr {[llength $supply_pins] == [llength $supplies]}] liberty_supplies_$corner \
-        "pg_pins: [join $supply_pins {, }] of [join $supplies {, }]"
-    set clocks {}
-    foreach name {clk axil_clk} {
-        set port [$cell find_liberty_port $name]
-        if {$port ne "NULL" && [get_property $port is_clock]} {
-            lappend clocks $name
-        }
-    }
-    verdict [expr {[llength $clocks] == 2}] liberty_clocks_$corner "clock pins: [join $clocks {, }]"
-
-    # arcs
-    set arcs {}
-    foreach set [$cell timing_arc_sets] {
-        if {[$set from] ne "NULL" && [$set to] ne "NULL"} {
-            dict lappend arcs [[$set to] name] [list [$set role] [[$set from] name]]
-        }
-    }
-    set unchecked {}
-    foreach {name reached} $inputs {
-        # the clocks have none, the mode pins are held in functional operation, and the asynchronous
-        # resets have no hold requirement
-        if {!$reached || $name in {clk axil_clk scan_en test_mode}} {
-            continue
-        }
-        set roles [expr {$name in {rst_n axil_rst_n} ? {setup} : {setup hold}}]
-        set have [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
-        foreach role $roles {
-            if {[list $role [port_clock $name]] ni $have} {
-                lappend unchecked "$name $role"
+        $iterator finish
+        verdict [expr {![llength $missing] && $bits == [llength $ports]}] liberty_pins_$view \
+            "$bits pins for [llength $ports] ports; missing or turned [llength $missing] [lrange $missing 0 2]"
+        set supply_pins {}
+        foreach name $supplies {
+            set port [$cell find_liberty_port $name]
+            if {$port ne "NULL" && [$port is_pwr_gnd]} {
+                lappend supply_pins $name
             }
         }
-    }
-    verdict [expr {![llength $unchecked]}] liberty_checks_$corner \
-        "[llength $unchecked] inputs without setup or hold to their clock [lrange $unchecked 0 1]"
-    set undriven {}
-    foreach {name driven} $outputs {
-        set have [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
-        if {$driven && [list "Reg Clk to Q" [port_clock $name]] ni $have} {
-            lappend undriven $name
+        verdict [expr {[llength $supply_pins] == [llength $supplies]}] liberty_supplies_$view \
+            "pg_pins: [join $supply_pins {, }] of [join $supplies {, }]"
+        set clocks {}
+        foreach name {clk axil_clk} {
+            set port [$cell find_liberty_port $name]
+            if {$port ne "NULL" && [get_property $port is_clock]} {
+                lappend clocks $name
+            }
         }
+        verdict [expr {[llength $clocks] == 2}] liberty_clocks_$view "clock pins: [join $clocks {, }]"
+
+        # arcs
+        set arcs {}
+        foreach set [$cell timing_arc_sets] {
+            if {[$set from] ne "NULL" && [$set to] ne "NULL"} {
+                dict lappend arcs [[$set to] name] [list [$set role] [[$set from] name]]
+            }
+        }
+        set unchecked {}
+        foreach {name reached} $inputs {
+            # the asynchronous resets have no hold requirement
+            if {!$reached || $name in [dict get $held $mode]} {
+                continue
+            }
+            set roles [expr {$name in {rst_n axil_rst_n} ? {setup} : {setup hold}}]
+            set have [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+            foreach role $roles {
+                if {[list $role [port_clock $name]] ni $have} {
+                    lappend unchecked "$name $role"
+                }
+            }
+        }
+        verdict [expr {![llength $unchecked]}] liberty_checks_$view \
+            "[llength $unchecked] inputs without setup or hold to their clock [lrange $unchecked 0 1]"
+        set undriven {}
+        foreach {name driven} $outputs {
+            set have [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+            if {$driven && [list "Reg Clk to Q" [port_clock $name]] ni $have} {
+                lappend undriven $name
+            }
+        }
+        verdict [expr {![llength $undriven]}] liberty_outputs_$view \
+            "[llength $undriven] driven outputs without clock-to-output [lrange $undriven 0 2]"
+        dict set clock_to_output $mode $corner [clock_to_output $file]
     }
-    verdict [expr {![llength $undriven]}] liberty_outputs_$corner \
-        "[llength $undriven] driven outputs without clock-to-output [lrange $undriven 0 2]"
-    dict set clock_to_output $corner [clock_to_output $file]
 }
 
 # fast against slow
 # Every clock-to-output delay at FF is at most 90% of the SS delay at the same load. A model written
 # with both corners loaded came within 0.1% of SS, which a bare comparison would pass.
 set ratio_limit 0.9
-if {[info exists clock_to_output] && [dict exists $clock_to_output SS] && [dict exists $clock_to_output FF]} {
-    set slow [dict get $clock_to_output SS]
-    set fast [dict get $clock_to_output FF]
+foreach mode {func shift} {
+    if {![info exists clock_to_output] || ![dict exists $clock_to_output $mode SS]
+            || ![dict exists $clock_to_output $mode FF]} {
+        verdict 0 clock_to_output_FF_below_SS_$mode "not compared, since a model did not load"
+        continue
+    }
+    set slow [dict get $clock_to_output $mode SS]
+    set fast [dict get $clock_to_output $mode FF]
     set compared 0
     set ratio 0.0
     set late {}
@@ -631,14 +642,12 @@ if {[info exists clock_to_output] && [dict exists $clock_to_output SS] && [dict 
         }
     }
     set late [lsort -unique $late]
-    verdict [expr {$compared > 0 && ![llength $late]}] clock_to_output_FF_below_SS \
+    verdict [expr {$compared > 0 && ![llength $late]}] clock_to_output_FF_below_SS_$mode \
         [format "%d tables, FF up to %.3f of SS; latest %.1f ps SS, %.1f ps FF" \
             $compared $ratio $latest_slow $latest_fast]
     if {[llength $late]} {
         puts "    over [expr {$ratio_limit}] of SS or unmatched: [llength $late] pins [lrange $late 0 2]"
     }
-} else {
-    verdict 0 clock_to_output_FF_below_SS "not compared, since a model did not load"
 }
 
 finish

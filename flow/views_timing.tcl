@@ -1,6 +1,7 @@
-# Timing model of the final database at one corner (CORNER), in functional mode. Each corner has a
+# Timing model of the final database in one mode (MODE) at one corner (CORNER). Each corner has a
 # session of its own, because with both loaded the fast model takes the slow clock-to-output.
 source flow/setup.tcl
+source flow/handoff_constraints.tcl
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$flow_dir/6_final.odb"}]
 set views $::env(VIEWS_DIR)
 set ::clock_tree_built 1
@@ -15,17 +16,24 @@ if {![info exists ::env(SPEF)]} {
 read_spef $::env(SPEF)
 
 # write_timing_model adds the clock port's driving cell to every arc, so the constraints are read
-# without their drivers.
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
+# without their drivers. The output loads are left out as well, because a port net keeps the load
+# it was first timed with when the model writer sets the loads aside, and the constraints' 4 fF
+# then stayed in every clock-to-output arc (8 to 11 ps at SS).
+set mode $::env(MODE)
+foreach command {set_driving_cell set_load} {
+    rename $command ${command}_kept
+    proc $command {args} {}
+}
+read_handoff_constraints $mode
+foreach command {set_driving_cell set_load} {
+    rename $command {}
+    rename ${command}_kept $command
+}
 set_propagated_clock [all_clocks]
-puts "views_timing: $database at $corner, parasitics from $::env(SPEF)"
+puts "views_timing: $database in $mode mode at $corner, parasitics from $::env(SPEF)"
 
-set model $views/cotillion_mc_$corner.lib
-write_timing_model -library_name cotillion_mc_$corner -cell_name cotillion_mc $model
+set model $views/cotillion_mc_${mode}_$corner.lib
+write_timing_model -library_name cotillion_mc_${mode}_$corner -cell_name cotillion_mc $model
 
 # The model lists the supply ports as plain inputs, which a netlist without supplies would leave
 # open. They are rewritten as pg_pins at the corner's voltage.

@@ -232,7 +232,7 @@ reroutes and a quarter in the first detailed route, and the sign-off command
 | `make mutant-proofs` | the proofs that the two surviving mutants change no port, and their runs on bad inputs (SymbiYosys), outside CI |
 | `make project-checks` | scan shift, targets, clock tree, keep-out and the netlist X check on the final database (`CHECK_DB=` for another), and the mutant proofs |
 | `make signoff` | the flow to GDS, the sign-off command and the project checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of the func and shift modes) in build/views, and their check (doc/integration.rst) |
+| `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty of the func and shift modes at SS and FF, netlist, SPEF, SDC of both modes) in build/views, and their check, which includes `make check-models`, each model against flat timing (doc/integration.rst) |
 | `make check-abstract`, `make check-views-closed` | the abstract's items of the views check alone (`VIEWS_DB=` for a layout without the other views), and the same on copies of the LEF with the site closed on M7 or M8 or the corridor on M9, each of which must fail |
 | `make pin-table`, `make site-report`, `make views-readback` | the pin tables of doc/integration.rst from the LEF, every shape of the final database over the monitor site, and each hand-off SDC timed beside its source |
 
