@@ -138,15 +138,6 @@ class Model:
                     self.errors.append(f"{where}: {key_text(key)} given twice")
                 self.arcs[key] = value
 
-    def wire_share(self, key):
-        """The change of a table entry over the pin's own wire capacitance, from the table's next interval."""
-        loads = sorted({other[4] for other in self.arcs if other[:4] == key[:4]}, key=float)
-        index = loads.index(key[4])
-        low, high = (index, index + 1) if index + 1 < len(loads) else (index - 1, index)
-        slope = (self.arcs[key[:4] + (loads[high],)] - self.arcs[key[:4] + (loads[low],)]) \
-            / (float(loads[high]) - float(loads[low]))
-        return slope * self.capacitance.get(key[0], 0.0)
-
 
 def read_flat(path):
     """{(pin, clock, arc, rf, load): (flat ps, driver ps or None, detail)} and the latency-free bounds."""
@@ -168,19 +159,8 @@ def read_flat(path):
     return values, bounds
 
 
-def limits(model, key, flat, driver):
-    """Lowest and highest model value that flat timing allows.
-
-    Checks and insertions must equal flat timing. A clock-to-output or transition entry is the
-    driver's table at a lumped load, while flat timing puts that load behind the pin's own wire:
-    the wire's resistance can only delay the pin and shield the driver, and its capacitance adds
-    at most the table's slope times that capacitance at the driver.
-    """
-    family = kind(key[2])
-    if family == "clock_to_output":
-        return driver - model.wire_share(key) - ROUNDING, flat + ROUNDING
-    if family == "transition":
-        return driver - model.wire_share(key) - ROUNDING, max(flat, driver) + ROUNDING
+def limits(flat):
+    """Lowest and highest model value that flat timing allows: the flat value, within rounding."""
     return flat - ROUNDING, flat + ROUNDING
 
 
@@ -215,7 +195,7 @@ def main():
         elif flat_value is None:
             result = "no flat value"
         else:
-            low, high = limits(model, key, flat_value, driver)
+            low, high = limits(flat_value)
             result = "pass" if low <= model_value <= high else "beyond tolerance"
         rows.append((key, model_value, flat_value, low, high, result))
     failures += sum(1 for row in rows if row[-1] != "pass")

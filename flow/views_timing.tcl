@@ -50,6 +50,89 @@ foreach {supply type} {VDD primary_power VSS primary_ground} {
         error "views_timing: no supply pin $supply in $model"
     }
 }
+# clock to output at the pin
+# write_timing_model takes an output's delay and slew from its driver's table at a lumped load, so the
+# wire from the driver to the pin is left out, which made the model up to 100 ps early at SS on
+# ref_req_addr (1.5 kOhm of wire) with the table's largest load. Each rising_edge table is rewritten
+# with the latest arrival and the slew at the pin, timed with the table's load on the port, without
+# derates, as the model writer times. The SPEF is read again after each load, because a port net
+# keeps the load it was first timed with.
+unset_timing_derate
+set outputs [all_outputs]
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+foreach clock $clocks {
+    set_output_delay 0 -clock $clock -add_delay $outputs
+}
+set loads {}
+foreach {line list} [regexp -all -inline {index_1\("([^"]*)"\)} $text] {
+    lappend loads {*}[lmap load [split $list ,] {string trim $load}]
+}
+set loads [lsort -real -unique $loads]
+set at_pin {}
+foreach load $loads {
+    set_load $load $outputs
+    read_spef $::env(SPEF)
+    foreach port $outputs {
+        foreach clock $clocks {
+            foreach rf {rise fall} {
+                set latest ""
+                foreach end [find_timing_paths -rise_from [get_clocks $clock] -${rf}_to $port -path_delay max \
+                        -group_path_count 2 -endpoint_path_count 2] {
+                    if {[get_name [$end target_clk]] eq $clock
+                            && ($latest eq "" || [$end data_arrival_time] > [$latest data_arrival_time])} {
+                        set latest $end
+                    }
+                }
+                if {$latest ne ""} {
+                    set key [list [get_name $port] $clock $rf]
+                    dict lappend at_pin $key delay [expr {[$latest data_arrival_time] * 1e12}] \
+                        slew [get_property $port slew_max_$rf]
+                }
+            }
+        }
+    }
+}
+
+set lines {}
+set pin ""
+set rewritten 0
+foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+        set clock ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+        set table_loads [lmap load [split $index ,] {string trim $load}]
+    } elseif {$type eq "rising_edge" && [regexp {^(\s*)values\("[^"]*"\)(.*)$} $line -> indent tail]} {
+        set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
+        set quantity [expr {[string match cell_* $table] ? "delay" : "slew"}]
+        set key [list $pin $clock $rf]
+        if {![dict exists $at_pin $key]} {
+            error "views_timing: no path from $clock to the $rf of $pin for its $table table"
+        }
+        set values [lmap {name value} [dict get $at_pin $key] {expr {$name eq $quantity ? $value : [continue]}}]
+        set timed [lmap load $loads value $values {list $load $value}]
+        set row {}
+        foreach load $table_loads {
+            set index [lsearch -real -index 0 $timed $load]
+            if {$index < 0} {
+                error "views_timing: load $load of $pin's $table table was not timed"
+            }
+            lappend row [format %.5f [lindex $timed $index 1]]
+        }
+        set line "${indent}values(\"[join $row ,]\")$tail"
+        incr rewritten
+    }
+    lappend lines $line
+}
+set expected [expr {2 * [dict size $at_pin]}]
+if {$rewritten != $expected} {
+    error "views_timing: $rewritten clock-to-output tables rewritten, $expected expected"
+}
+puts "views_timing: $rewritten clock-to-output and transition tables timed at the pin over loads $loads fF"
+
 set channel [open $model w]
-puts -nonewline $channel $text
+puts -nonewline $channel [join $lines \n]
 close $channel
