@@ -25,7 +25,7 @@ Release history
      - first release
    * - 1.0.1
      - the layout of 1.0, unchanged (run 028-release-1.0.1)
-     - commit COMMIT_1_0_1
+     - views of commit f6db6d5, documents at commit DOCS_COMMIT
      - the shift SDC drives test_mode, so a timer reading the kit's Liberty
        as installed times every register; timing models of the shift mode;
        every model compared with flat timing; the views readback fails on
@@ -116,7 +116,10 @@ name. It also runs ``make views-readback`` and ``make check-models``.
      - in each mode, every clock-to-output value of the FF model is at most
        90% of the SS model's at the same load
    * - Liberty against flat timing
-     - MODEL_CHECK_ROW
+     - ``make check-models``: every setup, hold, clock tree path,
+       clock-to-output and transition value of each model equals flat timing
+       of the final netlist on its corner's SPEF, in its mode, within
+       0.01 ps, and every arc has a flat value and every flat value an arc
 
 ``make check-views-closed`` closes the site on M7, the site on M8 and the
 corridor on M9, each in a copy of the abstract, and passes only when
@@ -169,7 +172,17 @@ The README lists the known weaknesses of the flow and of the layout of run
   insertion in the models 58.0 ps after axil_clk's at SS, so the top
   balances the two clock pins to the mean register arrivals, not to the
   latest insertions (Integration of cotillion_mc, section Clocks).
-* MODEL_WEAKNESS
+* Each model's clock-to-output table is the latest arrival at the pin, so a
+  top that checks hold on a path from a block output reads the latest
+  arrival where the earliest applies. The earliest arrivals were not
+  measured. The reset inputs are bounded in the block without clock
+  latency, which a model cannot express, so a top that bounds them the same
+  way must use the flat figures (Integration of cotillion_mc, section Timing
+  models).
+* The models carry no on-chip variation. The top applies its own derates,
+  which must cover the 22 to 42 ps by which the mode's 5% derates move the
+  setup and hold values at SS (Integration of cotillion_mc, section Timing
+  models).
 * LANES 3 and 5 elaborate and synthesize but give wrong units. The release
   holds LANES at 4.
 * The abstract's monitor opening passes ``make check-views`` on the final
@@ -193,7 +206,8 @@ Release record
      - 1.0.1
      - 1.0
    * - commits
-     - layout of cec2a08; views and these documents at COMMIT_1_0_1
+     - layout of cec2a08 (RTL of 67e5ab5); views of f6db6d5; documents at
+       DOCS_COMMIT
      - layout and views of cec2a08 (RTL of 67e5ab5); documents at aa2f1bd
    * - ``make signoff`` from a new clone with an empty build folder
      - not run again; the build folder of run 027-clean-signoff, whose flow
@@ -204,14 +218,19 @@ Release record
        (432.3 ps and 443.5 ps of mean insertion on clk and axil_clk,
        68.0 ps of skew on clk), and every other project check passes
    * - ``signoff run signoff/cotillion_mc.toml --release``
-     - RELEASE_ROW
+     - SIGNOFF PASS: 29 checks pass, record among them (17 of 17 items),
+       frozen, antenna, rebuilt, levels and faults do not apply; run at
+       f6db6d5 on the build folder of run 027-clean-signoff, with the same
+       input checksums as the run for 1.0 (48.5 minutes on 6 threads, run
+       028-release-1.0.1)
      - SIGNOFF PASS: 29 checks pass, record among them (17 of 17 items, each
        of the 15 figures of runs/signoff.csv measured again and within the
        command's bound), frozen, antenna, rebuilt, levels and faults do not
        apply; run on the build folder of run 027-clean-signoff (43 minutes
        on 6 threads)
    * - ``make check-views``
-     - VIEWS_ROW
+     - 47 of 47 items of checks/views.tcl, 6 of 6 judging readback runs and
+       4 of 4 models pass on the views of f6db6d5 (run 028-release-1.0.1)
      - 31 of 31 items pass on the views of run 027-clean-signoff
    * - open
      - the clock tree's derived targets and LANES 3 and 5 (signoff/pending)

@@ -62,9 +62,9 @@ while it ran.
 | power | (no limit) | 70.2 mW on the workload at TT, 36.9 mW of it in the SRAMs (estimate) | sign-off power, runs/027, cec2a08 |
 | cells | planned 50,000 placed; the sign-off limits give 100,000, and the size check allows at most 150,000 | 74,096 cells without buffers and ties (the size check), 79,736 synthesized, 87,321 placed in the final layout, 13,359 um2 of standard cells | sign-off size and figures, runs/027, cec2a08 |
 | static IR drop | 3% per rail | 1.10% VDD (7.70 mV), 1.20% VSS (8.41 mV) of 0.70 V (grid fed over its M9 pins) | sign-off ir, runs/027, cec2a08 |
-| hand-off views | `make check-views` | 31 of 31 items pass, including the monitor site, window and corridor | `make views check-views` on runs/027, cec2a08 |
+| hand-off views | `make check-views` | 47 of 47 items of checks/views.tcl pass, including the monitor site, window and corridor; every hand-off SDC leaves only the reset synchronizers' first stages unconstrained with the kit's Liberty as installed; every arc of the four timing models equals flat timing within 0.01 ps | `make views check-views` on the layout of runs/027, runs/028 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna (no rules in the kit), rebuilt, levels, faults and record do not apply | runs/signoff.csv, runs/027, cec2a08 |
-| release | `signoff run --release` passes | SIGNOFF PASS: 29 checks pass, record among them (17 of 17 items, each of the 15 figures of runs/signoff.csv measured again and within the command's bound) | `signoff run signoff/cotillion_mc.toml --release` on the build folder of runs/027, cec2a08 |
+| release | `signoff run --release` passes | SIGNOFF PASS: 29 checks pass, record among them (17 of 17 items, each of the 15 figures of runs/signoff.csv measured again and within the command's bound) | `signoff run signoff/cotillion_mc.toml --release` on the build folder of runs/027: release 1.0 at cec2a08, release 1.0.1 at f6db6d5 (runs/028) |
 
 ## Closed and open
 
@@ -100,9 +100,14 @@ skew is 52.1 ps without the 87 registers that the ECO delays. `make
 project-checks` therefore fails on checks/clock_tree.tcl.
 
 Release 1.0 is the layout of runs/027 (commit cec2a08) with its documents
-at commit aa2f1bd. The repository holds no tags, so releases are named by
-commit. `signoff run signoff/cotillion_mc.toml --release` on the build
-folder of runs/027 gives SIGNOFF PASS.
+at commit aa2f1bd. Release 1.0.1 keeps that layout, unchanged, and hands
+off new views made at commit f6db6d5 (runs/028): a shift SDC that
+drives test_mode, so that a timer reading the kit's Liberty as installed
+times every register, timing models of both modes whose every arc matches
+flat timing of the final netlist, and documents read against the runs. The
+repository holds no tags, so releases are named by commit
+(doc/release.rst). `signoff run signoff/cotillion_mc.toml --release` on
+the build folder of runs/027 gives SIGNOFF PASS for both.
 
 ## Known weaknesses
 
@@ -183,6 +188,11 @@ folder of runs/027 gives SIGNOFF PASS.
   flow's shift sessions do, and `make views-readback` fails any hand-off
   SDC that leaves an endpoint untimed beyond the reset synchronizers' first
   stages (runs/028, doc/integration.rst, Constraints).
+- Each timing model's clock-to-output table holds the latest arrival at the
+  pin, so a top that checks hold on a path from a block output reads the
+  latest arrival where the earliest applies; the earliest arrivals were not
+  measured. The resets are bounded in the block without clock latency,
+  which a model cannot express (doc/integration.rst, Timing models).
 - The fakeram Liberty views are typical only, so every SRAM timing figure,
   and the SRAMs' share of power and IR drop, is an estimate.
 
@@ -234,13 +244,14 @@ reroutes and a quarter in the first detailed route, and the sign-off command
 | `make signoff` | the flow to GDS, the sign-off command and the project checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty of the func and shift modes at SS and FF, netlist, SPEF, SDC of both modes) in build/views, and their check, which includes `make check-models`, each model against flat timing (doc/integration.rst) |
 | `make check-abstract`, `make check-views-closed` | the abstract's items of the views check alone (`VIEWS_DB=` for a layout without the other views), and the same on copies of the LEF with the site closed on M7 or M8 or the corridor on M9, each of which must fail |
-| `make pin-table`, `make site-report`, `make views-readback` | the pin tables of doc/integration.rst from the LEF, every shape of the final database over the monitor site, and each hand-off SDC timed beside its source |
+| `make pin-table`, `make site-report`, `make views-readback`, `make readback-sdc` | the pin tables of doc/integration.rst from the LEF, every shape of the final database over the monitor site, each hand-off SDC and each SDC of the flow's sessions read back with the kit's Liberty as installed, failing on an unconstrained endpoint beyond the reset synchronizers' first stages, and the same for any one SDC (`READBACK_SDC=`) |
+| `make check-models-perturbed` | the model check on a copy of a model with two arcs moved by 3 ps, which must fail on those two alone |
 
-The hand-off views of runs/027 were written by `make views` in the
-clone of cec2a08 from the final database of its `make signoff`, and
-`make check-views` passes 31 of 31 items on them, the monitor site's
-included (doc/integration.rst).
-Release 1.0.1 (views and documents of the layout of release 1.0) is described in doc/release.rst.
+The hand-off views of release 1.0.1 were written by `make views` at commit
+f6db6d5 from the final database of runs/027, and `make check-views`
+passes all 47 items of checks/views.tcl, the 6 judging readback runs and
+the 4 models on them (runs/028, doc/integration.rst). The
+releases and their commits are listed in doc/release.rst.
 
 ## Tools
 
