@@ -177,16 +177,19 @@ check-models: $(foreach model,$(MODELS),$(MODEL_CHECK)/cotillion_mc_$(model).fla
 	exit $$status
 
 # A copy of the functional SS model with the setup of ref_rsp_valid and the clock-to-output of irq
-# moved past their tolerance must fail on those two values alone.
+# moved past their tolerance, beside a copy of the flat values in which the earliest arrival at
+# m_pred_tvalid lies after the model's clock-to-output, must fail on those three values alone.
 PERTURBED = $(MODEL_CHECK)/perturbed
 PERTURB_PS = 3
 
 check-models-perturbed: $(MODEL_CHECK)/cotillion_mc_func_SS.flat.tsv checks/perturb_model.py checks/timing_models.py
 	@mkdir -p $(PERTURBED)
 	@moved=$$($(PYTHON) checks/perturb_model.py $(VIEWS)/cotillion_mc_func_SS.lib $(PERTURBED)/cotillion_mc_func_SS.lib \
-		--setup ref_rsp_valid --output irq --by $(PERTURB_PS)) || exit 1; \
+		--setup ref_rsp_valid --output irq --by $(PERTURB_PS) --early m_pred_tvalid \
+		--flat $(MODEL_CHECK)/cotillion_mc_func_SS.flat.tsv --flat-out $(PERTURBED)/cotillion_mc_func_SS.flat.tsv) \
+		|| exit 1; \
 	moved=$$(sort <<< "$$moved"); \
-	$(PYTHON) checks/timing_models.py $(PERTURBED)/cotillion_mc_func_SS.lib $(MODEL_CHECK)/cotillion_mc_func_SS.flat.tsv \
+	$(PYTHON) checks/timing_models.py $(PERTURBED)/cotillion_mc_func_SS.lib $(PERTURBED)/cotillion_mc_func_SS.flat.tsv \
 		> $(PERTURBED)/check.log 2>&1; result=$$?; \
 	grep -E ': FAIL |^timing_models:' $(PERTURBED)/check.log; \
 	failed=$$(sed -n 's/^cotillion_mc_func_SS: FAIL \([^:]*\):.*/\1/p' $(PERTURBED)/check.log | sort); \

@@ -1,4 +1,6 @@
-"""Copy of a timing model with one setup and one clock-to-output value moved, a bad input for checks/timing_models.py."""
+"""Copy of a timing model with one setup and one clock-to-output value moved, and optionally a copy of
+the flat values with one output's earliest arrival moved after the model's clock-to-output: bad
+inputs for checks/timing_models.py."""
 
 import argparse
 import re
@@ -20,7 +22,14 @@ def main():
     parser.add_argument("--setup", required=True, help="input whose setup moves")
     parser.add_argument("--output", required=True, help="output whose clock-to-output moves")
     parser.add_argument("--by", type=float, required=True, help="ps")
+    parser.add_argument("--flat", help="flat values of checks/timing_models.tcl")
+    parser.add_argument("--flat-out", help="copy of the flat values with one earliest arrival moved")
+    parser.add_argument("--early", help="output whose earliest rising arrival at the least load is put --by ps "
+                        "after its latest")
     args = parser.parse_args()
+    if bool(args.flat) != bool(args.flat_out) or bool(args.flat) != bool(args.early):
+        print("perturb_model: --flat, --flat-out and --early go together")
+        return 1
 
     # the rise constraint of the input's first setup arc and the first cell_rise entry of the
     # output's first clock-to-output arc, printed as checks/timing_models.py names them
@@ -65,6 +74,30 @@ def main():
     Path(args.out).write_text("\n".join(lines) + "\n")
     for key in moved:
         print(" ".join(key))
+
+    if args.flat:
+        # the earliest arrival of the output's first clock at the least load, rise, is set to the
+        # latest arrival of the same arc plus --by
+        rows = Path(args.flat).read_text().splitlines()
+        fields = [row.split("\t") for row in rows]
+        early = [f for f in fields if len(f) == 8 and f[0] == args.early and f[2] == "clock_to_output_early"
+                 and f[3] == "rise"]
+        if not early:
+            print(f"perturb_model: no earliest rising arrival of {args.early} in {args.flat}")
+            return 1
+        least = min(float(f[4]) for f in early)
+        target = next(f for f in early if float(f[4]) == least)
+        latest = [f for f in fields if len(f) == 8 and f[:2] == target[:2] and f[2] == "clock_to_output"
+                  and f[3] == "rise" and f[4] == target[4]]
+        if len(latest) != 1:
+            print(f"perturb_model: {len(latest)} latest arrivals beside the earliest of {args.early}")
+            return 1
+        index = fields.index(target)
+        target = list(target)
+        target[5] = "%.5f" % (float(latest[0][5]) + args.by)
+        rows[index] = "\t".join(target)
+        Path(args.flat_out).write_text("\n".join(rows) + "\n")
+        print(f"{target[0]} {target[1]} clock_to_output rise {least:g} earliest")
     return 0
 
 

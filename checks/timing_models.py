@@ -9,6 +9,9 @@ from pathlib import Path
 # model prints 5 decimals, so 0.01 ps covers rounding.
 ROUNDING = 0.01
 KINDS = ("setup", "hold", "clock_tree_path", "clock_to_output", "transition")
+# The flat side's earliest arrival at each output, which a Liberty model does not hold. It is
+# reported beside the model's clock-to-output, which must not lie before it.
+EARLY = "clock_to_output_early"
 
 GROUP = re.compile(r'^\s*(\w+)\s*\(([^)]*)\)\s*\{\s*$')
 CLOSE = re.compile(r'^\s*\}\s*$')
@@ -185,6 +188,21 @@ def main():
         print(f"timing_models: {name} FAIL")
         return 1
 
+    early = {key: flat.pop(key) for key in [key for key in flat if key[2] == EARLY]}
+    early_rows = []
+    for key in sorted(set(key for key in model.arcs if key[2] == "clock_to_output")
+                      | set(key[:2] + ("clock_to_output",) + key[3:] for key in early)):
+        model_value = model.arcs.get(key)
+        earliest, _, startpoint = early.get(key[:2] + (EARLY,) + key[3:], (None, None, None))
+        if model_value is None:
+            result = "no arc in the model"
+        elif earliest is None:
+            result = "no earliest flat value"
+        else:
+            result = "pass" if earliest <= model_value + ROUNDING else "model before the earliest arrival"
+        early_rows.append((key, model_value, earliest, startpoint, result))
+    failures += sum(1 for row in early_rows if row[-1] != "pass")
+
     rows = []
     for key in sorted(set(model.arcs) | set(flat)):
         model_value = model.arcs.get(key)
@@ -209,6 +227,11 @@ def main():
                 print("\t".join([name, *key] + ["" if item is None else f"{item:.5f}"
                                                 for item in (model_value, flat_value, difference, low, high)]
                                 + [result]), file=out)
+            for key, model_value, earliest, startpoint, result in early_rows:
+                difference = None if model_value is None or earliest is None else model_value - earliest
+                print("\t".join([name, key[0], key[1], EARLY, *key[3:]]
+                                + ["" if item is None else f"{item:.5f}" for item in (model_value, earliest, difference)]
+                                + ["", "", result]), file=out)
 
     # worst difference of each kind, and the least room left inside the tolerance
     for family in KINDS:
@@ -231,6 +254,25 @@ def main():
                   f"allowed {low:.3f} to {high:.3f} ps")
         elif result != "pass":
             print(f"{name}: FAIL {key_text(key)}: {result}")
+
+    # the model's clock-to-output, the latest arrival, against the earliest flat arrival
+    compared = [row for row in early_rows if row[-1] == "pass"]
+    if compared:
+        widest = max(compared, key=lambda row: row[1] - row[2])
+        least = min(float(row[0][4]) for row in compared)
+        first = min((row for row in compared if float(row[0][4]) == least), key=lambda row: row[2])
+        print(f"{name}: {EARLY:16s} {len(compared):5d} values, model less earliest flat largest "
+              f"{widest[1] - widest[2]:+9.3f} ps ({key_text(widest[0])}, earliest from {widest[3]}), "
+              f"smallest {min(row[1] - row[2] for row in compared):+.3f} ps; earliest at {least:g} fF "
+              f"{first[2]:.3f} ps ({key_text(first[0])}, from {first[3]})")
+    else:
+        print(f"{name}: {EARLY:16s}     0 values")
+    for key, model_value, earliest, startpoint, result in early_rows:
+        if result == "model before the earliest arrival":
+            print(f"{name}: FAIL {key_text(key)} earliest: model {model_value:.3f} ps before the earliest flat arrival "
+                  f"{earliest:.3f} ps (from {startpoint})")
+        elif result != "pass":
+            print(f"{name}: FAIL {key_text(key)} earliest: {result}")
 
     # set_max_delay -ignore_clock_latency bounds, which a Liberty check cannot carry
     for key, (value, endpoint) in sorted(bounds.items()):

@@ -151,9 +151,11 @@ foreach clock $clocks {
 
 # clock to output of each output at every load of the model's table
 # Each load is set before the SPEF is read again, because a port net keeps the load it was first
-# timed with. An output delay of 0 ps to each clock gives the latest arrival from that clock's
-# rising edge at the port. Beside the port's arrival and slew go the driver pin's arrival and the
-# slew that the driver's table gives at the load the delay calculator made of the port net.
+# timed with. An output delay of 0 ps to each clock gives the latest and the earliest arrival from
+# that clock's rising edge at the port. Beside the port's latest arrival and slew go the driver
+# pin's arrival and the slew that the driver's table gives at the load the delay calculator made of
+# the port net. The earliest arrival, which a Liberty model does not hold, is recorded with its
+# startpoint as clock_to_output_early.
 proc table_slew {from to rf} {
     sta::redirect_string_begin
     report_dcalc -from $from -to $to -digits 5
@@ -179,12 +181,26 @@ foreach load $loads {
         foreach clock $clocks {
             foreach rf {rise fall} {
                 set latest ""
-                foreach end [find_timing_paths -rise_from [get_clocks $clock] -${rf}_to $port -path_delay max \
+                set earliest ""
+                foreach end [find_timing_paths -rise_from [get_clocks $clock] -${rf}_to $port -path_delay min_max \
                         -group_path_count 2 -endpoint_path_count 2] {
-                    if {[get_name [$end target_clk]] eq $clock && ($latest eq ""
-                            || [$end data_arrival_time] > [$latest data_arrival_time])} {
-                        set latest $end
+                    if {[get_name [$end target_clk]] ne $clock} {
+                        continue
                     }
+                    if {[$end min_max] eq "max"} {
+                        if {$latest eq "" || [$end data_arrival_time] > [$latest data_arrival_time]} {
+                            set latest $end
+                        }
+                    } elseif {$earliest eq "" || [$end data_arrival_time] < [$earliest data_arrival_time]} {
+                        set earliest $end
+                    }
+                }
+                if {$latest eq "" && $earliest eq ""} {
+                    continue
+                }
+                if {$earliest ne ""} {
+                    row $pin $clock clock_to_output_early $rf $load [ps [$earliest data_arrival_time]] "" \
+                        [get_full_name [get_property $earliest startpoint]]
                 }
                 if {$latest eq ""} {
                     continue
