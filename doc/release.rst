@@ -37,6 +37,18 @@ cec2a08, so ``make signoff`` rebuilds no stage of the build folder of run
 6_final.odb and 6_final.gds with the same SHA-256 checksums as the release
 run of 1.0. Only the views and the documents changed.
 
+The layout of a release is the build folder that its release run read,
+named by the SHA-256 checksums that run records: 6_final.odb 62850bfa...
+and 6_final.gds f47b501f... for both 1.0 and 1.0.1. ``make signoff`` from a
+new clone of the same commits does not give that layout on every machine.
+In run 029-rebuild-new-machine, on another machine, every figure up to
+global routing equalled run 027-clean-signoff's, and from the ECO's first
+reroute on the routes differed; that layout passes the sign-off command too
+(setup +4.6 ps at SS, hold +8.8 ps at FF) and its views pass ``make
+check-views``, but it is not a release. A chip team that rebuilds must
+compare those checksums before it takes the views of its own build for
+the release's.
+
 Views
 -----
 
@@ -174,8 +186,11 @@ The README lists the known weaknesses of the flow and of the layout of run
   latest insertions (Integration of cotillion_mc, section Clocks).
 * Each model's clock-to-output table is the latest arrival at the pin, so a
   top that checks hold on a path from a block output reads the latest
-  arrival where the earliest applies. The earliest arrivals were not
-  measured. The reset inputs are bounded in the block without clock
+  arrival where the earliest applies. ``make check-models`` times the
+  earliest arrival too: on the layout of run 029-rebuild-new-machine the
+  models lie 6.7 to 95.5 ps after it at FF, up to 95.5 ps on ref_req_addr
+  (Integration of cotillion_mc, section Timing models). The release's own
+  layout was not timed for its earliest arrivals. The reset inputs are bounded in the block without clock
   latency, which a model cannot express, so a top that bounds them the same
   way must use the flat figures (Integration of cotillion_mc, section Timing
   models).
@@ -229,8 +244,9 @@ Release record
        apply; run on the build folder of run 027-clean-signoff (43 minutes
        on 6 threads)
    * - ``make check-views``
-     - 47 of 47 items of checks/views.tcl, 6 of 6 judging readback runs and
-       4 of 4 models pass on the views of f6db6d5 (run 028-release-1.0.1)
+     - every item of checks/views.tcl (46, given as 47 in run
+       028-release-1.0.1), 6 of 6 judging readback runs and 4 of 4 models
+       pass on the views of f6db6d5 (run 028-release-1.0.1)
      - 31 of 31 items pass on the views of run 027-clean-signoff
    * - open
      - the clock tree's derived targets and LANES 3 and 5 (signoff/pending)

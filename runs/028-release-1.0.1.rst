@@ -217,3 +217,6 @@ Not run
 The views were not simulated or placed at a top. The earliest clock-to-output arrivals, which a
 Liberty model cannot hold beside the latest, were not measured. ``make signoff`` was not run again,
 because no flow input changed.
+
+Correction (run 029-rebuild-new-machine): checks/views.tcl prints 46 items when it passes, since
+its item lef_reads prints only on a failure, so the 47 of 47 above is one too many.

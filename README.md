@@ -62,7 +62,7 @@ while it ran.
 | power | (no limit) | 70.2 mW on the workload at TT, 36.9 mW of it in the SRAMs (estimate) | sign-off power, runs/027, cec2a08 |
 | cells | planned 50,000 placed; the sign-off limits give 100,000, and the size check allows at most 150,000 | 74,096 cells without buffers and ties (the size check), 79,736 synthesized, 87,321 placed in the final layout, 13,359 um2 of standard cells | sign-off size and figures, runs/027, cec2a08 |
 | static IR drop | 3% per rail | 1.10% VDD (7.70 mV), 1.20% VSS (8.41 mV) of 0.70 V (grid fed over its M9 pins) | sign-off ir, runs/027, cec2a08 |
-| hand-off views | `make check-views` | 47 of 47 items of checks/views.tcl pass, including the monitor site, window and corridor; every hand-off SDC leaves only the reset synchronizers' first stages unconstrained with the kit's Liberty as installed; every arc of the four timing models equals flat timing within 0.01 ps | `make views check-views` on the layout of runs/027, runs/028 |
+| hand-off views | `make check-views` | every item of checks/views.tcl passes (46 items), including the monitor site, window and corridor; every hand-off SDC leaves only the reset synchronizers' first stages unconstrained with the kit's Liberty as installed; every arc of the four timing models equals flat timing within 0.01 ps | `make views check-views` on the layout of runs/027, runs/028 (the item count as printed in runs/029) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna (no rules in the kit), rebuilt, levels, faults and record do not apply | runs/signoff.csv, runs/027, cec2a08 |
 | release | `signoff run --release` passes | SIGNOFF PASS: 29 checks pass, record among them (17 of 17 items, each of the 15 figures of runs/signoff.csv measured again and within the command's bound) | `signoff run signoff/cotillion_mc.toml --release` on the build folder of runs/027: release 1.0 at cec2a08, release 1.0.1 at f6db6d5 (runs/028) |
 
@@ -108,6 +108,14 @@ flat timing of the final netlist, and documents read against the runs. The
 repository holds no tags, so releases are named by commit
 (doc/release.rst). `signoff run signoff/cotillion_mc.toml --release` on
 the build folder of runs/027 gives SIGNOFF PASS for both.
+
+`make signoff` from a new clone on another machine (runs/029) gave every
+figure of runs/027 up to global routing, but not the same detailed routes,
+so its layout is a different one. The sign-off command gives SIGNOFF PASS
+on it too (setup +4.6 ps at SS, hold +8.8 ps at FF), and its views pass
+`make check-views`. On that layout the model check also timed the earliest
+arrival at each output (see Known weaknesses). That layout is not a
+release.
 
 ## Known weaknesses
 
@@ -190,9 +198,21 @@ the build folder of runs/027 gives SIGNOFF PASS for both.
   stages (runs/028, doc/integration.rst, Constraints).
 - Each timing model's clock-to-output table holds the latest arrival at the
   pin, so a top that checks hold on a path from a block output reads the
-  latest arrival where the earliest applies; the earliest arrivals were not
-  measured. The resets are bounded in the block without clock latency,
-  which a model cannot express (doc/integration.rst, Timing models).
+  latest arrival where the earliest applies. Every output has at least two
+  startpoints, its data register and its domain's port gate. On the layout
+  of runs/029 the models lie 6.7 to 95.5 ps after the earliest arrival at
+  FF (13.4 to 179.4 ps at SS), most on ref_req_addr, m_pred_tvalid and
+  s_job_tready. The layout of the release was not timed for its earliest
+  arrivals, because its build folder was not on the machine of runs/029.
+  The resets are bounded in the block without clock latency, which a model
+  cannot express (doc/integration.rst, Timing models).
+- `make signoff` does not repeat a layout exactly on another machine. In
+  runs/029 every figure up to global routing equalled runs/027's, the
+  first detailed route differed by 9 vias with the same slack, and from the
+  ECO's first reroute on the layouts differ (setup +4.6 against +8.8 ps at
+  SS). Whether two runs on one machine differ was not tested. A release is
+  therefore named by its build folder's checksums as well as by its
+  commits (doc/release.rst).
 - The fakeram Liberty views are typical only, so every SRAM timing figure,
   and the SRAMs' share of power and IR drop, is an estimate.
 
@@ -229,7 +249,8 @@ macros, pins, power grid, scan, placement, clock trees, global and detailed
 route, the sign-off command's extraction and the timing ECO, fill, GDS), runs the full sign-off command and then the project's
 checks on the final database. Each stage restarts from the last database
 whose inputs changed by content. On 8 threads the flow took 4 hours from
-an empty build folder to GDS in runs/027, half of it in the ECO's two full
+an empty build folder to GDS in runs/027 (3 h 57 min in runs/029 on another
+machine), half of it in the ECO's two full
 reroutes and a quarter in the first detailed route, and the sign-off command
 46 minutes more.
 
@@ -245,12 +266,13 @@ reroutes and a quarter in the first detailed route, and the sign-off command
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty of the func and shift modes at SS and FF, netlist, SPEF, SDC of both modes) in build/views, and their check, which includes `make check-models`, each model against flat timing (doc/integration.rst) |
 | `make check-abstract`, `make check-views-closed` | the abstract's items of the views check alone (`VIEWS_DB=` for a layout without the other views), and the same on copies of the LEF with the site closed on M7 or M8 or the corridor on M9, each of which must fail |
 | `make pin-table`, `make site-report`, `make views-readback`, `make readback-sdc` | the pin tables of doc/integration.rst from the LEF, every shape of the final database over the monitor site, each hand-off SDC and each SDC of the flow's sessions read back with the kit's Liberty as installed, failing on an unconstrained endpoint beyond the reset synchronizers' first stages, and the same for any one SDC (`READBACK_SDC=`) |
-| `make check-models-perturbed` | the model check on a copy of a model with two arcs moved by 3 ps, which must fail on those two alone |
+| `make check-models-perturbed` | the model check on a copy of a model with two arcs moved by 3 ps and a copy of its flat values with one earliest arrival moved after the model, which must fail on those three alone |
 
 The hand-off views of release 1.0.1 were written by `make views` at commit
 f6db6d5 from the final database of runs/027, and `make check-views`
-passes all 47 items of checks/views.tcl, the 6 judging readback runs and
-the 4 models on them (runs/028, doc/integration.rst). The
+passes every item of checks/views.tcl (46 items; runs/028 gave 47, one too
+many), the 6 judging readback runs and the 4 models on them (runs/028,
+doc/integration.rst). The
 releases and their commits are listed in doc/release.rst.
 
 ## Tools
