@@ -139,10 +139,8 @@ arc lacking a flat value or the reverse. The new comparison with the earliest ar
     cotillion_mc_func_SS: clock_to_output_early  3976 values, model less earliest flat largest  +179.438 ps (ref_req_addr[0] clk clock_to_output rise 46.08, earliest from u_ref_fetch/queue_entry[1][0]$_DFF_P_/QN), smallest +13.434 ps; earliest at 2.88 fF 518.133 ps (scan_out[7] clk clock_to_output rise 2.88, ...)
     cotillion_mc_func_FF: clock_to_output_early  3976 values, model less earliest flat largest   +95.516 ps (ref_req_addr[0] clk clock_to_output rise 46.08, earliest from u_ref_fetch/queue_entry[1][0]$_DFF_P_/QN), smallest +6.656 ps; earliest at 2.88 fF 297.961 ps (s_axil_bresp[1] axil_clk clock_to_output rise 2.88, from u_csr/bresp_error$_DFF_P_/QN)
 
-The shift models give the same figures as the functional ones of their corner. Every output is
-the AND of its data register and the port gate of its clock domain, and several outputs have
-further registers behind them, so each has at least two startpoints. By output, over every load
-and edge of the table:
+The shift models give the same figures as the functional ones of their corner. By output, over
+every load and edge of the table:
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +189,14 @@ and edge of the table:
      - 14.6 to 16.8
      - 6.7 to 7.6
      - 298.0
+
+A session on this layout's FF SPEF, without derates, reported the earliest and latest rising
+paths to four outputs at 2.88 fF. ref_req_addr[0] starts at u_ref_fetch/queue_entry[1][0] at the
+earliest (347.1 ps) and at u_ref_fetch/queue_read at the latest (442.6 ps), through the queue's
+read select. scan_out[7], m_pred_tdata[0] and s_axil_rdata[0] each have one register, and their
+earliest arrivals lie 8.6, 9.4 and 7.3 ps below the latest, of which 7.3, 5.6 and 4.5 ps lie at
+the register's clock pin (254.8 against 262.1 ps for scan_out[7]). Why the clock pin has two
+arrivals without derates was not traced.
 
 ``make check-models-perturbed`` failed its copies on the three moved values alone::
 

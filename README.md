@@ -199,12 +199,15 @@ release.
   stages (runs/028, doc/integration.rst, Constraints).
 - Each timing model's clock-to-output table holds the latest arrival at the
   pin, so a top that checks hold on a path from a block output reads the
-  latest arrival where the earliest applies. Every output has at least two
-  startpoints, its data register and its domain's port gate. On the layout
-  of runs/029 the models lie 6.7 to 95.5 ps after the earliest arrival at
-  FF (13.4 to 179.4 ps at SS), most on ref_req_addr, m_pred_tvalid and
-  s_job_tready. The layout of the release was not timed for its earliest
-  arrivals, because its build folder was not on the machine of runs/029.
+  latest arrival where the earliest applies. On the layout of runs/029 the
+  models lie 6.7 to 95.5 ps after the earliest arrival at FF (13.4 to
+  179.4 ps at SS), most on ref_req_addr, m_pred_tvalid and s_job_tready,
+  which several registers reach. The three outputs with one register that
+  were traced have 7.3 to 9.4 ps at FF, 4.5 to 7.3 ps of it at the
+  register's clock pin, whose earliest arrival lies below its latest for a
+  reason not traced. The layout of the release was not timed for its
+  earliest arrivals, because its build folder was not on the machine of
+  runs/029.
   The resets are bounded in the block without clock latency, which a model
   cannot express (doc/integration.rst, Timing models).
 - `make signoff` does not repeat a layout exactly on another machine. In
