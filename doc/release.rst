@@ -190,8 +190,9 @@ The README lists the known weaknesses of the flow and of the layout of run
   earliest arrival too: on the layout of run 029-rebuild-new-machine the
   models lie 6.7 to 95.5 ps after it at FF, up to 95.5 ps on ref_req_addr
   (Integration of cotillion_mc, section Timing models). The release's own
-  layout was not timed for its earliest arrivals. The reset inputs are bounded in the block without clock
-  latency, which a model cannot express, so a top that bounds them the same
+  layout was not timed for its earliest arrivals. The reset inputs are
+  bounded in the block without clock latency, which a model cannot
+  express, so a top that bounds them the same
   way must use the flat figures (Integration of cotillion_mc, section Timing
   models).
 * The models carry no on-chip variation. The top applies its own derates,

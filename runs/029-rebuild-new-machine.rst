@@ -55,7 +55,7 @@ Stages
      - 3,522
 
 Up to the end of global routing every figure above equals run 027-clean-signoff's. The detailed
-route differs by 9 vias in the count, with the same wire length and the same slack on the
+route gives a via count 9 lower than the one recorded in run 027, with the same wire length and the same slack on the
 extraction. From the first ECO reroute on the layouts differ, so ``make signoff`` does not
 repeat run 027-clean-signoff exactly here: 6_final.odb and 6_final.gds have the SHA-256
 checksums c4d7c881... and be2b1c54..., where release 1.0 has 62850bfa... and f47b501f....

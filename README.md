@@ -62,7 +62,7 @@ while it ran.
 | power | (no limit) | 70.2 mW on the workload at TT, 36.9 mW of it in the SRAMs (estimate) | sign-off power, runs/027, cec2a08 |
 | cells | planned 50,000 placed; the sign-off limits give 100,000, and the size check allows at most 150,000 | 74,096 cells without buffers and ties (the size check), 79,736 synthesized, 87,321 placed in the final layout, 13,359 um2 of standard cells | sign-off size and figures, runs/027, cec2a08 |
 | static IR drop | 3% per rail | 1.10% VDD (7.70 mV), 1.20% VSS (8.41 mV) of 0.70 V (grid fed over its M9 pins) | sign-off ir, runs/027, cec2a08 |
-| hand-off views | `make check-views` | every item of checks/views.tcl passes (46 items), including the monitor site, window and corridor; every hand-off SDC leaves only the reset synchronizers' first stages unconstrained with the kit's Liberty as installed; every arc of the four timing models equals flat timing within 0.01 ps | `make views check-views` on the layout of runs/027, runs/028 (the item count as printed in runs/029) |
+| hand-off views | `make check-views` | every item of checks/views.tcl passes (46 items), including the monitor site, window and corridor; every hand-off SDC leaves only the reset synchronizers' first stages unconstrained with the kit's Liberty as installed; every arc of the four timing models equals flat timing within 0.01 ps; on the layout of runs/029, no clock-to-output value lies before the earliest arrival at its output | `make views check-views` on the layout of runs/027, runs/028; the item count and the earliest arrivals from runs/029 (d3649c4) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna (no rules in the kit), rebuilt, levels, faults and record do not apply | runs/signoff.csv, runs/027, cec2a08 |
 | release | `signoff run --release` passes | SIGNOFF PASS: 29 checks pass, record among them (17 of 17 items, each of the 15 figures of runs/signoff.csv measured again and within the command's bound) | `signoff run signoff/cotillion_mc.toml --release` on the build folder of runs/027: release 1.0 at cec2a08, release 1.0.1 at f6db6d5 (runs/028) |
 
@@ -212,7 +212,8 @@ release.
   cannot express (doc/integration.rst, Timing models).
 - `make signoff` does not repeat a layout exactly on another machine. In
   runs/029 every figure up to global routing equalled runs/027's, the
-  first detailed route differed by 9 vias with the same slack, and from the
+  first detailed route gave the same wire length and slack but a via count
+  9 lower than the one recorded in runs/027, and from the
   ECO's first reroute on the layouts differ (setup +4.6 against +8.8 ps at
   SS). Whether two runs on one machine differ was not tested. A release is
   therefore named by its build folder's checksums as well as by its
