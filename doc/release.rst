@@ -25,7 +25,7 @@ Release history
      - first release
    * - 1.0.1
      - the layout of 1.0, unchanged (run 028-release-1.0.1)
-     - views of commit f6db6d5, documents at commit 5871e76
+     - views of commit f6db6d5, documents at commit 925f321
      - the shift SDC drives test_mode, so a timer reading the kit's Liberty
        as installed times every register; timing models of the shift mode;
        every model compared with flat timing; the views readback fails on
@@ -223,7 +223,7 @@ Release record
      - 1.0
    * - commits
      - layout of cec2a08 (RTL of 67e5ab5); views of f6db6d5; documents at
-       5871e76 (the commit after it names that commit here)
+       925f321 (the commit after it names that commit here)
      - layout and views of cec2a08 (RTL of 67e5ab5); documents at aa2f1bd
    * - ``make signoff`` from a new clone with an empty build folder
      - not run again; the build folder of run 027-clean-signoff, whose flow

@@ -102,7 +102,7 @@ project-checks` therefore fails on checks/clock_tree.tcl.
 Release 1.0 is the layout of runs/027 (commit cec2a08) with its documents
 at commit aa2f1bd. Release 1.0.1 keeps that layout, unchanged, and hands
 off new views made at commit f6db6d5 (runs/028), with its documents at
-commit 5871e76: a shift SDC that
+commit 925f321: a shift SDC that
 drives test_mode, so that a timer reading the kit's Liberty as installed
 times every register, timing models of both modes whose every arc matches
 flat timing of the final netlist, and documents read against the runs. The
