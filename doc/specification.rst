@@ -718,6 +718,36 @@ and park_ctrl has no arbitration for them. At a job boundary the write
 buffer drains within the 4-cycle margin. A strip must never skip its priming
 rows, even with integer vertical motion, because the margin comes from them.
 
+SRAM clocking
+~~~~~~~~~~~~~
+
+Each bank is clocked through a clock gate of its own
+(``g_bank_select[N].u_bank_gate`` in park_ctrl, N from 0 to 5 in the order of
+the table above), whose enable is the bank's chip enable: a prefetch read of
+that bank in stage 10 or a park write of that bank. The enable comes from
+registers only (``above_read_10``, ``left_read_10``, ``plane_10``,
+``bank_write`` and ``bank_write_select``), and every one of them that can
+raise it is cleared by the core reset, so the gates are closed from the
+first cycle after reset until the first access. The gates have no reset term,
+because a bank holds no state that a reset must clear. In shift mode
+``test_mode`` holds them open like every other gate, and the banks see
+``clk`` every cycle with whatever the chains shift into their inputs. The
+banks are not on the chains, and their contents are undefined after scan.
+
+A bank's read data changes only at a clock edge that accesses it, read or
+write. On every cycle without an access the gate stays closed and the read
+data holds what the last access left on it, where the SRAM model without
+the gate drove unknown read data after every edge without chip enable. No
+stage uses the read data in such a cycle. Stage 11 takes a bank's read data
+only in the cycle after that bank's prefetch read (``above_read_11`` or
+``left_read_11``) and forces the park sample to zero otherwise, so what an
+idle bank holds never reaches a port.
+
+The gate adds its own delay to the SRAM clock, so the tree stage hangs the
+gate's clock pin, not the SRAM pin, on the tree (see Clock tree). The gate's
+enable is timed at SS and FF like every other gate enable, against the
+gate's early clock.
+
 Flow control and output FIFO
 ----------------------------
 
@@ -921,7 +951,8 @@ drives its ``scan_out`` pin, so the scan outputs leave from registers at the
 south edge. The SRAMs are not on the chains.
 
 Every register group with an enable of more than four bits is behind an ICG
-cell in the clock_gate wrapper, with its test enable on ``test_mode``. Where
+cell in the clock_gate wrapper, with its test enable on ``test_mode``. Each
+SRAM has a gate of the same kind on its clock pin (see SRAM clocking). Where
 the group has a reset, the gate's enable is ORed with it, because a
 synchronous reset acts only on a clock edge that the gate lets through.
 Groups of four bits or fewer, such as pointers and state registers, hold
@@ -1151,14 +1182,14 @@ tree builder clusters the gates two at a time within 30 um.
 
 The builder balances the gates' subtrees coarsely, and the mean arrivals of
 the leaf groups (the registers on one leaf net) spread over about 70 ps.
-The SRAM clock pins are taken off the net before
+The clock pins of the SRAMs' own gates are taken off the net before
 the tree is built and then hung on the ungated tree net whose arrival comes
-closest to the target, first by the net driver's arrival and then again with
-the wire to the pin counted. The search starts within 40 um of the pin and
+closest to the target at the SRAM pin, first by the net driver's arrival and
+then again with the wire, the gate and the SRAM pin counted. The search starts within 40 um of the pin and
 widens while no net comes within 20 ps of the target. After the taps, every
 leaf group whose mean lies more than 10 ps ahead of the median arrival gets
-a BUFx4f at its leaf driver, in rounds, so that the latest groups alone set
-the skew. The taps come first because an SRAM pin makes its leaf later. The AXI4-Lite root is
+a buffer of its leaf driver's cell at that driver, in rounds, so that the latest groups alone set
+the skew. The taps come first because a tap's gate pin loads its leaf. The AXI4-Lite root is
 lengthened by buffers until its registers' mean arrival lies within half a
 buffer of the core tree's mean at SS.
 

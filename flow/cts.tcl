@@ -111,16 +111,25 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net clk -load_pins $shuffle_pins
     -location [list [expr {$x_sum / $count / double($dbu)}] [expr {$y_sum / $count / double($dbu)}]] \
     -buffer_name shuffle_clock_buffer -net_name shuffle_clk
 
-# SRAM clock pins
-# The tree builder would put the SRAMs on a macro tree of their own, clocked far ahead of their
-# registers, so their pins leave the clock before the tree and are hung on it afterwards.
+# SRAM clock gates
+# Each SRAM is clocked through a gate of its own. The tree builder would put the SRAMs on a macro
+# tree of their own, clocked far ahead of their registers, so each SRAM gate's clock pin leaves the
+# clock before the tree and is hung on it afterwards. sram_clock_pins holds those gate pins, and
+# sram_of the SRAM behind each.
 set sram_clock_pins {}
+set sram_of {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set iterm [$inst findITerm clk]
-        lappend sram_clock_pins $iterm
-        $iterm disconnect
+    if {![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm clk] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "[$inst getName]: clock pin not driven by a clock gate"
     }
+    set gate [$driver getInst]
+    set iterm [$gate findITerm CLK]
+    lappend sram_clock_pins $iterm
+    dict set sram_of $iterm [$inst getName]
+    $iterm disconnect
 }
 
 # clock gate strength
@@ -181,15 +190,18 @@ proc net_distance {net x y} {
 }
 
 # SRAM clock taps
-# Each SRAM is hung on the ungated tree net, driven from within 40 um of its clock pin, whose arrival
-# lies closest to 60 ps before the mean of the registers that drive it. The SRAM clock was never
-# gated, so nets below a clock gate do not qualify.
+# Each SRAM gate is hung on the ungated tree net, driven from within 40 um of the gate, whose arrival
+# lies closest to 60 ps before the mean of the registers that drive the SRAM. The SRAM has its own
+# gate, so nets below another clock gate do not qualify.
 set latencies [::clock_arrival::latencies {fakeram_256x128 fakeram_256x64}]
 set flop_latency {}
 dict for {pin corners} [dict get $latencies clk] {
     dict set flop_latency [get_full_name [$pin instance]] [dict get $corners SS]
 }
 set sram_advance 60e-12
+# The first choice aims the tap net's driver ahead of the SRAM pin by the gate's delay and a short
+# wire, about 70 ps at SS for the LVT x4 gate.
+set gate_delay 70e-12
 # The search widens from 40 um while no net comes within 20 ps of the target. Near the Cr SRAMs
 # only register leaf nets lie within 40 um, and the nearest arrived 67 ps after the target.
 set reach [expr {40 * $dbu}]
@@ -198,7 +210,7 @@ set sram_targets {}
 set arrivals {}
 foreach net $ungated { dict set arrivals $net [net_arrival $net] }
 foreach iterm $sram_clock_pins {
-    set name [[$iterm getInst] getName]
+    set name [dict get $sram_of $iterm]
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
     set times {}
     foreach start [get_fanin -to $inputs -startpoints_only -flat] {
@@ -207,6 +219,7 @@ foreach iterm $sram_clock_pins {
     }
     set mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
     set target [expr {$mean - $sram_advance}]
+    set tap_target [expr {$target - $gate_delay}]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -215,9 +228,9 @@ foreach iterm $sram_clock_pins {
         foreach net $ungated {
             if {[net_distance $net $x $y] > $limit} continue
             set arrival [dict get $arrivals $net]
-            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { set best [list $net $arrival] }
+            if {$best eq "" || abs($arrival - $tap_target) < abs([lindex $best 1] - $tap_target)} { set best [list $net $arrival] }
         }
-        if {$best ne "" && abs([lindex $best 1] - $target) <= $tap_tolerance} break
+        if {$best ne "" && abs([lindex $best 1] - $tap_target) <= $tap_tolerance} break
     }
     lassign $best net arrival
     $iterm connect $net
@@ -227,8 +240,8 @@ foreach iterm $sram_clock_pins {
 }
 
 # second choice
-# The first choice sees only the arrival at the tap net's driver, and the wire and pin behind it
-# add 20 to 60 ps. Each pin is therefore timed with all six hung, and a pin more than 10 ps off
+# The first choice sees only the arrival at the tap net's driver, and the wire, the gate and the
+# SRAM pin behind it add 20 to 60 ps. Each pin is therefore timed with all six hung, and a pin more than 10 ps off
 # its target moves to the net whose driver arrival plus that same wire delay comes closest. A
 # move can land further off than the net it left, so each pin ends on the best net that it was
 # timed on.
@@ -238,7 +251,7 @@ foreach pass {1 2 3 4} {
     sta::worst_slack_cmd max
     set moves {}
     foreach iterm $sram_clock_pins {
-        set name [[$iterm getInst] getName]
+        set name [dict get $sram_of $iterm]
         lassign [dict get $sram_targets $name] target x y
         set net [$iterm getNet]
         set pin [get_pins [escape_name $name]/clk]
@@ -271,12 +284,13 @@ foreach pass {1 2 3 4} {
     if {![llength $moves]} break
 }
 foreach iterm $sram_clock_pins {
-    lassign [dict get $best_tap [[$iterm getInst] getName]] error net
+    set name [dict get $sram_of $iterm]
+    lassign [dict get $best_tap $name] error net
     if {$net ne [$iterm getNet]} {
         $iterm disconnect
         $iterm connect $net
     }
-    puts [format "%s: on %s, %.1f ps off its target" [[$iterm getInst] getName] [$net getName] [expr {$error * 1e12}]]
+    puts [format "%s: on %s, %.1f ps off its target" $name [$net getName] [expr {$error * 1e12}]]
 }
 
 # leaf balance

@@ -22,6 +22,12 @@ foreach module [env_var_or_empty ARITHMETIC_MODULES] {
 yosys proc
 setattr -set keep 1 {t:$*dff*} {t:$*latch*}
 
+# names
+# A function's variables take the source file's path into their names, so they are hidden, and the
+# source attributes are removed before the netlist is written. The netlist is then the same in
+# every checkout.
+yosys rename -hide {w:*$func$*}
+
 # coarse
 check
 flatten
@@ -79,6 +85,8 @@ if { $::env(SYNTH_INSBUF) } {
 }
 
 # reports and netlist
+attrmap -remove src
+attrmap -modattr -remove src
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped

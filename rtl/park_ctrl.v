@@ -260,6 +260,12 @@ module park_ctrl #(
     wire        strip_above = strip_done && read_top && (read_unit_row < above_depth) && read_above_enable[above_local_span];
     wire        strip_left = strip_done && read_left_edge && (read_column < left_depth);
 
+    // The functions are called outside the clocked blocks, because Yosys keeps a register for each
+    // local variable of a function called inside one.
+    wire [7:0]  above_address = bank_address(1'b0, read_luma, above_span, read_column[4:2], read_local_row[4:0]);
+    wire [7:0]  left_address = bank_address(1'b1, read_luma, left_span, read_column[4:2], read_local_row[4:0]);
+    wire [15:0] strip_left_mask = span_rotate(strip_left_local, read_left_base, read_luma);
+
     reg         above_read_10;
     reg         left_read_10;
     reg  [1:0]  plane_10;
@@ -299,8 +305,8 @@ module park_ctrl #(
 
     always @(posedge read_clk) begin
         plane_10 <= read_plane;
-        above_address_10 <= bank_address(1'b0, read_luma, above_span, read_column[4:2], read_local_row[4:0]);
-        left_address_10 <= bank_address(1'b1, read_luma, left_span, read_column[4:2], read_local_row[4:0]);
+        above_address_10 <= above_address;
+        left_address_10 <= left_address;
         row_odd_10 <= read_local_row[0];
         above_index_10 <= read_local_row[4:0];
         left_index_10 <= read_column[4:0];
@@ -312,7 +318,7 @@ module park_ctrl #(
         probe_left_span <= left_span;
         release_plane <= read_plane;
         release_above_mask <= strip_above ? (16'd1 << above_span) : 16'd0;
-        release_left_mask <= strip_left ? span_rotate(strip_left_local, read_left_base, read_luma) : 16'd0;
+        release_left_mask <= strip_left ? strip_left_mask : 16'd0;
     end
 
     // neighbor row write, stage 11 to 12
@@ -324,6 +330,7 @@ module park_ctrl #(
     wire [3:0]  write_local_span = write_left_side ? (write_luma ? {1'b0, write_local_row[5:3]} : write_local_row[5:2])
                                                    : (write_luma ? {1'b0, write_column[3:1]} : write_column);
     wire [3:0]  write_span = span_add(write_left_side ? write_left_base : write_above_base, write_local_span, write_luma);
+    wire [7:0]  write_address = bank_address(write_left_side, write_luma, write_span, write_column[2:0], write_local_row[4:0]);
 
     reg         write_12;
     reg         write_last_12;
@@ -352,7 +359,7 @@ module park_ctrl #(
         write_last_12 <= write_last;
         write_odd_12 <= write_local_row[0];
         write_bank_12 <= {write_plane, write_left_side};
-        write_address_12 <= bank_address(write_left_side, write_luma, write_span, write_column[2:0], write_local_row[4:0]);
+        write_address_12 <= write_address;
         write_mask_12 <= write_claim_mask;
     end
 
@@ -430,6 +437,8 @@ module park_ctrl #(
     wire [63:0]  cr_left_data;
     wire [5:0]   bank_read;
     wire [5:0]   bank_written;
+    wire [5:0]   bank_enable;
+    wire [5:0]   bank_clk;
 
     generate
         for (i = 0; i < 6; i = i + 1) begin : g_bank_select
@@ -438,12 +447,22 @@ module park_ctrl #(
 
             assign bank_read[i] = (plane_10 == PLANE) && ((i % 2 == 1) ? left_read_10 : above_read_10);
             assign bank_written[i] = bank_write && (bank_write_select == BANK);
+            assign bank_enable[i] = bank_read[i] | bank_written[i];
+
+            // A bank is clocked only in the cycles that read or write it, so its read data holds
+            // what the last access left on it until the next access.
+            clock_gate u_bank_gate (
+                .clk(clk),
+                .enable(bank_enable[i]),
+                .test_enable(test_mode),
+                .gated_clk(bank_clk[i])
+            );
         end
     endgenerate
 
     sram_256x128 u_park_y_above (
-        .clk(clk),
-        .enable(bank_read[0] | bank_written[0]),
+        .clk(bank_clk[0]),
+        .enable(bank_enable[0]),
         .write(bank_written[0]),
         .address(bank_written[0] ? bank_write_address : above_address_10),
         .write_data(bank_write_data),
@@ -451,8 +470,8 @@ module park_ctrl #(
     );
 
     sram_256x128 u_park_y_left (
-        .clk(clk),
-        .enable(bank_read[1] | bank_written[1]),
+        .clk(bank_clk[1]),
+        .enable(bank_enable[1]),
         .write(bank_written[1]),
         .address(bank_written[1] ? bank_write_address : left_address_10),
         .write_data(bank_write_data),
@@ -460,8 +479,8 @@ module park_ctrl #(
     );
 
     sram_256x64 u_park_cb_above (
-        .clk(clk),
-        .enable(bank_read[2] | bank_written[2]),
+        .clk(bank_clk[2]),
+        .enable(bank_enable[2]),
         .write(bank_written[2]),
         .address(bank_written[2] ? bank_write_address : above_address_10),
         .write_data(bank_write_data[63:0]),
@@ -469,8 +488,8 @@ module park_ctrl #(
     );
 
     sram_256x64 u_park_cb_left (
-        .clk(clk),
-        .enable(bank_read[3] | bank_written[3]),
+        .clk(bank_clk[3]),
+        .enable(bank_enable[3]),
         .write(bank_written[3]),
         .address(bank_written[3] ? bank_write_address : left_address_10),
         .write_data(bank_write_data[63:0]),
@@ -478,8 +497,8 @@ module park_ctrl #(
     );
 
     sram_256x64 u_park_cr_above (
-        .clk(clk),
-        .enable(bank_read[4] | bank_written[4]),
+        .clk(bank_clk[4]),
+        .enable(bank_enable[4]),
         .write(bank_written[4]),
         .address(bank_written[4] ? bank_write_address : above_address_10),
         .write_data(bank_write_data[63:0]),
@@ -487,8 +506,8 @@ module park_ctrl #(
     );
 
     sram_256x64 u_park_cr_left (
-        .clk(clk),
-        .enable(bank_read[5] | bank_written[5]),
+        .clk(bank_clk[5]),
+        .enable(bank_enable[5]),
         .write(bank_written[5]),
         .address(bank_written[5] ? bank_write_address : left_address_10),
         .write_data(bank_write_data[63:0]),
@@ -547,6 +566,7 @@ module park_ctrl #(
     reg  [LANES*10-1:0] above_next;
     reg  [LANES*10-1:0] left_next;
     reg  [LANES*7-1:0]  left_mask_next;
+    wire [6:0]          above_mask_next = above_read_11 ? obmc_mask(above_depth_11, above_index_11) : 7'd64;
     integer l;
 
     always @(*) begin
@@ -569,7 +589,7 @@ module park_ctrl #(
     always @(posedge clk) begin
         blend_above <= above_next;
         blend_left <= left_next;
-        blend_above_mask <= above_read_11 ? obmc_mask(above_depth_11, above_index_11) : 7'd64;
+        blend_above_mask <= above_mask_next;
         blend_left_mask <= left_mask_next;
     end
 
