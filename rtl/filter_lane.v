@@ -20,6 +20,13 @@ module filter_lane (
     localparam H_WIDTH = 19;
     localparam V_WIDTH = 24;
 
+    // bits of the six carry-save rows of stages 4 and 8 that can be nonzero, set by the weights of
+    // the product rows that reach each one, so the others are always 0 and are not registered
+    localparam [6*5-1:0] ROW_LOW = {5'd6, 5'd2, 5'd3, 5'd0, 5'd1, 5'd0};
+    localparam [6*5-1:0] ROW_TOP_ZEROS = {5'd0, 5'd0, 5'd0, 5'd1, 5'd4, 5'd4};
+
+    genvar r;
+
     reg horizontal_valid;
     reg reduced_valid;
     reg rounded_valid;
@@ -55,7 +62,7 @@ module filter_lane (
     wire [8*H_WIDTH-1:0] h_level3;
     wire [6*H_WIDTH-1:0] h_level4;
     wire h_products_clk;
-    reg [6*H_WIDTH-1:0] h_partial;
+    wire [6*H_WIDTH-1:0] h_partial;
 
     filter_products #(
         .SAMPLE_WIDTH(10),
@@ -80,16 +87,27 @@ module filter_lane (
         .gated_clk(h_products_clk)
     );
 
-    always @(posedge h_products_clk) begin
-        h_partial <= h_level4;
-    end
+    generate
+        for (r = 0; r < 6; r = r + 1) begin : g_h_partial
+            localparam LOW = ROW_LOW[r*5 +: 5];
+            localparam HIGH = H_WIDTH - 1 - ROW_TOP_ZEROS[r*5 +: 5];
+            reg [HIGH:LOW] row;
+
+            always @(posedge h_products_clk) begin
+                row <= h_level4[r*H_WIDTH+HIGH:r*H_WIDTH+LOW];
+            end
+
+            assign h_partial[r*H_WIDTH +: H_WIDTH] = {{(H_WIDTH-HIGH+LOW-1){1'b0}}, row} << LOW;
+        end
+    endgenerate
 
     // stage 5: three adder levels
     wire [4*H_WIDTH-1:0] h_level5;
     wire [3*H_WIDTH-1:0] h_level6;
     wire [2*H_WIDTH-1:0] h_level7;
     wire h_reduced_clk;
-    reg [2*H_WIDTH-1:0] h_reduced;
+    reg [H_WIDTH-1:0] h_reduced_sum;
+    reg [H_WIDTH-1:3] h_reduced_carry;
 
     carry_save_level #(.WIDTH(H_WIDTH), .ROWS(6)) u_h_level5 (.rows_in(h_partial), .rows_out(h_level5));
     carry_save_level #(.WIDTH(H_WIDTH), .ROWS(4)) u_h_level6 (.rows_in(h_level5), .rows_out(h_level6));
@@ -102,8 +120,10 @@ module filter_lane (
         .gated_clk(h_reduced_clk)
     );
 
+    // the three low bits of the carry row are always 0
     always @(posedge h_reduced_clk) begin
-        h_reduced <= h_level7;
+        h_reduced_sum <= h_level7[H_WIDTH-1:0];
+        h_reduced_carry <= h_level7[2*H_WIDTH-1:H_WIDTH+3];
     end
 
     // stage 6: rounding and sign constants, final add, first rounding
@@ -123,8 +143,8 @@ module filter_lane (
     carry_save_adder #(
         .WIDTH(H_WIDTH)
     ) u_h_round (
-        .a(h_reduced[0 +: H_WIDTH]),
-        .b(h_reduced[H_WIDTH +: H_WIDTH]),
+        .a(h_reduced_sum),
+        .b({h_reduced_carry, 3'd0}),
         .c(h_round),
         .sum(h_round_sum),
         .carry(h_round_carry)
@@ -180,9 +200,8 @@ module filter_lane (
     wire [8*V_WIDTH-1:0] v_level3;
     wire [6*V_WIDTH-1:0] v_level4;
     wire v_products_clk;
-    reg [6*V_WIDTH-1:0] v_partial;
+    wire [6*V_WIDTH-1:0] v_partial;
 
-    genvar r;
     generate
         for (r = 0; r < 7; r = r + 1) begin : delay_tap
             assign v_samples[r*16 +: 16] = delay_rows[(6-r)*16 +: 16];
@@ -213,16 +232,27 @@ module filter_lane (
         .gated_clk(v_products_clk)
     );
 
-    always @(posedge v_products_clk) begin
-        v_partial <= v_level4;
-    end
+    generate
+        for (r = 0; r < 6; r = r + 1) begin : g_v_partial
+            localparam LOW = ROW_LOW[r*5 +: 5];
+            localparam HIGH = V_WIDTH - 1 - ROW_TOP_ZEROS[r*5 +: 5];
+            reg [HIGH:LOW] row;
+
+            always @(posedge v_products_clk) begin
+                row <= v_level4[r*V_WIDTH+HIGH:r*V_WIDTH+LOW];
+            end
+
+            assign v_partial[r*V_WIDTH +: V_WIDTH] = {{(V_WIDTH-HIGH+LOW-1){1'b0}}, row} << LOW;
+        end
+    endgenerate
 
     // stage 9: three adder levels
     wire [4*V_WIDTH-1:0] v_level5;
     wire [3*V_WIDTH-1:0] v_level6;
     wire [2*V_WIDTH-1:0] v_level7;
     wire v_reduced_clk;
-    reg [2*V_WIDTH-1:0] v_reduced;
+    reg [V_WIDTH-1:0] v_reduced_sum;
+    reg [V_WIDTH-1:3] v_reduced_carry;
 
     carry_save_level #(.WIDTH(V_WIDTH), .ROWS(6)) u_v_level5 (.rows_in(v_partial), .rows_out(v_level5));
     carry_save_level #(.WIDTH(V_WIDTH), .ROWS(4)) u_v_level6 (.rows_in(v_level5), .rows_out(v_level6));
@@ -235,8 +265,10 @@ module filter_lane (
         .gated_clk(v_reduced_clk)
     );
 
+    // the three low bits of the carry row are always 0
     always @(posedge v_reduced_clk) begin
-        v_reduced <= v_level7;
+        v_reduced_sum <= v_level7[V_WIDTH-1:0];
+        v_reduced_carry <= v_level7[2*V_WIDTH-1:V_WIDTH+3];
     end
 
     // stage 10: rounding and sign constants, final add, second rounding
@@ -257,8 +289,8 @@ module filter_lane (
     carry_save_adder #(
         .WIDTH(V_WIDTH)
     ) u_v_round (
-        .a(v_reduced[0 +: V_WIDTH]),
-        .b(v_reduced[V_WIDTH +: V_WIDTH]),
+        .a(v_reduced_sum),
+        .b({v_reduced_carry, 3'd0}),
         .c(v_round),
         .sum(v_round_sum),
         .carry(v_round_carry)

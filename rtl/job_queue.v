@@ -245,8 +245,10 @@ module job_queue (
     reg         d_left_error;
     reg         d_length_error;
     reg  [4:0]  d_received;
-    reg  [4:0]  d_center_end;
-    reg  [4:0]  d_above_end;
+    reg  [2:0]  d_center_beats;
+    reg  [3:0]  d_above_stop;
+    wire [4:0]  d_center_end = {2'd0, d_center_beats};
+    wire [4:0]  d_above_end = {1'b0, d_above_stop};
     reg  [4:0]  d_total;
     reg  [8:0]  d_above_prev_end;
     reg  [8:0]  d_left_prev_end;
@@ -405,8 +407,8 @@ module job_queue (
         d_piece_count <= h_piece_count;
         d_obmc_enable <= beat_obmc_enable;
         d_field_error <= h_field_error;
-        d_center_end <= h_center_end;
-        d_above_end <= h_above_end;
+        d_center_beats <= h_center_beats;
+        d_above_stop <= h_above_end[3:0];
         d_total <= h_total;
     end
 
@@ -784,6 +786,34 @@ module job_queue (
         end
     end
 
+    // fields of the selected item
+    // the arrays are read outside the clocked block, because Yosys adds a register for every
+    // read by a variable index inside one
+    wire [7:0]  above_length = n_length[above_slot];
+    wire [14:0] above_base_col = n_base_col[above_slot];
+    wire [14:0] above_base_row = n_base_row[above_slot];
+    wire [3:0]  above_hphase = n_hphase[above_slot];
+    wire [3:0]  above_vphase = n_vphase[above_slot];
+    wire [2:0]  above_motion_slot = n_slot[above_slot];
+    wire [1:0]  above_hfilter = n_hfilter[above_slot];
+    wire [1:0]  above_vfilter = n_vfilter[above_slot];
+    wire [7:0]  left_length = n_length[left_slot];
+    wire [14:0] left_base_col = n_base_col[left_slot];
+    wire [14:0] left_base_row = n_base_row[left_slot];
+    wire [3:0]  left_hphase = n_hphase[left_slot];
+    wire [3:0]  left_vphase = n_vphase[left_slot];
+    wire [2:0]  left_motion_slot = n_slot[left_slot];
+    wire [1:0]  left_hfilter = n_hfilter[left_slot];
+    wire [1:0]  left_vfilter = n_vfilter[left_slot];
+    wire [3:0]  item_piece = c_piece[item];
+    wire [14:0] item_base_col = c_base_col[item];
+    wire [14:0] item_base_row = c_base_row[item];
+    wire [3:0]  item_hphase = c_hphase[item];
+    wire [3:0]  item_vphase = c_vphase[item];
+    wire [2:0]  item_slot = c_slot[item];
+    wire [1:0]  item_hfilter = c_hfilter[item];
+    wire [1:0]  item_vfilter = c_vfilter[item];
+
     wire select_clk;
 
     clock_gate u_select_gate (
@@ -805,15 +835,15 @@ module job_queue (
                 sel_row <= 7'd0;
                 sel_width <= above_stop[6:0] - above_start[6:0];
                 sel_height <= 7'd2 << above_depth_code;
-                sel_narrow_w <= (n_length[above_slot] <= 8'd4);
+                sel_narrow_w <= (above_length <= 8'd4);
                 sel_narrow_h <= (above_depth_code <= 3'd1);
-                sel_base_col0 <= n_base_col[above_slot];
-                sel_base_row0 <= n_base_row[above_slot];
-                sel_hphase0 <= n_hphase[above_slot];
-                sel_vphase0 <= n_vphase[above_slot];
-                sel_slot0 <= n_slot[above_slot];
-                sel_hfilter0 <= n_hfilter[above_slot];
-                sel_vfilter0 <= n_vfilter[above_slot];
+                sel_base_col0 <= above_base_col;
+                sel_base_row0 <= above_base_row;
+                sel_hphase0 <= above_hphase;
+                sel_vphase0 <= above_vphase;
+                sel_slot0 <= above_motion_slot;
+                sel_hfilter0 <= above_hfilter;
+                sel_vfilter0 <= above_vfilter;
                 sel_piece <= 3'd0;
             end
             PHASE_LEFT: begin
@@ -825,14 +855,14 @@ module job_queue (
                 sel_width <= 7'd2 << left_depth_code;
                 sel_height <= left_stop[6:0] - left_start[6:0];
                 sel_narrow_w <= (left_depth_code <= 3'd1);
-                sel_narrow_h <= (n_length[left_slot] <= 8'd4);
-                sel_base_col0 <= n_base_col[left_slot];
-                sel_base_row0 <= n_base_row[left_slot];
-                sel_hphase0 <= n_hphase[left_slot];
-                sel_vphase0 <= n_vphase[left_slot];
-                sel_slot0 <= n_slot[left_slot];
-                sel_hfilter0 <= n_hfilter[left_slot];
-                sel_vfilter0 <= n_vfilter[left_slot];
+                sel_narrow_h <= (left_length <= 8'd4);
+                sel_base_col0 <= left_base_col;
+                sel_base_row0 <= left_base_row;
+                sel_hphase0 <= left_hphase;
+                sel_vphase0 <= left_vphase;
+                sel_slot0 <= left_motion_slot;
+                sel_hfilter0 <= left_hfilter;
+                sel_vfilter0 <= left_vfilter;
                 sel_piece <= 3'd0;
             end
             PHASE_CENTER: begin
@@ -868,21 +898,21 @@ module job_queue (
                     sel_narrow_h <= d_pair_rows;
                     sel_piece <= d_pair_rows ? {1'b1, item[0], 1'b0} : {2'b00, item[0]};
                 end else begin
-                    sel_col <= {5'd0, c_piece[item][0], 1'b0};
-                    sel_row <= {5'd0, c_piece[item][1], 1'b0};
-                    sel_width <= c_piece[item][2] ? 7'd4 : 7'd2;
-                    sel_height <= c_piece[item][3] ? 7'd4 : 7'd2;
+                    sel_col <= {5'd0, item_piece[0], 1'b0};
+                    sel_row <= {5'd0, item_piece[1], 1'b0};
+                    sel_width <= item_piece[2] ? 7'd4 : 7'd2;
+                    sel_height <= item_piece[3] ? 7'd4 : 7'd2;
                     sel_narrow_w <= 1'b1;
                     sel_narrow_h <= 1'b1;
-                    sel_piece <= c_piece[item][2:0];
+                    sel_piece <= item_piece[2:0];
                 end
-                sel_base_col0 <= c_base_col[item];
-                sel_base_row0 <= c_base_row[item];
-                sel_hphase0 <= c_hphase[item];
-                sel_vphase0 <= c_vphase[item];
-                sel_slot0 <= c_slot[item];
-                sel_hfilter0 <= c_hfilter[item];
-                sel_vfilter0 <= c_vfilter[item];
+                sel_base_col0 <= item_base_col;
+                sel_base_row0 <= item_base_row;
+                sel_hphase0 <= item_hphase;
+                sel_vphase0 <= item_vphase;
+                sel_slot0 <= item_slot;
+                sel_hfilter0 <= item_hfilter;
+                sel_vfilter0 <= item_vfilter;
             end
         endcase
     end
@@ -927,8 +957,8 @@ module job_queue (
     endfunction
 
     // park base of each plane and side, advanced by every overlapped quadrant
-    reg  [3:0]  above_base [0:2];
-    reg  [3:0]  left_base [0:2];
+    wire [3:0]  above_base [0:2];
+    wire [3:0]  left_base [0:2];
     reg  [15:0] above_enable_acc;
     reg  [15:0] left_enable_acc;
 
@@ -961,24 +991,37 @@ module job_queue (
         .gated_clk(base_clk)
     );
 
-    integer p;
+    // one register pair per plane, because Yosys adds registers for an array written by index
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : g_plane_base
+            reg [3:0] above;
+            reg [3:0] left;
+
+            always @(posedge base_clk) begin
+                if (reset) begin
+                    above <= 4'd0;
+                    left <= 4'd0;
+                end else if (center_write && (plane_index == g)) begin
+                    if (obmc_active && sel_top)
+                        above <= plane_above_base + above_base_step;
+                    if (obmc_active && sel_left_edge)
+                        left <= plane_left_base + left_base_step;
+                end
+            end
+
+            assign above_base[g] = above;
+            assign left_base[g] = left;
+        end
+    endgenerate
 
     always @(posedge base_clk) begin
         if (reset) begin
-            for (p = 0; p < 3; p = p + 1) begin
-                above_base[p] <= 4'd0;
-                left_base[p] <= 4'd0;
-            end
             above_enable_acc <= 16'd0;
             left_enable_acc <= 16'd0;
         end else begin
             if (center_write) begin
                 above_enable_acc <= 16'd0;
                 left_enable_acc <= 16'd0;
-                if (obmc_active && sel_top)
-                    above_base[plane_index] <= plane_above_base + above_base_step;
-                if (obmc_active && sel_left_edge)
-                    left_base[plane_index] <= plane_left_base + left_base_step;
             end else if (sel_kind == KIND_ABOVE) begin
                 above_enable_acc <= above_enable_acc | above_local_mask;
             end else if (sel_kind == KIND_LEFT) begin

@@ -294,7 +294,9 @@ module ref_fetch #(
 
     // request queue, two deep
     // the walker sees only the registered fill, which keeps ref_req_ready off its paths
-    reg  [30:0] queue_entry [0:1];
+    // two registers rather than an array, because Yosys adds registers for an array written by index
+    reg  [30:0] queue_even;
+    reg  [30:0] queue_odd;
     reg         queue_write;
     reg         queue_read;
 
@@ -310,8 +312,13 @@ module ref_fetch #(
         .gated_clk(queue_clk)
     );
 
+    wire [30:0] queue_word = {candidate_column, candidate_row, candidate_plane, candidate_slot};
+
     always @(posedge queue_clk) begin
-        queue_entry[queue_write] <= {candidate_column, candidate_row, candidate_plane, candidate_slot};
+        if (queue_write)
+            queue_odd <= queue_word;
+        else
+            queue_even <= queue_word;
     end
 
     always @(posedge clk) begin
@@ -329,7 +336,7 @@ module ref_fetch #(
     end
 
     assign request_valid = (queue_fill != 2'd0);
-    assign request_address = {17'd0, queue_entry[queue_read]};
+    assign request_address = {17'd0, queue_read ? queue_odd : queue_even};
 
     // outstanding requests
     // the counter takes a word a cycle after it arrives, which keeps ref_rsp_valid off its enable and adder,

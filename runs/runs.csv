@@ -30,3 +30,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 027-clean-signoff,full sign-off (SIGNOFF PASS; clock tree targets missed),8.8,0,9.4,0,0,13359
 028-release-1.0.1,views and release run on the layout of 027 (SIGNOFF PASS with --release),8.8,0,9.4,0,0,13359
 029-rebuild-new-machine,make signoff from a new clone on another machine (SIGNOFF PASS; a different layout from the ECO on; not a release),4.6,0,8.8,0,0,13359
+030-constant-registers,synthesis (rtl comparison passes),n/a,n/a,n/a,n/a,n/a,16320

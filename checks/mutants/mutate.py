@@ -9,11 +9,11 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 # name: (RTL file, module, line, text on that line, replacement)
 MUTANTS = {
     # survivor 0: bit 0 of n_offset[above_slot] stuck at 0 in the comparison of above_start
-    "offset_bit0": ("job_queue.v", "job_queue", 681,
+    "offset_bit0": ("job_queue.v", "job_queue", 683,
                     "({1'b0, n_offset[above_slot]} > {1'b0, quadrant_col})",
                     "({1'b0, n_offset[above_slot][7:1], 1'b0} > {1'b0, quadrant_col})"),
     # bit 3 of the same operand stuck at 0, which moves an aligned offset of 8
-    "offset_bit3": ("job_queue.v", "job_queue", 681,
+    "offset_bit3": ("job_queue.v", "job_queue", 683,
                     "({1'b0, n_offset[above_slot]} > {1'b0, quadrant_col})",
                     "({1'b0, n_offset[above_slot][7:4], 1'b0, n_offset[above_slot][2:0]} > {1'b0, quadrant_col})"),
     # survivor 107: bit 0 of readers - 1 stuck at 1 in the Cr above bank, span 11
@@ -25,7 +25,7 @@ MUTANTS = {
                         "readers <= readers - 4'd1;",
                         "readers <= ((b == 3) && (s == 2)) ? ((readers - 4'd1) | 4'd1) : (readers - 4'd1);"),
     # chroma above spans given two readers, which the reader proof must reject
-    "readers_two": ("job_queue.v", "job_queue", 948,
+    "readers_two": ("job_queue.v", "job_queue", 978,
                     "4'd4 : 4'd2) : 4'd1;",
                     "4'd4 : 4'd2) : 4'd2;"),
 }
