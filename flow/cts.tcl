@@ -156,6 +156,32 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk \
 # 491 ps in a trial on the placement of runs/019.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
     -macro_clustering_size 2 -macro_clustering_max_diameter 30 -apply_ndr none
+
+# gated branch drive
+# Below a clock gate every buffer serves one group of at most 32 registers, and a BUFx8 there keeps
+# the register clock pins within about 51 ps of slew at TT. On the layout of runs/029 this drew an
+# estimated 1.8 mW less on the workload than the tree's BUFx12 (runs/031). The ungated tree keeps its
+# BUFx12, because it drives the clock gates' pins, whose slew the ECO's check holds to 80 ps at SS.
+set branch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set branch_buffers 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
+            $inst swapMaster $branch_master
+            incr branch_buffers
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend queue $output }
+        }
+    }
+}
+puts "gated branch drive: $branch_buffers buffers made BUFx8"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

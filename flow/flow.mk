@@ -1,6 +1,6 @@
 FLOW_DIR ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS = 8
+FLOW_THREADS = 12
 
 export FLOW_DIR
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

@@ -35,7 +35,8 @@ module blend_lane (
     wire [15:0] above_carry;
     wire above_product_clk;
     reg [15:0] above_product_sum;
-    reg [15:0] above_product_carry;
+    // the carry rows' three low bits are always zero
+    reg [15:3] above_product_carry;
     reg [9:0] left_held;
     reg [6:0] left_mask_held;
 
@@ -56,7 +57,7 @@ module blend_lane (
 
     always @(posedge above_product_clk) begin
         above_product_sum <= above_sum;
-        above_product_carry <= above_carry;
+        above_product_carry <= above_carry[15:3];
         left_held <= left;
         left_mask_held <= left_mask;
     end
@@ -72,7 +73,7 @@ module blend_lane (
         .WIDTH(16)
     ) u_above_adder (
         .a(above_product_sum),
-        .b(above_product_carry),
+        .b({above_product_carry, 3'd0}),
         .sum(above_total)
     );
 
@@ -94,7 +95,7 @@ module blend_lane (
     wire [15:0] left_carry;
     wire left_product_clk;
     reg [15:0] left_product_sum;
-    reg [15:0] left_product_carry;
+    reg [15:3] left_product_carry;
 
     blend_product u_left_product (
         .current(above_blended),
@@ -113,7 +114,7 @@ module blend_lane (
 
     always @(posedge left_product_clk) begin
         left_product_sum <= left_sum;
-        left_product_carry <= left_carry;
+        left_product_carry <= left_carry[15:3];
     end
 
     // stage 16: left add and round
@@ -124,7 +125,7 @@ module blend_lane (
         .WIDTH(16)
     ) u_left_adder (
         .a(left_product_sum),
-        .b(left_product_carry),
+        .b({left_product_carry, 3'd0}),
         .sum(left_total)
     );
 

@@ -64,6 +64,8 @@ module compound #(
     wire [3:0] read_next;
     reg [3:0] read_index;
     reg [LANES*17-1:0] first_pass;
+    reg two_pass;
+    wire first_pass_clk;
 
     assign read_next = (row_valid && combine) ? row_index + 4'd1 : ((row_valid && store) ? 4'd0 : read_index);
 
@@ -75,7 +77,24 @@ module compound #(
         end
     end
 
+    // The read is held through single-reference jobs, whose rows never use it. two_pass remembers
+    // whether the last row was of a compound job, so the read repeats between its rows as before.
     always @(posedge clk) begin
+        if (reset) begin
+            two_pass <= 1'b0;
+        end else if (row_valid) begin
+            two_pass <= store | combine;
+        end
+    end
+
+    clock_gate u_first_pass_gate (
+        .clk(clk),
+        .enable(row_valid ? (store | combine) : two_pass),
+        .test_enable(test_mode),
+        .gated_clk(first_pass_clk)
+    );
+
+    always @(posedge first_pass_clk) begin
         first_pass <= buffer[read_next*LANES*17 +: LANES*17];
     end
 
@@ -113,11 +132,15 @@ module compound #(
     assign second_on = combine ? job_second : 4'b0001;
 
     // stage 11: weighted products reduced to carry-save
+    // the carry rows' two low bits are always zero
     wire weighted_clk;
-    reg [LANES*2*WIDTH-1:0] weighted;
+    reg [LANES*WIDTH-1:0] weighted_sum;
+    reg [LANES*(WIDTH-2)-1:0] weighted_carry;
     reg weighted_shift8;
     reg weighted_depth;
     wire [LANES*2*WIDTH-1:0] weighted_next;
+    wire [LANES*WIDTH-1:0] sum_next;
+    wire [LANES*(WIDTH-2)-1:0] carry_next;
 
     genvar lane;
     genvar b;
@@ -145,6 +168,9 @@ module compound #(
             carry_save_level #(.WIDTH(WIDTH), .ROWS(6)) u_level2 (.rows_in(level1), .rows_out(level2));
             carry_save_level #(.WIDTH(WIDTH), .ROWS(4)) u_level3 (.rows_in(level2), .rows_out(level3));
             carry_save_level #(.WIDTH(WIDTH), .ROWS(3)) u_level4 (.rows_in(level3), .rows_out(weighted_next[lane*2*WIDTH +: 2*WIDTH]));
+
+            assign sum_next[lane*WIDTH +: WIDTH] = weighted_next[lane*2*WIDTH +: WIDTH];
+            assign carry_next[lane*(WIDTH-2) +: WIDTH-2] = weighted_next[lane*2*WIDTH+WIDTH+2 +: WIDTH-2];
         end
     endgenerate
 
@@ -156,7 +182,8 @@ module compound #(
     );
 
     always @(posedge weighted_clk) begin
-        weighted <= weighted_next;
+        weighted_sum <= sum_next;
+        weighted_carry <= carry_next;
         weighted_shift8 <= av1_combine;
         weighted_depth <= depth;
     end
@@ -179,8 +206,8 @@ module compound #(
             carry_save_adder #(
                 .WIDTH(WIDTH)
             ) u_round (
-                .a(weighted[lane*2*WIDTH +: WIDTH]),
-                .b(weighted[lane*2*WIDTH+WIDTH +: WIDTH]),
+                .a(weighted_sum[lane*WIDTH +: WIDTH]),
+                .b({weighted_carry[lane*(WIDTH-2) +: WIDTH-2], 2'd0}),
                 .c(round),
                 .sum(round_sum),
                 .carry(round_carry)

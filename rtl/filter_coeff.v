@@ -16,10 +16,10 @@ module filter_coeff (
     input  wire codec,
     input  wire depth,
     input  wire compound,
-    output reg  [71:0] h_coeff,
+    output wire [71:0] h_coeff,
     output reg  h_vp9,
     output reg  h_depth,
-    output reg  [71:0] v_coeff,
+    output wire [71:0] v_coeff,
     output reg  v_vp9,
     output reg  v_depth,
     output reg  v_compound
@@ -299,8 +299,17 @@ module filter_coeff (
         .gated_clk(h_coeff_clk)
     );
 
+    // tap 3 is never negative and tap 4 lies in 0 to 127 in every table, so those bits are not held
+    reg [26:0] h_upper_taps;
+    reg [6:0]  h_tap4;
+    reg [34:0] h_lower_taps;
+
+    assign h_coeff = {h_upper_taps, 2'b00, h_tap4, 1'b0, h_lower_taps};
+
     always @(posedge h_coeff_clk) begin
-        h_coeff <= h_taps;
+        h_upper_taps <= h_taps[71:45];
+        h_tap4 <= h_taps[42:36];
+        h_lower_taps <= h_taps[34:0];
     end
 
     // horizontal rounding mode, valid from the first row's stage 6
@@ -356,8 +365,16 @@ module filter_coeff (
         .gated_clk(v_coeff_clk)
     );
 
+    reg [26:0] v_upper_taps;
+    reg [6:0]  v_tap4;
+    reg [34:0] v_lower_taps;
+
+    assign v_coeff = {v_upper_taps, 2'b00, v_tap4, 1'b0, v_lower_taps};
+
     always @(posedge v_coeff_clk) begin
-        v_coeff <= v_taps;
+        v_upper_taps <= v_taps[71:45];
+        v_tap4 <= v_taps[42:36];
+        v_lower_taps <= v_taps[34:0];
     end
 
     // vertical rounding mode, valid from the first row's stage 10

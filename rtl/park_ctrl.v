@@ -367,17 +367,23 @@ module park_ctrl #(
     wire        write_luma_12 = (write_bank_12[2:1] == 2'd0);
     wire        pair_hold = write_12 && write_luma_12 && !write_odd_12;
     wire        word_ready = write_12 && (!write_luma_12 || write_odd_12);
-    reg  [63:0] pair_even;
-    wire [63:0] row_word;
+    reg  [LANES*10-1:0] pair_even;
+
+    // park words hold 16-bit samples, padded here so that only sample bits are registered
+    reg  [LANES*10-1:0] bank_write_upper;
+    reg  [LANES*10-1:0] bank_write_lower;
+    wire [127:0]        bank_write_data;
 
     genvar i;
 
     generate
-        for (i = 0; i < 4; i = i + 1) begin : g_row_word
+        for (i = 0; i < 4; i = i + 1) begin : g_write_word
             if (i < LANES) begin : g_lane
-                assign row_word[i*16 +: 16] = {6'd0, write_samples[i*10 +: 10]};
+                assign bank_write_data[i*16 +: 16] = {6'd0, bank_write_lower[i*10 +: 10]};
+                assign bank_write_data[64+i*16 +: 16] = {6'd0, bank_write_upper[i*10 +: 10]};
             end else begin : g_pad
-                assign row_word[i*16 +: 16] = 16'd0;
+                assign bank_write_data[i*16 +: 16] = 16'd0;
+                assign bank_write_data[64+i*16 +: 16] = 16'd0;
             end
         end
     endgenerate
@@ -392,13 +398,12 @@ module park_ctrl #(
     );
 
     always @(posedge pair_clk) begin
-        pair_even <= row_word;
+        pair_even <= write_samples;
     end
 
     reg          bank_write;
     reg  [2:0]   bank_write_select;
     reg  [7:0]   bank_write_address;
-    reg  [127:0] bank_write_data;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -422,7 +427,8 @@ module park_ctrl #(
     always @(posedge bank_write_clk) begin
         bank_write_select <= write_bank_12;
         bank_write_address <= write_address_12;
-        bank_write_data <= write_luma_12 ? {row_word, pair_even} : {64'd0, row_word};
+        bank_write_upper <= write_luma_12 ? write_samples : {(LANES*10){1'b0}};
+        bank_write_lower <= write_luma_12 ? pair_even : write_samples;
         written_plane <= write_bank_12[2:1];
         written_left <= write_bank_12[0];
         written_mask <= write_mask_12;
