@@ -127,3 +127,8 @@ output_ns = [0.0, 1.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# power on the workload at TT, the target of release 1.1 (70.17 mW in release 1.0)
+[[goal]]
+figure = "power_mw"
+max = 50.0
