@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/cotillion_mc.toml
 
-.PHONY: all cases check-cases test-model model bench mutants mutant-proofs early signoff check ci-bench ci-early check-x check-scan check-targets picture
+.PHONY: all cases check-cases test-model model bench mutants mutant-proofs early signoff check ci-bench ci-early check-x check-scan check-targets picture gate-duty
 
 all: place
 
@@ -270,3 +270,8 @@ readback-sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef flow/views_readback.tcl
 	DATABASE=$(VIEWS_DB) CORNER=SS SPEF=$(VIEWS)/cotillion_mc_SS.spef SDC=$(READBACK_SDC) FREE_TEST_MODE=0 STRICT=1 \
 		REPORT=$(READBACK)/other/unconstrained $(VIEWS_OPENROAD) flow/views_readback.tcl > $(READBACK)/other/readback.log 2>&1; \
 		status=$$?; grep -E '^(readback|worst|tns|unconstrained)' $(READBACK)/other/readback.log; exit $$status
+
+# clock gate and SRAM enable duty on the workload, obmc and backpressure bench runs
+gate-duty:
+	mkdir -p build/gate_duty
+	$(PYTHON) checks/gate_duty.py --build build/gate_duty > build/gate_duty/duty.rst

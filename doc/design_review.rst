@@ -192,9 +192,10 @@ specification found the faults below in the implementation. Each fix was made
 in the stage that caused the fault, and the last column names the run record
 with its figures before and after. The sign-off build of record 025 judged
 the fixes of P1 to P6 with the sign-off command: slack, electrical and rtl
-pass there, and clocks fails on P8. P7 and P8 were found in that build. P7
-is not fixed. The sign-off build of record 027, with the fix of P8, gives
-SIGNOFF PASS.
+pass there, and clocks fails on P8. P7 and P8 were found in that build. The
+sign-off build of record 027, with the fix of P8, gives SIGNOFF PASS. P7 was
+fixed in release 1.1, where the functions are called from continuous
+assignments (record 030).
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +291,79 @@ SIGNOFF PASS.
        does on the routed result of record 025. In record 027 the worst
        clock pin reads 45.1 ps at TT, and no pin is over the limit.
      - records 025-signoff-build, 026-leaf-drive and 027-clean-signoff
+
+SRAM clock gating review
+------------------------
+
+Release 1.1 clocks each park SRAM through a clock gate of its own (SRAM
+clocking in the specification). The change was reviewed before its RTL was
+built, against the specification and the change alone, by working through
+the gate enable's timing at SS and FF, the first access after each reset and
+after a long idle, scan shift and capture, read data on idle cycles, and the
+tree's balance at the SRAM pins. No fault was found in the gate enable's
+timing (about 536 ps left for the enable logic at SS, hold met at FF by the
+gate's own lead), in the resets (every register that can raise an enable is
+cleared by the core reset, and the AXI4-Lite reset reaches none of them), in
+scan (test_mode opens the gates as before, and no path becomes untimed) or
+in the use of idle read data. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The synthesis script's new ``rename -hide w:*$func$*`` was not in
+       braces, so Tcl read ``$func`` as a variable and synthesis stopped
+       with ``can't read "func"``.
+     - high
+     - The pattern is braced.
+     - synthesis in CI's flow and in record 030
+   * - S2
+     - The Period budget's SRAM hold figure (-60 + 55 + 8 = 3 ps) takes
+       the SRAM clock's lead at SS with clock-to-output at FF. At FF the
+       lead is about 30 to 35 ps, so the requirement is about 33 ps
+       (39 ps with derates) against 51 to 60 ps of clock-to-output, a
+       margin of 12 to 21 ps. At the FF window's lower bound of 0 ps a
+       write data input would miss hold by up to about 16 ps. The fault
+       predates the change, which adds about 3 ps.
+     - medium
+     - Not changed in the budget. Sign-off times hold at FF on every SRAM
+       input, and the tree stage puts the SRAM pins 40 to 50 ps ahead at FF
+       (record 031).
+     - sign-off slack at FF, record 032; checks/clock_tree.tcl SRAM window
+   * - S3
+     - The tree stage read an SRAM clock pin's net and driver without
+       testing for NULL, so an unconnected pin stopped the stage with
+       ``invalid command name "NULL"`` in place of its own message.
+     - low
+     - Both are tested, and the stage stops with the SRAM's name.
+     - not run on a faulty netlist
+   * - S4
+     - The first choice of a tap compared the tap net's driver arrival with
+       the target at the SRAM pin, so the gate's 57 to 73 ps at SS and the
+       wire put every first tap 15 to 65 ps late, leaving the four passes
+       to recover about 100 ps.
+     - low
+     - The first choice aims the driver 70 ps ahead of the SRAM pin's
+       target. At global route of record 031 every SRAM pin lies within
+       11.1 ps of its target.
+     - tree stage log, records 031 and 032
+   * - S5
+     - The specification said that a bank's read data changes only at an
+       edge that reads it. A write edge changes it too, since the model
+       returns the old word on a write.
+     - low
+     - The specification says an edge that accesses the bank.
+     - text only
+   * - S6
+     - The Clock tree section gave as the taps' reason that an SRAM pin
+       makes its leaf later. The tap now loads its leaf with a gate's clock
+       pin (2.1 fF) in place of the SRAM pin (25 fF).
+     - low
+     - The sentence names the gate's pin.
+     - text only
