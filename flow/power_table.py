@@ -8,10 +8,8 @@ from collections import defaultdict
 # fixed power that the sign-off command adds to every SRAM instance, in watts
 SRAM_FIXED_W = {"fakeram_256x128": 4.0e-3, "fakeram_256x64": 2.5e-3}
 
-# The SRAM Liberty puts 1.345 pJ on every clock edge whatever ce_in is, and the workload's
-# activity has 2.2497e9 clock edges a second.
-SRAM_CLOCK_EDGE_J = 1.345e-12
-CLOCK_EDGES_PER_S = 2.24972e9
+# The SRAM Liberty's internal power is the clock pin's 1.345 pJ an edge, whatever ce_in is, and a
+# few fJ on the other pins, so a macro's internal power is taken as its clock pin's.
 
 # Clock tree cells are named by the tree builder, the leaf balance and the ECO. The names below
 # select exactly the cells that a trace from the clock ports reaches in the run 029 layout.
@@ -99,11 +97,11 @@ def main():
         sys.exit("power_table: no SRAM macro in the table")
 
     fixed = sum(SRAM_FIXED_W[cell] for _, cell, *_ in macros)
-    clock_pins = len(macros) * SRAM_CLOCK_EDGE_J * CLOCK_EDGES_PER_S
+    clock_pins = sum(internal for _, _, internal, *_ in macros)
     sram = groups["SRAM macros"]
     rows = [["SRAM fixed per-instance power, added by the sign-off command", str(len(macros)), "", "", "",
              milliwatts(fixed)],
-            ["SRAM macros, clock pin energy (Liberty, every edge)", str(len(macros)), milliwatts(clock_pins), "",
+            ["SRAM macros, clock pins (internal power)", str(len(macros)), milliwatts(clock_pins), "",
              "", milliwatts(clock_pins)],
             ["SRAM macros, rest", "", milliwatts(sram[1] - clock_pins), milliwatts(sram[2]), milliwatts(sram[3]),
              milliwatts(sram[4] - clock_pins)]]

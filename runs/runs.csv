@@ -31,3 +31,5 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 028-release-1.0.1,views and release run on the layout of 027 (SIGNOFF PASS with --release),8.8,0,9.4,0,0,13359
 029-rebuild-new-machine,make signoff from a new clone on another machine (SIGNOFF PASS; a different layout from the ECO on; not a release),4.6,0,8.8,0,0,13359
 030-constant-registers,synthesis (rtl comparison passes),n/a,n/a,n/a,n/a,n/a,16320
+031-power-by-group,global route of the gated SRAM clocks (0a05572 with the tree stage of fa6e6ad),3.9,0,-11.5,0,n/a,n/a
+032-release-1.1-build,make signoff from a new clone of 0c9d08e (SIGNOFF PASS; 48.72 mW),4.8,0,5.4,0,0,12770

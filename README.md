@@ -7,17 +7,24 @@ AXI4-Stream port, fetches 32-sample reference words from the decoder's
 reference cache over a credit-based link, filters them in four lanes of
 separable 8-tap filters, averages compound references, blends OBMC
 predictions parked in six SRAMs, and sends 4x4 prediction units to
-reconstruction. The layout of runs/027, built by `make signoff` in a new
-clone of commit cec2a08 with an empty build folder, is signed off: the
-sign-off command gives SIGNOFF PASS on it (28 checks pass, the other six
-do not apply). Of the project's own checks, checks/clock_tree.tcl misses
-three derived targets at SS: 432.3 ps of mean insertion on clk and 443.5 ps
-on axil_clk against at most 350 ps, and 68.0 ps of skew on clk against at
-most 50 ps (see the table).
+reconstruction.
+
+The layout of runs/032, built by `make signoff` in a new clone of commit
+0c9d08e with an empty build folder, is signed off: the sign-off command gives
+SIGNOFF PASS on it (28 checks pass, the other six do not apply), with 48.72 mW
+on the workload at TT against 70.17 mW in release 1.0 (runs/027). Each SRAM is
+now clocked only in cycles that access it, and the constant register bits are
+gone. Of the project's own checks, checks/clock_tree.tcl misses three derived
+targets at SS: 409.1 ps of mean insertion on clk and 412.5 ps on axil_clk
+against at most 350 ps, and 60.4 ps of skew on clk against at most 50 ps. The
+hand-off views of this layout have not been made or checked, and the
+command's release run on it had not finished when this was written, so release
+1.1 is not yet made. The target table below and the rest of this README give
+release 1.0 (runs/027) unless they name runs/032.
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
-The picture is the final database of runs/027 (commit cec2a08), drawn by flow/picture.py.
+The picture is the final database of runs/032 (commit 0c9d08e), drawn by flow/picture.py.
 
 ## RTL freeze
 
