@@ -154,5 +154,14 @@ duty on the workload (5.41% and 0%, record 031) predicts.
      - 8.82
      - 7.38
 
-Not run in this record: the hand-off views and their check, and the command's release run, which
-was started on this build folder afterwards.
+Release run
+-----------
+
+``signoff run signoff/cotillion_mc.toml --release -j 8`` on the same build folder, after the
+build, with its own output folder, read the renewed runs/signoff.csv::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cotillion_mc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run in this record: the hand-off views (``make views``) and their check (``make
+check-views``), so the release is not yet made.

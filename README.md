@@ -17,8 +17,9 @@ now clocked only in cycles that access it, and the constant register bits are
 gone. Of the project's own checks, checks/clock_tree.tcl misses three derived
 targets at SS: 409.1 ps of mean insertion on clk and 412.5 ps on axil_clk
 against at most 350 ps, and 60.4 ps of skew on clk against at most 50 ps. The
-hand-off views of this layout have not been made or checked, and the
-command's release run on it had not finished when this was written, so release
+command's release run (`signoff run --release`) on the same build folder
+also gives SIGNOFF PASS, 29 checks with the record's 17 figures (runs/032).
+The hand-off views of this layout have not been made or checked, so release
 1.1 is not yet made. The target table below and the rest of this README give
 release 1.0 (runs/027) unless they name runs/032.
 
