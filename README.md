@@ -226,6 +226,18 @@ release.
   SS). Whether two runs on one machine differ was not tested. A release is
   therefore named by its build folder's checksums as well as by its
   commits (doc/release.rst).
+- Since the SRAM clocks are gated (runs/032), an idle SRAM holds its last
+  read data instead of the model's unknown value, so the bench no longer
+  shows a read that uses a bank's data in a cycle after no access. The RTL
+  forces the park sample to zero in such cycles (specification, SRAM
+  clocking).
+- 122 flip-flops are read by nothing in the synthesis of fa6e6ad
+  (flow/constant_registers.py): 60 bits of the reference shuffle's input
+  register (samples 26 to 31), 24 low sum bits of the blend products, 20 low
+  sum bits of the filter lanes' reduced rows and 18 bits of ref_fetch's
+  labels.
+- The hold buffers of runs/032 (4,959, 2.83% of cell area) were not
+  classified by mode and path, and no cause was removed.
 - The fakeram Liberty views are typical only, so every SRAM timing figure,
   and the SRAMs' share of power and IR drop, is an estimate.
 
@@ -261,11 +273,10 @@ runs/027.
 macros, pins, power grid, scan, placement, clock trees, global and detailed
 route, the sign-off command's extraction and the timing ECO, fill, GDS), runs the full sign-off command and then the project's
 checks on the final database. Each stage restarts from the last database
-whose inputs changed by content. On 8 threads the flow took 4 hours from
-an empty build folder to GDS in runs/027 (3 h 57 min in runs/029 on another
-machine), half of it in the ECO's two full
-reroutes and a quarter in the first detailed route, and the sign-off command
-46 minutes more.
+whose inputs changed by content. The flow is pinned at 12 threads since
+runs/032, where it took about 2 hours from an empty build folder to GDS, with
+one ECO round, and the sign-off command 35 minutes more. On 8 threads it took
+4 hours in runs/027, with two ECO rounds.
 
 | target | does |
 |---|---|
