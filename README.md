@@ -263,11 +263,9 @@ It runs the model's unit tests, regenerates the vectors and compares them,
 runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
-`signoff run --early` on that database. A clean clone with an empty
-environment passed 6 of 6 steps in 21.5 minutes (1,292 s) at commit
-aa2f1bd, with the flow to placement beside the bench steps, on an otherwise
-idle machine, and in 14.4 minutes at cec2a08 beside the first stages of
-runs/027.
+`signoff run --early` on that database. A clean clone of 73c6052 with an
+empty environment passed 6 of 6 steps in 16 minutes (957 s) on an otherwise
+idle machine, with the flow to placement beside the bench steps.
 
 `make signoff` builds everything from the RTL to GDS (synthesis, floorplan,
 macros, pins, power grid, scan, placement, clock trees, global and detailed
