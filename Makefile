@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/cotillion_mc.toml
 
-.PHONY: all cases check-cases test-model model bench mutants mutant-proofs early signoff check ci-bench ci-early check-x check-scan check-targets picture gate-duty
+.PHONY: all cases check-cases test-model model bench mutants mutant-proofs early signoff check ci-bench ci-early check-x check-scan check-targets picture gate-duty hold-buffers
 
 all: place
 
@@ -275,3 +275,17 @@ readback-sdc: $(VIEWS_DB) $(VIEWS)/cotillion_mc_SS.spef flow/views_readback.tcl
 gate-duty:
 	mkdir -p build/gate_duty
 	$(PYTHON) checks/gate_duty.py --build build/gate_duty > build/gate_duty/duty.rst
+
+# hold buffers by path class and binding mode at FF; HOLD_DB names the database, HOLD_SPEF its FF
+# extraction (placement estimates when empty)
+HOLD_DB ?= build/flow/6_final.odb
+HOLD_SPEF ?= $(if $(filter build/flow/6_final.odb,$(HOLD_DB)),$(SIGNOFF_SPEF)/FF.spef)
+HOLD_OUT ?= build/hold_buffers/$(basename $(notdir $(HOLD_DB)))
+
+hold-buffers: flow/hold_buffer_report.tcl
+	@test -f $(HOLD_DB) || { echo "hold-buffers: no database $(HOLD_DB)"; exit 1; }
+	@mkdir -p $(HOLD_OUT)
+	DATABASE=$(HOLD_DB) CORNER=FF SPEF=$(HOLD_SPEF) TSV=$(HOLD_OUT)/buffers.tsv \
+		openroad -no_init -exit -threads 4 flow/hold_buffer_report.tcl > $(HOLD_OUT)/report.log 2>&1 \
+		|| { tail -20 $(HOLD_OUT)/report.log; exit 1; }
+	@sed -n '/^hold_buffers: [0-9]/,$$p' $(HOLD_OUT)/report.log

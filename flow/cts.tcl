@@ -419,6 +419,11 @@ repair_clock_nets
 detailed_placement
 report_clock_arrivals $flow_dir/reports/4_cts_clock_tree.txt
 
+# scan chains by clock leaf, ahead of the hold repair (off unless SCAN_REORDER is 1)
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+    source flow/scan_reorder.tcl
+}
+
 # design repair after the gate split
 # The gate copies share their original's enable and test_mode nets, which the placement repair had
 # buffered for one gate each, and those nets reached 0.76 ns of slew on the routed layout of

@@ -117,13 +117,20 @@ POST_PLACE_SCRIPTS = flow/setup.tcl flow/corners.tcl flow/clock_report.tcl
 
 define post_place_stage
 $(FLOW_DIR)/$(1).inputs: $(FLOW_DIR)/$(2).odb FORCE
-	$$(call record_inputs,$(FLOW_DIR)/$(2).odb flow/$(3).tcl $(POST_PLACE_SCRIPTS) constraints/func.sdc,$(VT_LIST) $(MAX_ROUTING_LAYER))
+	$$(call record_inputs,$(FLOW_DIR)/$(2).odb flow/$(3).tcl $(POST_PLACE_SCRIPTS) constraints/func.sdc $(4),$(VT_LIST) $(MAX_ROUTING_LAYER)$(5))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 	$$(call run_stage,flow/$(3).tcl,$(1))
 endef
 
-$(eval $(call post_place_stage,4_cts,3_place,cts))
+# SCAN_REORDER=1 orders each scan chain by clock leaf after the tree (flow/scan_reorder.tcl); the
+# stage's recorded inputs name the step only when it is on, so that a build without it keeps them
+SCAN_REORDER ?= 0
+export SCAN_REORDER
+CTS_EXTRA = $(if $(filter 1,$(SCAN_REORDER)),flow/scan_reorder.tcl)
+CTS_VARS = $(if $(filter 1,$(SCAN_REORDER)), SCAN_REORDER=1)
+
+$(eval $(call post_place_stage,4_cts,3_place,cts,$(CTS_EXTRA),$(CTS_VARS)))
 $(eval $(call post_place_stage,5_1_global_route,4_cts,global_route))
 
 .PHONY: cts global-route cts-timing global-route-timing
