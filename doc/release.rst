@@ -30,6 +30,16 @@ Release history
        as installed times every register; timing models of the shift mode;
        every model compared with flat timing; the views readback fails on
        an unconstrained endpoint; documents read against the runs
+   * - 1.1
+     - commit c3c5140 (the flow inputs of 0c9d08e, RTL of fa6e6ad), run
+       033-release-1.1
+     - views of c3c5140 (run 033-release-1.1), documents at commit DOCS_COMMIT
+     - each SRAM clocked through a gate of its own, only in cycles that
+       access it; the function and constant registers removed from the RTL;
+       the compound unit's first-pass read held on single-reference jobs;
+       smaller buffers below the clock gates; power a sign-off goal of at
+       most 50.0 mW (48.72 mW, against 70.17 mW); the testbench and test
+       cases locked
 
 Release 1.0.1 keeps the layout of release 1.0. Its flow inputs are those of
 cec2a08, so ``make signoff`` rebuilds no stage of the build folder of run
@@ -37,9 +47,19 @@ cec2a08, so ``make signoff`` rebuilds no stage of the build folder of run
 6_final.odb and 6_final.gds with the same SHA-256 checksums as the release
 run of 1.0. Only the views and the documents changed.
 
+Release 1.1 is a new layout. The RTL changed in the commits named in the
+history above, each with its reason, and nothing in the testbench or its
+cases changed, since both are locked. Its flow inputs are those of 0c9d08e,
+which run 032-release-1.1-build built first, on another machine; that build
+folder did not survive the machine, so run 033-release-1.1 built the same
+commit again, and every figure of the sign-off command came out equal. The
+release is the layout of run 033-release-1.1.
+
 The layout of a release is the build folder that its release run read,
 named by the SHA-256 checksums that run records: 6_final.odb 62850bfa...
-and 6_final.gds f47b501f... for both 1.0 and 1.0.1. ``make signoff`` from a
+and 6_final.gds f47b501f... for both 1.0 and 1.0.1, and 6_final.odb
+c938f56d... and 6_final.gds 71dcb1d9... for 1.1 (run 033-release-1.1 gives
+them in full). ``make signoff`` from a
 new clone of the same commits does not give that layout on every machine.
 In run 029-rebuild-new-machine, on another machine, every figure up to
 global routing equalled run 027-clean-signoff's, and from the ECO's first
@@ -165,9 +185,12 @@ rebuild and judge everything:
      - the sign-off command with the release bars, under which an open item
        fails
 
-The flow took 4 hours on 8 threads from an empty build folder to GDS in run
-027-clean-signoff, half of it in the ECO's two full reroutes, and the
-sign-off command 46 minutes more. A release is made only from a run of the
+The flow took 66 minutes on its pinned 12 threads from an empty build
+folder to GDS in run 033-release-1.1, with one ECO round, and the sign-off
+command 19 minutes more; the release run took about 20 minutes on 8 threads
+beside the views. On another machine run 032-release-1.1-build took 2 hours
+for the same flow, and run 027-clean-signoff 4 hours on 8 threads with two
+ECO rounds. A release is made only from a run of the
 third command that ends in SIGNOFF PASS, on the same build folder as the
 views.
 
@@ -175,30 +198,33 @@ Known weaknesses
 ----------------
 
 The README lists the known weaknesses of the flow and of the layout of run
-027-clean-signoff. Those that concern the views are these.
+033-release-1.1. Those that concern the views are these.
 
 * The clock trees miss the derived targets of the specification at SS on
-  the sign-off SPEF (run 027-clean-signoff): 432.3 ps of mean insertion on
-  clk and 443.5 ps on axil_clk against 350 ps, and 68.0 ps of skew on clk
-  against 50 ps. The registers that the ECO delays put clk's latest
-  insertion in the models 58.0 ps after axil_clk's at SS, so the top
-  balances the two clock pins to the mean register arrivals, not to the
-  latest insertions (Integration of cotillion_mc, section Clocks).
+  the sign-off SPEF (run 033-release-1.1): 409.1 ps of mean insertion on
+  clk and 412.5 ps on axil_clk against 350 ps, and 60.4 ps of skew on clk
+  against 50 ps. clk's latest insertion in the models lies 58.0 ps after
+  axil_clk's at SS, so the top balances the two clock pins to the mean
+  register arrivals, not to the latest insertions (Integration of
+  cotillion_mc, section Clocks).
 * Each model's clock-to-output table is the latest arrival at the pin, so a
   top that checks hold on a path from a block output reads the latest
   arrival where the earliest applies. ``make check-models`` times the
-  earliest arrival too: on the layout of run 029-rebuild-new-machine the
-  models lie 6.7 to 95.5 ps after it at FF, up to 95.5 ps on ref_req_addr
-  (Integration of cotillion_mc, section Timing models). The release's own
-  layout was not timed for its earliest arrivals. The reset inputs are
-  bounded in the block without clock latency, which a model cannot
-  express, so a top that bounds them the same
-  way must use the flat figures (Integration of cotillion_mc, section Timing
-  models).
+  earliest arrival too: on the layout of release 1.1 the models lie 6.4 to
+  79.0 ps after it at FF, up to 79.0 ps on ref_req_addr (Integration of
+  cotillion_mc, section Timing models). The reset inputs are bounded in the
+  block without clock latency, which a model cannot express, so a top that
+  bounds them the same way must use the flat figures (Integration of
+  cotillion_mc, section Timing models).
 * The models carry no on-chip variation. The top applies its own derates,
-  which must cover the 22 to 42 ps by which the mode's 5% derates move the
-  setup and hold values at SS (Integration of cotillion_mc, section Timing
+  which must cover the 22 to 42 ps by which the mode's 5% derates moved the
+  setup and hold values at SS on release 1.0.1's models; that comparison
+  was not run on release 1.1's (Integration of cotillion_mc, section Timing
   models).
+* The SRAMs' clock power follows their access rate. The 48.72 mW of release
+  1.1 is measured on the workload, whose blocks are luma only; at the obmc
+  bench run's SRAM duties the SRAM clock pins alone would draw about
+  0.75 mW more (Integration of cotillion_mc, section Power and IR drop).
 * LANES 3 and 5 elaborate and synthesize but give wrong units. The release
   holds LANES at 4.
 * The abstract's monitor opening passes ``make check-views`` on the final
@@ -219,13 +245,22 @@ Release record
    :header-rows: 1
 
    * - item
+     - 1.1
      - 1.0.1
      - 1.0
    * - commits
+     - layout and views of c3c5140 (flow inputs of 0c9d08e, RTL of fa6e6ad);
+       documents at DOCS_COMMIT
      - layout of cec2a08 (RTL of 67e5ab5); views of f6db6d5; documents at
        925f321 (the commit after it names that commit here)
      - layout and views of cec2a08 (RTL of 67e5ab5); documents at aa2f1bd
    * - ``make signoff`` from a new clone with an empty build folder
+     - SIGNOFF PASS: 28 checks pass, frozen, antenna, rebuilt, levels,
+       faults and record do not apply; 48.72 mW on the workload at TT (run
+       033-release-1.1, every figure equal to run 032-release-1.1-build's);
+       the project's clock tree check fails three derived targets at SS
+       (409.1 ps and 412.5 ps of mean insertion on clk and axil_clk,
+       60.4 ps of skew on clk), and every other project check passes
      - not run again; the build folder of run 027-clean-signoff, whose flow
        inputs are unchanged (run 028-release-1.0.1)
      - SIGNOFF PASS: 28 checks pass, frozen, antenna, rebuilt, levels,
@@ -234,6 +269,9 @@ Release record
        (432.3 ps and 443.5 ps of mean insertion on clk and axil_clk,
        68.0 ps of skew on clk), and every other project check passes
    * - ``signoff run signoff/cotillion_mc.toml --release``
+     - SIGNOFF PASS: 29 checks pass, record among them (17 of 17 items),
+       frozen, antenna, rebuilt, levels and faults do not apply; run on the
+       build folder of run 033-release-1.1 (about 20 minutes on 8 threads)
      - SIGNOFF PASS: 29 checks pass, record among them (17 of 17 items),
        frozen, antenna, rebuilt, levels and faults do not apply; run at
        f6db6d5 on the build folder of run 027-clean-signoff, with the same
@@ -245,6 +283,8 @@ Release record
        apply; run on the build folder of run 027-clean-signoff (43 minutes
        on 6 threads)
    * - ``make check-views``
+     - 46 of 46 items of checks/views.tcl, 6 of 6 judging readback runs and
+       4 of 4 models pass on the views of c3c5140 (run 033-release-1.1)
      - every item of checks/views.tcl (46, given as 47 in run
        028-release-1.0.1), 6 of 6 judging readback runs and 4 of 4 models
        pass on the views of f6db6d5 (run 028-release-1.0.1)
@@ -252,6 +292,8 @@ Release record
    * - open
      - the clock tree's derived targets and LANES 3 and 5 (signoff/pending)
      - the same
+     - the same
    * - targets and results
-     - the README's table, from run 027-clean-signoff
+     - the README's table, from run 033-release-1.1
+     - the README's table of release 1.0, from run 027-clean-signoff
      - the same

@@ -33,3 +33,5 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 030-constant-registers,synthesis (rtl comparison passes),n/a,n/a,n/a,n/a,n/a,16320
 031-power-by-group,global route of the gated SRAM clocks (0a05572 with the tree stage of fa6e6ad),3.9,0,-11.5,0,n/a,n/a
 032-release-1.1-build,make signoff from a new clone of 0c9d08e (SIGNOFF PASS; 48.72 mW),4.8,0,5.4,0,0,12770
+033-release-1.1,make signoff from a new clone of c3c5140 (SIGNOFF PASS; release run SIGNOFF PASS; views pass make check-views; release 1.1),4.8,0,5.4,0,0,12770
+034-hold-buffers,tree stage and global route of 033's placement with the scan chains ordered by clock leaf (2522 hold buffers inserted against 4466),1.0,0,-12.9,0,n/a,12720
