@@ -33,7 +33,7 @@ Release history
    * - 1.1
      - commit c3c5140 (the flow inputs of 0c9d08e, RTL of fa6e6ad), run
        033-release-1.1
-     - views of c3c5140 (run 033-release-1.1), documents at commit DOCS_COMMIT
+     - views of c3c5140 (run 033-release-1.1), documents at commit 1f73a00 (the commit after it names that commit here)
      - each SRAM clocked through a gate of its own, only in cycles that
        access it; the function and constant registers removed from the RTL;
        the compound unit's first-pass read held on single-reference jobs;
@@ -250,7 +250,7 @@ Release record
      - 1.0
    * - commits
      - layout and views of c3c5140 (flow inputs of 0c9d08e, RTL of fa6e6ad);
-       documents at DOCS_COMMIT
+       documents at 1f73a00
      - layout of cec2a08 (RTL of 67e5ab5); views of f6db6d5; documents at
        925f321 (the commit after it names that commit here)
      - layout and views of cec2a08 (RTL of 67e5ab5); documents at aa2f1bd
