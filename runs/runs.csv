@@ -35,3 +35,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 032-release-1.1-build,make signoff from a new clone of 0c9d08e (SIGNOFF PASS; 48.72 mW),4.8,0,5.4,0,0,12770
 033-release-1.1,make signoff from a new clone of c3c5140 (SIGNOFF PASS; release run SIGNOFF PASS; views pass make check-views; release 1.1),4.8,0,5.4,0,0,12770
 034-hold-buffers,tree stage and global route of 033's placement with the scan chains ordered by clock leaf (2522 hold buffers inserted against 4466),1.0,0,-12.9,0,n/a,12720
+035-scan-order-build,make signoff SCAN_REORDER=1 from a new clone of 49ca49f (SIGNOFF FAIL on the record check alone: wire length +2.9% against release 1.1's record; 2517 hold buffers against 4959),5.1,0,5.1,0,0,12594

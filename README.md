@@ -115,7 +115,11 @@ on single-reference jobs. The hold buffers are classed by path and mode
 (`make hold-buffers`, runs/034): 61.8% sit on scan hops between flops on
 different clock leaves, and flow/scan_reorder.tcl, which orders each chain by
 leaf after the tree, took the tree stage's hold buffers from 4,466 to 2,522.
-That order is a flow option (SCAN_REORDER), not in the release 1.1 layout.
+That order is a flow option (SCAN_REORDER, off by default), not in the
+release 1.1 layout. A full build with it (runs/035) has 2,517 hold buffers
+instead of 4,959 and 1.4% less standard-cell area, at 48.68 mW, and passes
+every check of the sign-off command but the record check, which fails on its
+2.9% more wire against release 1.1's record.
 
 Open, each in signoff/pending with its figure: the clock tree's derived
 targets of 350 ps insertion and 50 ps skew at SS, and LANES 3 and 5. The
@@ -244,7 +248,8 @@ release.
   ref_rsp_data and the shuffle's input register, which is clocked about
   45 ps after the register that the port delays refer to (runs/034). The
   scan order by leaf (SCAN_REORDER=1) removes most of the first kind but
-  adds 2.6% of wire at global route; the second kind is not addressed.
+  adds 2.9% of wire in the final route (runs/035); the second kind is not
+  addressed.
 - The fakeram Liberty views are typical only, so every SRAM timing figure,
   and the SRAMs' share of power and IR drop, is an estimate.
 
