@@ -31,7 +31,10 @@ Every figure of that line equals record 032's, and so do those of its report tha
 gives (85,277 cells, 12,817 registers, clock slew 39.9 ps at TT, IR drop 0.83% on VDD and 0.84%
 on VSS, hold +5.4 ps at FF, +17.5 ps at TT and +27.8 ps at SS). ``--record`` therefore left runs/signoff.csv as
 it was. Record 032 gave no checksum of its layout, so whether the two layouts are byte-equal is not
-known; the power tables of record 032 (by group and by unit) are not repeated here.
+known. flow/power_table.py on this build's power/instances.tsv gives record 032's table by group
+again (SRAM clock pins 0.329 mW, clock network 11.070 mW in 3,767 cells, sequential 9.198 mW,
+combinational 8.766 mW, hold buffers 0.584 mW); its table by unit was not compared with record
+032's, which stands for both builds.
 
 The layout is named by the SHA-256 checksums that the release run below recorded::
 
