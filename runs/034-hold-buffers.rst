@@ -78,7 +78,7 @@ successor u_csr/s_axil_arready, on the ungated register tree, at 253.0 ps; the h
 and 17.1 ps of slack.
 
 **Input ports (34.6%).** constraints/func.sdc and constraints/shift.sdc give each input a minimum
-delay of 0 ps after the register nearest the mean clock arrival (the sign-off command's SDC helper
+delay of 0 ps after the register nearest the mean clock arrival (the sign-off command's SDC procedure
 at_mean_arrival), and the registers that take ref_rsp_data and s_job_tdata are clocked later than
 that register. At FF, ref_rsp_data[56] starts at 234.9 ps and its register
 u_ref_shuffle/input_word[56] is clocked at 280.0 ps; with 8 ps of uncertainty and 2.7 ps of hold
