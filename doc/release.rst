@@ -217,10 +217,9 @@ The README lists the known weaknesses of the flow and of the layout of run
   bounds them the same way must use the flat figures (Integration of
   cotillion_mc, section Timing models).
 * The models carry no on-chip variation. The top applies its own derates,
-  which must cover the 22 to 42 ps by which the mode's 5% derates moved the
-  setup and hold values at SS on release 1.0.1's models; that comparison
-  was not run on release 1.1's (Integration of cotillion_mc, section Timing
-  models).
+  which must cover the 20 to 50 ps by which the mode's 5% derates move the
+  setup and hold values at SS on release 1.1's models (Integration of
+  cotillion_mc, section Timing models).
 * The SRAMs' clock power follows their access rate. The 48.72 mW of release
   1.1 is measured on the workload, whose blocks are luma only; at the obmc
   bench run's SRAM duties the SRAM clock pins alone would draw about

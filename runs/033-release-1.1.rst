@@ -140,5 +140,11 @@ checks) and checked them::
    * - pin tables (doc/pin_table.py on the abstract)
      - unchanged from release 1.0 but for the line that names the source
 
-Not run on these views: ``make check-models DERATES=1``, ``make readback-sdc`` on the shift SDC
-of release 1.0, and any top-level use of the views.
+``make -j2 check-models DERATES=1`` (about 15 minutes, after the rest) timed the flat side with the
+modes' 5% derates as well: flat timing lies +20.5 to +39.6 ps from the models' setup at SS (to
++50.1 ps in shift, on test_mode), +20.2 to +29.9 ps from their hold (to +40.2 ps), -21.5 to +24.8 ps
+from their clock tree paths and +25.7 to +55.9 ps from their clock-to-output; at FF +12.2 to
++34.5 ps, +12.9 to +27.1 ps, -11.3 to +14.0 ps and +14.3 to +35.8 ps.
+
+Not run on these views: ``make readback-sdc`` on the shift SDC of release 1.0, and any top-level
+use of the views.
