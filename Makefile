@@ -276,16 +276,21 @@ gate-duty:
 	mkdir -p build/gate_duty
 	$(PYTHON) checks/gate_duty.py --build build/gate_duty > build/gate_duty/duty.rst
 
-# hold buffers by path class and binding mode at FF; HOLD_DB names the database, HOLD_SPEF its FF
-# extraction (placement estimates when empty)
+# hold buffers by path class and binding mode at FF; HOLD_DB names the database and HOLD_SPEF its
+# FF extraction. Without HOLD_SPEF the final database takes the sign-off run's SPEF when that is
+# newer than the database, as check-clock does, and any other database placement estimates.
+# The database is no prerequisite, so that the target never remakes a flow stage.
 HOLD_DB ?= build/flow/6_final.odb
-HOLD_SPEF ?= $(if $(filter build/flow/6_final.odb,$(HOLD_DB)),$(SIGNOFF_SPEF)/FF.spef)
+HOLD_SPEF ?=
 HOLD_OUT ?= build/hold_buffers/$(basename $(notdir $(HOLD_DB)))
 
 hold-buffers: flow/hold_buffer_report.tcl
 	@test -f $(HOLD_DB) || { echo "hold-buffers: no database $(HOLD_DB)"; exit 1; }
 	@mkdir -p $(HOLD_OUT)
-	DATABASE=$(HOLD_DB) CORNER=FF SPEF=$(HOLD_SPEF) TSV=$(HOLD_OUT)/buffers.tsv \
+	spef="$(HOLD_SPEF)"; \
+	if [ -z "$$spef" ] && [ "$(HOLD_DB)" = build/flow/6_final.odb ] && [ $(SIGNOFF_SPEF)/FF.spef -nt $(HOLD_DB) ]; then \
+		spef=$(SIGNOFF_SPEF)/FF.spef; fi; \
+	DATABASE=$(HOLD_DB) CORNER=FF SPEF=$$spef TSV=$(HOLD_OUT)/buffers.tsv \
 		openroad -no_init -exit -threads 4 flow/hold_buffer_report.tcl > $(HOLD_OUT)/report.log 2>&1 \
 		|| { tail -20 $(HOLD_OUT)/report.log; exit 1; }
 	@sed -n '/^hold_buffers: [0-9]/,$$p' $(HOLD_OUT)/report.log

@@ -420,7 +420,8 @@ detailed_placement
 report_clock_arrivals $flow_dir/reports/4_cts_clock_tree.txt
 
 # scan chains by clock leaf, ahead of the hold repair (off unless SCAN_REORDER is 1)
-if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+# Only the value 1 turns it on, as in flow/flow.mk, which records the step among the stage's inputs.
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) eq "1"} {
     source flow/scan_reorder.tcl
 }
 
