@@ -96,7 +96,10 @@ its repair, before the hold repair. It traces each chain from scan_in to scan_ou
 and last flop, and orders each half of the rest again by leaf net: the leaves of a half in the order
 of their mean position along the run, and each leaf's flops by position. It checks that every chain
 is traced again with its length unchanged. The tree stage was run with it on the 3_place.odb of
-record 033, in a folder of its own on 3 threads, and then global routing:
+record 033, in a folder of its own on 3 threads, and then global routing. Its first attempt
+stopped in the reorder (FLW-0072, chain 0 reaches no SI from scan_in[0]), because the scan ports
+are buffered and the trace looked only at the port's own net; the trace now follows buffers from
+each port and from each QN, and the second attempt gave:
 
 .. list-table:: Tree stage and global route of record 033's placement
    :header-rows: 1

@@ -26,7 +26,7 @@ mean insertion on clk and 412.5 ps on axil_clk against at most 350 ps, and
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
-The picture is the final database of runs/032 (commit 0c9d08e), drawn by flow/picture.py; runs/033 gives every figure of that layout again.
+The picture is the final database of release 1.1 (runs/033, commit c3c5140), drawn by flow/picture.py; drawing the final database of runs/032 gave the same file byte for byte.
 
 ## RTL freeze
 
