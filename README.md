@@ -275,8 +275,8 @@ It runs the model's unit tests, regenerates the vectors and compares them,
 runs `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check, the flow through global placement and scan
 stitching with its constraint and floorplan checks, and
-`signoff run --early` on that database. A clean clone of 3104700 under
-/tmp with an empty environment passed 6 of 6 steps in 8.6 minutes (513 s)
+`signoff run --early` on that database. A clean clone of c629d35 under
+/tmp with an empty environment passed 6 of 6 steps in 9.1 minutes (547 s)
 on an otherwise idle machine, with the flow to placement beside the bench
 steps; there the sign-off command's lock check does not apply, since the
 clone has no locked copy beside it, and it passed in the builds of runs/033
