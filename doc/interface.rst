@@ -405,7 +405,8 @@ extended on its side.
 
 Sample ``k`` of a word (0 to 31, column ``16 * column + k``) is
 ``ref_rsp_data[10*k+9 : 10*k]``. Eight-bit samples have their upper two bits
-zero.
+zero. Samples 26 to 31 (``ref_rsp_data[319:260]``) are ignored, because a
+strip's window of 11 samples starts at sample 15 at the latest.
 
 Requests leave in the order of the jobs' strip rows. For a strip whose first
 output column is ``c`` and first output row ``r`` in a region predicted at

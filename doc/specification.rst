@@ -399,7 +399,8 @@ later.
      - content
      - placement
    * - 1
-     - input register for the 320-bit word, valid bit and label
+     - input register for samples 0 to LANES + 21 of the word, valid bit and
+       label
      - at the north pins
    * - 2
      - coarse rotation by ``offset & 8``, keeping LANES + 14 samples
@@ -425,7 +426,9 @@ The label comes from the data-side sequencer in the cycle the word arrives.
 The sequencer walks the same job sequence as the request walker, and the
 cache returns words in request order, so the label is known before the word.
 A strip window of LANES + 7 samples starts at an offset of 0 to 15 within the
-32-sample word, so one word always covers it.
+32-sample word, so one word always covers it. A window ends at sample
+LANES + 21 at the latest, so the input register holds samples 0 to 25 at 4
+lanes (260 bits), and samples 26 to 31 are not read.
 
 Later stages
 ------------
@@ -1091,8 +1094,8 @@ cotillion_mc, section Monitor site). A project script checks that no cell
 and no M1 to M7 shape of the design lies there.
 
 The input register and the shuffle sit under the reference data pins, north
-of the keep-out, so that the spread from 320 input bits to the lanes' taps
-does not meet it. The four lanes sit side by side below the shuffle, with the
+of the keep-out, so that the spread from the input register to the lanes'
+taps does not meet it. The four lanes sit side by side below the shuffle, with the
 compound unit south of them. ref_fetch, csr, job_queue and scoreboard form a
 column on the west side. The blend lanes sit on the top edge of the park
 block, between the compound unit and the east pins, and pred_out sits at the

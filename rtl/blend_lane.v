@@ -34,8 +34,9 @@ module blend_lane (
     wire [15:0] above_sum;
     wire [15:0] above_carry;
     wire above_product_clk;
-    reg [15:0] above_product_sum;
-    // the carry rows' three low bits are always zero
+    // The carry rows' three low bits are always zero, so the sum rows' three low bits reach only
+    // bits 2:0 of the total, which the rounding drops. Neither row registers them.
+    reg [15:3] above_product_sum;
     reg [15:3] above_product_carry;
     reg [9:0] left_held;
     reg [6:0] left_mask_held;
@@ -56,7 +57,7 @@ module blend_lane (
     );
 
     always @(posedge above_product_clk) begin
-        above_product_sum <= above_sum;
+        above_product_sum <= above_sum[15:3];
         above_product_carry <= above_carry[15:3];
         left_held <= left;
         left_mask_held <= left_mask;
@@ -72,7 +73,7 @@ module blend_lane (
     prefix_adder #(
         .WIDTH(16)
     ) u_above_adder (
-        .a(above_product_sum),
+        .a({above_product_sum, 3'd0}),
         .b({above_product_carry, 3'd0}),
         .sum(above_total)
     );
@@ -94,7 +95,7 @@ module blend_lane (
     wire [15:0] left_sum;
     wire [15:0] left_carry;
     wire left_product_clk;
-    reg [15:0] left_product_sum;
+    reg [15:3] left_product_sum;
     reg [15:3] left_product_carry;
 
     blend_product u_left_product (
@@ -113,7 +114,7 @@ module blend_lane (
     );
 
     always @(posedge left_product_clk) begin
-        left_product_sum <= left_sum;
+        left_product_sum <= left_sum[15:3];
         left_product_carry <= left_carry[15:3];
     end
 
@@ -124,7 +125,7 @@ module blend_lane (
     prefix_adder #(
         .WIDTH(16)
     ) u_left_adder (
-        .a(left_product_sum),
+        .a({left_product_sum, 3'd0}),
         .b({left_product_carry, 3'd0}),
         .sum(left_total)
     );

@@ -106,7 +106,7 @@ module filter_lane (
     wire [3*H_WIDTH-1:0] h_level6;
     wire [2*H_WIDTH-1:0] h_level7;
     wire h_reduced_clk;
-    reg [H_WIDTH-1:0] h_reduced_sum;
+    reg [H_WIDTH-1:2] h_reduced_sum;
     reg [H_WIDTH-1:3] h_reduced_carry;
 
     carry_save_level #(.WIDTH(H_WIDTH), .ROWS(6)) u_h_level5 (.rows_in(h_partial), .rows_out(h_level5));
@@ -120,9 +120,11 @@ module filter_lane (
         .gated_clk(h_reduced_clk)
     );
 
-    // the three low bits of the carry row are always 0
+    // The three low bits of the carry row are always 0, and so are the two low bits of h_round.
+    // The sum row's two low bits then reach only bits 1:0 of h_sum, which every rounding drops, and
+    // are not registered.
     always @(posedge h_reduced_clk) begin
-        h_reduced_sum <= h_level7[H_WIDTH-1:0];
+        h_reduced_sum <= h_level7[H_WIDTH-1:2];
         h_reduced_carry <= h_level7[2*H_WIDTH-1:H_WIDTH+3];
     end
 
@@ -143,7 +145,7 @@ module filter_lane (
     carry_save_adder #(
         .WIDTH(H_WIDTH)
     ) u_h_round (
-        .a(h_reduced_sum),
+        .a({h_reduced_sum, 2'd0}),
         .b({h_reduced_carry, 3'd0}),
         .c(h_round),
         .sum(h_round_sum),
@@ -251,7 +253,7 @@ module filter_lane (
     wire [3*V_WIDTH-1:0] v_level6;
     wire [2*V_WIDTH-1:0] v_level7;
     wire v_reduced_clk;
-    reg [V_WIDTH-1:0] v_reduced_sum;
+    reg [V_WIDTH-1:3] v_reduced_sum;
     reg [V_WIDTH-1:3] v_reduced_carry;
 
     carry_save_level #(.WIDTH(V_WIDTH), .ROWS(6)) u_v_level5 (.rows_in(v_partial), .rows_out(v_level5));
@@ -265,9 +267,10 @@ module filter_lane (
         .gated_clk(v_reduced_clk)
     );
 
-    // the three low bits of the carry row are always 0
+    // The three low bits of the carry row and of v_round are always 0, so the sum row's three low
+    // bits reach only bits 2:0 of v_sum, which every rounding drops, and are not registered.
     always @(posedge v_reduced_clk) begin
-        v_reduced_sum <= v_level7[V_WIDTH-1:0];
+        v_reduced_sum <= v_level7[V_WIDTH-1:3];
         v_reduced_carry <= v_level7[2*V_WIDTH-1:V_WIDTH+3];
     end
 
@@ -289,7 +292,7 @@ module filter_lane (
     carry_save_adder #(
         .WIDTH(V_WIDTH)
     ) u_v_round (
-        .a(v_reduced_sum),
+        .a({v_reduced_sum, 3'd0}),
         .b({v_reduced_carry, 3'd0}),
         .c(v_round),
         .sum(v_round_sum),

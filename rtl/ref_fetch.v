@@ -534,20 +534,39 @@ module ref_fetch #(
     wire        row_push = row_output && (label_piece ? (label_end && label_desc_last) : row_unit);
     wire        row_last = label_last && label_end;
     wire [26:0] row_label = {
-        label_job,
-        label_pass,
-        label_k,
         label_first && (label_k == 5'd0),
-        row_last,
         label_end,
+        label_column[1:0],
+        label_pass,
+        label_unit_row,
+        label_column[5:2],
+        label_k,
+        row_last,
         row_output,
         row_push,
         row_push && label_desc_last && row_last,
-        label_column,
-        label_unit_row
+        label_job
     };
 
     // label pipeline, stages 1 to 16
+    // The fields are ordered by the last stage that reads them, the latest at bit 0, and each
+    // stage registers only the bits that it or a later stage reads.
+    function integer label_width;
+        input integer stage;
+        begin
+            if (stage <= 2)
+                label_width = 27;
+            else if (stage <= 9)
+                label_width = 26;
+            else if (stage == 10)
+                label_width = 23;
+            else if (stage == 11)
+                label_width = 22;
+            else
+                label_width = 9;
+        end
+    endfunction
+
     wire [26:0] stage_label [1:16];
     reg  [26:0] first_label;
     reg  [16:1] stage_valid;
@@ -569,6 +588,7 @@ module ref_fetch #(
 
     generate
         for (s = 2; s <= 16; s = s + 1) begin : g_stage
+            localparam WIDTH = label_width(s);
             wire stage_clk;
 
             clock_gate u_stage_gate (
@@ -578,13 +598,13 @@ module ref_fetch #(
                 .gated_clk(stage_clk)
             );
 
-            reg [26:0] label;
+            reg [WIDTH-1:0] label;
 
             always @(posedge stage_clk) begin
-                label <= stage_label[s-1];
+                label <= stage_label[s-1][WIDTH-1:0];
             end
 
-            assign stage_label[s] = label;
+            assign stage_label[s] = {{(27-WIDTH){1'b0}}, label};
         end
     endgenerate
 
@@ -592,11 +612,11 @@ module ref_fetch #(
     // filter_coeff registers its taps, so it takes the row a cycle before its window reaches stage 3
     wire coeff_clk;
 
-    assign filter_index = stage_label[1][26:24];
+    assign filter_index = stage_label[1][2:0];
 
     clock_gate u_coeff_gate (
         .clk(clk),
-        .enable(stage_valid[1] && stage_label[1][17]),
+        .enable(stage_valid[1] && stage_label[1][26]),
         .test_enable(test_mode),
         .gated_clk(coeff_clk)
     );
@@ -616,8 +636,8 @@ module ref_fetch #(
     end
 
     assign coeff_row_valid = stage_valid[2];
-    assign coeff_row_first = stage_label[2][17];
-    assign coeff_row_pass = stage_label[2][23];
+    assign coeff_row_first = stage_label[2][26];
+    assign coeff_row_pass = stage_label[2][22];
 
     // job fields for stages 9 and later, looked up at stage 8 so that the table read has a cycle of its own
     wire       lookup_clk;
@@ -629,7 +649,7 @@ module ref_fetch #(
     reg        lookup_depth;
     reg        mix_compound;
 
-    assign read_index = stage_label[8][26:24];
+    assign read_index = stage_label[8][2:0];
     assign read_lookup = stage_valid[8];
 
     clock_gate u_lookup_gate (
@@ -663,33 +683,33 @@ module ref_fetch #(
     end
 
     // output row k - 7, taken modulo 16 since only rows from k = 7 on are used
-    assign mix_row_valid = stage_valid[10] && (stage_label[10][22:18] >= 5'd7);
-    assign mix_store = mix_compound && !stage_label[10][23];
-    assign mix_combine = mix_compound && stage_label[10][23];
-    assign mix_row_index = stage_label[10][21:18] - 4'd7;
+    assign mix_row_valid = stage_valid[10] && (stage_label[10][11:7] >= 5'd7);
+    assign mix_store = mix_compound && !stage_label[10][22];
+    assign mix_combine = mix_compound && stage_label[10][22];
+    assign mix_row_index = stage_label[10][10:7] - 4'd7;
 
     // park reads at stage 9, writes from stage 11
     assign park_read_valid = stage_valid[9];
-    assign park_read_emit = stage_label[9][14];
-    assign park_read_strip_end = stage_label[9][15];
-    assign park_read_row = stage_label[9][22:18];
-    assign park_read_column = stage_label[9][11:6];
-    assign park_read_unit_row = stage_label[9][5:0];
+    assign park_read_emit = stage_label[9][5];
+    assign park_read_strip_end = stage_label[9][25];
+    assign park_read_row = stage_label[9][11:7];
+    assign park_read_column = {stage_label[9][15:12], stage_label[9][24:23]};
+    assign park_read_unit_row = stage_label[9][21:16];
 
-    assign park_index = stage_label[11][26:24];
+    assign park_index = stage_label[11][2:0];
     assign park_write_valid = stage_valid[11];
-    assign park_write_last = stage_label[11][16];
-    assign park_write_row = stage_label[11][22:18];
-    assign park_write_column = stage_label[11][11:8];
-    assign park_write_unit_row = stage_label[11][5:0];
+    assign park_write_last = stage_label[11][6];
+    assign park_write_row = stage_label[11][11:7];
+    assign park_write_column = stage_label[11][15:12];
+    assign park_write_unit_row = stage_label[11][21:16];
 
     // blend and output
-    assign blend_valid = stage_valid[12] && stage_label[12][14];
-    assign out_index = stage_label[16][26:24];
-    assign out_valid = stage_valid[16] && stage_label[16][14];
-    assign out_row_index = stage_label[16][19:18] + 2'd1;
-    assign out_push = stage_label[16][13];
-    assign out_last = stage_label[16][12];
-    assign retire = stage_valid[16] && stage_label[16][16];
+    assign blend_valid = stage_valid[12] && stage_label[12][5];
+    assign out_index = stage_label[16][2:0];
+    assign out_valid = stage_valid[16] && stage_label[16][5];
+    assign out_row_index = stage_label[16][8:7] + 2'd1;
+    assign out_push = stage_label[16][4];
+    assign out_last = stage_label[16][3];
+    assign retire = stage_valid[16] && stage_label[16][6];
 
 endmodule

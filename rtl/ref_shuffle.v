@@ -13,6 +13,8 @@ module ref_shuffle #(
 
     // samples kept after the coarse step: the window plus the fine offset
     localparam SPAN = LANES + 14;
+    // a window at offset 15 ends at sample LANES + 21, and the samples above it are not registered
+    localparam REACH = SPAN + 8;
 
     reg input_valid;
     reg coarse_valid;
@@ -32,11 +34,11 @@ module ref_shuffle #(
     // stage 1: input register
     // not clock-gated, because ref_rsp_valid arrives too late for the early clock of an ICG,
     // so the register loads every cycle and input_valid alone marks a word
-    reg [319:0] input_word;
+    reg [REACH*10-1:0] input_word;
     reg [3:0] input_offset;
 
     always @(posedge clk) begin
-        input_word <= word_data;
+        input_word <= word_data[REACH*10-1:0];
         input_offset <= word_offset;
     end
 

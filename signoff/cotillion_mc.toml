@@ -36,6 +36,11 @@ names = ["s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[
 reason = "no register has a writable bit above bit 3, so only the low byte's strobe and four data bits are used"
 
 [[allow]]
+what = "unread_input"
+names = ["ref_rsp_data[260]", "ref_rsp_data[261]", "ref_rsp_data[262]", "ref_rsp_data[263]", "ref_rsp_data[264]", "ref_rsp_data[265]", "ref_rsp_data[266]", "ref_rsp_data[267]", "ref_rsp_data[268]", "ref_rsp_data[269]", "ref_rsp_data[270]", "ref_rsp_data[271]", "ref_rsp_data[272]", "ref_rsp_data[273]", "ref_rsp_data[274]", "ref_rsp_data[275]", "ref_rsp_data[276]", "ref_rsp_data[277]", "ref_rsp_data[278]", "ref_rsp_data[279]", "ref_rsp_data[280]", "ref_rsp_data[281]", "ref_rsp_data[282]", "ref_rsp_data[283]", "ref_rsp_data[284]", "ref_rsp_data[285]", "ref_rsp_data[286]", "ref_rsp_data[287]", "ref_rsp_data[288]", "ref_rsp_data[289]", "ref_rsp_data[290]", "ref_rsp_data[291]", "ref_rsp_data[292]", "ref_rsp_data[293]", "ref_rsp_data[294]", "ref_rsp_data[295]", "ref_rsp_data[296]", "ref_rsp_data[297]", "ref_rsp_data[298]", "ref_rsp_data[299]", "ref_rsp_data[300]", "ref_rsp_data[301]", "ref_rsp_data[302]", "ref_rsp_data[303]", "ref_rsp_data[304]", "ref_rsp_data[305]", "ref_rsp_data[306]", "ref_rsp_data[307]", "ref_rsp_data[308]", "ref_rsp_data[309]", "ref_rsp_data[310]", "ref_rsp_data[311]", "ref_rsp_data[312]", "ref_rsp_data[313]", "ref_rsp_data[314]", "ref_rsp_data[315]", "ref_rsp_data[316]", "ref_rsp_data[317]", "ref_rsp_data[318]", "ref_rsp_data[319]"]
+reason = "samples 26 to 31 of a reference word, which no strip window reaches: a window of 11 samples starts at sample 15 at the latest, so it ends at sample 25"
+
+[[allow]]
 what = "constant_output"
 names = ["ref_req_addr[31]", "ref_req_addr[32]", "ref_req_addr[33]", "ref_req_addr[34]", "ref_req_addr[35]", "ref_req_addr[36]", "ref_req_addr[37]", "ref_req_addr[38]", "ref_req_addr[39]", "ref_req_addr[40]", "ref_req_addr[41]", "ref_req_addr[42]", "ref_req_addr[43]", "ref_req_addr[44]", "ref_req_addr[45]", "ref_req_addr[46]", "ref_req_addr[47]"]
 reason = "bits 47:31 of a reference request are zero in the interface"
