@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/cotillion_mc.toml
 
-.PHONY: all cases check-cases test-model model bench mutants mutant-proofs early signoff check ci-bench ci-early check-x check-scan check-targets picture gate-duty hold-buffers
+.PHONY: all cases check-cases test-model model bench mutants mutant-proofs early signoff check ci-bench ci-early check-x check-scan check-targets check-spares picture gate-duty hold-buffers
 
 all: place
 
@@ -58,13 +58,16 @@ check-clock: $(CHECK_DB)
 		export SPEF_SS=$(SIGNOFF_SPEF)/SS.spef SPEF_FF=$(SIGNOFF_SPEF)/FF.spef; fi; \
 	DATABASE=$(CHECK_DB) openroad -no_init -exit -threads 4 checks/clock_tree.tcl
 
+check-spares: $(CHECK_DB)
+	openroad -python -no_init -exit checks/spares.py $(CHECK_DB)
+
 check-keepout: build/flow/6_final.odb
 	$(call check_floorplan,6_final)
 
 check-x-netlist: build/flow/6_final.odb
 	checks/xcheck --netlist build/flow/6_final.v
 
-project-checks: check-scan check-targets check-clock check-keepout check-x-netlist mutant-proofs
+project-checks: check-scan check-targets check-clock check-spares check-keepout check-x-netlist mutant-proofs
 
 picture: build/flow/6_final.odb
 	openroad -python -no_init -exit flow/picture.py build/flow/6_final.odb doc/images/layout.png

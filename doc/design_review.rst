@@ -367,3 +367,91 @@ in the use of idle read data. The faults found are listed below.
      - low
      - The sentence names the gate's pin.
      - text only
+
+Spare cell review
+-----------------
+
+The spare cells of release 1.2 (Spare cells in the specification) were
+reviewed before they joined the flow, against the specification and the
+change alone, by working through pin access of each kind among its
+neighbors, the tie nets and their fanout, placement legality near the banks,
+the keep-out, taps and end caps, scan and the clock tree with spare
+flip-flops, the sign-off command's structure, rtl and equivalence items, and
+leakage and clock power, on a trial placement of release 1.1's floorplan. No
+fault was found in pin access (a block with two clusters of both row
+orientations among abutting cells, every spare pin connected, routed with no
+violation), in the tie fanout (8, 8 and 5 inputs, the function's tie split
+unchanged), in placement legality (every spare inside a row with both
+rails, at least 0.28 um from the keep-out and 2.1 um from the banks) or in
+the claim that a spare flip-flop is put to use in metal alone. Five chains
+ended on a spare flip-flop, whose output is constant in functional mode,
+which the structure check might read as a constant output. That was not
+tested, and the chains now end on a function flop. The faults found are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The supply connection skips dont_touch cells (ODB-0383), so the
+       1,131 spare gates and ties had VDD and VSS on no net, and the CI
+       supply check failed on the stitched database.
+     - high
+     - The supplies are joined before the cells are held. checks/spares.py
+       fails a spare without a supply.
+     - record 036, make ci-flow
+   * - P2
+     - FIRM does not stop sizing. The design repair sized two spare
+       flip-flops on long scan hops up to SDFHx2, each overlapped its FIRM
+       neighbor, and the detailed placement stopped with DPL-0033.
+     - high
+     - The design repair sizes no scan flop up, and a long hop gets a
+       buffer. checks/spares.py fails a spare of another cell.
+     - record 036
+   * - P3
+     - The spare flip-flops' SE pins were joined to the scan_en port net
+       ahead of its port buffer, so the port drove 174 pins across the die
+       (4.99 ns of slew before repair).
+     - medium
+     - SE joins the net behind the port buffer, as the function's flops do.
+       The stage stops if that buffer is missing.
+     - record 036
+   * - P4
+     - checks/spares.py passed a cluster moved by 10 um, a spare moved out
+       of its cluster, a gate tied by another cluster's tie, missing
+       supplies and a missing cluster with its limit lowered from the
+       environment, and it ran in no make target.
+     - medium
+     - Its limits are fixed in the script, and it checks each cluster's
+       shape and grid point, the tie's cluster, the supplies and the clock
+       and scan enable's polarity. It runs in ``make project-checks``.
+     - record 036 (fails on a copy with a cluster removed)
+   * - P5
+     - On the trial's tree, checks/clock_tree.tcl put the AXI4-Lite mean
+       31.6 ps from the core's at FF, against 25 ps. The root's delay chain
+       stopped when the SS gap fell within half a step.
+     - medium
+     - A delay buffer is added while it shrinks the larger of the SS and
+       FF gaps.
+     - record 036, checks/clock_tree.tcl on release 1.2
+   * - P6
+     - With two flip-flops in each cluster, the 174 spare clock pins and
+       their leaf buffers raised the clock group by about 0.6 mW at TT,
+       against 1.28 mW left under the power goal.
+     - low
+     - One flip-flop in each cluster, and the cost is stated.
+     - sign-off power of release 1.2
+   * - P7
+     - The specification bounded the distance to a cluster by half a pitch
+       each way, but the last grid row lies 13.4 um below the top of the
+       core, so cells there lie 22.9 um away. The scan figure of the outline
+       table no longer held.
+     - low
+     - The text gives the north edge, and the table the new chains.
+     - checks/spares.py reach lines

@@ -1110,6 +1110,130 @@ in the other column. The gap is needed because the banks' first and last
 pins lie within 0.05 um of their edges, and with the banks abutted the router
 could not reach them without breaking M4 spacing to the other bank.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a functional fix after tape-out, or after the SoC has placed
+the block, be made in metal alone. Late fixes in a pipe of this kind are
+small: a term added to an enable or a compare, a register bit, or a control
+that must be inverted or delayed. Such a fix takes a NAND2 or NOR2 with an
+inverter, an AOI21 or OAI21 for a term in a sum of products, an XNOR2 for a
+compare bit, a flip-flop for the bit, and an inverter or a buffer. The spares therefore come in clusters that hold one such fix
+each, and a fix larger than that draws on the neighboring clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a cluster
+   * - ``dff``
+     - SDFHx1_ASAP7_75t_R
+     - 1
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_R
+     - 2
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_R
+     - 2
+   * - ``inv``
+     - INVx1_ASAP7_75t_R
+     - 2
+   * - ``aoi21``
+     - AOI21x1_ASAP7_75t_R
+     - 1
+   * - ``oai21``
+     - OAI21x1_ASAP7_75t_R
+     - 1
+   * - ``xnor2``
+     - XNOR2x1_ASAP7_75t_R
+     - 1
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R
+     - 1
+   * - ``tielo``
+     - TIELOx1_ASAP7_75t_R
+     - 3
+
+The gates are RVT, the flavor of most of the function's cells, because
+their leakage counts for the whole life of the part and a fix on a path
+that needs LVT speed is rare. They are the x1 sizes, the smallest that the
+flow allows, so that a spare drives a few loads over a cluster's distance.
+
+The clusters stand on a 20 um grid whose points start half a pitch inside
+the core. A cluster is two rows of about 3.4 um, placed at the nearest
+stretch of free rows within half a pitch of its point. A point with no room
+that near, as inside a bank, is dropped, and so is a cluster that would
+land within half a pitch of one already placed, as the points on both sides
+of a bank channel would. The standard-cell rows outside the banks, their
+2 um halos and the keep-out cover 32,275 um2. On the outline of release 1.1
+the grid gives 87 clusters, with one in each bank channel at every grid
+row. Where the grid is complete, no cell lies more than half a pitch from a
+cluster in either direction, 20 um of Manhattan distance. The last grid row
+stands 13.4 um below the top of the core, which adds up to 3.4 um along the
+north edge, and a cluster moved by up to half a pitch next to a bank or the
+keep-out adds up to 10 um, so every function cell must lie within 30 um of a
+spare of each kind. A 30 um wire on M3 adds about 1 kohm and 4 fF, a few
+picoseconds at SS behind an x1 driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - clusters
+     - 87
+   * - cells of each kind
+     - at least 174 of ``nand2``, ``nor2`` and ``inv``, 87 of ``dff``,
+       ``aoi21``, ``oai21``, ``xnor2`` and ``buf``
+   * - largest distance from a function cell to the nearest spare of each
+       kind, Manhattan, between cell centers
+     - at most 30 um
+   * - spare cell area
+     - 123.0 um2, 1.0% of release 1.1's standard-cell area
+
+Every spare is named ``eco_spare_COLUMN_ROW_KIND_INDEX``, after its grid
+point and its kind, and every tie net ``eco_spare_COLUMN_ROW_tie_INDEX``.
+The cells are created in the global placement stage, before the placer, and
+are FIRM, so that the placer and every legalization place the function
+around them. The gates, the ties and the tie nets are also dont_touch, so
+that the resizer never sizes, buffers or removes them. Their supply pins are
+joined before they are held, since the supply connection skips dont_touch
+cells. Every gate input and every flip-flop's
+D is tied low by the cluster's own TIELO cells, at most 8 inputs each, and
+every gate output is left open. Inputs held low put each gate in a fixed
+state, with the NMOS stack of the NAND2 and AOI21 off.
+
+The spare flip-flops are scan flops on the ungated clock and on the scan
+enable behind its port buffer, in the chains like any other register. A flip-flop taken into use then keeps its scan path, its
+scan enable and its clock, and the fix rewires only D and QN in metal. A
+flip-flop kept off the chains would need its SI and a neighbor's SI moved,
+and one off the clock would need a clock pin joined to a leaf net, whose
+load and skew the tree was not built for. In the chains, the spares shift
+and are checked by the scan shift simulation like every other flop, and no
+chain ends on one, since its output is constant in functional mode. Their D
+is held low in functional mode, so they toggle only on their clock pins, and
+their QN feeds only the next SI, which the functional mode does not select.
+Each clock pin costs about 1.4 uW at TT (0.6 fJ a cycle and 0.48 fF at
+1.125 GHz), and the tree adds leaf buffers for them. A first trial with two
+flip-flops in each cluster put 174 pins on the core tree, and its clock
+group rose by about 0.6 mW at TT, which the 1.28 mW left under the power
+goal of release 1.1 could not safely carry, so a cluster holds one. The flip-flops are not
+dont_touch, because the tree builder, the scan order, the scan enable's
+buffer tree and the hold repair must connect their pins, which a dont_touch
+cell refuses. A hold buffer may therefore stand before a spare's SI. The
+design repair sized a spare up for a long scan hop in the first trial, and
+it overlapped its neighbor, so the design repair sizes no scan flop up, and
+a long hop gets a buffer.
+
+checks/spares.py measures the spares on the final database: the clusters,
+each in two rows and within half a pitch of its grid point, the count of
+each kind, that each spare is FIRM, in its cell and on both supplies, that
+every gate and tie is dont_touch with its inputs on a tie net of its own
+cluster and its output open, that every spare flip-flop is on the clock and
+the scan enable with no inversion, and the largest distance from a function
+cell to the nearest spare of each kind. It fails beyond the figures above.
+
 Pins
 ~~~~
 

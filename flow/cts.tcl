@@ -374,20 +374,22 @@ puts [format "leaf balance: %d buffers, median %.1f ps" $leaf_buffers [expr {$le
 # The tree builder balances each clock on its own, so the AXI4-Lite tree is lengthened at its root
 # until its registers' mean arrival meets the core tree's. The buffers are LVT like the tree's, so
 # that the two trees keep their balance at FF.
-proc mean_latency {latencies clock} {
+proc mean_latency {latencies clock corner} {
     set times {}
-    dict for {pin corners} [dict get $latencies $clock] { lappend times [dict get $corners SS] }
+    dict for {pin corners} [dict get $latencies $clock] { lappend times [dict get $corners $corner] }
     return [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-set core_mean [mean_latency $latencies clk]
-set axil_mean [mean_latency $latencies axil_clk]
+set axil_mean [mean_latency $latencies axil_clk SS]
 set probe ""
 dict for {pin corners} [dict get $latencies axil_clk] {
     if {$probe eq "" || abs([dict get $corners SS] - $axil_mean) < abs([dict get $latencies axil_clk $probe SS] - $axil_mean)} {
         set probe $pin
     }
 }
-set offset [expr {$axil_mean - [dict get $latencies axil_clk $probe SS]}]
+foreach corner {SS FF} {
+    set root_offset($corner) [expr {[mean_latency $latencies axil_clk $corner] - [dict get $latencies axil_clk $probe $corner]}]
+    set root_target($corner) [mean_latency $latencies clk $corner]
+}
 estimate_parasitics -placement
 set delay_buffers 0
 set root_location ""
@@ -396,32 +398,42 @@ foreach iterm [[$block findNet axil_clk] getITerms] {
 }
 
 # With the wire RC fitted to extraction, the estimate's gap between the two trees' means came
-# within 1.6 ps of the sign-off SPEF's (runs/022), so the root aims at the core mean itself.
-set axil_target $core_mean
-set step 25e-12
-set arrival ""
+# within 1.6 ps of the sign-off SPEF's (runs/022), so the root aims at the core mean itself. The
+# trees scale apart from SS to FF, and a count that met SS within half a step missed FF by 31.6 ps
+# on the first layout with spare cells, so a buffer is added while it shrinks the larger of the
+# two corners' gaps.
+set root_step(SS) 25e-12
+set root_step(FF) 12e-12
+array unset root_arrival
 while {$delay_buffers < 60} {
     sta::worst_slack_cmd max
-    set previous $arrival
-    set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$probe vertices] 0] rise] axil_clk SS] + $offset}]
-    if {$previous ne ""} { set step [expr {$arrival - $previous}] }
-    if {$axil_target - $arrival < $step / 2} break
+    set gap 0
+    set next_gap 0
+    foreach corner {SS FF} {
+        set time [expr {[dict get [::clock_arrival::at_vertex [lindex [$probe vertices] 0] rise] axil_clk $corner] + $root_offset($corner)}]
+        if {[info exists root_arrival($corner)]} { set root_step($corner) [expr {$time - $root_arrival($corner)}] }
+        set root_arrival($corner) $time
+        set gap [expr {max($gap, abs($root_target($corner) - $time))}]
+        set next_gap [expr {max($next_gap, abs($root_target($corner) - $time - $root_step($corner)))}]
+    }
+    if {$next_gap >= $gap} break
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net axil_clk \
         -location [list [expr {[lindex $root_location 0] / double($dbu)}] [expr {[lindex $root_location 1] / double($dbu)}]] \
         -buffer_name axil_clk_delay -net_name axil_clk_delayed
     incr delay_buffers
 }
-puts [format "AXI4-Lite root: %d delay buffers, mean arrival %.1f ps against a target of %.1f ps (core mean %.1f ps)" \
-    $delay_buffers [expr {$arrival * 1e12}] [expr {$axil_target * 1e12}] [expr {$core_mean * 1e12}]]
+puts [format "AXI4-Lite root: %d delay buffers, mean arrival %.1f ps at SS and %.1f ps at FF against the core mean's %.1f and %.1f ps" \
+    $delay_buffers [expr {$root_arrival(SS) * 1e12}] [expr {$root_arrival(FF) * 1e12}] [expr {$root_target(SS) * 1e12}] [expr {$root_target(FF) * 1e12}]]
 
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 report_clock_arrivals $flow_dir/reports/4_cts_clock_tree.txt
 
-# scan chains by clock leaf, ahead of the hold repair (off unless SCAN_REORDER is 1)
-# Only the value 1 turns it on, as in flow/flow.mk, which records the step among the stage's inputs.
-if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) eq "1"} {
+# scan chains by clock leaf, ahead of the hold repair
+# It is on by default. Any value of SCAN_REORDER but 1 turns it off, as in flow/flow.mk, which
+# records the step among the stage's inputs only when it is on.
+if {![info exists ::env(SCAN_REORDER)] || $::env(SCAN_REORDER) eq "1"} {
     source flow/scan_reorder.tcl
 }
 
@@ -431,7 +443,7 @@ if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) eq "1"} {
 # runs/023. They are repaired again here, with test_mode freed as at placement.
 free_test_mode
 estimate_parasitics -placement
-repair_design -slew_margin 15 -cap_margin 15
+repair_design_fixed_flops -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports test_mode]
 
 # post-tree constraints

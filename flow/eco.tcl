@@ -46,7 +46,7 @@ set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
 
 # slew and capacitance, with the margins of the placement repair
-repair_design -slew_margin 15 -cap_margin 15
+repair_design_fixed_flops -slew_margin 15 -cap_margin 15
 
 # useful skew
 # A register that captures a failing path and launches only paths with room is clocked later

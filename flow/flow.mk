@@ -58,7 +58,7 @@ synth: $(FLOW_DIR)/1_synth.odb
 # Each stage restarts from the database of the one before it.
 define stage
 $(FLOW_DIR)/$(1).inputs: $(FLOW_DIR)/$(2).odb FORCE
-	$$(call record_inputs,$(FLOW_DIR)/$(2).odb flow/$(3).tcl $(FLOW_SCRIPTS) constraints/func.sdc,$(VT_LIST) $(MAX_ROUTING_LAYER))
+	$$(call record_inputs,$(FLOW_DIR)/$(2).odb flow/$(3).tcl $(FLOW_SCRIPTS) constraints/func.sdc $(4),$(VT_LIST) $(MAX_ROUTING_LAYER))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 	$$(call run_stage,flow/$(3).tcl,$(1))
@@ -69,7 +69,7 @@ $(eval $(call stage,2_2_macro_place,2_1_floorplan,macro_place))
 $(eval $(call stage,2_3_pin_place,2_2_macro_place,pin_place))
 $(eval $(call stage,2_4_pdn,2_3_pin_place,pdn))
 $(eval $(call stage,2_5_scan_replace,2_4_pdn,scan_replace))
-$(eval $(call stage,3_1_global_place,2_5_scan_replace,global_place))
+$(eval $(call stage,3_1_global_place,2_5_scan_replace,global_place,flow/spare_cells.tcl))
 $(eval $(call stage,3_2_scan_stitch,3_1_global_place,scan_stitch))
 $(eval $(call stage,3_3_repair,3_2_scan_stitch,repair))
 $(eval $(call stage,3_place,3_3_repair,detail_place))
@@ -123,9 +123,9 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 	$$(call run_stage,flow/$(3).tcl,$(1))
 endef
 
-# SCAN_REORDER=1 orders each scan chain by clock leaf after the tree (flow/scan_reorder.tcl); the
-# stage's recorded inputs name the step only when it is on, so that a build without it keeps them
-SCAN_REORDER ?= 0
+# Each scan chain is ordered by clock leaf after the tree (flow/scan_reorder.tcl); SCAN_REORDER=0
+# keeps the stitching order, and the stage's recorded inputs name the step only when it is on
+SCAN_REORDER ?= 1
 export SCAN_REORDER
 CTS_EXTRA = $(if $(filter 1,$(SCAN_REORDER)),flow/scan_reorder.tcl)
 CTS_VARS = $(if $(filter 1,$(SCAN_REORDER)), SCAN_REORDER=1)

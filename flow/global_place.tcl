@@ -14,6 +14,9 @@ foreach port {scan_en test_mode} {
         -net_name ${port}_buffered
 }
 
+# spare cells
+source flow/spare_cells.tcl
+
 # placement
 global_placement -timing_driven -routability_driven -density 0.60
 

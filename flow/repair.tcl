@@ -53,6 +53,8 @@ set tie_copies 0
 set tie_nets 0
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
+    # spare ties stay as the spare stage placed them
+    if {[$inst isDoNotTouch]} continue
     set output ""
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
@@ -105,7 +107,7 @@ global_connect
 # put five clock-gate enables 2 ps over the slew limit in runs/019.
 free_test_mode
 estimate_parasitics -placement
-repair_design -slew_margin 15 -cap_margin 15
+repair_design_fixed_flops -slew_margin 15 -cap_margin 15
 
 # scan_en and test_mode are static in functional mode, so their paths are left out of the timing repair
 set_case_analysis 0 [get_ports scan_en]

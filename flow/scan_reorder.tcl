@@ -1,13 +1,14 @@
 # Scan chain order by clock leaf, after the tree (sourced by flow/cts.tcl when SCAN_REORDER is 1).
 #
 # flow/scan_stitch.tcl orders each chain by location before the tree exists, so that neighbours on
-# a chain hang on different leaves and clock gates. Where the capturing flop's clock arrives later
-# than the launching flop's, the hop from QN to SI needs hold buffers: 2,502 of the 4,369 hold
-# buffers of the tree stage of record 033 sat on such hops (flow/hold_buffer_report.tcl). Here each
-# half of each chain, the north and the south run, is ordered again by leaf net: the leaves of a
-# half are taken in the order of their mean position along the run, and each leaf's flops
-# in order of position, so that most hops join two flops on one leaf. The first and last flop of
-# each chain stay where they are, so that the chains keep their ends and their lengths.
+# a chain hang on different leaves and clock gates, and a hop from QN to SI whose capturing clock
+# arrives later than its launching clock needs hold buffers. Here each chain keeps its flops and
+# its first and last flop, and the flops between are taken one leaf net at a time: the leaves run
+# north through the west half of the chain and back south through the east half, and each leaf is
+# walked from the flop nearest the one before. Leaves overlap in height, so sorting each leaf's
+# flops by height alone walks the same rows again for every leaf, which added 2.9% of routed wire
+# in runs/035. The order is therefore shortened afterwards by reversing runs of flops that keep
+# every leaf together.
 
 # The scan flop whose SI a net reaches, through buffers, or "" where it reaches none.
 proc scan_reorder_next {net} {
@@ -70,24 +71,99 @@ proc scan_reorder_chain {block chain} {
     return $flops
 }
 
-proc scan_reorder_run {flops direction} {
-    # leaf groups with their mean y, each flop with its y
+# each flop as {inst x y leaf}, x and y at the centre of the cell
+proc scan_reorder_flop {inst} {
+    set box [$inst getBBox]
+    return [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [[[$inst findITerm CLK] getNet] getName]]
+}
+
+proc scan_reorder_length {order} {
+    set length 0
+    for {set i 1} {$i < [llength $order]} {incr i} {
+        lassign [lindex $order [expr {$i - 1}]] - x0 y0
+        lassign [lindex $order $i] - x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+proc scan_reorder_leaves {first flops} {
+    # leaves by their centre, west of the chain's median x north, the rest south
     set groups [dict create]
-    foreach inst $flops {
-        set leaf [[[$inst findITerm CLK] getNet] getName]
-        lassign [$inst getLocation] x y
-        dict lappend groups $leaf [list $inst $y $x]
+    set xs {}
+    foreach flop $flops {
+        dict lappend groups [lindex $flop 3] $flop
+        lappend xs [lindex $flop 1]
     }
-    set keyed {}
+    set median [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set north {}
+    set south {}
     dict for {leaf members} $groups {
-        set sum 0
-        foreach member $members { incr sum [lindex $member 1] }
-        lappend keyed [list $leaf [expr {double($sum) / [llength $members]}] $members]
+        set x_sum 0
+        set y_sum 0
+        foreach flop $members {
+            incr x_sum [lindex $flop 1]
+            incr y_sum [lindex $flop 2]
+        }
+        set x [expr {double($x_sum) / [llength $members]}]
+        set y [expr {double($y_sum) / [llength $members]}]
+        if {$x < $median} {
+            lappend north [list $y $members]
+        } else {
+            lappend south [list $y $members]
+        }
     }
-    set order {}
-    foreach group [lsort -real $direction -index 1 $keyed] {
-        foreach member [lsort -integer $direction -index 1 [lindex $group 2]] {
-            lappend order [lindex $member 0]
+
+    # each leaf by nearest neighbour from the flop before it
+    set order [list $first]
+    lassign $first - x y
+    foreach group [concat [lsort -real -increasing -index 0 $north] [lsort -real -decreasing -index 0 $south]] {
+        set left [lindex $group 1]
+        while {[llength $left]} {
+            set best 0
+            set best_distance ""
+            set index 0
+            foreach flop $left {
+                set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            set flop [lindex $left $best]
+            set left [lreplace $left $best $best]
+            lappend order $flop
+            lassign $flop - x y
+        }
+    }
+    return $order
+}
+
+# Two-opt with the first and last flop held. A run is reversed only within one leaf or between two
+# leaf boundaries, so that every leaf's flops stay together.
+proc scan_reorder_shorten {order} {
+    set count [llength $order]
+    set improved 1
+    while {$improved} {
+        set improved 0
+        for {set i 1} {$i < $count - 2} {incr i} {
+            lassign [lindex $order [expr {$i - 1}]] - x0 y0 leaf0
+            lassign [lindex $order $i] - x1 y1 leaf1
+            for {set j [expr {$i + 1}]} {$j < $count - 1} {incr j} {
+                lassign [lindex $order $j] - x2 y2 leaf2
+                if {$leaf2 ne $leaf1 && $leaf0 eq $leaf1} continue
+                lassign [lindex $order [expr {$j + 1}]] - x3 y3 leaf3
+                if {$leaf2 ne $leaf1 && $leaf2 eq $leaf3} continue
+                set gain [expr {abs($x1 - $x0) + abs($y1 - $y0) + abs($x3 - $x2) + abs($y3 - $y2)
+                    - abs($x2 - $x0) - abs($y2 - $y0) - abs($x3 - $x1) - abs($y3 - $y1)}]
+                if {$gain > 0} {
+                    set order [lreplace $order $i $j {*}[lreverse [lrange $order $i $j]]]
+                    lassign [lindex $order $i] - x1 y1 leaf1
+                    set improved 1
+                }
+            }
         }
     }
     return $order
@@ -98,6 +174,8 @@ proc scan_reorder {block} {
     set chains 0
     set hops_before 0
     set hops_after 0
+    set length_before 0
+    set length_after 0
     set total 0
     while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
         incr chains
@@ -109,26 +187,28 @@ proc scan_reorder {block} {
         if {$count < 4} {
             continue
         }
-        set first [lindex $flops 0]
-        set last [lindex $flops end]
-        set middle [lrange $flops 1 end-1]
-        set half [expr {[llength $middle] / 2}]
-        set order [concat [list $first] \
-            [scan_reorder_run [lrange $middle 0 [expr {$half - 1}]] -increasing] \
-            [scan_reorder_run [lrange $middle $half end] -decreasing] [list $last]]
-        if {[llength [lsort -unique $order]] != $count} {
+        set records {}
+        foreach inst $flops {
+            lappend records [scan_reorder_flop $inst]
+        }
+        set middle [scan_reorder_leaves [lindex $records 0] [lrange $records 1 end-1]]
+        set ordered [scan_reorder_shorten [concat $middle [list [lindex $records end]]]]
+        if {[llength [lsort -unique $ordered]] != $count} {
             utl::error FLW 74 "scan reorder: chain $chain lost flops"
         }
-        foreach pair_list [list $flops $order] counter {before after} {
-            set changes 0
+        foreach pair_list [list $records $ordered] counter {before after} {
             for {set i 1} {$i < $count} {incr i} {
-                if {[[[[lindex $pair_list $i] findITerm CLK] getNet] getName]
-                        ne [[[[lindex $pair_list [expr {$i - 1}]] findITerm CLK] getNet] getName]} {
-                    incr changes
+                if {[lindex $pair_list $i 3] ne [lindex $pair_list [expr {$i - 1}] 3]} {
+                    incr hops_$counter
                 }
             }
-            incr hops_$counter $changes
+            incr length_$counter [scan_reorder_length $pair_list]
         }
+        set order {}
+        foreach record $ordered {
+            lappend order [lindex $record 0]
+        }
+
         # rewire: each SI from its new predecessor's QN, the first flop's SI stays on scan_in
         for {set i 1} {$i < $count} {incr i} {
             set si [[lindex $order $i] findITerm SI]
@@ -167,7 +247,10 @@ proc scan_reorder {block} {
     if {$traced != $total} {
         utl::error FLW 76 "scan reorder: $traced flops on the chains after the reorder, $total before"
     }
-    utl::info FLW 77 "scan reorder: $chains chains, $total flops, hops between two leaves $hops_before before and $hops_after after, $removed buffers left without a load removed"
+    set dbu [$block getDbUnitsPerMicron]
+    utl::info FLW 77 [format "scan reorder: %d chains, %d flops, hops between two leaves %d before and %d after,\
+        hop length %.0f um before and %.0f um after, %d buffers left without a load removed" $chains $total \
+        $hops_before $hops_after [expr {$length_before / double($dbu)}] [expr {$length_after / double($dbu)}] $removed]
 }
 
 scan_reorder [ord::get_db_block]

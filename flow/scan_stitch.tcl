@@ -84,6 +84,12 @@ foreach band $bands {
     set order [concat [lsort -integer -index 2 [lrange $band 0 [expr {$middle - 1}]]] \
         [lsort -integer -decreasing -index 2 [lrange $band $middle end]]]
 
+    # A spare flop's output is constant in functional mode, so no chain ends on one.
+    for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+        if {![string match eco_spare_* [[lindex $order $last 0] getName]]} break
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
     set input [$block findBTerm "scan_in\[$chain\]"]
     set previous [$input getNet]
     if {$previous eq "NULL"} {

@@ -53,6 +53,16 @@ proc load_stage {name {mode func}} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*}
 }
 
+# The design repair sized a spare flip-flop up for a long scan hop, and it overlapped its FIRM
+# neighbor. A dont_touch flop would refuse the scan enable's buffer tree, so the repair sizes no
+# scan flop up at all, and a long hop gets a buffer.
+proc repair_design_fixed_flops {args} {
+    set flops {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
+    set_dont_use $flops
+    repair_design {*}$args
+    unset_dont_use $flops
+}
+
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated
 # register of the shift mode untimed, so flow sessions in shift mode drive test_mode from the tester
 # like any other input.
