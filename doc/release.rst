@@ -41,33 +41,253 @@ Release history
        most 50.0 mW (48.72 mW, against 70.17 mW); the testbench and test
        cases locked
 
+Release 1.0 was reached over runs 019 to 027. From run 019-timing-eco on,
+the flow fixes each of its misses at the stage that caused it. Synthesis
+keeps the RTL's registers (run 020-synthesis-registers), the wire RC is
+fitted to the sign-off extraction (run 022-rc-correlation), tie nets are
+split and test_mode is buffered at placement with slew and capacitance
+margins, and the tree stage has a pin buffer and balanced leaves (run
+024-leaf-balance). The ECO repairs on the sign-off extraction in up to two
+rounds and must meet timing on its own result (run 023-closure), without
+gate cloning and with every signal net routed again (run 025-signoff-build).
+The surviving mutants are proved harmless (run 021-surviving-mutants). In
+run 025-signoff-build the sign-off command's slack, electrical and rtl
+checks, open since run 019-timing-eco, pass. The tree stage sizes each
+leaf-balance buffer like its leaf's driver (run 026-leaf-drive), which
+brings the worst clock pin from 67.3 to 45.1 ps at TT, so the clocks check
+passes in run 027-clean-signoff, whose ``make signoff`` from a new clone
+gives SIGNOFF PASS. The ECO's check also fails any clock pin over 80 ps at
+SS (75.5 ps at worst in run 027-clean-signoff).
+
 Release 1.0.1 keeps the layout of release 1.0. Its flow inputs are those of
 cec2a08, so ``make signoff`` rebuilds no stage of the build folder of run
 027-clean-signoff, and the release run of record 028-release-1.0.1 read
 6_final.odb and 6_final.gds with the same SHA-256 checksums as the release
 run of 1.0. Only the views and the documents changed.
 
-Release 1.1 is a new layout. The RTL changed in the commits named in the
-history above, each with its reason, and nothing in the testbench or its
-cases changed, since both are locked. Its flow inputs are those of 0c9d08e,
-which run 032-release-1.1-build built first, on another machine; that build
-folder did not survive the machine, so run 033-release-1.1 built the same
-commit again, and every figure of the sign-off command came out equal. The
-release is the layout of run 033-release-1.1.
+Release 1.1 (runs 032 to 034) is a new layout. It removed the causes of
+power that the runs of release 1.0 showed. The SRAM clocks are gated by each
+SRAM's chip enable (18.16 to 0.33 mW in the SRAM clock pins), 147 function
+registers and the constant register bits are gone from the RTL (13,658 to
+12,817 flip-flops in the final netlist), the buffers below the clock gates
+are BUFx8 (clock network 14.02 to 11.07 mW), and the compound unit holds its
+first-pass read on single-reference jobs. The RTL changed in the commits
+named under RTL freeze, each with its reason, and nothing in the testbench
+or its cases changed, since both are locked. Its flow inputs are those of
+0c9d08e, which run 032-release-1.1-build built first, on another machine.
+That build folder did not survive the machine, so run 033-release-1.1 built
+the same commit again, and every figure of the sign-off command came out
+equal. Run 032-release-1.1-build recorded no checksum, so whether the two
+layouts are byte-equal is not known, but flow/picture.py draws the same
+layout picture byte for byte from both final databases. The release is the
+layout of run 033-release-1.1, with views made at c3c5140 on the same build
+folder, where the release run gives SIGNOFF PASS too.
 
-The layout of a release is the build folder that its release run read,
-named by the SHA-256 checksums that run records: 6_final.odb 62850bfa...
-and 6_final.gds f47b501f... for both 1.0 and 1.0.1, and 6_final.odb
-c938f56d... and 6_final.gds 71dcb1d9... for 1.1 (run 033-release-1.1 gives
-them in full). ``make signoff`` from a
-new clone of the same commits does not give that layout on every machine.
-In run 029-rebuild-new-machine, on another machine, every figure up to
-global routing equalled run 027-clean-signoff's, and from the ECO's first
-reroute on the routes differed; that layout passes the sign-off command too
-(setup +4.6 ps at SS, hold +8.8 ps at FF) and its views pass ``make
-check-views``, but it is not a release. A chip team that rebuilds must
-compare those checksums before it takes the views of its own build for
-the release's.
+The layout of a release is the build folder that its release run read, named
+by the SHA-256 checksums that run records: 6_final.odb 62850bfa... and
+6_final.gds f47b501f... for both 1.0 and 1.0.1, and 6_final.odb c938f56d...
+and 6_final.gds 71dcb1d9... for 1.1 (run 033-release-1.1 gives them in
+full). ``make signoff`` from a new clone of the same commits does not give
+that layout on every machine. In run 029-rebuild-new-machine, on another
+machine, every figure up to global routing equalled run 027-clean-signoff's.
+The first detailed route gave the same wire length and slack but a via count
+9 lower than the one recorded in run 027-clean-signoff, and from the ECO's
+first reroute on the layouts differ. That layout passes the sign-off command
+too, with setup +4.6 ps at SS against +8.8 ps in run 027-clean-signoff and
+hold +8.8 ps at FF, its views pass ``make check-views``, and the model check
+timed the earliest arrival at each output on it, but it is not a release. A
+chip team that rebuilds must compare those checksums before it takes the
+views of its own build for the release's.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 67e5ab5, with the die at 219.024 x 187.920 um
+(core 214.704 x 183.600 um, 2.16 um inset), which gave 46% starting
+utilization with the synthesis of that time. Since then an RTL change needs
+a reason from a report, a review or a failing test. The floorplan keeps the
+outline, and checks/targets.tcl fails when it moves. Because synthesis
+flattens the arithmetic leaves (run 020-synthesis-registers), the starting
+utilization against the frozen outline is 42.5% (run 023-closure).
+
+Release 1.1 changed the RTL under that rule, each change with its reason
+from the power measurements of runs 027 to 031:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+   * - 0a05572
+     - the SRAM clock gates, and park_ctrl's function calls moved out of
+       clocked blocks
+   * - 50d8f54, fa6e6ad
+     - the constant register bits removed
+   * - fa6e6ad
+     - the compound unit's first-pass read held on single-reference jobs
+
+rtl/ did not change between fa6e6ad and c3c5140, the commit of release
+1.1's layout.
+
+Results of release 1.1
+----------------------
+
+These are the figures of release 1.1 in full. They were measured on the
+layout of run 033-release-1.1, built by ``make signoff
+SIGNOFF_ARGS=--record`` from a new clone of c3c5140 (RTL of fa6e6ad) with
+build/ linked to an empty folder. That make ran the full sign-off command,
+and the project's checks, the release run and the views ran on the same
+build folder afterwards, with make kept from remaking the final database
+(run 033-release-1.1 gives the reason). No file of the clone changed while
+it ran. Release 1.0's figures are those of run 027-clean-signoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - check
+   * - setup at SS, 5% OCV, 25 ps uncertainty
+     - WNS >= 0
+     - +4.8 ps (filter_coeff h_coeff[64] to g_lane[1] h_partial[2] row
+       13), +109.4 ps at TT, +165.1 ps at FF
+     - sign-off slack
+   * - hold at SS, TT and FF, 8 ps uncertainty
+     - WNS >= 0
+     - +5.4 ps at FF (compound weighted_carry[37] to the scan input of
+       first_pass[37]), +17.5 ps at TT, +27.8 ps at SS, the same in the
+       shift mode
+     - sign-off slack
+   * - slew and capacitance
+     - Liberty and SDC limits
+     - pass (13 of 13 items). Fanout is not judged, since neither Liberty
+       nor the SDC limits it.
+     - sign-off electrical
+   * - clock slew
+     - at most 60 ps at TT
+     - 39.9 ps (u_park_ctrl/left_index_10[2]), 0 of 12,817 clock pins over
+     - sign-off clocks
+   * - port register skew
+     - within 5% of the period of the mean, every corner
+     - clk 18.4 ps at SS (at most 44.5 ps), axil_clk 6.3 ps (at most
+       88.9 ps), 0 of 910 port registers over
+     - sign-off clocks
+   * - 16x16 block, single reference, fractional motion
+     - at most 92 cycles
+     - 92
+     - sign-off bench
+   * - sustained workload, cycles beyond 92 per block and the model's
+       overlap cycles
+     - at most 0
+     - 0
+     - sign-off bench
+   * - bench runs on the RTL and both netlists
+     - all pass
+     - 16 of 16 bench items, 24 of 24 gate-level
+     - sign-off bench, gatesim
+   * - coverage
+     - 90% of lines and branches
+     - 99.5% of lines, 98.6% of branches
+     - sign-off coverage
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 29 of 30, 19 of 20, with the two survivors named in run
+       021-surviving-mutants, which ``make mutant-proofs`` proves harmless
+     - sign-off mutants
+   * - RTL against the final netlist
+     - every output, register and macro input
+     - pass (7 of 7 items) with scan_en and test_mode at 0, so the 16
+       scan_out outputs are not compared. 34 of 38,881 compare points rest
+       on 20,000 random cycles (see Known weaknesses).
+     - sign-off rtl
+   * - clock trees
+     - insertion at most 350 ps on clk and axil_clk and skew at most 50 ps,
+       at SS (derived in the specification), axil_clk within 25 ps of clk
+     - clk 409.1 ps mean and 60.4 ps skew at SS (both missed), axil_clk
+       412.5 ps mean (missed), +3.4 ps (SS) and -16.0 ps (FF) from clk. The
+       SRAMs are clocked 57.3 to 72.3 ps early at SS and 37.1 to 45.7 ps at
+       FF.
+     - checks/clock_tree.tcl on the sign-off SPEF
+   * - SLVT share
+     - at most 35% of cells
+     - 0% (0 of 85,277 cells)
+     - checks/targets.tcl
+   * - hold buffers
+     - under 8% of cell area
+     - 2.83% (4,959 buffers, 361.5 um2), 61.8% of them on scan hops and
+       34.6% on input ports (run 034-hold-buffers)
+     - checks/targets.tcl
+   * - scan
+     - 16 chains, shift through each
+     - 16 chains, 12,813 flops, 891 shifts pass on the final netlist
+     - checks/scan_shift
+   * - outline
+     - rectangular, 1:1 to 1.3:1, wider than tall
+     - 219.024 x 187.920 um, 1.166:1, with 41.7% utilization at the start
+       and 46.6% in the final layout
+     - checks/targets.tcl
+   * - keep-out (15 x 15 um at 35% W, 30% H)
+     - no cell and no M1 to M5 shape (the flow keeps M6 and M7 free too)
+     - no cell, no supply shape and none of 85,233 routed nets on M1 to M7
+       over it
+     - flow/check_floorplan.tcl (``make check-keepout``)
+   * - unknown outputs after reset (four-state)
+     - none
+     - none on the final netlist
+     - checks/xcheck
+   * - DRC, LVS, routing
+     - clean
+     - all pass. DRC ran on 84 of the die's 418 windows, and 45,292
+       markers in 16 rules that stock blocks also break were not judged.
+       LVS traced metal and vias to the cells' pins and extracted no
+       device. The SRAMs are black boxes in both. No router marker,
+       430,864 um of signal wire, 845,868 vias.
+     - sign-off drc, lvs, routing
+   * - power
+     - at most 50.0 mW on the workload at TT (a sign-off goal since
+       release 1.1)
+     - 48.72 mW, of which 19.10 mW in the SRAMs (an estimate, 18.00 mW of
+       it the specification's fixed per-instance power) and 11.07 mW in
+       the clock network (run 032-release-1.1-build splits it by group and
+       unit)
+     - sign-off power and goals
+   * - cells
+     - planned 50,000 placed. The sign-off limits give 100,000, and the
+       size check allows at most 150,000.
+     - 72,770 cells without buffers and ties (the size check), 78,347
+       synthesized, 85,277 placed in the final layout, 12,770 um2 of
+       standard cells
+     - sign-off size and figures
+   * - static IR drop
+     - 3% per rail
+     - 0.83% on VDD (5.84 mV), 0.84% on VSS (5.89 mV) of 0.70 V, with the
+       grid fed over its M9 pins
+     - sign-off ir
+   * - hand-off views
+     - ``make check-views``
+     - every item of checks/views.tcl passes (46 items), including the
+       monitor site, window and corridor. Every hand-off SDC leaves only
+       the reset synchronizers' first stages unconstrained with the kit's
+       Liberty as installed. Every arc of the four timing models equals
+       flat timing within 0.01 ps (0.00062 ps at most), and no
+       clock-to-output value lies before the earliest arrival at its output
+       (6.4 to 79.0 ps after it at FF).
+     - ``make views check-views`` on the layout of run 033-release-1.1 at
+       c3c5140
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks pass. The checks frozen, antenna (no rules
+       in the kit), rebuilt, levels, faults and record do not apply.
+     - ``make signoff``, runs/signoff.csv
+   * - release
+     - ``signoff run --release`` passes
+     - SIGNOFF PASS, 29 checks pass, record among them (17 of 17 items)
+     - ``signoff run signoff/cotillion_mc.toml --release`` on the build
+       folder of run 033-release-1.1
+
+The SRAM views are typical only, so every SRAM timing figure and the SRAMs'
+share of power and IR drop are estimates.
 
 Views
 -----
@@ -185,57 +405,219 @@ rebuild and judge everything:
      - the sign-off command with the release bars, under which an open item
        fails
 
-The flow took 66 minutes on its pinned 12 threads from an empty build
-folder to GDS in run 033-release-1.1, with one ECO round, and the sign-off
-command 19 minutes more; the release run took about 20 minutes on 8 threads
-beside the views. On another machine run 032-release-1.1-build took 2 hours
-for the same flow, and run 027-clean-signoff 4 hours on 8 threads with two
-ECO rounds. A release is made only from a run of the
-third command that ends in SIGNOFF PASS, on the same build folder as the
-views.
+``make signoff`` runs synthesis, the floorplan, macros, pins, power grid,
+scan, placement, clock trees, global and detailed route, the sign-off
+command's extraction and the timing ECO, fill and GDS, then the full
+sign-off command and the project's checks on the final database. Each stage
+restarts from the last database whose inputs changed by content. The flow
+is pinned at 12 threads since run 032-release-1.1-build.
+
+The flow took 66 minutes from an empty build folder to GDS in run
+033-release-1.1, with one ECO round, and the sign-off command 19 minutes
+more. The release run took about 20 minutes on 8 threads beside the views.
+On another machine run 032-release-1.1-build took about 2 hours for the same
+flow, and run 027-clean-signoff 4 hours on 8 threads with two ECO rounds. A
+release is made only from a run of the third command that ends in SIGNOFF
+PASS, on the same build folder as the views.
+
+No other make may run on a build folder while a flow runs in it. A make from
+another checkout records the stages' inputs under other paths and remakes
+them (run 033-release-1.1).
+
+The other targets are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``make synth``, ``make floorplan``, ``make place``, ``make cts``,
+       ``make global-route``, ``make route``, ``make eco``, ``make final``,
+       ``make gds``
+     - the flow by stage
+   * - ``make timing``, ``make cts-timing``, ``make global-route-timing``
+     - timing at SS and FF in both modes, one corner a session
+   * - ``make rc-correlation``
+     - the placement and global-route estimates against a sign-off SPEF of
+       a routed database (``DATABASE=``, ``SPEF_SS=``), failing beyond 10 ps
+       of clock arrival or of mean slack over the 20 worst endpoints (run
+       022-rc-correlation)
+   * - ``make model``
+     - the Murphi models (installs Debian's rumur), outside CI
+   * - ``make mutant-proofs``
+     - the proofs that the two surviving mutants change no port, and their
+       runs on bad inputs (SymbiYosys), outside CI
+   * - ``make project-checks``
+     - scan shift, targets, clock tree, keep-out and the netlist X check on
+       the final database (``CHECK_DB=`` for another), and the mutant proofs
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - the same as ``make signoff``, and renews runs/signoff.csv
+   * - ``make views``, ``make check-views``
+     - the hand-off views (GDS, LEF, Liberty of the func and shift modes at
+       SS and FF, netlist, SPEF, SDC of both modes) in build/views, and
+       their check, which includes ``make check-models``, each model
+       against flat timing (Integration of cotillion_mc)
+   * - ``make check-abstract``, ``make check-views-closed``
+     - the abstract's items of the views check alone (``VIEWS_DB=`` for a
+       layout without the other views), and the same on copies of the LEF
+       with the site closed on M7 or M8 or the corridor on M9, each of which
+       must fail
+   * - ``make pin-table``
+     - the pin tables of Integration of cotillion_mc from the LEF
+   * - ``make site-report``
+     - every shape of the final database over the monitor site
+   * - ``make views-readback``, ``make readback-sdc``
+     - each hand-off SDC and each SDC of the flow's sessions read back with
+       the kit's Liberty as installed, failing on an unconstrained endpoint
+       beyond the reset synchronizers' first stages, and the same for any
+       one SDC (``READBACK_SDC=``)
+   * - ``make hold-buffers``
+     - each hold buffer of a database (``HOLD_DB=``, the final one by
+       default, on the sign-off run's FF SPEF) classed by path (scan input,
+       input port, register, reset, SRAM, gate, output) and by the mode
+       whose hold slack binds, with a TSV of every buffer (run
+       034-hold-buffers)
+   * - ``make check-models-perturbed``
+     - the model check on a copy of a model with two arcs moved by 3 ps and
+       a copy of its flat values with one earliest arrival moved after the
+       model, which must fail on those three alone
 
 Known weaknesses
 ----------------
 
-The README lists the known weaknesses of the flow and of the layout of run
-033-release-1.1. Those that concern the views are these.
+These weaknesses of the flow and of the layout of run 033-release-1.1 are
+known. Each names the run or the document that shows it.
+
+Layout and views
+~~~~~~~~~~~~~~~~
 
 * The clock trees miss the derived targets of the specification at SS on
   the sign-off SPEF (run 033-release-1.1): 409.1 ps of mean insertion on
   clk and 412.5 ps on axil_clk against 350 ps, and 60.4 ps of skew on clk
-  against 50 ps. clk's latest insertion in the models lies 58.0 ps after
-  axil_clk's at SS, so the top balances the two clock pins to the mean
-  register arrivals, not to the latest insertions (Integration of
+  against 50 ps, with registers from 390.5 to 450.9 ps. The insertion is
+  set by the trunk from the pin to the root, five levels of the clock
+  gates' tree and two levels below each gate. The axil_clk tree is balanced
+  to clk's mean, so its mean insertion misses the 350 ps as well. The ECO's
+  useful skew delayed 11 registers in run 033-release-1.1 (87 in run
+  027-clean-signoff). The insertion target on clk was missed by five trees
+  (runs 019, 023, 025, 027 and 032, whose figures run 033-release-1.1
+  repeats) and the skew target by four (runs 019, 023, 027 and 032). The
+  targets stand in signoff/pending, and ``make project-checks`` fails on
+  checks/clock_tree.tcl. clk's latest insertion in the models lies 58.0 ps
+  after axil_clk's at SS, so the top balances the two clock pins to the
+  mean register arrivals, not to the latest insertions (Integration of
   cotillion_mc, section Clocks).
+* The layout keeps 4,959 hold buffers (2.83% of cell area). ``make
+  hold-buffers`` classes them by path and mode (run 034-hold-buffers):
+  3,067 sit on scan hops between flops on different clock leaves, and
+  1,716 on input ports, 1,430 of them between ref_rsp_data and the
+  shuffle's input register, which is clocked about 45 ps after the register
+  that the port delays refer to. flow/scan_reorder.tcl, which orders each
+  chain by leaf after the tree, took the tree stage's hold buffers from
+  4,466 to 2,522 (run 034-hold-buffers). That order is a flow option
+  (SCAN_REORDER=1, off by default) and is not in the layout of release 1.1.
+  A full build with it (run 035-scan-order-build) has 2,517 hold buffers
+  instead of 4,959 and 1.4% less standard-cell area, at 48.68 mW, and
+  passes every check of the sign-off command but the record check, which
+  fails on its 2.9% more wire against release 1.1's record. The hold
+  buffers on input ports are not addressed.
 * Each model's clock-to-output table is the latest arrival at the pin, so a
   top that checks hold on a path from a block output reads the latest
   arrival where the earliest applies. ``make check-models`` times the
-  earliest arrival too: on the layout of release 1.1 the models lie 6.4 to
-  79.0 ps after it at FF, up to 79.0 ps on ref_req_addr (Integration of
-  cotillion_mc, section Timing models). The reset inputs are bounded in the
+  earliest arrival too. On the layout of release 1.1 the models lie 6.4 to
+  79.0 ps after it at FF and 12.7 to 149.9 ps at SS, up to 79.0 ps at FF on
+  ref_req_addr, and most on ref_req_addr, s_job_tready and m_pred_tvalid,
+  which several registers reach (Integration of cotillion_mc, section
+  Timing models). On the layout of run 029-rebuild-new-machine three outputs
+  with one register were traced, with 7.3 to 9.4 ps at FF, of which 4.5 to
+  7.3 ps lay at the register's clock pin, whose earliest arrival lies below
+  its latest for a reason not traced. The reset inputs are bounded in the
   block without clock latency, which a model cannot express, so a top that
-  bounds them the same way must use the flat figures (Integration of
-  cotillion_mc, section Timing models).
+  bounds them the same way must use the flat figures.
 * The models carry no on-chip variation. The top applies its own derates,
   which must cover the 20 to 50 ps by which the mode's 5% derates move the
   setup and hold values at SS on release 1.1's models (Integration of
   cotillion_mc, section Timing models).
+* The sign-off command times the shift mode with test_mode held at 1, as
+  constraints/shift.sdc has it, on a copy of the kit's sequential Liberty in
+  which the clock gates' conditional CLK to GCLK arc has no ``when``. It
+  therefore times every register (26,822 setup endpoints in each mode and
+  corner, all 12,813 scan inputs among them, run 033-release-1.1). With the
+  kit's Liberty as installed, the same file leaves 19,478 endpoints untimed
+  in OpenSTA on the layout of run 033-release-1.1, and the hand-off shift
+  SDC of release 1.0 left 20,345 so on its own layout. Since release 1.0.1
+  the hand-off shift SDC drives test_mode from the tester, as the flow's
+  shift sessions do, so its figures differ slightly from the command's, and
+  ``make views-readback`` fails any hand-off SDC that leaves an endpoint
+  untimed beyond the reset synchronizers' first stages (run
+  028-release-1.0.1, and Integration of cotillion_mc, section Constraints).
+* The abstract leaves the monitor site open on M1 to M7 and on M8 and M9
+  off the block's straps, with an M9 corridor from the south edge, so the
+  SoC reaches the monitor from its own M9 (Integration of cotillion_mc,
+  section Monitor site). ``make check-views`` passed its site, window and
+  corridor items on the abstract and the final database of run
+  033-release-1.1, and each copy of that abstract with the site closed on
+  M7 or M8, or the corridor closed on M9, failed its own item alone (``make
+  check-views-closed``). No route to the monitor has been made, because
+  there is no monitor view.
 * The SRAMs' clock power follows their access rate. The 48.72 mW of release
-  1.1 is measured on the workload, whose blocks are luma only; at the obmc
+  1.1 is measured on the workload, whose blocks are luma only. At the obmc
   bench run's SRAM duties the SRAM clock pins alone would draw about
   0.75 mW more (Integration of cotillion_mc, section Power and IR drop).
-* LANES 3 and 5 elaborate and synthesize but give wrong units. The release
-  holds LANES at 4.
-* The abstract's monitor opening passes ``make check-views`` on the final
-  layout, but no route to the monitor has been made, because there is no
-  monitor view (Integration of cotillion_mc, section Monitor site).
-* The sign-off command times the shift mode with test_mode held at 1, on a
-  copy of the kit's Liberty without the clock gates' arc condition. The
-  hand-off shift SDC drives test_mode instead, so its figures differ
-  slightly from the command's (Integration of cotillion_mc, section
-  Constraints).
+* Register groups of four bits or fewer hold their value through a
+  multiplexer instead of a clock gate. The shuffle's input register, the
+  label registers and pred_out's head take their enables late in the cycle,
+  so they are ungated or held by multiplexers too (run 031-power-by-group,
+  and Specification of cotillion_mc, section Clocks, resets and modes).
+* 122 flip-flops are read by nothing in the synthesis of fa6e6ad, as
+  flow/constant_registers.py finds them: 60 bits of the reference shuffle's
+  input register (samples 26 to 31), 24 low sum bits of the blend
+  products, 20 low sum bits of the filter lanes' reduced rows and 18 bits
+  of ref_fetch's labels. Runs 030-constant-registers and 031-power-by-group
+  name the lane and shuffle bits.
+* LANES 3 and 5 elaborate and synthesize but give wrong units, because the
+  control units assume four-wide strips (run 010-lanes-sweep). The release
+  holds LANES at 4, and the row stands in signoff/pending.
 * The fakeram Liberty views are typical only, so every SRAM timing figure,
   and the SRAMs' share of power and IR drop, is an estimate.
+
+Verification and flow
+~~~~~~~~~~~~~~~~~~~~~
+
+* The sign-off command's rtl comparison proves 12,682 of 12,716 registers'
+  next states in run 033-release-1.1. 34 of 38,881 compare points, the
+  filter lanes' partial sums among them, rest on 20,000 random cycles, in
+  which no difference was seen. The comparison holds scan_en and test_mode
+  at 0, so the 16 scan_out outputs and the shift path are not compared.
+* Two mutants survive the sign-off command's mutants check: bit 0 of an
+  above neighbor offset in job_queue's comparison for the selection start,
+  and bit 0 of the decremented reader count of the scoreboard's Cr above
+  span 11. ``make mutant-proofs`` proves by induction that neither changes
+  a port (checks/README.rst, run 021-surviving-mutants). The command still
+  counts both as survivors, within its bars (29 of 30 and 19 of 20).
+* The model of the scoreboard's own claim and release rules
+  (park_rtl_rules) has two spans of one bank. Chroma, the span-base
+  rotation and luma write pairing are left out (Protocol models).
+* Since the SRAM clocks are gated (run 032-release-1.1-build), an idle SRAM
+  holds its last read data instead of the model's unknown value, so the
+  bench no longer shows a read that uses a bank's data in a cycle after no
+  access. The RTL forces the park sample to zero in such cycles
+  (Specification of cotillion_mc, section SRAM clocking).
+* The ECO's partial reroute on the routed database stopped twice in run
+  025-signoff-build with DRT-1231 on pins of untouched nets, one of them
+  with no changed cell within 3 um. The ECO therefore routes every signal
+  net again from its guides, which costs the time of a full detailed route
+  each round (19 minutes in run 033-release-1.1), and its session cannot
+  see the new route's slack. In run 027-clean-signoff the first round read
+  +10.0 ps of setup in its session and -6.4 ps on its own extraction, and a
+  second round was needed. In runs 032 and 033 the first round met every
+  check on its own extraction. The ECO still keeps a clear site beside new
+  cells and counts the neighbors' nets, from the two attempts before, and
+  neither was shown to help.
+* ``make signoff`` does not repeat a layout exactly on another machine
+  (runs 029-rebuild-new-machine and 033-release-1.1, see Release history),
+  so a release is named by its build folder's checksums as well as by its
+  commits.
 
 Release record
 --------------
@@ -293,6 +675,7 @@ Release record
      - the same
      - the same
    * - targets and results
-     - the README's table, from run 033-release-1.1
-     - the README's table of release 1.0, from run 027-clean-signoff
-     - the same
+     - section Results of release 1.1 (run 033-release-1.1), and the
+       README's table at commit 1f73a00
+     - the README's table at commit 925f321, from run 027-clean-signoff
+     - the README's table at commit aa2f1bd, from the same run
