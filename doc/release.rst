@@ -40,6 +40,13 @@ Release history
        smaller buffers below the clock gates; power a sign-off goal of at
        most 50.0 mW (48.72 mW, against 70.17 mW); the testbench and test
        cases locked
+   * - 1.2
+     - commit d0d9bb0 (RTL of d3db60b), run 039-release-1.2
+     - views of a2527ad on the same build folder (run 039-release-1.2), documents at the commit that names this row
+     - spare cells for metal-only fixes (87 clusters of 14, 123.0 um2); the
+       scan chains ordered by clock leaf and position by default (2,385 hold
+       buffers, against 4,959); the 122 flip-flops that nothing read removed
+       from the RTL; a short README
 
 Release 1.0 was reached over runs 019 to 027. From run 019-timing-eco on,
 the flow fixes each of its misses at the stage that caused it. Synthesis
@@ -83,11 +90,27 @@ layout picture byte for byte from both final databases. The release is the
 layout of run 033-release-1.1, with views made at c3c5140 on the same build
 folder, where the release run gives SIGNOFF PASS too.
 
+Release 1.2 (runs 036 to 039) is a new layout on the same floorplan. It
+carries 87 clusters of spare cells on a 20 um grid, placed before the
+placer and held FIRM, so that the next release can make its fixes in metal
+alone. One spare of each kind was wired and routed on a trial layout with no
+base cell moved, and the sign-off command's frozen check passed on it (run
+036-spare-cells). The scan chains are ordered by clock leaf and, within each
+leaf, by position (run 037-scan-order-by-position), which halved the hold
+buffers and took the routed wire below release 1.1's. The RTL of d3db60b
+drops the 122 flip-flops that nothing read, with the label stages of
+ref_fetch that fed only them (12,817 to 12,607 registers). The input
+register's late clock was traced to the hold check's derate and to the leaf
+balance (run 038-input-port-hold), and the tree is unchanged. Power on the
+workload fell from 48.72 to 48.20 mW and the standard-cell area from 12,770
+to 12,528.5 um2, the spares' 123.0 um2 included.
+
 The layout of a release is the build folder that its release run read, named
 by the SHA-256 checksums that run records: 6_final.odb 62850bfa... and
 6_final.gds f47b501f... for both 1.0 and 1.0.1, and 6_final.odb c938f56d...
-and 6_final.gds 71dcb1d9... for 1.1 (run 033-release-1.1 gives them in
-full). ``make signoff`` from a new clone of the same commits does not give
+and 6_final.gds 71dcb1d9... for 1.1, and 6_final.odb a9dc41f4... and
+6_final.gds 280bc159... for 1.2 (runs 033-release-1.1 and 039-release-1.2
+give them in full). ``make signoff`` from a new clone of the same commits does not give
 that layout on every machine. In run 029-rebuild-new-machine, on another
 machine, every figure up to global routing equalled run 027-clean-signoff's.
 The first detailed route gave the same wire length and slack but a via count
@@ -128,6 +151,54 @@ from the power measurements of runs 027 to 031:
 
 rtl/ did not change between fa6e6ad and c3c5140, the commit of release
 1.1's layout.
+
+Release 1.2 changed the RTL once, in d3db60b, which removes the flip-flops
+that flow/constant_registers.py found unread in the synthesis of fa6e6ad
+(runs 030-constant-registers and 031-power-by-group): 60 bits of the
+shuffle's input register (samples 26 to 31), 24 low sum bits of the blend
+products, 20 low sum bits of the filter lanes' reduced rows and 18 bits of
+ref_fetch's labels, with the 88 label bits of earlier stages that fed only
+those. ref_rsp_data[319:260] is now read by
+nothing, and signoff/cotillion_mc.toml lists it with its reason. rtl/ did
+not change between d3db60b and d0d9bb0, the commit of release 1.2's layout.
+
+Results of release 1.2
+----------------------
+
+The README's table gives the figures of release 1.2, and run
+039-release-1.2 gives each beside release 1.1's. They were measured on the
+layout of that run, built by ``make signoff SIGNOFF_ARGS=--record`` from a
+new clone of d0d9bb0 (RTL of d3db60b) with build/ linked to an empty folder.
+``make signoff`` in a clone of a2527ad beside the locked copy, on the same
+build folder, remade no stage and gave SIGNOFF PASS with the lock and record
+checks (29 checks). The project's checks, the release run and the views ran
+on that build folder afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+   * - setup at SS, hold at FF
+     - +7.3 ps, +8.0 ps
+   * - power on the workload at TT
+     - 48.20 mW (clock network 11.02, sequential 8.95, combinational 9.13,
+       leakage 0.81 mW)
+   * - standard-cell area, of it spare cells
+     - 12,528.5 um2, 123.0 um2
+   * - placed cells, synthesized cells, registers
+     - 82,650, 77,102, 12,607
+   * - hold buffers
+     - 2,385 (798 on scan hops, 1,178 on ref_rsp_data, 301 on s_job_tdata)
+   * - signal wire, vias
+     - 427,612 um, 815,949
+   * - static IR drop
+     - 1.15% on VDD, 0.99% on VSS
+   * - clk and axil_clk mean insertion, clk skew at SS
+     - 410.9, 408.6 and 56.2 ps (targets 350 and 50 ps, missed)
+   * - spare cells
+     - 87 clusters, 1,218 cells, every function cell within 23.2 um of a
+       spare of each kind
 
 Results of release 1.1
 ----------------------
@@ -485,42 +556,61 @@ The other targets are these:
 Known weaknesses
 ----------------
 
-These weaknesses of the flow and of the layout of run 033-release-1.1 are
-known. Each names the run or the document that shows it.
+These weaknesses of the flow and of the layout of release 1.2 (run
+039-release-1.2) are known. Each names the run or the document that shows
+it, and a figure measured on release 1.1's layout says so.
 
 Layout and views
 ~~~~~~~~~~~~~~~~
 
 * The clock trees miss the derived targets of the specification at SS on
-  the sign-off SPEF (run 033-release-1.1): 409.1 ps of mean insertion on
-  clk and 412.5 ps on axil_clk against 350 ps, and 60.4 ps of skew on clk
-  against 50 ps, with registers from 390.5 to 450.9 ps. The insertion is
+  the sign-off SPEF (run 039-release-1.2): 410.9 ps of mean insertion on
+  clk and 408.6 ps on axil_clk against 350 ps, and 56.2 ps of skew on clk
+  against 50 ps (409.1, 412.5 and 60.4 ps in run 033-release-1.1, with
+  registers from 390.5 to 450.9 ps). The insertion is
   set by the trunk from the pin to the root, five levels of the clock
   gates' tree and two levels below each gate. The axil_clk tree is balanced
   to clk's mean, so its mean insertion misses the 350 ps as well. The ECO's
-  useful skew delayed 11 registers in run 033-release-1.1 (87 in run
-  027-clean-signoff). The insertion target on clk was missed by five trees
-  (runs 019, 023, 025, 027 and 032, whose figures run 033-release-1.1
-  repeats) and the skew target by four (runs 019, 023, 027 and 032). The
+  useful skew delayed 12 registers in run 039-release-1.2 (11 in run
+  033-release-1.1, 87 in run 027-clean-signoff). The insertion target on
+  clk was missed by six trees (runs 019, 023, 025, 027, 032, whose figures
+  run 033-release-1.1 repeats, and 039) and the skew target by five (runs
+  019, 023, 027, 032 and 039). The
   targets stand in signoff/pending, and ``make project-checks`` fails on
   checks/clock_tree.tcl. clk's latest insertion in the models lies 58.0 ps
   after axil_clk's at SS, so the top balances the two clock pins to the
   mean register arrivals, not to the latest insertions (Integration of
   cotillion_mc, section Clocks).
-* The layout keeps 4,959 hold buffers (2.83% of cell area). ``make
-  hold-buffers`` classes them by path and mode (run 034-hold-buffers):
-  3,067 sit on scan hops between flops on different clock leaves, and
-  1,716 on input ports, 1,430 of them between ref_rsp_data and the
-  shuffle's input register, which is clocked about 45 ps after the register
-  that the port delays refer to. flow/scan_reorder.tcl, which orders each
-  chain by leaf after the tree, took the tree stage's hold buffers from
-  4,466 to 2,522 (run 034-hold-buffers). That order is a flow option
-  (SCAN_REORDER=1, off by default) and is not in the layout of release 1.1.
-  A full build with it (run 035-scan-order-build) has 2,517 hold buffers
-  instead of 4,959 and 1.4% less standard-cell area, at 48.68 mW, and
-  passes every check of the sign-off command but the record check, which
-  fails on its 2.9% more wire against release 1.1's record. The hold
-  buffers on input ports are not addressed.
+* The layout keeps 2,385 hold buffers (1.39% of cell area, run
+  039-release-1.2), against 4,959 in release 1.1. ``make hold-buffers``
+  classes them by path and mode: 798 sit on scan hops, 1,178 between
+  ref_rsp_data and the shuffle's input register and 301 behind s_job_tdata.
+  Of the 45 ps by which the input register appeared late on release 1.1's
+  layout, 34.4 ps is the hold check's 5% derate on the two whole clock
+  paths and 10.7 ps the leaf balance's overshoot (run 038-input-port-hold).
+  Leading the input register by 25 ps saved 414 of those buffers on release
+  1.1's placement but added 8.6 ps of skew to the core tree, which already
+  misses its target, so release 1.2 does not lead it. About 1,000 of the
+  ref_rsp_data buffers and 260 of the s_job_tdata buffers would stay with
+  any tree, within the port budgets and minimum input delays of the
+  specification. The flow's shift-mode sessions refer the ports to the
+  ungated registers only, because OpenSTA passes no clock through the gates
+  with test_mode held at 1, so their hold repair adds buffers that the
+  sign-off command's shift mode does not need (run 038-input-port-hold).
+* The worst port register of clk is a spare flip-flop at the head of a
+  chain, whose SI is a scan_in port: 38.1 ps after the mean at SS against
+  the limit of 44.45 ps (18.4 ps in release 1.1). No chain ends on a spare,
+  but a chain may begin on one (run 039-release-1.2).
+* The static IR drop rose from 0.83% to 1.15% on VDD and from 0.84% to
+  0.99% on VSS, still under 3%, with its peak at a clock delay buffer near
+  the luma bank channel (run 039-release-1.2). The cause was not traced.
+* The 87 spare flip-flops are clocked in every cycle, about 1.4 uW each at
+  TT by their Liberty tables, and the tree has leaf buffers for them
+  (Specification of cotillion_mc, section Spare cells).
+* The spares were reached in metal alone on a trial layout of release 1.1's
+  floorplan with two spare flip-flops in each cluster, not on the layout of
+  release 1.2, and only the first spare of each kind in one cluster was
+  wired. The patched trial was not timed (run 036-spare-cells).
 * Each model's clock-to-output table is the latest arrival at the pin, so a
   top that checks hold on a path from a block output reads the latest
   arrival where the earliest applies. ``make check-models`` times the
@@ -569,12 +659,6 @@ Layout and views
   label registers and pred_out's head take their enables late in the cycle,
   so they are ungated or held by multiplexers too (run 031-power-by-group,
   and Specification of cotillion_mc, section Clocks, resets and modes).
-* 122 flip-flops are read by nothing in the synthesis of fa6e6ad, as
-  flow/constant_registers.py finds them: 60 bits of the reference shuffle's
-  input register (samples 26 to 31), 24 low sum bits of the blend
-  products, 20 low sum bits of the filter lanes' reduced rows and 18 bits
-  of ref_fetch's labels. Runs 030-constant-registers and 031-power-by-group
-  name the lane and shuffle bits.
 * LANES 3 and 5 elaborate and synthesize but give wrong units, because the
   control units assume four-wide strips (run 010-lanes-sweep). The release
   holds LANES at 4, and the row stands in signoff/pending.

@@ -1071,7 +1071,8 @@ its height. The figures below are from the floorplan of run
      - 185.76 - 86.16, to the top of the core
    * - scan chains
      - 15 of 831 or 832 flops on clk, 1 of 57 on axil_clk
-     - 12,531 flops
+     - 12,531 flops; 842 or 843 on clk and 12,690 flops with the 87 spare
+       flip-flops in release 1.2 (run 039-release-1.2)
 
 The keep-out bounds the aspect from below only. With the park block at the
 east edge, about 101 um wide with the margin, and at least 5 um between it

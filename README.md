@@ -12,39 +12,41 @@ cotillion_mc, and its releases in Releases of cotillion_mc.
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
-The picture is the final database of release 1.1 (runs/033-release-1.1),
-drawn by flow/picture.py.
+The picture is the final database of release 1.2 (runs/039-release-1.2),
+drawn by flow/picture.py. The small grey marks on a regular grid are the
+spare cells.
 
 ## Targets and results
 
-The figures are those of release 1.1, the layout of runs/033-release-1.1, built by `make signoff SIGNOFF_ARGS=--record` in a new clone of commit c3c5140 (RTL of fa6e6ad) with an empty build folder.
+The figures are those of release 1.2, the layout of runs/039-release-1.2, built by `make signoff SIGNOFF_ARGS=--record` in a new clone of commit d0d9bb0 (RTL of d3db60b) with an empty build folder.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +4.8 ps | sign-off slack |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +5.4 ps at FF | sign-off slack |
+| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +7.3 ps | sign-off slack |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +8.0 ps at FF | sign-off slack |
 | slew and capacitance | Liberty and SDC limits | pass | sign-off electrical |
-| clock slew | at most 60 ps at TT | 39.9 ps | sign-off clocks |
-| port register skew | within 5% of the period | clk 18.4 ps, axil_clk 6.3 ps | sign-off clocks |
+| clock slew | at most 60 ps at TT | 40.2 ps | sign-off clocks |
+| port register skew | within 5% of the period | clk 38.1 ps, axil_clk 6.6 ps | sign-off clocks |
 | 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench |
 | sustained workload, cycles beyond 92 per block and the model's overlap cycles | 0 | 0 | sign-off bench |
 | bench on the RTL and both netlists | all pass | 16 of 16, 24 of 24 gate-level | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off mutants |
 | RTL against the final netlist | every output, register and macro input | pass in the functional mode | sign-off rtl |
 | DRC, LVS, routing | clean | pass (DRC on 84 of the 418 windows) | sign-off drc, lvs, routing |
-| static IR drop | 3% per rail | 0.83% VDD, 0.84% VSS | sign-off ir |
-| power on the workload at TT | at most 50.0 mW | 48.72 mW | sign-off power, goals |
-| cells without buffers and ties | at most 150,000 | 72,770 (85,277 placed) | sign-off size |
-| clock trees at SS | insertion at most 350 ps, skew at most 50 ps | missed (clk 409.1 ps insertion and 60.4 ps skew, axil_clk 412.5 ps insertion) | checks/clock_tree.tcl |
+| static IR drop | 3% per rail | 1.15% VDD, 0.99% VSS | sign-off ir |
+| power on the workload at TT | at most 50.0 mW | 48.20 mW | sign-off power, goals |
+| cells without buffers and ties | at most 150,000 | 71,605 (82,650 placed) | sign-off size |
+| clock trees at SS | insertion at most 350 ps, skew at most 50 ps | missed (clk 410.9 ps insertion and 56.2 ps skew, axil_clk 408.6 ps insertion) | checks/clock_tree.tcl |
 | SLVT share | at most 35% of cells | 0% | checks/targets.tcl |
-| hold buffers | under 8% of cell area | 2.83% | checks/targets.tcl |
+| hold buffers | under 8% of cell area | 1.39% (2,385) | checks/targets.tcl |
+| spare cells | 87 clusters, every cell within 30 um of each kind | 87 clusters, 1,218 spares, 23.2 um | checks/spares.py |
 | outline | 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl |
 | keep-out | no cell, no M1 to M5 shape | none on M1 to M7 | `make check-keepout` |
-| scan | 16 chains, shift through each | 16 chains, 12,813 flops, 891 shifts pass | checks/scan_shift |
+| scan | 16 chains, shift through each | 16 chains, 12,690 flops, 883 shifts pass | checks/scan_shift |
 | unknown outputs after reset | none | none | checks/xcheck |
 | hand-off views | every item passes | 46 of 46 items, 4 of 4 models | `make check-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with lock and record | `make signoff` |
 | release | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run --release` |
 
 The SRAM views are typical only, so the SRAM timing and the SRAMs' share of
@@ -57,12 +59,13 @@ full, with the worst paths and the figures of earlier releases.
 
 Closed: the design review's fixes (neighbor limit, two-piece chroma jobs,
 synchronized resets with clocked port gates), the RTL timing changes, scan
-with 16 chains and a buffered scan enable, the split clock gates and SRAM
-clock taps, the AXI4-Lite tree balance, a clean detailed route, fill and
-GDS, DRC, LVS, IR drop, power, coverage, mutants, gate-level simulation,
-equivalence, crossings, clock and constraint checks, a `make signoff` from
-an empty build folder, the hand-off views, and the RTL freeze with its
-outline.
+with 16 chains ordered by clock leaf and a buffered scan enable, the split
+clock gates and SRAM clock taps, the AXI4-Lite tree balance, spare cells for
+metal-only fixes (reached in metal alone on a trial, runs/036-spare-cells),
+a clean detailed route, fill and GDS, DRC, LVS, IR drop, power, coverage,
+mutants, gate-level simulation, equivalence, crossings, clock and
+constraint checks, a `make signoff` from an empty build folder, the hand-off
+views, and the RTL freeze with its outline.
 
 Open, each a row of signoff/pending with its figure: the clock trees'
 derived targets of 350 ps insertion and 50 ps skew at SS, which the trees
@@ -82,7 +85,7 @@ known weaknesses, each with its run, are listed in Releases of cotillion_mc
 | tests/cases/ | vectors generated by model/gen_cases.py |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis settings and the OpenROAD stages |
-| checks/ | the project's own checks (reset X check, scan shift, targets, clock tree, hand-off views) |
+| checks/ | the project's own checks (reset X check, scan shift, targets, clock tree, spare cells, hand-off views) |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table, run records and the sign-off record (signoff.csv) |
 
@@ -104,7 +107,7 @@ runs/033-release-1.1 and runs/035-scan-order-build.
 | `make check` | the test command |
 | `make synth` to `make gds` | the flow by stage |
 | `make signoff` | the flow to GDS, the full sign-off command and the project's checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make project-checks` | scan shift, targets, clock tree, keep-out, the netlist X check and the mutant proofs on the final database |
+| `make project-checks` | scan shift, targets, clock tree, spare cells, keep-out, the netlist X check and the mutant proofs on the final database |
 | `make views check-views` | the hand-off views in build/views and their check |
 | `make model`, `make mutant-proofs` | the Murphi models and the proofs of the two surviving mutants, outside CI |
 
