@@ -614,8 +614,10 @@ Layout and views
 * Each model's clock-to-output table is the latest arrival at the pin, so a
   top that checks hold on a path from a block output reads the latest
   arrival where the earliest applies. ``make check-models`` times the
-  earliest arrival too. On the layout of release 1.1 the models lie 6.4 to
-  79.0 ps after it at FF and 12.7 to 149.9 ps at SS, up to 79.0 ps at FF on
+  earliest arrival too. On the layout of release 1.2 the models lie 6.1 to
+  83.7 ps after it at FF and 12.6 to 155.2 ps at SS (run 039-release-1.2).
+  On the layout of release 1.1 they lay 6.4 to 79.0 ps after it at FF and
+  12.7 to 149.9 ps at SS, up to 79.0 ps at FF on
   ref_req_addr, and most on ref_req_addr, s_job_tready and m_pred_tvalid,
   which several registers reach (Integration of cotillion_mc, section
   Timing models). On the layout of run 029-rebuild-new-machine three outputs
@@ -668,8 +670,9 @@ Layout and views
 Verification and flow
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The sign-off command's rtl comparison proves 12,682 of 12,716 registers'
-  next states in run 033-release-1.1. 34 of 38,881 compare points, the
+* The sign-off command's rtl comparison proves 12,711 of 12,745 registers'
+  next states in run 039-release-1.2 (12,682 of 12,716 in run
+  033-release-1.1). 34 of 38,826 compare points (38,881), the
   filter lanes' partial sums among them, rest on 20,000 random cycles, in
   which no difference was seen. The comparison holds scan_en and test_mode
   at 0, so the 16 scan_out outputs and the shift path are not compared.
@@ -677,8 +680,12 @@ Verification and flow
   above neighbor offset in job_queue's comparison for the selection start,
   and bit 0 of the decremented reader count of the scoreboard's Cr above
   span 11. ``make mutant-proofs`` proves by induction that neither changes
-  a port (checks/README.rst, run 021-surviving-mutants). The command still
-  counts both as survivors, within its bars (29 of 30 and 19 of 20).
+  a port (checks/README.rst, run 021-surviving-mutants). The command
+  counted both as survivors in run 033-release-1.1, within its bars (29 of
+  30 and 19 of 20). In run 039-release-1.2 the command set the job_queue
+  mutant aside (mutants/mutants.csv: "set aside") and counted 30 of 30 and
+  19 of 20, so only the scoreboard's survives; why the verdict changed
+  with the smaller design was not found.
 * The model of the scoreboard's own claim and release rules
   (park_rtl_rules) has two spans of one bank. Chroma, the span-base
   rotation and luma write pairing are left out (Protocol models).

@@ -1,5 +1,5 @@
 Release 1.2: spare cells, scan order by leaf, and no unread flip-flops
-=====================================================================
+======================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` was run in a new clone of d0d9bb0 with build/ linked to an
 empty folder, on the flow's 12 threads. d0d9bb0 holds the RTL of d3db60b, which removes the 122
@@ -35,6 +35,7 @@ The layout is named by its SHA-256 checksums, equal before and after that second
 
     build/flow/6_final.odb  a9dc41f4e8b44e7447ce04845fe8bb02c776adea990d881a7740d5a7e36a8528
     build/flow/6_final.gds  280bc1598ad6c22a76b1fb15f67683ebf78e8ce7c7251b913c596350c5d50511
+    build/flow/1_synth.v    a6fa6b466e265c6847d1c43783761adf12f6fb76e158b1f26d14ec4eda41b1f9
 
 .. list-table:: Release 1.1 (record 033) and release 1.2
    :header-rows: 1
@@ -136,3 +137,40 @@ checks/clock_tree.tcl, which misses the three derived targets (signoff/pending).
      - 10 of 10 proofs and bad-input runs as expected; pass
 
 The second clone's ``make signoff`` ran the project checks again, with the same results.
+
+Release run
+-----------
+
+``signoff run signoff/cotillion_mc.toml --release -j 6 --out`` a folder of its own, in the clone
+of a2527ad on the same build folder, read the checksums above and gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cotillion_mc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Views
+-----
+
+``make views check-views -o build/flow/6_final.odb -o build/flow/6_final.gds`` in the clone of
+a2527ad wrote the views on 4 threads, one corner a session, beside the release run and CI, and
+checked them::
+
+    clock_to_output_FF_below_SS_func 568 tables, FF up to 0.680 of SS; latest 759.7 ps SS, 424.1 ps FF PASS
+    views: PASS                                (46 items of checks/views.tcl)
+    readback: PASS                             (each hand-off SDC at SS and FF)
+    timing_models: cotillion_mc_func_SS PASS   (and func_FF, shift_SS, shift_FF)
+
+Every model value (804 setup and 800 hold values in the functional models, 8 clock tree paths, 3,976
+clock-to-output and 3,976 transition values) lies within 0.010 ps of flat timing, with no arc
+without a flat value and no flat value without an arc. The clock-to-output values lie 12.6 to
+155.2 ps after the earliest flat arrival at SS and 6.1 to 83.7 ps at FF, most on ref_req_addr. The
+readback of constraints/shift.sdc with test_mode held at 1, which is reported only, left 19,190
+endpoints unconstrained (19,478 in release 1.1).
+
+Not run on these views: ``make check-views-closed``, ``make check-models-perturbed``, ``make
+check-models DERATES=1``, the readback of release 1.0's shift SDC, and any top-level use.
+
+CI
+--
+
+.ci/run in a clean clone of decf6c2 with an empty environment passed 6 of 6 steps in 492 s, with
+the flow through scan stitching and ``signoff run --early`` on the spares' placement.

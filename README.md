@@ -51,7 +51,7 @@ The figures are those of release 1.2, the layout of runs/039-release-1.2, built 
 
 The SRAM views are typical only, so the SRAM timing and the SRAMs' share of
 power and IR drop are estimates. The rtl check holds scan_en and test_mode
-at 0 and rests 34 of 38,881 compare points on 20,000 random cycles, and LVS
+at 0 and rests 34 of 38,826 compare points on 20,000 random cycles, and LVS
 compares connectivity only. Releases of cotillion_mc gives every row in
 full, with the worst paths and the figures of earlier releases.
 
@@ -96,11 +96,11 @@ It runs the model's unit tests, regenerates and compares the vectors, runs
 `signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mutants`
 and the four-state reset check, takes the flow through global placement and
 scan stitching with its constraint and floorplan checks, and runs
-`signoff run --early` on that database. A clean clone of c629d35 with an
-empty environment passed 6 of 6 steps in 547 s (9.1 minutes) on an otherwise
-idle machine, with the flow to placement beside the bench steps. The sign-off command's lock check does not apply in such a
-clone, since no locked copy lies beside it, and it passed in the builds of
-runs/033-release-1.1 and runs/035-scan-order-build.
+`signoff run --early` on that database. A clean clone of decf6c2 with an
+empty environment passed 6 of 6 steps in 492 s (8.2 minutes), beside the
+views of release 1.2 on 4 threads (547 s at c629d35 on an idle machine).
+The sign-off command's lock check does not apply in such a clone, since no
+locked copy lies beside it, and it passed in runs/039-release-1.2.
 
 | target | does |
 |---|---|
