@@ -42,7 +42,7 @@ Release history
        cases locked
    * - 1.2
      - commit d0d9bb0 (RTL of d3db60b), run 039-release-1.2
-     - views of a2527ad on the same build folder (run 039-release-1.2), documents at the commit that names this row
+     - views of a2527ad on the same build folder (run 039-release-1.2), documents at commit 05ad3bc (the commit after it names that commit here)
      - spare cells for metal-only fixes (87 clusters of 14, 123.0 um2); the
        scan chains ordered by clock leaf and position by default (2,385 hold
        buffers, against 4,959); the 122 flip-flops that nothing read removed
