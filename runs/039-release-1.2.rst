@@ -80,6 +80,10 @@ The layout is named by its SHA-256 checksums, equal before and after that second
      - +3.4, -16.0 ps
      - -2.4, -19.5 ps
 
+The sign-off command asked for no entry for the spare cells. Its structure, equiv, rtl and
+crossings checks passed with signoff/cotillion_mc.toml changed only by the [[allow]] entry for
+ref_rsp_data[319:260], which the RTL of d3db60b no longer reads.
+
 The worst port register of clk is now a spare flip-flop, eco_spare_09_00_dff_0, 38.1 ps after the
 mean at SS against a limit of 44.45 ps. It is the first flop of a chain, so its SI is a scan_in
 port, which makes it a port register in the sign-off command's count. Its leaf in the south of the
