@@ -170,8 +170,11 @@ without a flat value and no flat value without an arc. The clock-to-output value
 readback of constraints/shift.sdc with test_mode held at 1, which is reported only, left 19,190
 endpoints unconstrained (19,478 in release 1.1).
 
-Not run on these views: ``make check-views-closed``, ``make check-models-perturbed``, ``make
-check-models DERATES=1``, the readback of release 1.0's shift SDC, and any top-level use.
+``make check-views-closed`` and ``make check-models-perturbed`` ran afterwards: the abstract with
+the site closed on M7, the site closed on M8 and the corridor closed on M9 failed monitor_site,
+monitor_window and monitor_corridor alone, and the perturbed model failed on its three moved values
+alone. Not run on these views: ``make check-models DERATES=1``, the readback of release 1.0's shift
+SDC, and any top-level use.
 
 CI
 --
