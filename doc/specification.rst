@@ -1306,7 +1306,10 @@ each copy is placed at its group's centre. Every gate is then the LVT x4 cell
 slowly. The clk pin gets a BUFx16f buffer of its own at the pin, because the
 pin's driving cell otherwise drives the 100 um trunk to the tree's root,
 which put that root 120 ps after the pin at SS in run 019-timing-eco. The
-tree builder clusters the gates two at a time within 30 um.
+tree builder clusters the gates two at a time within 30 um. After the
+tree, the scan chains are ordered by clock leaf, each leaf by position
+(run 037-scan-order-by-position), so that most scan hops stay on one leaf
+and need no hold buffer.
 
 The builder balances the gates' subtrees coarsely, and the mean arrivals of
 the leaf groups (the registers on one leaf net) spread over about 70 ps.
@@ -1318,8 +1321,9 @@ widens while no net comes within 20 ps of the target. After the taps, every
 leaf group whose mean lies more than 10 ps ahead of the median arrival gets
 a buffer of its leaf driver's cell at that driver, in rounds, so that the latest groups alone set
 the skew. The taps come first because a tap's gate pin loads its leaf. The AXI4-Lite root is
-lengthened by buffers until its registers' mean arrival lies within half a
-buffer of the core tree's mean at SS.
+lengthened by buffers for as long as one more buffer brings the larger of
+its SS and FF gaps to the core tree's mean closer, since the two trees
+scale apart from SS to FF.
 
 The flow's wire RC is fitted to the sign-off extraction of a routed layout
 (run 022-rc-correlation), so that the tree stage, the repairs and the checks
