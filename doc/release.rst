@@ -577,8 +577,9 @@ Layout and views
   run 033-release-1.1 repeats, and 039) and the skew target by five (runs
   019, 023, 027, 032 and 039). The
   targets stand in signoff/pending, and ``make project-checks`` fails on
-  checks/clock_tree.tcl. clk's latest insertion in the models lies 58.0 ps
-  after axil_clk's at SS, so the top balances the two clock pins to the
+  checks/clock_tree.tcl. clk's latest insertion in the models lies 55.2 ps
+  after axil_clk's at SS and 59.8 ps at FF in release 1.2 (58.0 ps at SS in
+  release 1.1), so the top balances the two clock pins to the
   mean register arrivals, not to the latest insertions (Integration of
   cotillion_mc, section Clocks).
 * The layout keeps 2,385 hold buffers (1.39% of cell area, run
