@@ -628,9 +628,10 @@ Layout and views
   block without clock latency, which a model cannot express, so a top that
   bounds them the same way must use the flat figures.
 * The models carry no on-chip variation. The top applies its own derates,
-  which must cover the 20 to 50 ps by which the mode's 5% derates move the
-  setup and hold values at SS on release 1.1's models (Integration of
-  cotillion_mc, section Timing models).
+  which must cover the 20 to 43 ps by which the mode's 5% derates move the
+  setup and hold values at SS on release 1.2's models (20 to 50 ps on
+  release 1.1's, runs 039-release-1.2 and 033-release-1.1, and Integration
+  of cotillion_mc, section Timing models).
 * The sign-off command times the shift mode with test_mode held at 1, as
   constraints/shift.sdc has it, on a copy of the kit's sequential Liberty in
   which the clock gates' conditional CLK to GCLK arc has no ``when``. It

@@ -173,8 +173,12 @@ endpoints unconstrained (19,478 in release 1.1).
 ``make check-views-closed`` and ``make check-models-perturbed`` ran afterwards: the abstract with
 the site closed on M7, the site closed on M8 and the corridor closed on M9 failed monitor_site,
 monitor_window and monitor_corridor alone, and the perturbed model failed on its three moved values
-alone. Not run on these views: ``make check-models DERATES=1``, the readback of release 1.0's shift
-SDC, and any top-level use.
+alone. ``make -j2 check-models DERATES=1`` timed the flat side with the modes' 5% derates as well:
+at SS flat timing lies +20.5 to +41.6 ps from the models' setup (to +42.6 ps in shift), +20.2 to
++30.0 ps from their hold (to +39.3 ps in shift, on test_mode), -21.5 to +24.7 ps from their clock
+tree paths and +25.8 to +53.7 ps from their clock-to-output; at FF +12.3 to +29.1 ps, +12.8 to
++24.4 ps, -11.2 to +15.3 ps and +14.3 to +32.5 ps. Not run on these views: the readback of
+release 1.0's shift SDC, and any top-level use.
 
 CI
 --
