@@ -93,8 +93,7 @@ change of the shift sessions was found after release 1.2's build had started and
 to global route, so it is not in release 1.2 either. Both stay open for the next release. About
 1,000 of the ref_rsp_data buffers and 260 of the s_job_tdata buffers would stay with any tree,
 because they cover the derate on the two whole clock paths, the 8 ps hold uncertainty and the hold
-time, and the port budgets and minimum input delays stay as the specification gives them. R4's
-removal of samples 26 to 31 from the input register takes 60 of its 320 flops, and their hold
-buffers, out of release 1.2 (record 039).
+time, and the port budgets and minimum input delays stay as the specification gives them. The RTL of d3db60b removes samples 26 to 31 from the input register, which
+takes 60 of its 320 flops, and their hold buffers, out of release 1.2 (record 039).
 
 Not run: detailed route, the ECO and sign-off on either choice, and the clock tree check.
