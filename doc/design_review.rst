@@ -302,7 +302,7 @@ the gate enable's timing at SS and FF, the first access after each reset and
 after a long idle, scan shift and capture, read data on idle cycles, and the
 tree's balance at the SRAM pins. No fault was found in the gate enable's
 timing (about 536 ps left for the enable logic at SS, hold met at FF by the
-gate's own lead), in the resets (every register that can raise an enable is
+gate's own early clock), in the resets (every register that can raise an enable is
 cleared by the core reset, and the AXI4-Lite reset reaches none of them), in
 scan (test_mode opens the gates as before, and no path becomes untimed) or
 in the use of idle read data. The faults found are listed below.
@@ -325,8 +325,8 @@ in the use of idle read data. The faults found are listed below.
      - synthesis in CI's flow and in record 030
    * - S2
      - The Period budget's SRAM hold figure (-60 + 55 + 8 = 3 ps) takes
-       the SRAM clock's lead at SS with clock-to-output at FF. At FF the
-       lead is about 30 to 35 ps, so the requirement is about 33 ps
+       the SRAM clock's advance at SS with clock-to-output at FF. At FF the
+       advance is about 30 to 35 ps, so the requirement is about 33 ps
        (39 ps with derates) against 51 to 60 ps of clock-to-output, a
        margin of 12 to 21 ps. At the FF window's lower bound of 0 ps a
        write data input would miss hold by up to about 16 ps. The fault

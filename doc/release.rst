@@ -589,9 +589,9 @@ Layout and views
   Of the 45 ps by which the input register appeared late on release 1.1's
   layout, 34.4 ps is the hold check's 5% derate on the two whole clock
   paths and 10.7 ps the leaf balance's overshoot (run 038-input-port-hold).
-  Leading the input register by 25 ps saved 414 of those buffers on release
+  Clocking the input register 25 ps earlier saved 414 of those buffers on release
   1.1's placement but added 8.6 ps of skew to the core tree, which already
-  misses its target, so release 1.2 does not lead it. About 1,000 of the
+  misses its target, so release 1.2 does not clock it earlier. About 1,000 of the
   ref_rsp_data buffers and 260 of the s_job_tdata buffers would stay with
   any tree, within the port budgets and minimum input delays of the
   specification. The flow's shift-mode sessions refer the ports to the

@@ -72,7 +72,7 @@ flow/cts.tcl changed and no other file.
      - -23.1, -9.9
      - 1,015 (2,093 functional and 0 shift buffers in all)
      - 48.3
-   * - the lead alone
+   * - the earlier clock alone
      - not run to global route
      - 1,235 (274 shift buffers, since the shift reference moved with the register)
      - not run
@@ -86,9 +86,9 @@ few picoseconds ahead, was left alone.
 Decision
 --------
 
-The lead saves 414 of the 1,429 ref_rsp_data buffers, 31 um2, at the cost of 8.6 ps of core tree
+Clocking the input register 25 ps earlier saves 414 of the 1,429 ref_rsp_data buffers, 31 um2, at the cost of 8.6 ps of core tree
 skew at SS, and the core tree already misses its 50 ps skew target (60.4 ps in release 1.1, a row of
-signoff/pending). Release 1.2 keeps the tree targets as they are, so the lead is not taken. The
+signoff/pending). Release 1.2 keeps the tree targets as they are, so the earlier clock is not taken. The
 change of the shift sessions was found after release 1.2's build had started and was measured only
 to global route, so it is not in release 1.2 either. Both stay open for the next release. About
 1,000 of the ref_rsp_data buffers and 260 of the s_job_tdata buffers would stay with any tree,

@@ -38,5 +38,5 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 035-scan-order-build,make signoff SCAN_REORDER=1 from a new clone of 49ca49f (SIGNOFF FAIL on the record check alone: wire length +2.9% against release 1.1's record; 2517 hold buffers against 4959),5.1,0,5.1,0,0,12594
 036-spare-cells,trial layouts of release 1.1's floorplan with the spare cells (first trial to detailed route with 0 violations and a metal-only reach of one spare of each kind passing the frozen check; second trial to global route),-0.1,n/a,-18.5,0,0,n/a
 037-scan-order-by-position,tree stage and global route of 035's placement with each leaf ordered by position (scan hops 34052 um against 47195; global-route wire 576387 um),1.1,0,-12.9,0,n/a,n/a
-038-input-port-hold,tree stage and global route of 033's placement with the input register led by 25 ps (1015 ref_rsp_data hold buffers against 1429; clk skew 48.7 ps against 40.1; not adopted),-4.3,n/a,-10.0,0,n/a,n/a
+038-input-port-hold,tree stage and global route of 033's placement with the input register clocked 25 ps earlier (1015 ref_rsp_data hold buffers against 1429; clk skew 48.7 ps against 40.1; not adopted),-4.3,n/a,-10.0,0,n/a,n/a
 039-release-1.2,make signoff SIGNOFF_ARGS=--record from a new clone of d0d9bb0 (SIGNOFF PASS; with lock and record from a clone of a2527ad on the same build; release run SIGNOFF PASS; release 1.2),7.3,0,8.0,0,0,12529
