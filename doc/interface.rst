@@ -146,7 +146,7 @@ All ports are active high unless the name ends in ``_n``. Every port but
      - out
      - 1
      - axil_clk
-     - level interrupt, ``|(ERROR & IRQ_ENABLE)``
+     - level interrupt, ``|(ERROR[3:0] & IRQ_ENABLE)``
    * - m_pred_tvalid
      - out
      - 1
@@ -460,9 +460,9 @@ effect, and such a read returns 0.
    * - 0x000
      - ID
      - RO
-     - 0x434D0104
+     - 0x434D0204
      -
-     - bits 7:0 are the lane count
+     - bits 15:8 are the design revision, bits 7:0 the lane count
    * - 0x004
      - CONTROL
      - RW
@@ -481,7 +481,7 @@ effect, and such a read returns 0.
      - RW1C
      - 0
      - clk
-     - bits 3:0 as in the descriptor checks
+     - bits 3:0 as in the descriptor checks, bit 4 more (read-only)
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -507,10 +507,68 @@ effect, and such a read returns 0.
      - RO
      - 0
      - clk
-     - tag of the descriptor that set an ERROR bit while ERROR was zero
+     - tag of the failure that set an ERROR bit while bits 3:0 were zero
 
 Registers in the clk domain are read through the AXI4-Lite slave, since the
-two clocks are synchronous.
+two clocks are synchronous. A read returns such a register as it stood after
+the clk edge before the ``axil_clk`` edge at which the read address is
+accepted, so a change at that edge itself is seen only by a later read.
+
+Design revisions
+~~~~~~~~~~~~~~~~
+
+The register map has two revisions, which software tells apart by ID bits
+15:8. Revision 1 is that of releases 1.0 to 1.2, and revision 2 that of
+release 1.2.1 and later. The table above gives revision 2. Revision 1
+differs only here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - revision 1
+     - revision 2
+   * - ID
+     - 0x434D0104
+     - 0x434D0204
+   * - ERROR bit 4
+     - reads 0
+     - more, read-only
+
+IRQ_ENABLE, ``irq`` and the reset value of every register but ID are the
+same in both revisions.
+
+ERROR and ERROR_TAG
+~~~~~~~~~~~~~~~~~~~
+
+ERROR and ERROR_TAG change only at rising clk edges. A failure raises its
+ERROR bits at one edge, every bit of one descriptor at the same edge. At
+each edge bits 3:0 keep their value, less the bits that a W1C write clears
+at that edge, and take the bits raised there. ERROR_TAG takes the tag of a
+failure raised at an edge before which bits 3:0 were zero, whether or not a
+W1C write clears bits at that edge. When a blend fault and a descriptor
+failure are raised at the same edge, it takes the blend's tag.
+
+A W1C write acts at exactly one clk edge, the clear edge, which comes one
+clk cycle after the ``axil_clk`` edge at which the write is accepted. A 1 in
+data bits 3:0 clears the matching bit when ``s_axil_wstrb[0]`` is set. A bit
+raised at the clear edge stays set.
+
+In revision 2, bit 4 (more) shows that ERROR_TAG has missed a failure. It
+is set at an edge that raises a bit while bits 3:0 were not all zero before
+that edge, which is exactly where ERROR_TAG is not loaded. It clears at an
+edge after which bits 3:0 are all zero, and otherwise holds. A core reset
+(``rst_n``) clears it with the rest of ERROR, and an AXI4-Lite reset leaves
+it as it is. Bit 4 is therefore never set while bits 3:0 are zero. When it
+reads 0 and bits 3:0 do not, every set bit was raised at one edge and
+ERROR_TAG holds the tag of that failure.
+
+Bit 4 is read-only. A write of 1 to it alone has no effect and response
+OKAY, and ``s_axil_wdata[4]`` is not read by any register. It is not an
+interrupt source, since ``irq`` follows ``|(ERROR[3:0] & IRQ_ENABLE)``.
+
+In revision 1 bit 4 reads 0, and a failure that does not load ERROR_TAG
+leaves no trace but its own bits.
 
 Where requests meet
 -------------------
@@ -525,8 +583,53 @@ Where requests meet
    * - ``s_axil_awvalid`` and ``s_axil_wvalid`` in different cycles
      - the write waits for both; ``awready`` and ``wready`` rise together
        for one cycle
-   * - an ERROR bit set by a job in the cycle that a W1C write clears it
-     - the bit stays set
+   * - a failure at the clear edge of a W1C write to ERROR that clears some
+       of bits 3:0 and leaves others set
+     - the written bits clear, except those that the failure raises, and the
+       failure's bits are set. ERROR_TAG keeps its value. Revision 2 sets
+       bit 4, and revision 1 shows the failure by its bits alone.
+   * - a failure at the clear edge of a W1C write to ERROR that clears every
+       set bit of 3:0 (data 0xF, for example)
+     - bits 3:0 hold the failure's bits alone. ERROR_TAG is not loaded,
+       because bits 3:0 were not zero before the edge, and keeps the tag of
+       the earlier failure, whose bits are now clear. Revision 2 sets bit 4,
+       which is then the only sign that ERROR_TAG does not name the failure.
+       Revision 1 reads the failure's bits with the earlier tag.
+   * - a failure at the clear edge of a W1C write while bits 3:0 are zero
+     - an ordinary first failure. ERROR_TAG takes its tag, and bit 4 stays 0.
+   * - a failure at an earlier clk edge than the clear edge, up to the
+       ``axil_clk`` edge at which the write is accepted
+     - the failure is in ERROR before the write acts, so a 1 written to its
+       bits clears them. In revision 2 it sets bit 4 if bits 3:0 were not
+       zero before it, and bit 4 clears again at the clear edge if the write
+       leaves bits 3:0 at zero. With bit 0 set, a failure raising bit 1 and
+       a write of 0x3, ERROR reads 0x13 (0x03 in revision 1) until the clear
+       edge and 0 after it.
+   * - a failure at the clk edge after the clear edge
+     - the failure meets the cleared ERROR. If bits 3:0 are zero it loads
+       ERROR_TAG and bit 4 stays 0. Otherwise ERROR_TAG keeps its value, and
+       revision 2 sets bit 4.
+   * - a failure at the ``axil_clk`` edge at which a read of ERROR is
+       accepted
+     - the read returns ERROR as it was before the failure, and the next read
+       returns the failure. A failure one clk edge earlier is returned. With
+       bit 0 set and a failure raising bit 1 at the edge of acceptance, the
+       read returns 0x01 in both revisions, and a later read 0x13 in
+       revision 2 or 0x03 in revision 1. Bit 4 and bits 3:0 are read from the
+       same clk cycle, so a read never returns bit 4 without a bit of 3:0,
+       nor a failure's bit without the bit 4 that it set.
+   * - ``rst_n`` alone with bit 4 set
+     - bit 4 clears at the same edge as bits 3:0 and ERROR_TAG (see Resets)
+       and stays 0 through the reset. A failure raised before that edge
+       is lost with it. After the release the first failure loads ERROR_TAG
+       and leaves bit 4 at 0. Revision 1 clears bits 3:0 and ERROR_TAG in
+       the same way.
+   * - ``axil_rst_n`` alone with bit 4 set
+     - ERROR, bit 4 included, and ERROR_TAG are kept, and a failure during
+       the reset sets its bits and bit 4 as usual. A W1C write accepted
+       before the reset acts at its clear edge. The first read after the
+       release returns bit 4 as it stands. Revision 1 keeps bits 3:0 and
+       ERROR_TAG in the same way.
    * - a write to CONTROL
      - takes effect for every descriptor whose header is accepted four or
        more ``clk`` cycles after the write response; a packet under way is
@@ -562,7 +665,9 @@ changes only at a rising edge of its clock, during a reset too.
        ``s_job_tvalid``, ``ref_req_ready``, ``ref_rsp_valid`` and
        ``m_pred_tready`` are ignored. Jobs under way, units not yet sent and
        the packet being received are discarded, and units already accepted
-       stay accepted. ERROR, ERROR_TAG, JOB_COUNT and UNIT_COUNT clear.
+       stay accepted. ERROR, ERROR_TAG, JOB_COUNT and UNIT_COUNT clear at
+       the fifth rising ``clk`` edge that sees ``rst_n`` low (the sixth when
+       it falls close to an edge), bit 4 of ERROR with the rest.
        While ``rst_n`` is low the cache must take no request and ignore
        ``ref_rsp_credit``, and it must empty this pipe's request queue and
        return path and set its count to 8 credits before ``rst_n`` is
@@ -582,7 +687,8 @@ changes only at a rising edge of its clock, during a reset too.
        fourth when it falls close to an edge), and the valid and ready
        inputs of ``s_axil`` are ignored from then on. A transfer under way
        is dropped. CONTROL and IRQ_ENABLE return to their reset values. The
-       core keeps running on the configuration it last loaded.
+       core keeps running on the configuration it last loaded. ERROR, bit 4
+       included, and ERROR_TAG keep their values.
    * - ``axil_rst_n`` low for less than 4 ``axil_clk`` cycles
      - not allowed
    * - ``axil_rst_n`` released
