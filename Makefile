@@ -3,11 +3,13 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/cotillion_mc.toml
 
+.PHONY: layout-checks project-checks check-clock check-keepout check-x-netlist
 .PHONY: all cases check-cases test-model model bench mutants mutant-proofs early signoff check ci-bench ci-early check-x check-scan check-targets check-spares picture gate-duty hold-buffers
 
 all: place
 
 include flow/flow.mk
+include eco/eco.mk
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -54,20 +56,29 @@ check-targets: $(CHECK_DB)
 SIGNOFF_SPEF = build/signoff/cotillion_mc/parasitics
 
 check-clock: $(CHECK_DB)
-	if [ "$(CHECK_DB)" = build/flow/6_final.odb ] && [ $(SIGNOFF_SPEF)/SS.spef -nt $(CHECK_DB) ]; then \
+	if [ -s $(SIGNOFF_SPEF)/SS.spef ] && [ $(SIGNOFF_SPEF)/SS.spef -nt $(CHECK_DB) ]; then \
 		export SPEF_SS=$(SIGNOFF_SPEF)/SS.spef SPEF_FF=$(SIGNOFF_SPEF)/FF.spef; fi; \
 	DATABASE=$(CHECK_DB) openroad -no_init -exit -threads 4 checks/clock_tree.tcl
 
 check-spares: $(CHECK_DB)
 	openroad -python -no_init -exit checks/spares.py $(CHECK_DB)
 
-check-keepout: build/flow/6_final.odb
-	$(call check_floorplan,6_final)
+CHECK_STAGE = $(basename $(notdir $(CHECK_DB)))
+CHECK_LOGS = $(dir $(CHECK_DB))logs
 
-check-x-netlist: build/flow/6_final.odb
-	checks/xcheck --netlist build/flow/6_final.v
+check-keepout: $(CHECK_DB)
+	@mkdir -p $(CHECK_LOGS)
+	@STAGE=$(CHECK_STAGE) FLOW_DIR=$(patsubst %/,%,$(dir $(CHECK_DB))) $(OPENROAD) flow/check_floorplan.tcl \
+		> $(CHECK_LOGS)/check_floorplan_$(CHECK_STAGE).log 2>&1; \
+	status=$$?; grep -E "^(pass|FAIL|info)|ERROR" $(CHECK_LOGS)/check_floorplan_$(CHECK_STAGE).log; exit $$status
 
-project-checks: check-scan check-targets check-clock check-spares check-keepout check-x-netlist mutant-proofs
+check-x-netlist: $(CHECK_DB)
+	checks/xcheck --netlist $(CHECK_DB:.odb=.v)
+
+# the checks of one layout, and those of the RTL's mutants
+layout-checks: check-scan check-targets check-clock check-spares check-keepout check-x-netlist
+
+project-checks: layout-checks mutant-proofs
 
 picture: build/flow/6_final.odb
 	openroad -python -no_init -exit flow/picture.py build/flow/6_final.odb doc/images/layout.png
@@ -79,12 +90,15 @@ ci-bench:
 ci-early: build/flow/3_2_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_2_scan_stitch.odb
 
-# everything from the RTL to GDS, the sign-off command, then the project's own checks
+# everything from the RTL to GDS, the sign-off command and the project's own checks on release
+# 1.2's layout, then the same on the layout that revision 2 patches in metal
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
-signoff: build/flow/6_final.gds
+signoff: build/flow/6_final.gds $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/1_synth.v $(ECO_DIR)/design.json
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-project-checks || status=1; \
 	exit $$status
 
 # the test command
@@ -95,7 +109,9 @@ check:
 # They are made from the layout that the sign-off judges, on four threads and one corner a session.
 # The Liberty models are timed on the SPEF of the sign-off command's own extraction.
 VIEWS = build/views
-VIEWS_DB = $(FLOW_DIR)/6_final.odb
+# VIEWS_FLOW names the flow folder whose final layout the views describe
+VIEWS_FLOW = $(FLOW_DIR)
+VIEWS_DB = $(VIEWS_FLOW)/6_final.odb
 VIEWS_THREADS = 4
 VIEWS_OPENROAD = openroad -no_init -exit -threads $(VIEWS_THREADS)
 EXTRACTION = $(VIEWS)/extraction
@@ -119,13 +135,13 @@ VIEW_FILES = .gds .lef .v _func_SS.lib _func_FF.lib _shift_SS.lib _shift_FF.lib 
 views: $(foreach view,$(VIEW_FILES),$(VIEWS)/cotillion_mc$(view))
 
 $(EXTRACTION)/parasitics/SS.spef $(EXTRACTION)/parasitics/FF.spef &: $(VIEWS_DB)
-	$(SIGNOFF) run $(CONFIG) --only parasitics -D flow=$(FLOW_DIR) -D layout=6_final --out $(EXTRACTION) \
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D flow=$(VIEWS_FLOW) -D layout=6_final --out $(EXTRACTION) \
 		-j $(VIEWS_THREADS)
 
 $(VIEWS)/cotillion_mc_%.spef: $(EXTRACTION)/parasitics/%.spef
 	cp $< $@
 
-$(VIEWS)/cotillion_mc.gds: $(FLOW_DIR)/6_final.gds
+$(VIEWS)/cotillion_mc.gds: $(VIEWS_FLOW)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 

@@ -7,6 +7,7 @@ import odb
 # targets of the specification's spare cells
 clusters_min = 87
 distance_max_um = 30.0
+distance_fixed_um = 50.0
 pitch_um = 20.0
 cluster_width_um = 3.402
 kinds = {
@@ -60,6 +61,28 @@ def source_port(net):
     return None
 
 
+# the place of a net on a spare's input: its own cluster's tie, another tie, open, undriven or a
+# functional net
+def input_state(net, column, row):
+    if net is None:
+        return "open"
+    tie = driver(net)
+    if tie is not None and tie.getName().startswith(f"eco_spare_{column}_{row}_tielo_") and \
+            tie.getMaster().getName().startswith("TIELO"):
+        return "tied"
+    if tie_net_name.match(net.getName()) or (tie is not None and spare_name.match(tie.getName())
+                                             and tie.getMaster().getName().startswith("TIELO")):
+        return "on another cluster's tie"
+    if tie is None and not net.getBTerms():
+        return "on an undriven net"
+    return "functional"
+
+
+def pin_nets(inst):
+    return ", ".join(f"{iterm.getMTerm().getName()} {iterm.getNet().getName() if iterm.getNet() else 'open'}"
+                     for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND"))
+
+
 if len(sys.argv) != 2 or not os.path.exists(sys.argv[1]):
     print(f"spares: no database {sys.argv[1:]}")
     sys.exit(1)
@@ -71,65 +94,100 @@ print(f"spares: {sys.argv[1]}")
 
 # spares by kind and cluster
 spares = {kind: [] for kind in kinds}
+free = {kind: [] for kind in kinds}
+used = []
 cluster_cells = {}
 cluster_boxes = {}
 faults = []
+used_faults = []
 function_cells = []
 for inst in block.getInsts():
     master = inst.getMaster()
+    box = inst.getBBox()
+    center = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
     match = spare_name.match(inst.getName())
     if not match:
         if master.getType() == "CORE" or master.getType().startswith("CORE_TIE"):
-            box = inst.getBBox()
-            function_cells.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+            function_cells.append(center)
         continue
     column, row, kind, _ = match.groups()
     if kind not in kinds:
         faults.append(f"{inst.getName()} is of no spare kind")
         continue
-    if master.getName() != kinds[kind][0]:
-        faults.append(f"{inst.getName()} is {master.getName()}, not {kinds[kind][0]}")
-    if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
-        faults.append(f"{inst.getName()} is {inst.getPlacementStatus()}")
-    box = inst.getBBox()
-    spares[kind].append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    spares[kind].append(center)
     cluster_cells.setdefault((column, row), {}).setdefault(kind, 0)
     cluster_cells[(column, row)][kind] += 1
     cluster_boxes.setdefault((column, row), []).append(box)
 
-    # connections
-    if kind != "dff" and not inst.isDoNotTouch():
-        faults.append(f"{inst.getName()} is not dont_touch")
+    # free or in use
+    # A gate is in use once its output has a net or an input has left its cluster's ties, and a
+    # flip-flop once its D has.
+    inputs = {}
+    output = None
     for iterm in inst.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND"):
-            if iterm.getNet() is None:
-                faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} has no supply")
+            continue
+        if iterm.isOutputSignal():
+            output = iterm
+        else:
+            inputs[iterm.getMTerm().getName()] = input_state(iterm.getNet(), column, row)
+    if kind == "dff":
+        in_use = inputs.get("D") != "tied"
+    elif kind == "tielo":
+        in_use = False
+    else:
+        in_use = output.getNet() is not None or any(state != "tied" for state in inputs.values())
+    if in_use:
+        used.append((inst, kind))
+        function_cells.append(center)
+    else:
+        free[kind].append(center)
+    cell_faults = used_faults if in_use else faults
+
+    # cell and place
+    if master.getName() != kinds[kind][0]:
+        cell_faults.append(f"{inst.getName()} is {master.getName()}, not {kinds[kind][0]}")
+    if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+        cell_faults.append(f"{inst.getName()} is {inst.getPlacementStatus()}")
+    if kind != "dff" and not inst.isDoNotTouch():
+        cell_faults.append(f"{inst.getName()} is not dont_touch")
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+            cell_faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} has no supply")
+
+    # output
+    net = output.getNet() if output is not None else None
+    if kind == "tielo":
+        if net is None or not tie_net_name.match(net.getName()) or not net.isDoNotTouch():
+            faults.append(f"{inst.getName()}/{output.getMTerm().getName()} drives no dont_touch spare tie net")
+        elif len([load for load in net.getITerms() if load.isInputSignal()]) > 8:
+            faults.append(f"{net.getName()} ties more than 8 inputs")
+    elif kind != "dff" and in_use:
+        if net is None:
+            used_faults.append(f"{inst.getName()}/{output.getMTerm().getName()} is open")
+        elif tie_net_name.match(net.getName()):
+            used_faults.append(f"{inst.getName()}/{output.getMTerm().getName()} drives a tie net")
+        elif not [load for load in net.getITerms() if load.isInputSignal()] and not net.getBTerms():
+            used_faults.append(f"{inst.getName()}/{output.getMTerm().getName()} drives no load")
+
+    # inputs
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") or iterm.isOutputSignal():
             continue
         pin = iterm.getMTerm().getName()
         net = iterm.getNet()
-        if iterm.isOutputSignal():
-            if kind == "tielo":
-                if net is None or not tie_net_name.match(net.getName()) or not net.isDoNotTouch():
-                    faults.append(f"{inst.getName()}/{pin} drives no dont_touch spare tie net")
-            elif kind != "dff" and net is not None:
-                faults.append(f"{inst.getName()}/{pin} is not open")
-            continue
+        state = inputs[pin]
         if kind == "dff" and pin == "CLK":
             if source_port(net) != "clk":
-                faults.append(f"{inst.getName()}/CLK is not on the ungated clk tree")
+                cell_faults.append(f"{inst.getName()}/CLK is not on the ungated clk tree")
         elif kind == "dff" and pin == "SE":
             if source_port(net) != "scan_en":
-                faults.append(f"{inst.getName()}/SE is not on scan_en")
+                cell_faults.append(f"{inst.getName()}/SE is not on scan_en")
         elif kind == "dff" and pin == "SI":
             if net is None:
-                faults.append(f"{inst.getName()}/SI is open")
-        else:
-            tie = driver(net) if net is not None else None
-            if tie is None or not tie.getName().startswith(f"eco_spare_{column}_{row}_tielo_") or \
-                    not tie.getMaster().getName().startswith("TIELO"):
-                faults.append(f"{inst.getName()}/{pin} is not tied low by a spare tie")
-            elif len([load for load in net.getITerms() if load.isInputSignal()]) > 8:
-                faults.append(f"{net.getName()} ties more than 8 inputs")
+                cell_faults.append(f"{inst.getName()}/SI is open")
+        elif state not in ("tied", "functional"):
+            cell_faults.append(f"{inst.getName()}/{pin} is {state}")
 
 # clusters: two rows, no wider than the wider cluster row, within half a pitch of the grid point
 core = block.getCoreArea()
@@ -155,20 +213,29 @@ for kind, (master_name, count) in kinds.items():
     verdict(len(spares[kind]) >= clusters_min * count, f"count {kind}",
             f"{len(spares[kind])} of {master_name}", f"at least {clusters_min * count}")
 verdict(not faults, "connections", f"{len(faults)} faults {faults[:3]}", "tied, open, FIRM, dont_touch")
+for inst, kind in sorted(used, key=lambda spare: spare[0].getName()):
+    print(f"{'in use':<14} {inst.getName():<24} {kind:<6} {pin_nets(inst)}")
+in_use_clusters = {spare_name.match(inst.getName()).group(1, 2) for inst, _ in used}
+verdict(not used_faults, "spares in use", f"{len(used)} in {len(in_use_clusters)} clusters, "
+        f"{len(used_faults)} faults {used_faults[:3]}", "connected, FIRM, dont_touch")
 
-# distance from every function cell to the nearest spare of each kind, by buckets of 10 um
+# distance from every function cell to the nearest free spare of each kind, by buckets of 10 um
+# A fix empties the clusters next to its logic of the kinds it takes, so once a spare is in use the
+# bound grows by one pitch, to the next cluster along the grid.
 if not function_cells:
     print("spares: no function cells in the database")
     sys.exit(1)
+bound_um = distance_fixed_um if used else distance_max_um
+bound = f"at most {bound_um:.0f} um, {'spares in use' if used else 'none in use'}"
 bucket = 10 * dbu
 for kind in kinds:
     if kind == "tielo":
         continue
-    if not spares[kind]:
-        verdict(False, f"reach {kind}", "no spare of this kind", f"at most {distance_max_um:.0f} um")
+    if not free[kind]:
+        verdict(False, f"reach {kind}", "no free spare of this kind", bound)
         continue
     buckets = {}
-    for x, y in spares[kind]:
+    for x, y in free[kind]:
         buckets.setdefault((x // bucket, y // bucket), []).append((x, y))
     worst = 0
     worst_cell = None
@@ -189,13 +256,12 @@ for kind in kinds:
         if best > worst:
             worst = best
             worst_cell = (x, y)
-    verdict(worst <= distance_max_um * dbu, f"reach {kind}",
-            f"{worst / dbu:.1f} um, at {worst_cell[0] / dbu:.1f} {worst_cell[1] / dbu:.1f}",
-            f"at most {distance_max_um:.0f} um")
+    verdict(worst <= bound_um * dbu, f"reach {kind}",
+            f"{worst / dbu:.1f} um, at {worst_cell[0] / dbu:.1f} {worst_cell[1] / dbu:.1f}", bound)
 
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
            for inst in block.getInsts() if spare_name.match(inst.getName())) / dbu / dbu
-print(f"spares: {sum(len(cells) for cells in spares.values())} cells, {area:.1f} um2, "
+print(f"spares: {sum(len(cells) for cells in spares.values())} cells, {len(used)} in use, {area:.1f} um2, "
       f"{len(function_cells)} function cells")
 if failures:
     print(f"spares: {len(failures)} failed")

@@ -455,3 +455,244 @@ listed below.
      - low
      - The text gives the north edge, and the table the new chains.
      - checks/spares.py reach lines
+
+Revision 2 review
+-----------------
+
+Release 1.2.1 makes revision 2 of the register map (ERROR bit 4 and the
+design revision in ID) in metal on release 1.2's layout, as Integration of
+cotillion_mc, section Revision 2 in metal, plans it. The plan was reviewed
+from its text, while the first draft of its stage was written beside it and
+before that draft's trial was read, against revision 2 in Interface of
+cotillion_mc, csr's RTL and its patch, the constraints, the spare, scan and
+reach scripts, release 1.2's checks/spares.py and the final netlist, DEF and
+sign-off timing of run 039-release-1.2. The figures below come from truth
+tables of the plan's gates over that netlist's own cones, and from a timing
+of the plan's connections made in memory on that database with its sign-off
+SPEF (functional mode at SS and FF, the new nets with pin loads only, the
+shift mode not timed), and no file of either was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - item
+     - case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A failure while ERROR is zero, and one while it is not. The plan sets
+       bit 4 when ``error_set`` is nonzero while ``error_q`` is nonzero and the
+       next ERROR is nonzero, which is exactly where a bit is raised and
+       ``tag_load`` is 0, and keeps it while bits 3:0 stay nonzero. The D nets
+       of ``error_q`` carry the next value in every cycle, 0 in reset and
+       ``error_q`` while the gate is closed. The set and zero terms are the OR4
+       and AND4 inputs (``u_csr/_0373_``, ``u_csr/_0374_``) of the tag gate's
+       AO21 enable. The table over all 131,072 states of the cone and of bit 4
+       found no mismatch with csr's RTL. Two failures in one cycle while ERROR
+       is nonzero set bit 4 with both bits.
+     - none
+     - None.
+     - +test=errors with one failure (bit 4 stays 0, ERROR_TAG names it) and
+       two and three failures of one class and of different classes (bit 4 set,
+       the first tag), which the locked testbench lacks. equiv and rtl on the
+       patched layout.
+   * - E2
+     - A failure in the cycle of a W1C clear. ``error_q`` is still nonzero in
+       that cycle, so bit 4 sets whether the write clears some bits or all of
+       them. The failing bit stays set, and ERROR_TAG keeps the earlier tag,
+       which bit 4 then marks as not naming the new failure. The clear pulse
+       lasts two clk cycles and only its first clears, so a failure in the
+       second finds ERROR zero, loads its tag and leaves bit 4 at 0, as does
+       any later failure after a W1C of all bits.
+     - none
+     - None.
+     - +test=errors with a failure swept over the clk cycles around a W1C of
+       one bit and of all bits, reading bit 4 and ERROR_TAG at each offset. The
+       locked sweep reads bits 3:0 and the tag only.
+   * - E3
+     - Two failures at one edge while bits 3:0 are zero. A blend fault (bit 3)
+       and a failed descriptor check (bits 2:0) at one edge belong to two
+       descriptors. ``tag_load`` is 1, ERROR_TAG takes the blend's tag, as the
+       interface states, and bit 4 stays 0, so the checked descriptor leaves
+       only its bit. The interface's reading that bit 4 at 0 with bits 3:0 set
+       means one failure, whose tag ERROR_TAG holds, is wrong in this case.
+     - low
+     - The interface's sentence excepts this case. Bit 3 and one of bits 2:0
+       with bit 4 clear can be two failures at one edge, and ERROR_TAG then
+       names the blend's. A set term for the case would need ``check_error !=
+       0``, which no net of the netlist carries alone, and about four more
+       spares.
+     - Text and the reference model. Bit 3 needs an internal fault, which the
+       park pipeline model shows cannot occur, so no bench run raises it. equiv
+       and rtl hold the netlist to the RTL's outcome.
+   * - E4
+     - Clearing and writing bit 4. A W1C that leaves bits 3:0 zero clears bit 4
+       at the same edge, and a W1C of some bits keeps it. A write of 1 to bit 4
+       alone loads ``clear_mask`` with 0, so ERROR reloads unchanged and the
+       response is OKAY. The plan touches neither ``s_axil_wdata[4]`` nor
+       ``irq`` nor IRQ_ENABLE, and the structure entry for the unread
+       ``s_axil_wdata[4]`` still matches.
+     - none
+     - None.
+     - +test=errors (a W1C of all bits and of one bit, a write of 0x10 alone),
+       +test=config (OKAY, ``irq`` unchanged), structure.
+   * - E5
+     - ``rst_n`` alone in mid-traffic with bit 4 set. ``reset_csr_core`` forces
+       the ERROR D nets to 0 and opens the ERROR gate. With all four at 0 both
+       NOR2 give 1, so the AOI21 drives the spare's D to 0 whatever the flop
+       held. Bits 3:0, bit 4 and ERROR_TAG clear at the same edge (the fifth
+       rising clk edge that sees ``rst_n`` low), and a read in the first cycle
+       after release returns ERROR 0.
+     - none
+     - None.
+     - +test=core_reset with bit 4 set before the reset and a read of ERROR in
+       the first cycle after it ends (not in the locked testbench).
+       check-x-netlist on the patched netlist, for bit 4 known after reset.
+   * - E6
+     - ``axil_rst_n`` alone in mid-traffic with bit 4 set. No clk register sees
+       ``axil_reset``, so ERROR with bit 4 and ERROR_TAG are kept. A W1C
+       accepted before the ports close loads ``clear_pulse`` at that edge and
+       acts at its clear edge, before the slave's registers are reset, on bits
+       3:0 and bit 4 alike. While the slave is in reset the read enable and the
+       old read data are 0, so the new gates give 0 at bits 4, 8 and 9 whatever
+       the address or bit 4. The first read after release returns bit 4 still
+       set.
+     - none
+     - None.
+     - +test=axil_reset with bit 4 set through the reset and read in the first
+       cycle after it. The locked line compares ERROR under mask 0x1 only.
+       check-x-netlist.
+   * - E7
+     - A read of ERROR in the cycle of a failure. ``error_q`` behind its gate
+       and the spare on its ungated leaf load from the same D nets at the same
+       clk edge. ``s_axil_rdata`` loads at the axil_clk edge at which the read
+       address is accepted, which is also a clk edge, so a read returns bits
+       3:0 and bit 4 of one clk cycle. A failure loaded at that edge is not
+       seen, and one loaded at the clk edge half an axil_clk period earlier is
+       seen with its bit 4, as the interface states. Setup into
+       ``s_axil_rdata[4]`` is 448.7 ps at SS, from ``job_count_q[4]`` as in
+       release 1.2 (480.3 ps).
+     - none
+     - None.
+     - +test=errors with a failure swept over both clk phases of a read of
+       ERROR, checking bits 3:0 and bit 4 together (not in the locked
+       testbench). timing.
+   * - E8
+     - Hold at FF from the spare's QN to ``s_axil_rdata[4]``. The new path (QN,
+       then the bit 4 group's NOR2, NAND2 and OAI21) runs from clk to axil_clk
+       and carries the 58 ps hold uncertainty between the clocks. With the
+       spare clocked at 238.8 ps (early) and the read data register at 247.1 ps
+       (late), the probe misses hold by 3.4 ps at FF and meets it by 29.1 ps at
+       SS. The wire of the new nets, which the probe leaves out, adds some
+       delay.
+     - medium
+     - The plan's hold step mends it. A spare BUFx2 in front of the NOR2's QN
+       input gave +6.9 ps in the probe, and the bit 4 group's cluster keeps its
+       BUF and one INV after the change, so the repair needs no other cluster.
+       The shift mode carries the same uncertainty and must meet it too.
+     - timing (hold at FF in both modes on the patched extraction), and the
+       stage's own timing before it writes the database.
+   * - E9
+     - The spare flip-flop's clock. The more group takes cluster 00_05, about 7
+       um from the mean of its pins. Its flip-flop ``eco_spare_00_05_dff_0``
+       hangs on the ungated leaf ``clknet_leaf_19_clk_root7979_regs``, at 419.6
+       ps at SS and 254.9 ps at FF, against 419.0 and 259.0 ps at the
+       ``error_q`` registers behind their gate (sign-off timing of run
+       039-release-1.2). The plan moves no clock pin.
+     - none
+     - None.
+     - frozen (clock_tree), check-spares (clock with no inversion), timing.
+   * - E10
+     - Hold and setup on the spare's D, which the ERROR D nets (behind hold
+       buffers), the set and zero terms and the spare's own QN feed. The worst
+       hold at FF comes from ``clear_mask[1]`` on axil_clk through the ERROR
+       logic, +33.1 ps against +18.2 ps at ``error_q[0]`` in run
+       039-release-1.2, because the two gates add delay and the spare is
+       clocked 4 ps earlier. The QN loop gives +43.5 ps, and setup at SS is
+       +289.9 ps. The new load on the set term takes the tag gate's enable from
+       239.9 to 233.7 ps of setup slack at SS.
+     - none
+     - None.
+     - timing on the patched extraction.
+   * - E11
+     - Scan. The spare is flop 331 of chain 0, which has 842 flops, an even
+       count, so the chain returns its pattern uninverted. Its SI comes from a
+       csr register, and its QN reaches ``job_count_q[15]`` through a hold
+       buffer. The change moves D only and adds loads on QN, so the chain's
+       length, order and polarity stay, and the shift ignores D.
+     - none
+     - None.
+     - check-scan on the patched layout (16 chains, 12,690 flops, 842 on chain
+       0).
+   * - E12
+     - Polarity. The kit's scan flop has QN only, so the spare stores
+       ``error_more_q`` itself and offers its complement, which the more
+       group's NAND2 and the bit 4 group's NOR2 take. The truth tables pass,
+       and fail when QN is taken for Q (10,938 of the 131,072 cases of the
+       register, and every mapped read of ERROR).
+     - none
+     - None.
+     - equiv, rtl, and gatesim with +test=errors on the patched netlists.
+   * - E13
+     - The constant change and bit 4 on the read multiplexer. The table over
+       all 4,096 read addresses, both states of the slave reset and of bit 4,
+       with random register contents, gave revision 2's bits 4, 8 and 9
+       everywhere. ID bit 8 reads 0 and bit 9 reads 1 at 0x000, the other
+       registers' bits are unchanged, and SLVERR reads and reads in reset
+       return 0, because the old read data is 0 there. The read enable that the
+       plan finds is ``u_csr/_0440_`` and the bit 4 inverter ``u_csr/_0849_``,
+       each the only one. Hold at FF is +15.4 ps on ``s_axil_rdata[8]``
+       (address bit 2 through the new NOR2 and AOI21) and +25.8 ps on bit 9.
+     - none
+     - None.
+     - The reset-value check of +test=config and the reset runs (ID 0x434D0204,
+       where the locked testbench expects 0x434D0104), +test=errors (SLVERR
+       reads), check-x-netlist, timing.
+   * - E14
+     - The choice of clusters. Taking the nearest cluster that still has the
+       kinds, bit 4 goes to 00_06 (about 22 um), since 00_05 has no NAND2 left,
+       and the ID group finds 00_04 and 01_05 both at about 31 um. The mean of
+       the ID group's pins lies west of the first grid column and north of
+       00_04 and 01_05, where the Manhattan distances to the two are equal,
+       exactly in database units, so the plan's rule picks neither.
+     - low
+     - The stage breaks ties by a stated order (the lower grid row, then the
+       lower column) and logs each group's distances, so that a rebuilt base
+       gets the same clusters.
+     - The stage's log on the scratch copy and in the release build.
+   * - E15
+     - The spares after the change. The three groups and one hold buffer take
+       20 spares, 8 in 00_05 and 6 each in 00_06 and 00_04. Release 1.2's
+       checks/spares.py fails every one of them, since their inputs leave the
+       ties and their outputs drive nets. Measured to the free spares alone,
+       the largest distance from a function cell, near csr on the west edge,
+       rises from 22.8 to 23.2 um to about 39.6 um (nand2), 39.3 um (aoi21),
+       39.2 um (inv), 31.6 um (oai21), 30.7 um (buf), 29.2 um (nor2) and 28.2
+       um (dff), on cell origins rather than centers.
+     - medium
+     - The spare check names the spares in use and measures the rest against a
+       bound for a patched block. The specification's Spare cells gives 50 um
+       once any spare is in use and counts every spare, used or not, which
+       these figures meet.
+     - check-spares on the patched layout.
+   * - E16
+     - How the command's rtl, equiv and frozen items take the spare. It keeps
+       its name, so equiv and rtl must match ``eco_spare_00_05_dff_0`` to
+       ``error_more_q`` as a renamed register, which the command's help says it
+       handles (not tried here). Renaming the instance instead would show in
+       frozen as a cell removed and one added, and as a changed clock tree
+       sink, where frozen matches cells by name. The [[inserted]] entry holds
+       ``scan_en`` and ``test_mode`` at 0, so the spare's SI is not observed,
+       nor are the 86 free spare flip-flops, whose QN feeds only the next SI.
+       Cells added, removed, resized and moved stay 0. The nets whose pins
+       change are 18 new, 15 function and 8 tie nets (41), and one more for
+       each hold buffer, which bounds nets_rerouted before any DRT-1231
+       reroute. ``eco_spare_00_05_tie_0`` loses all 8 loads and stays on its
+       TIELO.
+     - none
+     - None in the plan. equiv must read the patched RTL's synthesis and rtl
+       the patched copies, or both fail on bits 4, 8 and 9 together.
+     - equiv, rtl and frozen of the revision's own configuration, structure and
+       routing for the tie net left without a load.

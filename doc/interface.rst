@@ -561,7 +561,10 @@ edge after which bits 3:0 are all zero, and otherwise holds. A core reset
 (``rst_n``) clears it with the rest of ERROR, and an AXI4-Lite reset leaves
 it as it is. Bit 4 is therefore never set while bits 3:0 are zero. When it
 reads 0 and bits 3:0 do not, every set bit was raised at one edge and
-ERROR_TAG holds the tag of that failure.
+ERROR_TAG holds the tag of the failure raised there. Where a blend fault
+and a descriptor failure meet at that edge, it holds the blend's tag and the
+descriptor leaves only its bits, since bit 4 marks failures at later edges
+alone.
 
 Bit 4 is read-only. A write of 1 to it alone has no effect and response
 OKAY, and ``s_axil_wdata[4]`` is not read by any register. It is not an

@@ -828,7 +828,8 @@ The axil_clk tree is balanced to the mean insertion delay of the clk tree.
 Configuration reaches the core through core-domain registers loaded from the
 AXI4-Lite registers, and status goes the other way. A W1C clear of ERROR is
 applied for exactly one clk cycle, and a bit set by a job in that cycle stays
-set.
+set. In revision 2 of the register map that bit also sets ERROR bit 4 when
+bits 3:0 were not all zero before the clear.
 
 rst_n and axil_rst_n are active low. Each passes a two-flop synchronizer of
 its own domain on both edges and reaches the registers as a synchronous
@@ -975,9 +976,20 @@ order, the ERROR bits and how a failing job is then predicted are listed in
 Interface of cotillion_mc, section Descriptor checks. A failing descriptor
 still produces its units in the usual number and order, so reconstruction
 stays in step, and a failing OBMC descriptor takes no park span. The first
-error while ERROR is zero records the descriptor's tag in ERROR_TAG, and
-``irq`` follows ``|(ERROR & IRQ_ENABLE)``. ERROR bit 3 marks an internal fault
-that the park pipeline model shows cannot occur.
+error while ERROR bits 3:0 are zero records the descriptor's tag in
+ERROR_TAG, and ``irq`` follows ``|(ERROR[3:0] & IRQ_ENABLE)``. ERROR bit 3
+marks an internal fault that the park pipeline model shows cannot occur.
+
+The register map has two revisions, which ID bits 15:8 give. Revision 1
+(releases 1.0 to 1.2, ID 0x434D0104) has ERROR bits 3:0 alone, and bit 4
+reads 0. Revision 2 (release 1.2.1 and later, ID 0x434D0204) adds ERROR bit 4
+(more), which is read-only. It is set when an error is raised while bits 3:0
+are not all zero, which is exactly when ERROR_TAG is not loaded, and it
+clears when bits 3:0 are all zero after a W1C write and with the rest of
+ERROR at a core reset. It raises no interrupt, so IRQ_ENABLE and ``irq`` are
+the same in both revisions. The outcome at a W1C clear, at a read and at
+each reset is given in Interface of cotillion_mc, sections ERROR and
+ERROR_TAG and Where requests meet.
 
 Protocol models
 ---------------
@@ -1177,6 +1189,14 @@ keep-out adds up to 10 um, so every function cell must lie within 30 um of a
 spare of each kind. A 30 um wire on M3 adds about 1 kohm and 4 fF, a few
 picoseconds at SS behind an x1 driver.
 
+A fix takes its cells from the clusters next to its logic, so a kind that it
+uses up there is next found at the neighboring cluster along the grid, one
+pitch (20 um) farther than the bound above. Once any spare is in use, the
+distance is therefore measured to the free spares alone, and every function
+cell, the spares in use among them, must lie within 50 um of a free spare of
+each kind. A fix removes no cell, so the clusters and the cells of each kind
+are counted over every spare, used or not.
+
 .. list-table::
    :header-rows: 1
 
@@ -1187,9 +1207,9 @@ picoseconds at SS behind an x1 driver.
    * - cells of each kind
      - at least 174 of ``nand2``, ``nor2`` and ``inv``, 87 of ``dff``,
        ``aoi21``, ``oai21``, ``xnor2`` and ``buf``
-   * - largest distance from a function cell to the nearest spare of each
-       kind, Manhattan, between cell centers
-     - at most 30 um
+   * - largest distance from a function cell to the nearest free spare of
+       each kind, Manhattan, between cell centers
+     - at most 30 um, or 50 um once any spare is in use
    * - spare cell area
      - 123.0 um2, 1.0% of release 1.1's standard-cell area
 
@@ -1227,13 +1247,22 @@ design repair sized a spare up for a long scan hop in the first trial, and
 it overlapped its neighbor, so the design repair sizes no scan flop up, and
 a long hop gets a buffer.
 
+A gate is taken into use when its output gets a net or an input leaves its
+cluster's ties, and a flip-flop when its D does. A spare in use keeps its
+cell, its place and its FIRM status, and a gate in use stays dont_touch.
+Every input of a gate in use is on a functional net or still on a tie of
+its own cluster, and none is left open. A flip-flop in use stays on the
+ungated clock and the scan enable, with its SI connected.
+
 checks/spares.py measures the spares on the final database: the clusters,
 each in two rows and within half a pitch of its grid point, the count of
 each kind, that each spare is FIRM, in its cell and on both supplies, that
-every gate and tie is dont_touch with its inputs on a tie net of its own
-cluster and its output open, that every spare flip-flop is on the clock and
-the scan enable with no inversion, and the largest distance from a function
-cell to the nearest spare of each kind. It fails beyond the figures above.
+every gate and tie is dont_touch, that a free gate has its inputs on a tie
+net of its own cluster and its output open, that every spare flip-flop is
+on the clock and the scan enable with no inversion, that every input of a
+spare in use is connected, and the largest distance from a function cell to
+the nearest free spare of each kind. It names every spare in use, with its
+kind and the nets on its pins, and fails beyond the figures above.
 
 Pins
 ~~~~
