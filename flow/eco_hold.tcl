@@ -12,6 +12,9 @@ set before [cell_places]
 set clusters [free_spares]
 
 # failing endpoints in either mode
+# HOLD_MARGIN (ps) also mends paths that meet hold by less, which serves to try the stage on a
+# layout that has no miss.
+set margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0}]
 set misses {}
 foreach mode {func shift} {
     read_sdc constraints/$mode.sdc
@@ -19,9 +22,9 @@ foreach mode {func shift} {
         free_test_mode
     }
     set_propagated_clock [all_clocks]
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
         set pin [get_full_name [get_property $path endpoint]]
-        set slack [expr {[get_property $path slack] * 1e12}]
+        set slack [get_property $path slack]
         puts [format "%s hold %.1f ps at %s" $mode $slack $pin]
         if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} { dict set misses $pin $slack }
     }
@@ -33,13 +36,12 @@ if {[dict size $misses] == 0} {
 start_changes
 set index 0
 dict for {pin slack} $misses {
-    set slash [string last / $pin]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {![string match *dbITerm $iterm]} {
         utl::error FLW 222 "hold miss at $pin, which is no instance pin"
     }
-    set name [string range $pin [expr {$slash + 1}] end]
-    set iterm [$inst findITerm $name]
+    set inst [$iterm getInst]
+    set name [[$iterm getMTerm] getName]
     set net [$iterm getNet]
     set spares [take_spares "hold at $pin" {buf 1} [list $iterm [driver_pin $net]]]
     set delayed [gate [dict get $spares buf] eco_hold_$index A $net]
