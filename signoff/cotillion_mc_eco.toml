@@ -37,3 +37,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The change alters the pins of 41 nets: 18 new, 15 functional nets that gain or lose a pin and the
+# 8 tie nets of its three clusters. A spare buffer of the hold stage alters at most three more (its
+# output, its cluster's tie net and the old net of the pin it drives), and three are allowed for.
+[[goal]]
+figure = "nets_rerouted"
+max = 50
