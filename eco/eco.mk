@@ -55,6 +55,23 @@ define eco_stage
 	@tail -1 $(ECO_FLOW_DIR)/logs/$(2).log
 endef
 
+# A routing stage that exits with status 3 has named a net to route again in OUT.reroute, and starts
+# again from its input, up to five times; each attempt keeps its log.
+define eco_route_stage
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	@rm -f $(ECO_FLOW_DIR)/$(2).reroute
+	@for attempt in 1 2 3 4 5; do \
+		echo "openroad $(1) -> $(ECO_FLOW_DIR)/logs/$(2)_$$attempt.log"; \
+		FLOW_DIR=$(ECO_FLOW_DIR) OUT=$(2) $(3) $(TIMED) $(OPENROAD) $(1) > $(ECO_FLOW_DIR)/logs/$(2)_$$attempt.log 2>&1; \
+		status=$$?; \
+		cp $(ECO_FLOW_DIR)/logs/$(2)_$$attempt.log $(ECO_FLOW_DIR)/logs/$(2).log; \
+		if [ $$status -eq 0 ]; then tail -1 $(ECO_FLOW_DIR)/logs/$(2).log; exit 0; fi; \
+		if [ $$status -ne 3 ]; then tail -40 $(ECO_FLOW_DIR)/logs/$(2).log; exit 1; fi; \
+		tail -2 $(ECO_FLOW_DIR)/logs/$(2).log | head -1; \
+	done; \
+	echo "$(2): five attempts stopped on pins without access"; exit 1
+endef
+
 define eco_extraction
 $(ECO_FLOW_DIR)/extraction_$(1)/parasitics/SS.spef: $(ECO_FLOW_DIR)/$(1).odb
 	@mkdir -p $(ECO_FLOW_DIR)/logs
@@ -68,7 +85,7 @@ $(ECO_FLOW_DIR)/6_1_revision.inputs: $(ECO_BASE) FORCE
 	$(call record_inputs,$(ECO_BASE) flow/eco_revision.tcl $(ECO_SCRIPTS),$(VT_LIST) $(MAX_ROUTING_LAYER))
 
 $(ECO_FLOW_DIR)/6_1_revision.odb: $(ECO_FLOW_DIR)/6_1_revision.inputs
-	$(call eco_stage,flow/eco_revision.tcl,6_1_revision,BASE_DB=$(ECO_BASE) OUT=6_1_revision)
+	$(call eco_route_stage,flow/eco_revision.tcl,6_1_revision,BASE_DB=$(ECO_BASE))
 
 $(eval $(call eco_extraction,6_1_revision))
 
@@ -88,11 +105,13 @@ $(ECO_FLOW_DIR)/6_2_hold.odb: $(ECO_FLOW_DIR)/6_2_hold.inputs
 		cp -r $(ECO_FLOW_DIR)/extraction_6_1_revision $(ECO_FLOW_DIR)/extraction_6_2_hold; \
 	else \
 		tail -1 $(ECO_FLOW_DIR)/logs/6_1_revision_check.log; \
-		FLOW_DIR=$(ECO_FLOW_DIR) FROM=6_1_revision OUT=6_2_hold EXTRACTION=$(ECO_FLOW_DIR)/extraction_6_1_revision/parasitics \
-			$(TIMED) $(OPENROAD) flow/eco_hold.tcl > $(ECO_FLOW_DIR)/logs/6_2_hold.log 2>&1 \
-			|| { tail -40 $(ECO_FLOW_DIR)/logs/6_2_hold.log; exit 1; }; \
-		tail -1 $(ECO_FLOW_DIR)/logs/6_2_hold.log; \
+		$(MAKE) --no-print-directory eco-hold-round || exit 1; \
 	fi
+
+# the hold round, which the rule above runs only where the change misses hold on its own extraction
+.PHONY: eco-hold-round
+eco-hold-round:
+	$(call eco_route_stage,flow/eco_hold.tcl,6_2_hold,FROM=6_1_revision EXTRACTION=$(ECO_FLOW_DIR)/extraction_6_1_revision/parasitics)
 
 $(eval $(call eco_extraction,6_2_hold))
 

@@ -69,9 +69,25 @@ proc gate {inst name args} {
     return $net
 }
 
+# Nets that an earlier attempt of the stage found unroutable where they were, one name a line in
+# OUT.reroute, lose their wires with the changed nets, so that the incremental global route gives
+# them new guides too.
 proc route_changed {out} {
     global touched flow_dir
     set block [ord::get_db_block]
+    set reroute $flow_dir/$out.reroute
+    if {[file exists $reroute]} {
+        set handle [open $reroute]
+        foreach name [split [string trim [read $handle]] "\n"] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 219 "$reroute names $name, which is no net"
+            }
+            puts "$name routed again as well, as an earlier attempt asked"
+            dict set touched $name $net
+        }
+        close $handle
+    }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
@@ -79,17 +95,17 @@ proc route_changed {out} {
     global_route -end_incremental -congestion_report_file $flow_dir/reports/${out}_congestion.rpt
 
     # The incremental route can stop on a pin of an unchanged net whose access points all lie outside
-    # the router's work box (DRT-1231). That net loses its wires too and the route starts again, up
-    # to five times.
+    # the router's work box (DRT-1231). A second detailed route in the same session, with that net's
+    # wires destroyed after the global route, left 33 shorts that no iteration removed (record 041),
+    # so the stage instead names the net in OUT.reroute and exits with status 3, and make starts it
+    # again from the base.
     set_thread_count $::env(FLOW_THREADS)
-    set attempts 0
-    while 1 {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $flow_dir/reports/${out}_drc.rpt -drc_report_iter_step 5 \
-            -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -or_seed 1 -verbose 1} message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} break
-        if {[incr attempts] > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $flow_dir/reports/${out}_drc.rpt -drc_report_iter_step 5 \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -or_seed 1 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
             utl::error FLW 213 "detailed route failed: $message"
         }
         set slash [string last / $pin]
@@ -97,10 +113,12 @@ proc route_changed {out} {
         if {$inst eq "NULL"} {
             utl::error FLW 214 "detailed route failed on $pin, which is no instance pin"
         }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        puts "[$net getName] routed again as well, for $pin"
-        dict set touched [$net getName] $net
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        set name [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
+        set handle [open $reroute a]
+        puts $handle $name
+        close $handle
+        puts "$name added to $reroute, for $pin; the stage starts again"
+        exit 3
     }
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
