@@ -39,8 +39,10 @@ figure = "cells_moved"
 max = 0
 
 # The change alters the pins of 41 nets: 18 new, 15 functional nets that gain or lose a pin and the
-# 8 tie nets of its three clusters. A spare buffer of the hold stage alters at most three more (its
-# output, its cluster's tie net and the old net of the pin it drives), and three are allowed for.
+# 8 tie nets of its three clusters. Each net that the router finds with a pin without access point
+# is routed again too (one in the release build), and a spare buffer of the hold stage alters at most
+# three more (its output, its cluster's tie net and the old net of the pin it drives). Nine are
+# allowed for beyond the 41.
 [[goal]]
 figure = "nets_rerouted"
 max = 50
