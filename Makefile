@@ -49,8 +49,9 @@ CHECK_DB ?= build/flow/6_final.odb
 check-scan: $(CHECK_DB)
 	checks/scan_shift $(CHECK_DB)
 
+# START_DB names the floorplan that the utilization is measured at, by default the one beside CHECK_DB
 check-targets: $(CHECK_DB)
-	DATABASE=$(CHECK_DB) openroad -no_init -exit -threads 4 checks/targets.tcl
+	DATABASE=$(CHECK_DB) $(if $(START_DB),START_DATABASE=$(START_DB)) openroad -no_init -exit -threads 4 checks/targets.tcl
 
 # the sign-off run's SPEF serves when it is newer than the database
 SIGNOFF_SPEF = build/signoff/cotillion_mc/parasitics

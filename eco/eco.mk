@@ -40,6 +40,7 @@ $(ECO_FLOW_DIR)/1_synth.v: $(ECO_FLOW_DIR)/synth.inputs
 	$(ECO_ORFS) clean_synth > /dev/null
 	$(TIMED) $(ECO_ORFS) synth > $(ECO_FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -40 $(ECO_FLOW_DIR)/logs/1_synth.log; exit 1; }
 	cp $(ECO_FLOW_DIR)/orfs/results/asap7/cotillion_mc/base/1_2_yosys.v $@
+	cp $(ECO_FLOW_DIR)/orfs/results/asap7/cotillion_mc/base/1_synth.odb $(ECO_FLOW_DIR)/1_synth.odb
 
 eco-synth: $(ECO_FLOW_DIR)/1_synth.v
 
@@ -151,7 +152,8 @@ eco-signoff: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/1_synth.v $(ECO_DIR)/de
 	exit $$status
 
 eco-project-checks:
-	$(MAKE) -k layout-checks CHECK_DB=$(ECO_FLOW_DIR)/6_final.odb SIGNOFF_SPEF=build/signoff/cotillion_mc-eco/parasitics
+	$(MAKE) -k layout-checks CHECK_DB=$(ECO_FLOW_DIR)/6_final.odb SIGNOFF_SPEF=build/signoff/cotillion_mc-eco/parasitics \
+		START_DB=$(FLOW_DIR)/2_1_floorplan.odb
 
 # hand-off views of the patched block
 eco-views: $(ECO_FLOW_DIR)/6_final.gds
