@@ -696,3 +696,11 @@ shift mode not timed), and no file of either was kept.
        the patched copies, or both fail on bits 4, 8 and 9 together.
      - equiv, rtl and frozen of the revision's own configuration, structure and
        routing for the tie net left without a load.
+
+The stage was first run on a scratch copy of release 1.2's layout (run
+040-revision-2-trial) and then in the release build (run
+041-release-1.2.1). Item E8's hold miss did not appear once the new nets
+were routed (+19.4 ps on the trial's extraction), so the hold stage added no
+buffer. Item E14's rule of ties is in the stage, and the release build took
+00_04 for the ID group. The test patch holds the cases that items E1, E2,
+E4 to E7 and E13 ask for (Testbench, section Revision 2).

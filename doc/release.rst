@@ -47,6 +47,16 @@ Release history
        scan chains ordered by clock leaf and position by default (2,385 hold
        buffers, against 4,959); the 122 flip-flops that nothing read removed
        from the RTL; a short README
+   * - 1.2.1
+     - release 1.2's layout, rebuilt, with revision 2 made in metal by the
+       ECO stage of a22e95a (run 041-release-1.2.1)
+     - views of the patched layout (``make eco-views``, run
+       041-release-1.2.1), documents at the commit that adds run 041's
+       record
+     - revision 2 of the register map: ERROR bit 4 (more) and the design
+       revision in ID bits 15:8 (0x434D0204), on 19 spare cells with 42
+       nets rerouted and no cell added, moved, resized or removed; the RTL
+       and test changes as patches in eco/
 
 Release 1.0 was reached over runs 019 to 027. From run 019-timing-eco on,
 the flow fixes each of its misses at the stage that caused it. Synthesis
@@ -105,12 +115,29 @@ balance (run 038-input-port-hold), and the tree is unchanged. Power on the
 workload fell from 48.72 to 48.20 mW and the standard-cell area from 12,770
 to 12,528.5 um2, the spares' 123.0 um2 included.
 
+Release 1.2.1 (runs 040 and 041) makes revision 2 of the register map
+(Interface of cotillion_mc, section Design revisions) in metal alone, as the
+specification's rule for a change asked for as an ECO requires. rtl/, tb/,
+tests/cases/, constraints/ and every flow stage of release 1.2 are as they
+were, and make rebuilds release 1.2's database from them. The RTL and test
+changes are eco/rtl.patch and eco/tb.patch, which make applies to copies
+under build/eco, and the change is the stage flow/eco_revision.tcl on the
+final database, with its own sign-off configuration,
+signoff/cotillion_mc_eco.toml, whose frozen table holds the base layers,
+ports, pins, pin order, outline, clock tree and the layers above M7. The
+stage was tried on a scratch copy of release 1.2's layout first (run
+040-revision-2-trial). In the release build the rebuilt base differed from
+release 1.2's layout from the tree stage on, so the change is judged on the
+rebuilt base (run 041-release-1.2.1).
+
 The layout of a release is the build folder that its release run read, named
 by the SHA-256 checksums that run records: 6_final.odb 62850bfa... and
 6_final.gds f47b501f... for both 1.0 and 1.0.1, and 6_final.odb c938f56d...
 and 6_final.gds 71dcb1d9... for 1.1, and 6_final.odb a9dc41f4... and
-6_final.gds 280bc159... for 1.2 (runs 033-release-1.1 and 039-release-1.2
-give them in full). ``make signoff`` from a new clone of the same commits does not give
+6_final.gds 280bc159... for 1.2, and 6_final.odb 2a05745a... and
+6_final.gds fa6cca7a... for 1.2.1 on its base 926e3320... and 3fd0f292...
+(runs 033-release-1.1, 039-release-1.2 and 041-release-1.2.1 give them in
+full). ``make signoff`` from a new clone of the same commits does not give
 that layout on every machine. In run 029-rebuild-new-machine, on another
 machine, every figure up to global routing equalled run 027-clean-signoff's.
 The first detailed route gave the same wire length and slack but a via count
@@ -161,6 +188,40 @@ ref_fetch's labels, with the 88 label bits of earlier stages that fed only
 those. ref_rsp_data[319:260] is now read by
 nothing, and signoff/cotillion_mc.toml lists it with its reason. rtl/ did
 not change between d3db60b and d0d9bb0, the commit of release 1.2's layout.
+
+Results of release 1.2.1
+------------------------
+
+The README's table gives the figures of release 1.2.1, measured by
+``signoff run signoff/cotillion_mc_eco.toml`` on the patched layout against
+the patched RTL and testbench in run 041-release-1.2.1, which also gives the
+rebuilt base's figures beside release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2.1
+   * - setup at SS, hold at FF
+     - +9.3 ps, +7.5 ps (rebuilt base +9.9 ps, +7.5 ps)
+   * - power on the workload at TT
+     - 48.20 mW
+   * - cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 42
+   * - spare cells in use
+     - 19 in clusters 00_04, 00_05 and 00_06 (Integration of cotillion_mc,
+       section Revision 2 in metal); every function cell within 39.6 um of
+       a free spare of each kind
+   * - worst hold on a new path at FF
+     - +16.1 ps, from the spare flip-flop's QN to ``s_axil_rdata[4]``
+   * - standard-cell area, placed cells, hold buffers
+     - 12,528.5 um2, 82,649, 2,384
+   * - signal wire, vias
+     - 428,028 um, 816,887
+   * - static IR drop
+     - 1.148% on VDD
+   * - clk and axil_clk mean insertion, clk skew at SS
+     - 411.0, 408.5 and 57.3 ps (targets 350 and 50 ps, missed)
 
 Results of release 1.2
 ----------------------
@@ -559,6 +620,45 @@ Known weaknesses
 These weaknesses of the flow and of the layout of release 1.2 (run
 039-release-1.2) are known. Each names the run or the document that shows
 it, and a figure measured on release 1.1's layout says so.
+
+Revision 2 in metal
+~~~~~~~~~~~~~~~~~~~
+
+These are known of release 1.2.1 (runs 040-revision-2-trial and
+041-release-1.2.1). The items below for release 1.2 hold for its base too.
+
+* The base that ``make signoff`` rebuilds is not release 1.2's layout: the
+  tree stage's detailed placement mirrored one cell more at 12 threads and
+  every later stage differs (59 of 773,764 components, all hold buffers and
+  fillers, and the routing of most nets). So release 1.2.1 is named by its
+  own checksums, and a rebuild elsewhere may choose other nets by query and
+  route them differently.
+* The ECO's detailed route stopped on a pin without access point of an
+  unchanged net (the scan enable net7928) in both release builds, and a
+  second route in the same session left 33 shorts. The stage now starts
+  again from the base with that net routed too. The cause of the shorts
+  was inferred, not traced.
+* The sign-off command's mutant draw held no mutant in the new logic. The
+  hand mutations made while the test patch was written were each caught,
+  but no script of them is kept.
+* A blend fault (bit 3) and a descriptor failure at one clk edge while bits
+  3:0 are zero load the blend's tag and leave bit 4 at 0 (Interface of
+  cotillion_mc, section ERROR and ERROR_TAG). No bench run reaches bit 3.
+* The test patch does not repeat the set-wins sweep with a W1C that clears
+  some of bits 3:0 at the clear edge, reads no ERROR_TAG in the rst_n
+  sweep, and checks no failure during an axil_rst_n reset on its own.
+* The hold stage (flow/eco_hold.tcl) ran only on the scratch copy, with a
+  margin that made it mend two paths; the release needed no mending.
+* Once a spare is in use, checks/spares.py allows 50 um to a free spare
+  everywhere in the block, not only near the fix. It cannot tell a planned
+  use from an accidental one, does not look for loops through spares in
+  use, and does not check a used flip-flop's QN.
+* In the release make, the targets and keep-out checks of the patched
+  layout failed for want of release 1.2's floorplan and the patched
+  synthesis's database beside it. They passed on the same build after
+  b152db9, which was not followed by another full ``make signoff``.
+* ``make check-views-closed``, ``make check-models-perturbed`` and
+  ``make check-models DERATES=1`` were not run on the patched views.
 
 Layout and views
 ~~~~~~~~~~~~~~~~

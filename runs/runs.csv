@@ -40,3 +40,5 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 037-scan-order-by-position,tree stage and global route of 035's placement with each leaf ordered by position (scan hops 34052 um against 47195; global-route wire 576387 um),1.1,0,-12.9,0,n/a,n/a
 038-input-port-hold,tree stage and global route of 033's placement with the input register clocked 25 ps earlier (1015 ref_rsp_data hold buffers against 1429; clk skew 48.7 ps against 40.1; not adopted),-4.3,n/a,-10.0,0,n/a,n/a
 039-release-1.2,make signoff SIGNOFF_ARGS=--record from a new clone of d0d9bb0 (SIGNOFF PASS; with lock and record from a clone of a2527ad on the same build; release run SIGNOFF PASS; release 1.2),7.3,0,8.0,0,0,12529
+040-revision-2-trial,revision 2 in metal on a scratch copy of 039's final database (41 nets rerouted; frozen 10 of 10; 29 sign-off checks passed and record not yet recorded; hold stage tried with a margin),7.3,0,7.9,0,0,12529
+041-release-1.2.1,make signoff SIGNOFF_ARGS=--record on a rebuilt base from a new clone (base SIGNOFF PASS; revision 2 SIGNOFF PASS with 42 nets rerouted and no cell changed; release 1.2.1),9.3,0,7.5,0,0,12529

@@ -14,19 +14,19 @@ cotillion_mc, and its releases in Releases of cotillion_mc.
 
 The picture is the final database of release 1.2 (runs/039-release-1.2),
 drawn by flow/picture.py. The small grey marks on a regular grid are the
-spare cells.
+spare cells. Release 1.2.1 changes only signal wiring of that layout.
 
 ## Targets and results
 
-The figures are those of release 1.2, the layout of runs/039-release-1.2, built by `make signoff SIGNOFF_ARGS=--record` in a new clone of commit d0d9bb0 (RTL of d3db60b) with an empty build folder.
+The figures are those of release 1.2.1, the layout of runs/041-release-1.2.1: revision 2 of the register map (ERROR bit 4 and the design revision in ID, which reads 0x434D0204), made in metal alone with 19 spare cells on release 1.2's layout, rebuilt by `make signoff SIGNOFF_ARGS=--record` in a new clone with an empty build folder (commits b152db9 and a22e95a for the layout). They are measured on the patched layout against the patched RTL and testbench (signoff/cotillion_mc_eco.toml), and the rebuilt base passes signoff/cotillion_mc.toml too.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +7.3 ps | sign-off slack |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +8.0 ps at FF | sign-off slack |
+| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +9.3 ps | sign-off slack |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +7.5 ps at FF | sign-off slack |
 | slew and capacitance | Liberty and SDC limits | pass | sign-off electrical |
 | clock slew | at most 60 ps at TT | 40.2 ps | sign-off clocks |
-| port register skew | within 5% of the period | clk 38.1 ps, axil_clk 6.6 ps | sign-off clocks |
+| port register skew | within 5% of the period | clk 39.3 ps | sign-off clocks |
 | 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench |
 | sustained workload, cycles beyond 92 per block and the model's overlap cycles | 0 | 0 | sign-off bench |
 | bench on the RTL and both netlists | all pass | 16 of 16, 24 of 24 gate-level | sign-off bench, gatesim |
@@ -34,24 +34,25 @@ The figures are those of release 1.2, the layout of runs/039-release-1.2, built 
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off mutants |
 | RTL against the final netlist | every output, register and macro input | pass in the functional mode | sign-off rtl |
 | DRC, LVS, routing | clean | pass (DRC on 84 of the 418 windows) | sign-off drc, lvs, routing |
-| static IR drop | 3% per rail | 1.15% VDD, 0.99% VSS | sign-off ir |
+| static IR drop | 3% per rail | 1.15% VDD | sign-off ir |
 | power on the workload at TT | at most 50.0 mW | 48.20 mW | sign-off power, goals |
-| cells without buffers and ties | at most 150,000 | 71,605 (82,650 placed) | sign-off size |
-| clock trees at SS | insertion at most 350 ps, skew at most 50 ps | missed (clk 410.9 ps insertion and 56.2 ps skew, axil_clk 408.6 ps insertion) | checks/clock_tree.tcl |
+| cells without buffers and ties | at most 150,000 | 71,617 (82,649 placed) | sign-off size |
+| clock trees at SS | insertion at most 350 ps, skew at most 50 ps | missed (clk 411.0 ps insertion and 57.3 ps skew, axil_clk 408.5 ps insertion) | checks/clock_tree.tcl |
 | SLVT share | at most 35% of cells | 0% | checks/targets.tcl |
-| hold buffers | under 8% of cell area | 1.39% (2,385) | checks/targets.tcl |
-| spare cells | 87 clusters, every cell within 30 um of each kind | 87 clusters, 1,218 spares, 23.2 um | checks/spares.py |
+| hold buffers | under 8% of cell area | 1.39% (2,384) | checks/targets.tcl |
+| spare cells | 87 clusters; every cell within 30 um of a free spare of each kind, 50 um once any is in use | 87 clusters, 1,218 spares, 19 in use, 39.6 um | checks/spares.py |
+| metal-only change | cells added, removed, resized and moved 0, at most 50 nets rerouted | 0, 0, 0, 0; 42 nets | sign-off frozen, goals |
 | outline | 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl |
 | keep-out | no cell, no M1 to M5 shape | none on M1 to M7 | `make check-keepout` |
 | scan | 16 chains, shift through each | 16 chains, 12,690 flops, 883 shifts pass | checks/scan_shift |
 | unknown outputs after reset | none | none | checks/xcheck |
-| hand-off views | every item passes | 46 of 46 items, 4 of 4 models | `make check-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with lock and record | `make signoff` |
+| hand-off views | every item passes | every item, 4 of 4 models, on the patched layout | `make eco-views` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with lock and frozen (the base: 28) | `make signoff` |
 | release | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run --release` |
 
 The SRAM views are typical only, so the SRAM timing and the SRAMs' share of
 power and IR drop are estimates. The rtl check holds scan_en and test_mode
-at 0 and rests 34 of 38,826 compare points on 20,000 random cycles, and LVS
+at 0 and rests 34 of 38,828 compare points on 20,000 random cycles, and LVS
 compares connectivity only. Releases of cotillion_mc gives every row in
 full, with the worst paths and the figures of earlier releases.
 
@@ -65,12 +66,17 @@ metal-only fixes (reached in metal alone on a trial, runs/036-spare-cells),
 a clean detailed route, fill and GDS, DRC, LVS, IR drop, power, coverage,
 mutants, gate-level simulation, equivalence, crossings, clock and
 constraint checks, a `make signoff` from an empty build folder, the hand-off
-views, and the RTL freeze with its outline.
+views, the RTL freeze with its outline, and revision 2 of the register map
+in metal alone (eco/, flow/eco_revision.tcl, runs/041-release-1.2.1).
+
+The rebuilt base of release 1.2.1 is not byte for byte release 1.2's layout,
+since the tree stage does not repeat at 12 threads (runs/040-revision-2-trial).
 
 Open, each a row of signoff/pending with its figure: the clock trees'
 derived targets of 350 ps insertion and 50 ps skew at SS, which the trees
 still miss, and LANES 3 and 5, which elaborate and synthesize but give wrong
-units. `make project-checks` therefore fails on checks/clock_tree.tcl. The
+units. `make project-checks` and `make eco-project-checks` therefore fail
+on checks/clock_tree.tcl. The
 known weaknesses, each with its run, are listed in Releases of cotillion_mc
 (section Known weaknesses).
 
@@ -93,22 +99,25 @@ known weaknesses, each with its run, are listed in Releases of cotillion_mc
 
 The test command is `make check`, which `.ci/run` calls on a clean checkout.
 It runs the model's unit tests, regenerates and compares the vectors, runs
-`signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mutants`
-and the four-state reset check, takes the flow through global placement and
+`signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mutants`,
+the same on revision 2's patched RTL and testbench (`make eco-ci-bench`,
+which applies eco/rtl.patch and eco/tb.patch to copies under build/eco), and
+the four-state reset check, takes the flow through global placement and
 scan stitching with its constraint and floorplan checks, and runs
-`signoff run --early` on that database. A clean clone of decf6c2 with an
-empty environment passed 6 of 6 steps in 492 s (8.2 minutes), beside the
-views of release 1.2 on 4 threads (547 s at c629d35 on an idle machine).
-The sign-off command's lock check does not apply in such a clone, since no
-locked copy lies beside it, and it passed in runs/039-release-1.2.
+`signoff run --early` on that database. A clean clone of b3b1de8 with an
+empty environment passed 7 of 7 steps in 749 s (12.5 minutes), beside the
+ECO stage of release 1.2.1 on 12 threads. The sign-off command's lock check
+does not apply in such a clone, since no locked copy lies beside it, and it
+passed in runs/041-release-1.2.1.
 
 | target | does |
 |---|---|
 | `make check` | the test command |
 | `make synth` to `make gds` | the flow by stage |
-| `make signoff` | the flow to GDS, the full sign-off command and the project's checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | the flow to GDS, the ECO of revision 2, the full sign-off command and the project's checks on both layouts (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make eco-bench`, `make eco-layout`, `make eco-signoff` | revision 2: the bench on the patched copies in build/eco, the metal-only change in build/eco/flow, its sign-off |
 | `make project-checks` | scan shift, targets, clock tree, spare cells, keep-out, the netlist X check and the mutant proofs on the final database |
-| `make views check-views` | the hand-off views in build/views and their check |
+| `make views check-views` | the hand-off views in build/views and their check; `make eco-views` those of the patched layout in build/eco/views |
 | `make model`, `make mutant-proofs` | the Murphi models and the proofs of the two surviving mutants, outside CI |
 
 Releases of cotillion_mc (section Rebuilding) gives the build times, every
