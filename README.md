@@ -12,9 +12,10 @@ cotillion_mc, and its releases in Releases of cotillion_mc.
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
-The picture is the final database of release 1.2 (runs/039-release-1.2),
-drawn by flow/picture.py. The small grey marks on a regular grid are the
-spare cells. Release 1.2.1 changes only signal wiring of that layout.
+The picture is the patched final database of release 1.2.1
+(runs/041-release-1.2.1), drawn by flow/picture.py. The small grey marks on
+a regular grid are the spare cells, and the change uses three clusters of
+the first grid column, on the west edge beside csr.
 
 ## Targets and results
 
