@@ -819,6 +819,37 @@ Release record
    :header-rows: 1
 
    * - item
+     - 1.2.1
+   * - commits
+     - layout of a22e95a on a base built by a new clone of 9856491, whose
+       base flow is that of d0d9bb0 (release 1.2); checks and views of
+       efcefc8 on the same build; documents at the commit that adds this
+       table's figures
+   * - layout
+     - 6_final.odb 2a05745a..., 6_final.gds fa6cca7a... on the base
+       6_final.odb 926e3320..., 6_final.gds 3fd0f292... (release 1.2:
+       a9dc41f4... and 280bc159...)
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - signoff/cotillion_mc.toml on the base: SIGNOFF PASS, 28 checks with
+       lock 3 of 3; signoff/cotillion_mc_eco.toml on the change: SIGNOFF
+       PASS, 29 checks with lock 2 of 2 and frozen 10 of 10 (run
+       041-release-1.2.1); the project's checks pass on both layouts but
+       the clock tree check (411.0 and 408.5 ps of insertion, 57.3 ps of
+       skew)
+   * - ``signoff run signoff/cotillion_mc_eco.toml --release``
+     - SIGNOFF PASS: 30 checks, record 17 of 17 and frozen 10 of 10 among
+       them, antenna, rebuilt, levels and faults do not apply (21 minutes
+       on 8 threads)
+   * - ``make eco-views``
+     - 46 of 46 items of checks/views.tcl, 6 of 6 judging readback runs and
+       4 of 4 models pass on the patched views
+   * - open
+     - the clock tree's derived targets and LANES 3 and 5 (signoff/pending)
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
      - 1.1
      - 1.0.1
      - 1.0

@@ -155,9 +155,22 @@ synthesis's database); after b152db9 gave them, both ran again on the same build
 Release run and views
 ---------------------
 
-``signoff run signoff/cotillion_mc_eco.toml --release`` on the same build, with the renewed
-runs/signoff.csv, and ``make eco-views`` (``make check-views`` on the patched layout) are given in
-the release notes, section Release record, with their results. The patched final database is
-6_final.odb 2a05745a8155ef1c6fbec62bada28629cbdb16ed148028863cd0447337bb42ad and 6_final.gds
+``signoff run signoff/cotillion_mc_eco.toml --release --out FOLDER -j 8`` on the same build, with
+the renewed runs/signoff.csv, gave SIGNOFF PASS with 30 checks, record 17 of 17 items and frozen 10
+of 10 among them, antenna, rebuilt, levels and faults not applying (1,287 s). ``make eco-views``
+(``make check-views`` on the patched layout, its views in build/eco/views) passed: every one of the
+46 items of checks/views.tcl, 6 of 6 judging readback runs and 4 of 4 timing models against flat
+timing (4,008 s on 4 threads, beside the sign-off runs). ``make -k eco-project-checks`` at efcefc8
+on the same build ran every layout check of the patched layout again, and all passed but
+checks/clock_tree.tcl, the listed miss.
+
+The patched final database is 6_final.odb
+2a05745a8155ef1c6fbec62bada28629cbdb16ed148028863cd0447337bb42ad and 6_final.gds
 fa6cca7aaa47e89fbff07b5d957916545a4c298a2456f4ca88af6fbeabf3efb1, the patched synthesis 1_synth.v
-9cacf4dc... and the patched netlist 6_final.v 2f64cc18....
+9cacf4dcfac69bb2b926adbe8735a7af5ae4ebbc02af1a7ad0d4470336ba7266 and the patched netlist 6_final.v
+2f64cc187b222f49ad763bec94d33cdbb44c302e9a75d062b64230265558eef9. The base's 1_synth.v is
+a6fa6b466e265c6847d1c43783761adf12f6fb76e158b1f26d14ec4eda41b1f9, as in release 1.2.
+
+Not run on this build: a second full ``make signoff`` after b152db9, the release run of
+signoff/cotillion_mc.toml on the rebuilt base, ``make check-views-closed``,
+``make check-models-perturbed`` and ``make check-models DERATES=1`` on the patched views.

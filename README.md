@@ -49,7 +49,7 @@ The figures are those of release 1.2.1, the layout of runs/041-release-1.2.1: re
 | unknown outputs after reset | none | none | checks/xcheck |
 | hand-off views | every item passes | every item, 4 of 4 models, on the patched layout | `make eco-views` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with lock and frozen (the base: 28) | `make signoff` |
-| release | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run --release` |
+| release | SIGNOFF PASS | SIGNOFF PASS, 30 checks with record and frozen | `signoff run signoff/cotillion_mc_eco.toml --release` |
 
 The SRAM views are typical only, so the SRAM timing and the SRAMs' share of
 power and IR drop are estimates. The rtl check holds scan_en and test_mode
