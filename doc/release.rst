@@ -657,8 +657,9 @@ These are known of release 1.2.1 (runs 040-revision-2-trial and
   layout failed for want of release 1.2's floorplan and the patched
   synthesis's database beside it. They passed on the same build after
   b152db9, which was not followed by another full ``make signoff``.
-* ``make check-views-closed``, ``make check-models-perturbed`` and
-  ``make check-models DERATES=1`` were not run on the patched views.
+* ``make check-models DERATES=1`` was not run on the patched views.
+  ``make check-views-closed`` and ``make check-models-perturbed`` were, and
+  each failed only on what it moves (run 041-release-1.2.1).
 
 Layout and views
 ~~~~~~~~~~~~~~~~

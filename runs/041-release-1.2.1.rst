@@ -114,10 +114,8 @@ equiv proved every register's next state equal to the patched synthesis, the spa
 matched to ``error_more_q``, and rtl passed 7 of 7 items with 34 of 38,828 compare points resting on
 random runs, as in release 1.2. The bench passed 16 of 16 runs and the gate-level runs 24 of 24 on
 the patched RTL, synthesis and final netlist, with 92 cycles a block and 0 excess cycles. The
-mutants' draw took no mutant from the new logic; the hand mutations of the test patch's writing,
-which changed the set and kept terms, the reset, the read select of bit 4 and ID bits 8 and 9, were
-each caught by at least one run, and the lost reset of bit 4 only after the reset sweep of
-+test=core_reset was added.
+mutants' draw (30 of 30 and 19 of 20 caught) took no mutant from the new logic, whose mutations
+were tried by hand (section Test patch).
 
 The worst paths through the new logic, in the flow's timing session on the sign-off SPEF:
 
@@ -139,6 +137,49 @@ The worst paths through the new logic, in the flow's timing session on the sign-
    * - u_csr/s_axil_rdata[9] D
      - +282.5 ps from u_csr/job_count_q[8]
      - +48.2 ps from u_csr/error_tag_q[9]
+
+Test patch
+----------
+
+eco/tb.patch keeps the twelve runs and adds revision 2's cases to them (Testbench, section Revision
+2). It changes these lines of the locked testbench, each only because of bit 4 or the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line of tb/cotillion_mc_tb.v
+     - change
+     - reason
+   * - 18
+     - ``ID_VALUE`` 0x434D0104 to 0x434D0204
+     - the revision
+   * - 776
+     - the totals expect ``{27'd0, more_errors_seen, errors_seen}``
+     - the mixed case has five failing jobs, so the streams of backpressure,
+       core_reset, axil_reset and config end with bit 4 set
+   * - 1208, 1212
+     - ERROR 0x3 to 0x13
+     - errors run: the field and overlap pair, then a W1C with no strobe
+   * - 1215, 1221
+     - ERROR 0x1 to 0x11
+     - errors run: bit 4 stays while bit 0 is left
+   * - 1265
+     - set-wins outcome 1 expects 0x11 for 0x1
+     - a failure at the clear edge sets bit 4
+   * - 1359
+     - ``release_core_reset(1'b1)`` runs in a fork beside a read of ERROR
+     - a read raised with the release (no value changes)
+
+On the patched RTL every run passes; on release 1.2's RTL every run fails at its first read of ID,
+and with that line alone reverted only the errors, backpressure, core_reset, axil_reset and config
+runs fail, each at its first check of bit 4. While the patch was written, each of these hand
+mutations of the patched RTL was run through all twelve runs and caught: the set term stuck at 0
+and at 1 and each of its two conditions inverted, the kept term stuck at 0 and at 1, the clear
+condition stuck and inverted, bit 4's reset lost and its reset value 1, the read of bit 4 stuck at
+0 and at 1, its select stuck at 1, bit 4 leaking into ID or ERROR_TAG, bit 4 one cycle late, and ID
+bits 8 and 9 stuck at their old values. The lost reset survived the first version of the patch,
+since bit 4's next value is 0 as soon as bits 3:0 are, and the sweep of ERROR across the rst_n
+clear edge in +test=core_reset was added to catch it. The mutated copies were not kept.
 
 Project checks
 --------------
@@ -171,6 +212,10 @@ fa6cca7aaa47e89fbff07b5d957916545a4c298a2456f4ca88af6fbeabf3efb1, the patched sy
 2f64cc187b222f49ad763bec94d33cdbb44c302e9a75d062b64230265558eef9. The base's 1_synth.v is
 a6fa6b466e265c6847d1c43783761adf12f6fb76e158b1f26d14ec4eda41b1f9, as in release 1.2.
 
-Not run on this build: a second full ``make signoff`` after b152db9, the release run of
-signoff/cotillion_mc.toml on the rebuilt base, ``make check-views-closed``,
-``make check-models-perturbed`` and ``make check-models DERATES=1`` on the patched views.
+``make check-views-closed`` and ``make check-models-perturbed`` with VIEWS_FLOW=build/eco/flow
+and VIEWS=build/eco/views failed only on what they move: each closed site or corridor of the
+patched abstract fails its own item alone, and the perturbed SS model fails on the three moved
+values alone.
+
+Not run on this build: a second full ``make signoff`` after b152db9, and
+``make check-models DERATES=1`` on the patched views.
