@@ -840,7 +840,9 @@ Release record
    * - ``signoff run signoff/cotillion_mc_eco.toml --release``
      - SIGNOFF PASS: 30 checks, record 17 of 17 and frozen 10 of 10 among
        them, antenna, rebuilt, levels and faults do not apply (21 minutes
-       on 8 threads)
+       on 8 threads); on the rebuilt base,
+       ``signoff run signoff/cotillion_mc.toml --release``: SIGNOFF PASS,
+       29 checks with record 17 of 17 (22 minutes on 6 threads)
    * - ``make eco-views``
      - 46 of 46 items of checks/views.tcl, 6 of 6 judging readback runs and
        4 of 4 models pass on the patched views

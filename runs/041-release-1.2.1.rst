@@ -217,5 +217,8 @@ and VIEWS=build/eco/views failed only on what they move: each closed site or cor
 patched abstract fails its own item alone, and the perturbed SS model fails on the three moved
 values alone.
 
+``signoff run signoff/cotillion_mc.toml --release --out FOLDER -j 6`` on the rebuilt base gave
+SIGNOFF PASS with 29 checks, record 17 of 17 items among them (1,344 s).
+
 Not run on this build: a second full ``make signoff`` after b152db9, and
 ``make check-models DERATES=1`` on the patched views.
