@@ -19,7 +19,7 @@ the first grid column, on the west edge beside csr.
 
 ## Targets and results
 
-The figures are those of release 1.2.1, the layout of runs/041-release-1.2.1: revision 2 of the register map (ERROR bit 4 and the design revision in ID, which reads 0x434D0204), made in metal alone with 19 spare cells on release 1.2's layout, rebuilt by `make signoff SIGNOFF_ARGS=--record` in a new clone with an empty build folder (commits b152db9 and a22e95a for the layout). They are measured on the patched layout against the patched RTL and testbench (signoff/cotillion_mc_eco.toml), and the rebuilt base passes signoff/cotillion_mc.toml too.
+The figures are those of release 1.2.1, the layout of runs/041-release-1.2.1: revision 2 of the register map (ERROR bit 4 and the design revision in ID, which reads 0x434D0204), made in metal alone with 19 spare cells on release 1.2's layout. A new clone with an empty build folder rebuilt that layout, and `make signoff SIGNOFF_ARGS=--record` at a22e95a then ran the ECO stage and the sign-off on it; the checks and views were repeated at efcefc8. They are measured on the patched layout against the patched RTL and testbench (signoff/cotillion_mc_eco.toml), and the rebuilt base passes signoff/cotillion_mc.toml too.
 
 | target | limit | measured | check |
 |---|---|---|---|
