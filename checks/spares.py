@@ -220,25 +220,21 @@ verdict(not used_faults, "spares in use", f"{len(used)} in {len(in_use_clusters)
         f"{len(used_faults)} faults {used_faults[:3]}", "connected, FIRM, dont_touch")
 
 # distance from every function cell to the nearest free spare of each kind, by buckets of 10 um
-# A fix empties the clusters next to its logic of the kinds it takes, so once a spare is in use the
-# bound grows by one pitch, to the next cluster along the grid.
+# A fix empties the clusters next to its logic of the kinds it takes, so a cell may lie up to one
+# pitch farther from a free spare, to the next cluster along the grid, where a spare of that kind in
+# use is nearer to it than any free one. Every other cell keeps the bound of a block with no spare
+# in use.
 if not function_cells:
     print("spares: no function cells in the database")
     sys.exit(1)
-bound_um = distance_fixed_um if used else distance_max_um
-bound = f"at most {bound_um:.0f} um, {'spares in use' if used else 'none in use'}"
 bucket = 10 * dbu
-for kind in kinds:
-    if kind == "tielo":
-        continue
-    if not free[kind]:
-        verdict(False, f"reach {kind}", "no free spare of this kind", bound)
-        continue
+
+
+def nearest_distances(places):
     buckets = {}
-    for x, y in free[kind]:
+    for x, y in places:
         buckets.setdefault((x // bucket, y // bucket), []).append((x, y))
-    worst = 0
-    worst_cell = None
+    distances = []
     for x, y in function_cells:
         home_x, home_y = x // bucket, y // bucket
         best = None
@@ -253,11 +249,31 @@ for kind in kinds:
                         if best is None or distance < best:
                             best = distance
             ring += 1
-        if best > worst:
-            worst = best
-            worst_cell = (x, y)
-    verdict(worst <= bound_um * dbu, f"reach {kind}",
-            f"{worst / dbu:.1f} um, at {worst_cell[0] / dbu:.1f} {worst_cell[1] / dbu:.1f}", bound)
+        distances.append(best)
+    return distances
+
+
+bound = f"at most {distance_max_um:.0f} um, or {distance_fixed_um:.0f} um beside a spare in use"
+for kind in kinds:
+    if kind == "tielo":
+        continue
+    if not free[kind]:
+        verdict(False, f"reach {kind}", "no free spare of this kind", bound)
+        continue
+    to_free = nearest_distances(free[kind])
+    to_any = nearest_distances(spares[kind]) if len(free[kind]) < len(spares[kind]) else to_free
+    worst = 0
+    worst_cell = None
+    over = 0
+    for index, (distance, distance_any) in enumerate(zip(to_free, to_any)):
+        beside_use = distance_any < distance
+        if distance > distance_fixed_um * dbu or (distance > distance_max_um * dbu and not beside_use):
+            over += 1
+        if distance > worst:
+            worst = distance
+            worst_cell = function_cells[index]
+    verdict(over == 0, f"reach {kind}",
+            f"{worst / dbu:.1f} um, at {worst_cell[0] / dbu:.1f} {worst_cell[1] / dbu:.1f}, {over} cells over", bound)
 
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
            for inst in block.getInsts() if spare_name.match(inst.getName())) / dbu / dbu

@@ -674,8 +674,8 @@ shift mode not timed), and no file of either was kept.
      - medium
      - The spare check names the spares in use and measures the rest against a
        bound for a patched block. The specification's Spare cells gives 50 um
-       once any spare is in use and counts every spare, used or not, which
-       these figures meet.
+       to cells that a spare in use lies nearer to, 30 um elsewhere, and
+       counts every spare, used or not, which these figures meet.
      - check-spares on the patched layout.
    * - E16
      - How the command's rtl, equiv and frozen items take the spare. It keeps

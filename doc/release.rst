@@ -649,10 +649,12 @@ These are known of release 1.2.1 (runs 040-revision-2-trial and
   sweep, and checks no failure during an axil_rst_n reset on its own.
 * The hold stage (flow/eco_hold.tcl) ran only on the scratch copy, with a
   margin that made it mend two paths; the release needed no mending.
-* Once a spare is in use, checks/spares.py allows 50 um to a free spare
-  everywhere in the block, not only near the fix. It cannot tell a planned
-  use from an accidental one, does not look for loops through spares in
-  use, and does not check a used flip-flop's QN.
+* checks/spares.py cannot tell a planned use of a spare from an accidental
+  one, does not look for loops through spares in use, and does not check a
+  used flip-flop's QN. Its 50 um bound applies only to cells that a spare in
+  use lies nearer to than any free spare; a copy of the patched layout with
+  nine free XNOR2 spares moved away failed it at 40.1 um, which a block-wide
+  50 um would have passed.
 * In the release make, the targets and keep-out checks of the patched
   layout failed for want of release 1.2's floorplan and the patched
   synthesis's database beside it. They passed on the same build after

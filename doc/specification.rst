@@ -1192,9 +1192,11 @@ picoseconds at SS behind an x1 driver.
 A fix takes its cells from the clusters next to its logic, so a kind that it
 uses up there is next found at the neighboring cluster along the grid, one
 pitch (20 um) farther than the bound above. Once any spare is in use, the
-distance is therefore measured to the free spares alone, and every function
-cell, the spares in use among them, must lie within 50 um of a free spare of
-each kind. A fix removes no cell, so the clusters and the cells of each kind
+distance is therefore measured to the free spares alone. Every function
+cell, the spares in use among them, must lie within 30 um of a free spare of
+each kind, or within 50 um where a spare of that kind in use lies nearer to
+it than any free one, so that only the cells beside a fix get the extra
+pitch. A fix removes no cell, so the clusters and the cells of each kind
 are counted over every spare, used or not.
 
 .. list-table::
@@ -1209,7 +1211,7 @@ are counted over every spare, used or not.
        ``aoi21``, ``oai21``, ``xnor2`` and ``buf``
    * - largest distance from a function cell to the nearest free spare of
        each kind, Manhattan, between cell centers
-     - at most 30 um, or 50 um once any spare is in use
+     - at most 30 um, or 50 um where a spare of that kind in use is nearer
    * - spare cell area
      - 123.0 um2, 1.0% of release 1.1's standard-cell area
 

@@ -41,7 +41,7 @@ The figures are those of release 1.2.1, the layout of runs/041-release-1.2.1: re
 | clock trees at SS | insertion at most 350 ps, skew at most 50 ps | missed (clk 411.0 ps insertion and 57.3 ps skew, axil_clk 408.5 ps insertion) | checks/clock_tree.tcl |
 | SLVT share | at most 35% of cells | 0% | checks/targets.tcl |
 | hold buffers | under 8% of cell area | 1.39% (2,384) | checks/targets.tcl |
-| spare cells | 87 clusters; every cell within 30 um of a free spare of each kind, 50 um once any is in use | 87 clusters, 1,218 spares, 19 in use, 39.6 um | checks/spares.py |
+| spare cells | 87 clusters; every cell within 30 um of a free spare of each kind, 50 um beside a spare in use | 87 clusters, 1,218 spares, 19 in use, 39.6 um | checks/spares.py |
 | metal-only change | cells added, removed, resized and moved 0, at most 50 nets rerouted | 0, 0, 0, 0; 42 nets | sign-off frozen, goals |
 | outline | 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl |
 | keep-out | no cell, no M1 to M5 shape | none on M1 to M7 | `make check-keepout` |
