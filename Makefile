@@ -53,11 +53,11 @@ check-scan: $(CHECK_DB)
 check-targets: $(CHECK_DB)
 	DATABASE=$(CHECK_DB) $(if $(START_DB),START_DATABASE=$(START_DB)) openroad -no_init -exit -threads 4 checks/targets.tcl
 
-# the sign-off run's SPEF serves when it is newer than the database
+# the sign-off run's SPEF serves a final database when it is newer than that database
 SIGNOFF_SPEF = build/signoff/cotillion_mc/parasitics
 
 check-clock: $(CHECK_DB)
-	if [ -s $(SIGNOFF_SPEF)/SS.spef ] && [ $(SIGNOFF_SPEF)/SS.spef -nt $(CHECK_DB) ]; then \
+	if [ "$(notdir $(CHECK_DB))" = 6_final.odb ] && [ -s $(SIGNOFF_SPEF)/SS.spef ] && [ $(SIGNOFF_SPEF)/SS.spef -nt $(CHECK_DB) ]; then \
 		export SPEF_SS=$(SIGNOFF_SPEF)/SS.spef SPEF_FF=$(SIGNOFF_SPEF)/FF.spef; fi; \
 	DATABASE=$(CHECK_DB) openroad -no_init -exit -threads 4 checks/clock_tree.tcl
 
