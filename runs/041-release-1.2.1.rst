@@ -220,5 +220,11 @@ values alone.
 ``signoff run signoff/cotillion_mc.toml --release --out FOLDER -j 6`` on the rebuilt base gave
 SIGNOFF PASS with 29 checks, record 17 of 17 items among them (1,344 s).
 
+After the release runs, 9e25633 narrowed the spare check's 50 um bound to the cells that a spare in
+use lies nearer to, and 02c3167 kept the sign-off SPEF of the clock tree check to final databases.
+At 02c3167 ``make check-spares check-clock`` on both layouts of this build gave the same results:
+the spares met (39.6 um at worst on the patched layout, 0 cells over), and the clock tree check
+read the sign-off SPEF and failed the same three targets.
+
 Not run on this build: a second full ``make signoff`` after b152db9, and
 ``make check-models DERATES=1`` on the patched views.
