@@ -105,9 +105,9 @@ the same on revision 2's patched RTL and testbench (`make eco-ci-bench`,
 which applies eco/rtl.patch and eco/tb.patch to copies under build/eco), and
 the four-state reset check, takes the flow through global placement and
 scan stitching with its constraint and floorplan checks, and runs
-`signoff run --early` on that database. A clean clone of 28b48af with an
-empty environment passed 7 of 7 steps in 571 s (9.5 minutes), beside a
-sign-off run on 6 threads (749 s at b3b1de8 beside the ECO stage on 12). The sign-off command's lock check
+`signoff run --early` on that database. A clean clone of 058adda with an
+empty environment passed 7 of 7 steps in 554 s (9.2 minutes) on an idle
+machine (749 s at b3b1de8 beside the ECO stage on 12 threads). The sign-off command's lock check
 does not apply in such a clone, since no locked copy lies beside it, and it
 passed in runs/041-release-1.2.1.
 
