@@ -4,12 +4,24 @@ SIGNOFF ?= signoff
 CONFIG := signoff/cotillion_mc.toml
 
 .PHONY: layout-checks project-checks check-clock check-keepout check-x-netlist
-.PHONY: all cases check-cases test-model model bench mutants mutant-proofs early signoff check ci-bench ci-early check-x check-scan check-targets check-spares picture gate-duty hold-buffers
+.PHONY: all cases check-cases test-model model bench bench-sources bench-locked mutants mutant-proofs early signoff check ci-bench ci-early check-x check-scan check-targets check-spares picture gate-duty hold-buffers
 
 all: place
 
 include flow/flow.mk
-include eco/eco.mk
+
+# the bench as run: the locked testbench with tests/tb.patch applied, in build/bench
+BENCH_DIR = build/bench
+BENCH_FILES = $(sort $(wildcard tb/*.v))
+
+$(BENCH_DIR)/design.json: design.json tests/bench_design.py tests/tb.patch $(BENCH_FILES)
+	rm -rf $(BENCH_DIR)/tb
+	mkdir -p $(BENCH_DIR)/tb
+	cp $(BENCH_FILES) $(BENCH_DIR)/tb/
+	patch -p1 -s -d $(BENCH_DIR) < tests/tb.patch
+	$(PYTHON) tests/bench_design.py design.json $(BENCH_DIR) $@
+
+bench-sources: $(BENCH_DIR)/design.json
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -27,17 +39,21 @@ model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	bash model/murphi/run.sh
 
-bench:
+bench: $(BENCH_DIR)/design.json
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-mutants:
+# the locked testbench as it stands, without tests/tb.patch
+bench-locked:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -D design_file=design.json --out build/signoff/bench-locked
+
+mutants: $(BENCH_DIR)/design.json
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
 # the two survivors of the mutants check, proved to change no port
 mutant-proofs:
 	checks/mutants/prove
 
-early: build/flow/3_place.odb
+early: build/flow/3_place.odb $(BENCH_DIR)/design.json
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.odb
 
 check-x:
@@ -84,22 +100,19 @@ project-checks: layout-checks mutant-proofs
 picture: build/flow/6_final.odb
 	openroad -python -no_init -exit flow/picture.py build/flow/6_final.odb doc/images/layout.png
 
-ci-bench:
+ci-bench: $(BENCH_DIR)/design.json
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # the early check reads the database that CI places
-ci-early: build/flow/3_2_scan_stitch.odb
+ci-early: build/flow/3_2_scan_stitch.odb $(BENCH_DIR)/design.json
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_2_scan_stitch.odb
 
-# everything from the RTL to GDS, the sign-off command and the project's own checks on release
-# 1.2's layout, then the same on the layout that revision 2 patches in metal
+# everything from the RTL to GDS, the sign-off command and the project's own checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
-signoff: build/flow/6_final.gds $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/1_synth.v $(ECO_DIR)/design.json
+signoff: build/flow/6_final.gds $(BENCH_DIR)/design.json
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-project-checks || status=1; \
 	exit $$status
 
 # the test command

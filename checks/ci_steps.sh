@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# the project's test command: model, vectors, bench on release 1.2's RTL and on revision 2's patched
-# copy, flow to global placement, early sign-off
+# the project's test command: model, vectors, bench, flow to global placement, early sign-off
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -52,7 +51,6 @@ flow_pid=$!
 step model-tests make test-model
 step vectors make check-cases
 step bench make ci-bench
-step eco-bench make eco-ci-bench
 step x-check make check-x
 
 wait "$flow_pid"

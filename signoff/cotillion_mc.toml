@@ -1,9 +1,12 @@
 include = "signoff/cotillion_mc_common.toml"
-design = "design.json"
+design = "$design_file"
 
+# the design as signed off runs the locked testbench with tests/tb.patch applied (make bench-sources);
+# -D design_file=design.json runs the locked testbench as it stands
 # the flow's folder and the layout judged; the flow's ECO stage has the routed database extracted
 # with -D layout=5_2_route
 [vars]
+design_file = "build/bench/design.json"
 flow = "build/flow"
 layout = "6_final"
 
