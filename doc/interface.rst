@@ -308,7 +308,8 @@ or two for compound with reference 0 first), or in place of it the piece
 beats when ``pieces`` is set; then ``above count`` above-neighbor beats from
 left to right; then ``left count`` left-neighbor beats from top to bottom.
 The packet therefore has ``1 + center + above count + left count`` beats,
-where ``center`` is the piece count, or 2 for compound, or 1.
+where ``center`` is the number of pieces (piece count plus one) when
+``pieces`` is set, or else 2 for compound, or else 1.
 
 Neighbor beats carry the neighbor's own first motion vector, slot and
 filters. The front end lists only inter neighbors, at most four per edge, in
@@ -323,9 +324,12 @@ not blended.
 Descriptor checks
 ~~~~~~~~~~~~~~~~~
 
-Every descriptor is checked when its header and motion beats have been
-accepted. A failing descriptor sets a bit in ``ERROR``, and its units are
-still produced, in the usual number and order, as stated below.
+Every descriptor is checked, and its ERROR bits are raised, when the job
+queue takes it for expansion. That is after the descriptor ahead of it has
+been expanded and its own beats have been accepted up to the last one that
+its header calls for, or up to ``s_job_tlast`` if that comes first. A
+failing descriptor sets a bit in ``ERROR``, and its units are still
+produced, in the usual number and order, as stated below.
 
 .. list-table::
    :header-rows: 1
@@ -340,13 +344,16 @@ still produced, in the usual number and order, as stated below.
        on a 4x8 or 8x4 block
      - plane 3 reads as 0; a size code above 5 reads as 5; weight reads as
        16; distance reads as 0; pieces read as 0, and the first piece beat
-       serves as the center motion
+       serves as the center motion, or with compound set the first two
+       piece beats serve as references 0 and 1, and reference 1 has zero
+       motion when there is no second piece beat
    * - 1 (obmc)
      - obmc with VP9, with compound, with pieces, on a luma block with a
        side under 8; a
        count above 4; a neighbor beat whose offset or length is not a
        multiple of 8 (luma) or 4 (chroma), whose length is 0, that runs past
-       its edge, or that starts before the end of the previous one
+       its edge, or that starts before the end of the previous one. Bit 1
+       is checked only when ``obmc`` is set.
      - without overlap; neighbor beats are read and ignored
    * - 2 (length)
      - ``s_job_tlast`` on a beat before the last, or missing on the last
@@ -372,7 +379,8 @@ written it.
 A chroma block of an OBMC luma block of at least 8x8 can be 4x4, 4x8 or 8x4.
 Such a block is blended with its left neighbors only, with an overlap two
 samples deep where it is four wide, and its above beats are read and
-ignored without an error, as the AV1 specification does.
+ignored without an error, whatever their count or geometry, as the AV1
+specification does.
 
 Reference requests
 ------------------
@@ -413,6 +421,8 @@ output column is ``c`` and first output row ``r`` in a region predicted at
 ``(X, Y)`` with motion ``(mvx, mvy)``, strip row ``k`` (0 to height + 6)
 requests row ``Y + r + (mvy >>> 4) - 3 + k`` and column
 ``(X + c + (mvx >>> 4) - 3) >>> 4``, where ``>>>`` is an arithmetic shift.
+A row or column beyond its field's range wraps, since the field keeps its
+low bits.
 
 Credits
 ~~~~~~~
@@ -446,7 +456,8 @@ AXI4-Lite registers
 Addresses are byte addresses, and every register is 32 bits wide. Byte
 strobes are honored on writable registers. A read or write of an address not
 in the table, or a write to a read-only register, has response SLVERR and no
-effect, and such a read returns 0.
+effect, and such a read returns 0. Bits that the table does not name read
+0, apart from ID bits 31:16 (0x434D), and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -489,13 +500,15 @@ effect, and such a read returns 0.
      - axil_clk
      - bits 3:0 enable the matching ERROR bits onto ``irq``; ``irq`` takes
        the effect of a write to ERROR or IRQ_ENABLE at the ``axil_clk`` edge
-       after the write is accepted
+       after the write is accepted. ``irq`` rises at the first ``axil_clk``
+       edge after the ``clk`` edge that raises an enabled ERROR bit.
    * - 0x014
      - JOB_COUNT
      - RO
      - 0
      - clk
-     - descriptors accepted, modulo 2^32
+     - descriptors whose header has been accepted, counted at that edge,
+       modulo 2^32
    * - 0x018
      - UNIT_COUNT
      - RO
@@ -581,11 +594,16 @@ Where requests meet
 
    * - case
      - outcome
-   * - a write and a read pending in the same ``axil_clk`` cycle
+   * - a write and a read both offered at an edge at which the slave is
+       idle
      - the read is served first and returns the old value
    * - ``s_axil_awvalid`` and ``s_axil_wvalid`` in different cycles
      - the write waits for both; ``awready`` and ``wready`` rise together
        for one cycle
+   * - an address offered while a transfer is under way or its response
+       has not been taken
+     - it waits, since ``arready`` and ``awready`` rise only at an edge at
+       which the slave is idle
    * - a failure at the clear edge of a W1C write to ERROR that clears some
        of bits 3:0 and leaves others set
      - the written bits clear, except those that the failure raises, and the
@@ -635,8 +653,8 @@ Where requests meet
        ERROR_TAG in the same way.
    * - a write to CONTROL
      - takes effect for every descriptor whose header is accepted four or
-       more ``clk`` cycles after the write response; a packet under way is
-       finished first
+       more ``clk`` cycles after the edge at which the write is accepted; a
+       packet under way is finished first
    * - job_enable cleared in the middle of a packet
      - the packet is taken to its ``s_job_tlast``, then ``s_job_tready``
        stays low

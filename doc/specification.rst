@@ -184,7 +184,8 @@ Neighbor limit
    no check of their geometry. The limit binds only on luma edges of 32 and
    chroma edges of 16, where four 8-sample (4-sample chroma) neighbors fit:
    the fourth neighbor's span is then left unblended. A count above 4 is
-   still ERROR bit 1.
+   still ERROR bit 1, except on the above edge of a 4x4, 4x8 or 8x4 chroma
+   block.
 
    A beat past the limit makes no neighbor job and takes no park span, so
    no center unit carries a blend enable for it. Where a packet ends early,
@@ -1036,13 +1037,16 @@ Outline
 ~~~~~~~
 
 The outline is rectangular and wider than tall, and is fixed at RTL freeze.
-flow/floorplan.tcl derives it from the synthesized netlist. The core area is
-the standard-cell and SRAM area at 46% utilization, the height is chosen for
-an aspect of 1.17 and rounded to 8 rows (2.16 um), the width is rounded to 8
-sites (0.432 um), and the die adds a margin of 2.16 um on every side. The
-keep-out is a 15 x 15 um square centered at 35% of the die width and 30% of
-its height. The figures below are from the floorplan of run
-009-placement-latest-rtl, which synthesized the RTL as built.
+It was sized then for 46% utilization of that synthesis, with the height
+rounded to 8 rows (2.16 um) for an aspect near 1.17 and the width to 8 sites
+(0.432 um). flow/floorplan.tcl holds the core sides as constants, whatever
+synthesis now gives, and the die adds a margin of 2.16 um on every side.
+checks/targets.tcl fails a database whose die differs from the frozen one.
+The keep-out is a 15 x 15 um square centered at 35% of the die width and 30%
+of its height. flow/floorplan.tcl and flow/macro_place.tcl compute the
+keep-out and the park block from the outline and the macro sizes alone, so
+every build has the figures below, as read from a build's floorplan and
+placement databases.
 
 .. list-table::
    :header-rows: 1
@@ -1050,37 +1054,32 @@ its height. The figures below are from the floorplan of run
    * - item
      - value
      - derivation
-   * - standard-cell area
-     - 12,361 um2
-     - synthesized netlist, LEF sizes
    * - SRAM area
      - 5,618 um2
      - 2 x 16.72 x 84.00 plus 4 x 16.72 x 42.00 um
    * - core area
-     - 39,102 um2
-     - (12,361 + 5,618) / 0.46 = 39,085, rounded to the grid
+     - 39,420 um2
+     - 46% utilization of the synthesis at RTL freeze, on the grid
    * - core width x height
-     - 212.976 x 183.600 um
-     - 1.16:1
+     - 214.704 x 183.600 um
+     - 1.17:1, constants of flow/floorplan.tcl
    * - die width x height
-     - 217.296 x 187.920 um
+     - 219.024 x 187.920 um
      - core plus 2.16 um on every side
-   * - utilization at the start
-     - 46.0%
-     - 47.2% after placement
    * - keep-out
-     - x 68.55 to 83.55 um, y 48.88 to 63.88 um
+     - x 69.158 to 84.158 um, y 48.876 to 63.876 um
      - die coordinates
    * - park block
-     - x 115.99 to 215.12 um, y 2.16 to 86.16 um
+     - x 117.720 to 216.844 um, y 2.160 to 88.320 um
      - two pairs of 16.72 + 15 + 16.72 um, 2.16 um apart, on the core's
-       south-east corner
+       south-east corner, with x snapped down to the 0.054 um site, and the
+       Cb pair 2.16 um above the Cr pair (42 + 2.16 + 42 um)
    * - clearance from keep-out to park block
-     - 32.4 um
-     - 115.99 - 83.55
+     - 33.562 um
+     - 117.720 - 84.158
    * - height above the park block
-     - 99.6 um
-     - 185.76 - 86.16, to the top of the core
+     - 97.440 um
+     - 185.760 - 88.320, to the top of the core
    * - scan chains
      - 15 of 831 or 832 flops on clk, 1 of 57 on axil_clk
      - 12,531 flops; 842 or 843 on clk and 12,690 flops with the 87 spare
@@ -1094,8 +1093,8 @@ above the park block for the filter array.
 
 The first synthesis (run 002-first-synthesis) gave 12,185 um2 of standard
 cells and a core of 213.41 x 181.44 um. The plan had assumed 8,000 um2 and
-about 186 x 159 um, from about 50,000 placed cells. The outline now follows
-the measured area, as the plan's rule requires.
+about 186 x 159 um, from about 50,000 placed cells. The frozen outline
+follows the measured area instead, as the plan's rule requires.
 
 Placement
 ~~~~~~~~~
@@ -1281,7 +1280,7 @@ Pins
      - ``ref_rsp_*``, ``ref_req_*``
      - 372
      - M5, M7
-     - ``ref_rsp`` over x 0.30 W to 0.75 W (97.8 um), ``ref_req`` over
+     - ``ref_rsp`` over x 0.30 W to 0.75 W (98.56 um), ``ref_req`` over
        x 0.05 W to 0.28 W
    * - west
      - ``s_job_*``, ``s_axil_*``, ``irq``, ``axil_clk``, ``axil_rst_n``
@@ -1303,12 +1302,11 @@ Pins
 
 Pins of a group are spread evenly over their stretch in the order of the
 group's patterns, so the handshakes of ``ref_rsp`` stand at the west end of
-its stretch, next to the request pins and over ref_fetch. On the outline of
-run 009-placement-latest-rtl the 322 ``ref_rsp`` pins alternate between M5 and
-M7 every 0.30 um, so each layer has a pin every 0.61 um, about 12 tracks of
-M5 (48 nm pitch) or 9 of M7 (64 nm pitch). The east pins alternate between
-M4 and M6 over 87 um above the park block, a pin every 0.90 um on each
-layer.
+its stretch, next to the request pins and over ref_fetch. On the frozen
+outline the 322 ``ref_rsp`` pins alternate between M5 and M7 every 0.31 um,
+so each layer has a pin every 0.61 um, 12 or 13 tracks of M5 (48 nm pitch)
+or 9 or 10 of M7 (64 nm pitch). The east pins alternate between M4 and M6
+over 85.2 um above the park block, a pin every 0.87 um on each layer.
 
 Power grid
 ~~~~~~~~~~
