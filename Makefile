@@ -149,7 +149,7 @@ VIEW_FILES = .gds .lef .v _func_SS.lib _func_FF.lib _shift_SS.lib _shift_FF.lib 
 views: $(foreach view,$(VIEW_FILES),$(VIEWS)/cotillion_mc$(view))
 
 $(EXTRACTION)/parasitics/SS.spef $(EXTRACTION)/parasitics/FF.spef &: $(VIEWS_DB)
-	$(SIGNOFF) run $(CONFIG) --only parasitics -D flow=$(VIEWS_FLOW) -D layout=6_final --out $(EXTRACTION) \
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D design_file=design.json -D flow=$(VIEWS_FLOW) -D layout=6_final --out $(EXTRACTION) \
 		-j $(VIEWS_THREADS)
 
 $(VIEWS)/cotillion_mc_%.spef: $(EXTRACTION)/parasitics/%.spef

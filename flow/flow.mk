@@ -172,7 +172,7 @@ SIGNOFF ?= signoff
 define extraction
 $(FLOW_DIR)/extraction_$(1)/parasitics/SS.spef: $(FLOW_DIR)/$(1).odb
 	@mkdir -p $(FLOW_DIR)/logs
-	-$(TIMED) $(SIGNOFF) run signoff/cotillion_mc.toml --only parasitics -D flow=$(FLOW_DIR) -D layout=$(1) \
+	-$(TIMED) $(SIGNOFF) run signoff/cotillion_mc.toml --only parasitics -D design_file=design.json -D flow=$(FLOW_DIR) -D layout=$(1) \
 		--out $(FLOW_DIR)/extraction_$(1) -j $(FLOW_THREADS) > $(FLOW_DIR)/logs/extraction_$(1).log 2>&1
 	@tail -3 $(FLOW_DIR)/logs/extraction_$(1).log
 	test -s $(FLOW_DIR)/extraction_$(1)/parasitics/SS.spef && test -s $(FLOW_DIR)/extraction_$(1)/parasitics/FF.spef
