@@ -101,7 +101,7 @@ picture: build/flow/6_final.odb
 	openroad -python -no_init -exit flow/picture.py build/flow/6_final.odb doc/images/layout.png
 
 ci-bench: $(BENCH_DIR)/design.json
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults
 
 # the early check reads the database that CI places
 ci-early: build/flow/3_2_scan_stitch.odb $(BENCH_DIR)/design.json

@@ -3,6 +3,7 @@ import argparse
 import os
 import random
 import sys
+from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -388,6 +389,76 @@ def case_pieces():
     return beats
 
 
+def case_piece_edges():
+    rng = random.Random(0x91ED)
+    beats = []
+    tag = 0x9E000000
+
+    def pieces_block(plane, depth, x, y, motions):
+        nonlocal tag, beats
+        head = header(tag, 4, 4, depth=depth, plane=plane, x=x, y=y, pieces=1,
+                      piece_count=len(motions) - 1)
+        beats += packet(head, motions)
+        tag += 1
+
+    def laid_out(depth, layout):
+        return [motion(rng, depth, piece_col=c, piece_row=r, piece_wide=w, piece_tall=t)
+                for c, r, w, t in layout]
+
+    def plain_block(depth):
+        nonlocal tag, beats
+        x, y = position(rng, LUMA, 8, 8)
+        beats += packet(header(tag, 8, 8, depth=depth, x=x, y=y), [motion(rng, depth)])
+        tag += 1
+
+    # a 4x4 piece at row 2 of a 10-bit Cb unit outside the frame, so every reference
+    # sample is the corner's
+    below = Motion(mvx=37, mvy=-21, slot=6, hfilter=REGULAR, vfilter=REGULAR,
+                   piece_col=0, piece_row=1, piece_wide=1, piece_tall=1)
+    beats += packet(header(0x0000F1F1, 4, 4, depth=1, plane=CB, x=640, y=480, pieces=1,
+                           piece_count=0), [below])
+
+    # the same piece at column 2, then at both, outside the frame and inside it
+    beside = replace(below, piece_col=1, piece_row=0)
+    both = replace(below, piece_col=1)
+    pieces_block(CB, 1, 640, 480, [beside])
+    pieces_block(CB, 1, 640, 480, [both])
+    for move in (below, beside, both):
+        pieces_block(CB, 1, 36, 52, [replace(move, slot=5)])
+    plain_block(1)
+
+    # 4x4 pieces past the bottom or the right edge in both planes and depths, and
+    # 2-wide and 2-tall pieces at row 2 and column 2
+    for plane, depth in ((CB, 0), (CR, 1), (CR, 0)):
+        x, y = position(rng, plane, 4, 4)
+        for layout in ([(0, 1, 1, 1)], [(1, 0, 1, 1)], [(1, 1, 1, 1)]):
+            pieces_block(plane, depth, x, y, laid_out(depth, layout))
+    for layout in ([(0, 1, 0, 1)], [(1, 1, 0, 1)], [(1, 0, 1, 0)], [(1, 1, 1, 0)]):
+        x, y = position(rng, CR, 4, 4)
+        pieces_block(CR, 1, x, y, laid_out(1, layout))
+    plain_block(0)
+
+    # a piece past the edge over an earlier one: the later beat wins inside the unit,
+    # and the rows and columns past it change nothing
+    for plane, depth, layout in ((CB, 1, [(0, 0, 1, 1), (0, 1, 1, 1)]),
+                                 (CR, 0, [(0, 0, 1, 1), (1, 0, 1, 1)]),
+                                 (CB, 0, [(0, 1, 1, 1), (1, 0, 1, 1)]),
+                                 (CR, 1, [(0, 0, 1, 1), (1, 0, 1, 1), (0, 1, 1, 1), (1, 1, 1, 1)]),
+                                 (CB, 1, [(1, 1, 1, 1), (0, 1, 1, 1), (1, 0, 1, 1), (0, 0, 0, 0)])):
+        x, y = position(rng, plane, 4, 4)
+        pieces_block(plane, depth, x, y, laid_out(depth, layout))
+    plain_block(1)
+
+    # 4x8 and 8x4 blocks with every geometry bit set, which they ignore
+    for width, height, plane, depth in ((4, 8, CB, 1), (8, 4, CR, 0)):
+        x, y = position(rng, plane, width, height)
+        motions = laid_out(depth, [(1, 1, 1, 1), (1, 1, 1, 1)])
+        beats += packet(header(tag, width, height, depth=depth, plane=plane, x=x, y=y,
+                               pieces=1, piece_count=1), motions)
+        tag += 1
+    return beats
+
+
 def case_vp9():
     rng = random.Random(0x0009)
     beats = []
@@ -560,6 +631,7 @@ CASES = {
     "compound": case_compound,
     "obmc": case_obmc,
     "pieces": case_pieces,
+    "piece_edges": case_piece_edges,
     "vp9": case_vp9,
     "errors": case_errors,
     "mixed": case_mixed,

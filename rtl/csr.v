@@ -69,8 +69,10 @@ module csr #(
     reg  [31:0] unit_count_q;
     reg         clear_seen;
 
-    wire        read_take = (state == READ_ACCEPT);
-    wire        write_take = (state == WRITE_ACCEPT);
+    // a transfer is taken on the handshake that the port shows: the ports' valids reach the slave
+    // through the port gate, so a transfer whose ready the gate hid is dropped
+    wire        read_take = (state == READ_ACCEPT) && s_axil_arvalid;
+    wire        write_take = (state == WRITE_ACCEPT) && s_axil_awvalid && s_axil_wvalid;
 
     // address decode
     wire        read_mapped = (s_axil_araddr[11:5] == 7'd0) && (s_axil_araddr[1:0] == 2'd0);
@@ -118,9 +120,9 @@ module csr #(
                     end
                 end
                 READ_ACCEPT: begin
-                    state <= READ_RESP;
+                    state <= read_take ? READ_RESP : IDLE;
                     arready_q <= 1'b0;
-                    rvalid_q <= 1'b1;
+                    rvalid_q <= read_take;
                 end
                 READ_RESP: begin
                     if (s_axil_rready) begin
@@ -129,9 +131,9 @@ module csr #(
                     end
                 end
                 WRITE_ACCEPT: begin
-                    state <= WRITE_RESP;
+                    state <= write_take ? WRITE_RESP : IDLE;
                     awready_q <= 1'b0;
-                    bvalid_q <= 1'b1;
+                    bvalid_q <= write_take;
                 end
                 WRITE_RESP: begin
                     if (s_axil_bready) begin

@@ -36,7 +36,8 @@ module pred_out #(
     // unit assembly
     reg  [159:0] unit_q;
     reg  [159:0] unit_next;
-    wire [1:0]   target_row = job_piece ? (row_index + {job_piece_row, 1'b0}) : row_index;
+    // a piece row below row 3 of the unit falls outside it, so the sum keeps its carry
+    wire [2:0]   target_row = job_piece ? ({1'b0, row_index} + {1'b0, job_piece_row, 1'b0}) : {1'b0, row_index};
     wire [1:0]   column_offset = (job_piece && job_piece_col) ? 2'd2 : 2'd0;
     wire [2:0]   row_width = (job_piece && !job_piece_wide) ? 3'd2 : 3'd4;
 
@@ -49,7 +50,7 @@ module pred_out #(
         for (r = 0; r < 4; r = r + 1) begin
             for (c = 0; c < 4; c = c + 1) begin
                 for (l = 0; l < LANES; l = l + 1) begin
-                    if (row_valid && (target_row == r[1:0]) && (c[2:0] == l[2:0] + {1'b0, column_offset}) && (l[2:0] < row_width))
+                    if (row_valid && (target_row == r[2:0]) && (c[2:0] == l[2:0] + {1'b0, column_offset}) && (l[2:0] < row_width))
                         unit_next[(4*r+c)*10 +: 10] = row_samples[l*10 +: 10];
                 end
             end

@@ -14,3 +14,14 @@ layout = "6_final"
 synth = "$flow/1_synth.v"
 odb = "$flow/$layout.odb"
 gds = "$flow/$layout.gds"
+
+# the two faults that the pieces and axil_reset runs were written against, planted again
+[[fault]]
+patch = "tests/faults/piece_row_wrap.patch"
+build = "make bench-sources"
+fails = "bench:run/test=pieces"
+
+[[fault]]
+patch = "tests/faults/write_without_handshake.patch"
+build = "make bench-sources"
+fails = "bench:run/test=axil_reset"
