@@ -235,6 +235,7 @@ module xcheck_tb;
         s_axil_arvalid = 1'b1;
         s_axil_araddr = 12'h000;
         wait (s_axil_arready === 1'b1);
+        @(posedge axil_clk);
         @(negedge axil_clk);
         s_axil_arvalid = 1'b0;
         wait (s_axil_rvalid === 1'b1);
