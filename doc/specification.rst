@@ -1045,8 +1045,8 @@ checks/targets.tcl fails a database whose die differs from the frozen one.
 The keep-out is a 15 x 15 um square centered at 35% of the die width and 30%
 of its height. flow/floorplan.tcl and flow/macro_place.tcl compute the
 keep-out and the park block from the outline and the macro sizes alone, so
-every build has the figures below, as read from a build's floorplan and
-placement databases.
+every build has the figures below, which were read from the floorplan and
+placement databases of run 042-release-1.3.
 
 .. list-table::
    :header-rows: 1
@@ -1303,7 +1303,7 @@ Pins
 Pins of a group are spread evenly over their stretch in the order of the
 group's patterns, so the handshakes of ``ref_rsp`` stand at the west end of
 its stretch, next to the request pins and over ref_fetch. On the frozen
-outline the 322 ``ref_rsp`` pins alternate between M5 and M7 every 0.31 um,
+outline (run 042-release-1.3) the 322 ``ref_rsp`` pins alternate between M5 and M7 every 0.31 um,
 so each layer has a pin every 0.61 um, 12 or 13 tracks of M5 (48 nm pitch)
 or 9 or 10 of M7 (64 nm pitch). The east pins alternate between M4 and M6
 over 85.2 um above the park block, a pin every 0.87 um on each layer.
