@@ -57,6 +57,15 @@ Release history
        revision in ID bits 15:8 (0x434D0204), on 19 spare cells with 42
        nets rerouted and no cell added, moved, resized or removed; the RTL
        and test changes as patches in eco/
+   * - 1.3
+     - commit f5e2a80, run 042-release-1.3
+     - views of ee2f421 on the same build folder (run
+       042-release-1.3), documents at the commit that adds run 042's record
+     - revision 2 in the RTL; piece rows past row 3 of a 4x4 pieces unit
+       fall outside it; the AXI4-Lite slave takes a transfer only on a
+       handshake that the port shows; the bench as signed off is the locked
+       testbench with tests/tb.patch applied, and the faults check plants
+       both faults again
 
 Release 1.0 was reached over runs 019 to 027. From run 019-timing-eco on,
 the flow fixes each of its misses at the stage that caused it. Synthesis
@@ -130,14 +139,30 @@ stage was tried on a scratch copy of release 1.2's layout first (run
 release 1.2's layout from the tree stage on, so the change is judged on the
 rebuilt base (run 041-release-1.2.1).
 
+Release 1.3 (run 042-release-1.3) is a new layout on the same floorplan and
+flow. Revision 2 is part of rtl/csr.v, so release 1.2.1's stage and patches
+are no longer built (eco/README.rst), and the RTL mends two faults of
+release 1.2.1. pred_out.v forms a piece row's target row as a 3-bit sum, so
+the rows of a piece at row 2 that is four rows tall fall outside a 4x4
+pieces unit and leave its rows 0 and 1 at zero, as Interface of
+cotillion_mc (Descriptor checks) requires. csr.v takes a read or a write
+only where the valids that pass the port gate are still high in its accept
+state, so a transfer that the gate hid from the master at the start of an
+AXI4-Lite reset is dropped rather than performed. The testbench is locked,
+so its tests for both, and revision 2's, are tests/tb.patch, which make
+applies to a copy under build/bench; the new case tests/cases/piece_edges
+joins the pieces run. The locked testbench as it stands fails every run at
+its first read of ID, which revision 2 changed.
+
 The layout of a release is the build folder that its release run read, named
 by the SHA-256 checksums that run records: 6_final.odb 62850bfa... and
 6_final.gds f47b501f... for both 1.0 and 1.0.1, and 6_final.odb c938f56d...
 and 6_final.gds 71dcb1d9... for 1.1, and 6_final.odb a9dc41f4... and
 6_final.gds 280bc159... for 1.2, and 6_final.odb 2a05745a... and
-6_final.gds fa6cca7a... for 1.2.1 on its base 926e3320... and 3fd0f292...
-(runs 033-release-1.1, 039-release-1.2 and 041-release-1.2.1 give them in
-full). ``make signoff`` from a new clone of the same commits does not give
+6_final.gds fa6cca7a... for 1.2.1 on its base 926e3320... and 3fd0f292...,
+and 6_final.odb bf1cedd0... and 6_final.gds eb967445... for 1.3 (runs
+033-release-1.1, 039-release-1.2, 041-release-1.2.1 and 042-release-1.3 give
+them in full). ``make signoff`` from a new clone of the same commits does not give
 that layout on every machine. In run 029-rebuild-new-machine, on another
 machine, every figure up to global routing equalled run 027-clean-signoff's.
 The first detailed route gave the same wire length and slack but a via count
@@ -188,6 +213,40 @@ ref_fetch's labels, with the 88 label bits of earlier stages that fed only
 those. ref_rsp_data[319:260] is now read by
 nothing, and signoff/cotillion_mc.toml lists it with its reason. rtl/ did
 not change between d3db60b and d0d9bb0, the commit of release 1.2's layout.
+
+Results of release 1.3
+----------------------
+
+The README's table gives the figures of release 1.3, measured by
+``signoff run signoff/cotillion_mc.toml`` and the project's checks on the
+layout of run 042-release-1.3, which gives each beside release 1.2.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+   * - setup at SS, hold at FF
+     - +5.1 ps, +7.5 ps
+   * - worst setup path at SS
+     - u_filter_coeff ``v_coeff[56]`` to lane 1's ``v_partial`` row 15
+   * - power on the workload at TT
+     - 48.76 mW (clock network 11.63 mW)
+   * - standard-cell area, placed cells, hold buffers
+     - 12,531.6 um2, 82,675, 2,585
+   * - signal wire, vias
+     - 429,886 um, 816,110
+   * - static IR drop
+     - 0.934% on VDD
+   * - clk and axil_clk mean insertion, clk skew at SS
+     - 429.7, 439.4 and 86.4 ps (targets 350 and 50 ps, missed)
+   * - spare cells
+     - 87 clusters, none in use; every function cell within 23.2 um of a
+       spare of each kind
+   * - the faults of release 1.2.1, planted again
+     - each fails its own bench run (faults 2 of 2)
+   * - the locked testbench as it stands
+     - fails all twelve runs at its first read of ID (``make bench-locked``)
 
 Results of release 1.2.1
 ------------------------
@@ -617,9 +676,51 @@ The other targets are these:
 Known weaknesses
 ----------------
 
-These weaknesses of the flow and of the layout of release 1.2 (run
-039-release-1.2) are known. Each names the run or the document that shows
-it, and a figure measured on release 1.1's layout says so.
+Each weakness below names the run or the document that shows it. Those
+under Layout and views and under Verification and flow were found on the
+layout of release 1.2 (run 039-release-1.2), and a figure measured on
+release 1.1's layout says so.
+
+Release 1.3
+~~~~~~~~~~~
+
+These are known of release 1.3 (run 042-release-1.3). The items under
+Layout and views and Verification and flow hold for it too where they
+concern the flow and the checks.
+
+* The locked testbench as it stands fails all twelve runs at its first read
+  of ID, which reads 0x434D0204 where revision 1's 0x434D0104 is expected.
+  The sign-off bench is the locked testbench with tests/tb.patch applied,
+  and the patch is the project's own, not locked.
+* No test fails without the read half of the csr.v mend, since a read
+  changes no register and the slave's answer to a read that the port gate
+  hid never reaches the port. The column cases of piece_edges pass without
+  the mends as well, since the column match was already wide enough.
+* The first job of piece_edges is the failing job as reported, but at
+  (640, 480) it lies outside the bench's 128x128 chroma frame, so every
+  reference sample is the frame corner's, and it uses slot 6 where the
+  report had slot 2, since the cases keep 10-bit jobs on slots 4 to 7. The
+  same piece inside the frame is in the case too.
+* The axil_reset sweep expects a write whose handshake the pins show at
+  edges 1 to 3 of an ``axil_rst_n`` reset to be performed. Interface of
+  cotillion_mc (Resets, Where requests meet) implies this without stating
+  it.
+* The bench drives the AXI4-Lite pins in those resets by writing the
+  master's drive registers, and drives them again 1 ps after
+  ``axil_rst_n`` falls, which can leave a glitch up to 1 ps wide.
+* The clk tree's skew at SS grew from 57.3 to 86.4 ps and its mean
+  insertion from 411.0 to 429.7 ps. At global route the tree spread over
+  41.2 ps, and the rest is the useful skew of the ECO round, which delayed
+  48 registers against 12 in release 1.2, because the routed database
+  missed setup by 34.8 ps on its extraction. That cause was read from the
+  round's log and not traced further.
+* The tree stage does not repeat at 12 threads: a second build of the same
+  commit matched through placement, differed from the tree stage on, and
+  needed a second ECO round, in which it was stopped (run 042-release-1.3).
+* The reset X check's bench dropped ``s_axil_arvalid`` before its handshake
+  edge until ee2f421, so the netlist check of the release's ``make
+  signoff`` ended at its time-out, and passed when repeated with the bench
+  mended on the same netlist.
 
 Revision 2 in metal
 ~~~~~~~~~~~~~~~~~~~
@@ -817,6 +918,39 @@ Verification and flow
 
 Release record
 --------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.3
+   * - commits
+     - layout of f5e2a80 (flow inputs equal by content, built from an empty
+       build folder); the netlist X check, record run, release run and
+       views of ee2f421 on the same build folder; documents at the commit
+       that adds run 042's record
+   * - layout
+     - 6_final.odb bf1cedd0..., 6_final.gds eb967445... (run
+       042-release-1.3 gives them in full)
+   * - ``make signoff``
+     - SIGNOFF PASS, 30 checks with lock 3 of 3, faults 2 of 2 and record
+       17 of 17 against release 1.2.1's figures; the project's checks pass
+       but the clock tree check (429.7 and 439.4 ps of insertion, 86.4 ps of
+       skew) and the netlist X check, which timed out on its bench's
+       dropped valid and passed after ee2f421
+   * - ``signoff run signoff/cotillion_mc.toml --record``
+     - SIGNOFF PASS, 29 checks, runs/signoff.csv renewed (27 minutes on
+       10 threads)
+   * - ``signoff run signoff/cotillion_mc.toml --release``
+     - SIGNOFF PASS: 30 checks, lock 3 of 3, faults 2 of 2 and record 17
+       of 17 among them, frozen, antenna, rebuilt and levels do not apply
+       (25 minutes on 10 threads, beside the views)
+   * - ``make check-views``
+     - 46 of 46 items of checks/views.tcl, 6 of 6 judging readback runs and
+       4 of 4 models pass on the views of ee2f421 (58 minutes on 4 threads)
+   * - open
+     - the clock tree's derived targets and LANES 3 and 5 (signoff/pending);
+       the locked testbench as it stands (``make bench-locked``)
 
 .. list-table::
    :header-rows: 1

@@ -42,3 +42,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 039-release-1.2,make signoff SIGNOFF_ARGS=--record from a new clone of d0d9bb0 (SIGNOFF PASS; with lock and record from a clone of a2527ad on the same build; release run SIGNOFF PASS; release 1.2),7.3,0,8.0,0,0,12529
 040-revision-2-trial,revision 2 in metal on a scratch copy of 039's final database (41 nets rerouted; frozen 10 of 10; 29 sign-off checks passed and record not yet recorded; hold stage tried with a margin),7.3,0,7.9,0,0,12529
 041-release-1.2.1,make signoff SIGNOFF_ARGS=--record on a rebuilt base from a new clone (base SIGNOFF PASS; revision 2 SIGNOFF PASS with 42 nets rerouted and no cell changed; release 1.2.1),9.3,0,7.5,0,0,12529
+042-release-1.3,make signoff from an empty build folder on the flow inputs of f5e2a80 (SIGNOFF PASS with lock and faults; record and release runs; revision 2 in the RTL and two faults of release 1.2.1 mended; release 1.3),5.1,0,7.5,0,0,12532

@@ -12,48 +12,47 @@ cotillion_mc, and its releases in Releases of cotillion_mc.
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
-The picture is the patched final database of release 1.2.1
-(runs/041-release-1.2.1), drawn by flow/picture.py. The small grey marks on
-a regular grid are the spare cells, and the change uses three clusters of
-the first grid column, on the west edge beside csr.
+The picture is the final database of release 1.3 (runs/042-release-1.3),
+drawn by flow/picture.py. The small grey marks on a regular grid are the
+spare cells, all of them free.
 
 ## Targets and results
 
-The figures are those of release 1.2.1, the layout of runs/041-release-1.2.1: revision 2 of the register map (ERROR bit 4 and the design revision in ID, which reads 0x434D0204), made in metal alone with 19 spare cells on release 1.2's layout. A new clone with an empty build folder rebuilt that layout, and `make signoff SIGNOFF_ARGS=--record` at a22e95a then ran the ECO stage and the sign-off on it; the checks and views were repeated at efcefc8. They are measured on the patched layout against the patched RTL and testbench (signoff/cotillion_mc_eco.toml), and the rebuilt base passes signoff/cotillion_mc.toml too.
+The figures are those of release 1.3, the layout of runs/042-release-1.3: revision 2 of the register map (ERROR bit 4 and the design revision in ID, which reads 0x434D0204) in the RTL, with two faults of release 1.2.1 mended (piece rows past a 4x4 pieces unit, and an AXI4-Lite write taken without a handshake at the port during an AXI4-Lite reset). They were measured by `make signoff` from an empty build folder on the RTL and flow of f5e2a80, with the testbench as signed off, which is the locked testbench with tests/tb.patch applied.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +9.3 ps | sign-off slack |
+| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +5.1 ps | sign-off slack |
 | hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +7.5 ps at FF | sign-off slack |
 | slew and capacitance | Liberty and SDC limits | pass | sign-off electrical |
-| clock slew | at most 60 ps at TT | 40.2 ps | sign-off clocks |
-| port register skew | within 5% of the period | clk 39.3 ps | sign-off clocks |
+| clock slew | at most 60 ps at TT | 50.2 ps | sign-off clocks |
+| port register skew | within 5% of the period | clk 20.8 ps | sign-off clocks |
 | 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench |
 | sustained workload, cycles beyond 92 per block and the model's overlap cycles | 0 | 0 | sign-off bench |
 | bench on the RTL and both netlists | all pass | 16 of 16, 24 of 24 gate-level | sign-off bench, gatesim |
+| the mended faults, planted again | each fails the bench | 2 of 2 | sign-off faults |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
 | RTL against the final netlist | every output, register and macro input | pass in the functional mode | sign-off rtl |
 | DRC, LVS, routing | clean | pass (DRC on 84 of the 418 windows) | sign-off drc, lvs, routing |
-| static IR drop | 3% per rail | 1.15% VDD | sign-off ir |
-| power on the workload at TT | at most 50.0 mW | 48.20 mW | sign-off power, goals |
-| cells without buffers and ties | at most 150,000 | 71,617 (82,649 placed) | sign-off size |
-| clock trees at SS | insertion at most 350 ps, skew at most 50 ps | missed (clk 411.0 ps insertion and 57.3 ps skew, axil_clk 408.5 ps insertion) | checks/clock_tree.tcl |
+| static IR drop | 3% per rail | 0.93% VDD | sign-off ir |
+| power on the workload at TT | at most 50.0 mW | 48.76 mW | sign-off power, goals |
+| cells without buffers and ties | at most 150,000 | 71,238 (82,675 placed) | sign-off size |
+| clock trees at SS | insertion at most 350 ps, skew at most 50 ps | missed (clk 429.7 ps insertion and 86.4 ps skew, axil_clk 439.4 ps insertion) | checks/clock_tree.tcl |
 | SLVT share | at most 35% of cells | 0% | checks/targets.tcl |
-| hold buffers | under 8% of cell area | 1.39% (2,384) | checks/targets.tcl |
-| spare cells | 87 clusters; every cell within 30 um of a free spare of each kind, 50 um beside a spare in use | 87 clusters, 1,218 spares, 19 in use, 39.6 um | checks/spares.py |
-| metal-only change | cells added, removed, resized and moved 0, at most 50 nets rerouted | 0, 0, 0, 0; 42 nets | sign-off frozen, goals |
+| hold buffers | under 8% of cell area | 1.50% (2,585) | checks/targets.tcl |
+| spare cells | 87 clusters; every cell within 30 um of a free spare of each kind | 87 clusters, 1,218 spares, none in use, 23.2 um | checks/spares.py |
 | outline | 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl |
 | keep-out | no cell, no M1 to M5 shape | none on M1 to M7 | `make check-keepout` |
-| scan | 16 chains, shift through each | 16 chains, 12,690 flops, 883 shifts pass | checks/scan_shift |
-| unknown outputs after reset | none | none | checks/xcheck |
-| hand-off views | every item passes | every item, 4 of 4 models, on the patched layout | `make eco-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with lock and frozen (the base: 28) | `make signoff` |
-| release | SIGNOFF PASS | SIGNOFF PASS, 30 checks with record and frozen | `signoff run signoff/cotillion_mc_eco.toml --release` |
+| scan | 16 chains, shift through each | 16 chains, 12,691 flops, 883 shifts pass | checks/scan_shift |
+| unknown outputs after reset | none | none, on the RTL and the final netlist | checks/xcheck |
+| hand-off views | every item passes | every item, 6 of 6 readbacks, 4 of 4 models | `make check-views` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with lock and faults | `make signoff` |
+| release | SIGNOFF PASS | SIGNOFF PASS, 30 checks with lock, faults and record | `signoff run signoff/cotillion_mc.toml --release` |
 
 The SRAM views are typical only, so the SRAM timing and the SRAMs' share of
 power and IR drop are estimates. The rtl check holds scan_en and test_mode
-at 0 and rests 34 of 38,828 compare points on 20,000 random cycles, and LVS
+at 0 and rests 34 of 38,824 compare points on 20,000 random cycles, and LVS
 compares connectivity only. Releases of cotillion_mc gives every row in
 full, with the worst paths and the figures of earlier releases.
 
@@ -63,23 +62,28 @@ Closed: the design review's fixes (neighbor limit, two-piece chroma jobs,
 synchronized resets with clocked port gates), the RTL timing changes, scan
 with 16 chains ordered by clock leaf and a buffered scan enable, the split
 clock gates and SRAM clock taps, the AXI4-Lite tree balance, spare cells for
-metal-only fixes (reached in metal alone on a trial, runs/036-spare-cells),
-a clean detailed route, fill and GDS, DRC, LVS, IR drop, power, coverage,
-mutants, gate-level simulation, equivalence, crossings, clock and
-constraint checks, a `make signoff` from an empty build folder, the hand-off
-views, the RTL freeze with its outline, and revision 2 of the register map
-in metal alone (eco/, flow/eco_revision.tcl, runs/041-release-1.2.1).
+metal-only fixes, a clean detailed route, fill and GDS, DRC, LVS, IR drop,
+power, coverage, mutants, gate-level simulation, equivalence, crossings,
+clock and constraint checks, a `make signoff` from an empty build folder,
+the hand-off views, the RTL freeze with its outline, revision 2 of the
+register map, and the two faults of release 1.2.1 named above, each with a
+test that fails without its mend.
 
-The rebuilt base of release 1.2.1 is not byte for byte release 1.2's layout,
-since the tree stage does not repeat at 12 threads (runs/040-revision-2-trial).
+Release 1.2.1 made revision 2 in metal alone on release 1.2's layout. Its
+scripts and patches (eco/, flow/eco_revision.tcl, flow/eco_metal.tcl,
+flow/eco_hold.tcl, flow/eco_final.tcl and signoff/cotillion_mc_eco.toml)
+stay in the tree outside the build and CI, and run at commit 5e5cbff
+(eco/README.rst, runs/041-release-1.2.1).
 
 Open, each a row of signoff/pending with its figure: the clock trees'
 derived targets of 350 ps insertion and 50 ps skew at SS, which the trees
 still miss, and LANES 3 and 5, which elaborate and synthesize but give wrong
-units. `make project-checks` and `make eco-project-checks` therefore fail
-on checks/clock_tree.tcl. The
-known weaknesses, each with its run, are listed in Releases of cotillion_mc
-(section Known weaknesses).
+units. `make project-checks` therefore fails on checks/clock_tree.tcl. The
+locked testbench as it stands fails all twelve of its runs at its first
+read of ID, which revision 2 changed (`make bench-locked`, a listed miss),
+so the sign-off runs it with tests/tb.patch applied. The known weaknesses,
+each with its run, are listed in Releases of cotillion_mc (section Known
+weaknesses).
 
 ## Layout of the repository
 
@@ -87,38 +91,38 @@ known weaknesses, each with its run, are listed in Releases of cotillion_mc
 |---|---|
 | doc/ | specification, interface, protocol models, design review, integration and release notes |
 | rtl/ | Verilog, one module per file, top `cotillion_mc` |
-| tb/ | self-checking testbench `cotillion_mc_tb` |
+| tb/ | self-checking testbench `cotillion_mc_tb`, locked |
 | model/ | Python reference model, vector generator, Murphi models |
-| tests/cases/ | vectors generated by model/gen_cases.py |
+| tests/ | vectors generated by model/gen_cases.py (cases/), the testbench patch tb.patch, and the planted faults (faults/) |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis settings and the OpenROAD stages |
 | checks/ | the project's own checks (reset X check, scan shift, targets, clock tree, spare cells, hand-off views) |
 | signoff/ | sign-off configuration, locked limits, pending list |
+| eco/ | release 1.2.1's metal-only change, outside the build |
 | runs/ | run table, run records and the sign-off record (signoff.csv) |
 
 ## Building and testing
 
 The test command is `make check`, which `.ci/run` calls on a clean checkout.
 It runs the model's unit tests, regenerates and compares the vectors, runs
-`signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mutants`,
-the same on revision 2's patched RTL and testbench (`make eco-ci-bench`,
-which applies eco/rtl.patch and eco/tb.patch to copies under build/eco), and
-the four-state reset check, takes the flow through global placement and
-scan stitching with its constraint and floorplan checks, and runs
-`signoff run --early` on that database. A clean clone of 058adda with an
-empty environment passed 7 of 7 steps in 554 s (9.2 minutes) on an idle
-machine (749 s at b3b1de8 beside the ECO stage on 12 threads). The sign-off command's lock check
+`signoff run signoff/cotillion_mc.toml --only lock,design,bench,coverage,mutants,faults`
+on the testbench as signed off (the locked testbench with tests/tb.patch
+applied under build/bench by `make bench-sources`), and the four-state reset
+check, takes the flow through global placement and scan stitching with its
+constraint and floorplan checks, and runs `signoff run --early` on that
+database. A clean clone of ee2f421 with an empty environment passed 6 of 6 steps in 784 s (13.1 minutes), beside a flow on 12 threads. The sign-off command's lock check
 does not apply in such a clone, since no locked copy lies beside it, and it
-passed in runs/041-release-1.2.1.
+passed in runs/042-release-1.3.
 
 | target | does |
 |---|---|
 | `make check` | the test command |
+| `make bench-sources` | the testbench as signed off, in build/bench |
+| `make bench`, `make bench-locked` | the bench as signed off; the locked testbench as it stands (fails at the ID read, a listed miss) |
 | `make synth` to `make gds` | the flow by stage |
-| `make signoff` | the flow to GDS, the ECO of revision 2, the full sign-off command and the project's checks on both layouts (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make eco-bench`, `make eco-layout`, `make eco-signoff` | revision 2: the bench on the patched copies in build/eco, the metal-only change in build/eco/flow, its sign-off |
+| `make signoff` | the flow to GDS, the full sign-off command and the project's checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make project-checks` | scan shift, targets, clock tree, spare cells, keep-out, the netlist X check and the mutant proofs on the final database |
-| `make views check-views` | the hand-off views in build/views and their check; `make eco-views` those of the patched layout in build/eco/views |
+| `make views check-views` | the hand-off views in build/views and their check |
 | `make model`, `make mutant-proofs` | the Murphi models and the proofs of the two surviving mutants, outside CI |
 
 Releases of cotillion_mc (section Rebuilding) gives the build times, every
