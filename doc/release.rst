@@ -59,8 +59,9 @@ Release history
        and test changes as patches in eco/
    * - 1.3
      - commit f5e2a80, run 042-release-1.3
-     - views of ee2f421 on the same build folder (run
-       042-release-1.3), documents at the commit that adds run 042's record
+     - views of f5e2a80 and ee2f421, which differ in no view script, on
+       the same build folder (run 042-release-1.3), documents at the commit that gives Integration of
+       cotillion_mc release 1.3's figures
      - revision 2 in the RTL; piece rows past row 3 of a 4x4 pieces unit
        fall outside it; the AXI4-Lite slave takes a transfer only on a
        handshake that the port shows; the bench as signed off is the locked
@@ -927,8 +928,9 @@ Release record
    * - commits
      - layout of f5e2a80 (flow inputs equal by content, built from an empty
        build folder); the netlist X check, record run, release run and
-       views of ee2f421 on the same build folder; documents at the commit
-       that adds run 042's record
+       views check of ee2f421 on the same build folder, the views written
+       at f5e2a80; documents at the commit
+       that gives Integration of cotillion_mc release 1.3's figures
    * - layout
      - 6_final.odb bf1cedd0..., 6_final.gds eb967445... (run
        042-release-1.3 gives them in full)
@@ -947,7 +949,8 @@ Release record
        (25 minutes on 10 threads, beside the views)
    * - ``make check-views``
      - 46 of 46 items of checks/views.tcl, 6 of 6 judging readback runs and
-       4 of 4 models pass on the views of ee2f421 (58 minutes on 4 threads)
+       4 of 4 models pass (58 minutes on 4 threads, views written at
+       f5e2a80 and checked at ee2f421)
    * - open
      - the clock tree's derived targets and LANES 3 and 5 (signoff/pending);
        the locked testbench as it stands (``make bench-locked``)

@@ -154,7 +154,10 @@ further, and no attempt to lower the useful skew was made in this release.
 Views
 -----
 
-``make check-views`` at ee2f421 on the same build folder passed in 58 minutes on 4 threads,
+``make check-views`` at ee2f421 on the same build folder (the abstract, netlist, GDS and SS SPEF
+kept from a first ``make views`` at f5e2a80, stopped while the second build was meant to be the
+release; no
+view script differs between the two commits) passed in 58 minutes on 4 threads,
 beside the record and release runs: 46 of 46 items of checks/views.tcl, 6 of 6 judging readback
 runs and 4 of 4 models against flat timing. ``make check-views-closed`` failed each closed copy
 of the abstract on the item that it closes alone, and ``make check-models-perturbed`` failed the

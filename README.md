@@ -110,7 +110,7 @@ on the testbench as signed off (the locked testbench with tests/tb.patch
 applied under build/bench by `make bench-sources`), and the four-state reset
 check, takes the flow through global placement and scan stitching with its
 constraint and floorplan checks, and runs `signoff run --early` on that
-database. A clean clone of ee2f421 with an empty environment passed 6 of 6 steps in 784 s (13.1 minutes), beside a flow on 12 threads. The sign-off command's lock check
+database. A clean clone of 3b8f3a2 with an empty environment passed 6 of 6 steps in 571 s (9.5 minutes) on an idle machine (784 s at ee2f421 beside a flow on 12 threads). The sign-off command's lock check
 does not apply in such a clone, since no locked copy lies beside it, and it
 passed in runs/042-release-1.3.
 
