@@ -939,7 +939,8 @@ Release record
        17 of 17 against release 1.2.1's figures; the project's checks pass
        but the clock tree check (429.7 and 439.4 ps of insertion, 86.4 ps of
        skew) and the netlist X check, which timed out on its bench's
-       dropped valid and passed after ee2f421
+       dropped valid and passed after ee2f421; at 48da1dc every project
+       check passed again but the clock tree check
    * - ``signoff run signoff/cotillion_mc.toml --record``
      - SIGNOFF PASS, 29 checks, runs/signoff.csv renewed (27 minutes on
        10 threads)

@@ -72,7 +72,9 @@ the views::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS cotillion_mc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Every figure of both runs equalled that of the first.
+Every figure of both runs equalled that of the first. ``make -k project-checks`` at 48da1dc on the same build then passed
+every check but the clock tree check: scan (16 chains, 883 shifts), targets, spares, keep-out,
+the netlist X check and the mutant proofs (10 of 10 as expected), in 8 minutes.
 
 The layout is named by its SHA-256 checksums::
 
