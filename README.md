@@ -132,7 +132,8 @@ other target and the rules for sharing a build folder.
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD and OpenROAD-flow-scripts ($FLOW_HOME) with the ASAP7 platform,
-KLayout, Yosys with read_slang, Verilator, Icarus Verilog and Python 3.11.
+KLayout, Yosys with read_slang, Verilator, Icarus Verilog, GNU patch and
+Python 3.11.
 `make model` needs rumur, and `make mutant-proofs` needs SymbiYosys with
 Yices. The design is one flat level, so the check of flat timing across a
 hierarchy does not apply.
