@@ -186,19 +186,41 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ungated tree nets, down from the port through buffers only
-set ungated {}
-set queue [list [$block findNet clk]]
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend ungated $net
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+proc ungated_nets {block} {
+    set ungated {}
+    set queue [list [$block findNet clk]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend ungated $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
         }
     }
+    return $ungated
+}
+
+proc ungated_nets_below {net} {
+    set names {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend names [$net getName]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} continue
+            if {![string match BUF* [[$inst getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return $names
 }
 
 proc net_arrival {net} {
@@ -214,6 +236,186 @@ proc net_distance {net x y} {
     lassign [[$source getInst] getLocation] source_x source_y
     return [expr {abs($source_x - $x) + abs($source_y - $y)}]
 }
+
+proc pin_arrival {inst pin} {
+    set sta_pin [get_pins [escape_name [$inst getName]]/$pin]
+    return [dict get [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] clk SS]
+}
+
+proc register_arrivals {} {
+    set arrivals {}
+    set latencies [::clock_arrival::latencies {fakeram_256x128 fakeram_256x64}]
+    dict for {pin corners} [dict get $latencies clk] {
+        dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners SS]
+    }
+    return $arrivals
+}
+
+# The walk records, for each register, the delay of the builder's delay buffers above it
+# (tree_padding), and for each delay buffer its own delay, the delay buffers above it and the
+# registers below it.
+proc walk_clock {net padding above} {
+    global tree_padding delay_buffers
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+            set padding_below $padding
+            set above_below $above
+            set delay_buffer [string match delaybuf_* $name]
+            if {$delay_buffer} {
+                set delay [expr {[pin_arrival $inst Y] - [pin_arrival $inst A]}]
+                set padding_below [expr {$padding + $delay}]
+                lappend above_below $name
+            }
+            set below {}
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend below {*}[walk_clock [$output getNet] $padding_below $above_below]
+                }
+            }
+            if {$delay_buffer} { dict set delay_buffers $name [list $delay $above $below] }
+            lappend found {*}$below
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            dict set tree_padding $name $padding
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+proc walk_tree {block} {
+    global tree_padding delay_buffers
+    set tree_padding {}
+    set delay_buffers {}
+    sta::worst_slack_cmd max
+    walk_clock [$block findNet clk] 0.0 {}
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# unpadded register arrivals
+# An arrival less the builder's delay buffers above it is the earliest that its branch can give.
+walk_tree $block
+set arrivals [register_arrivals]
+set unpadded {}
+dict for {name padding} $tree_padding {
+    dict set unpadded $name [expr {[dict get $arrivals $name] - $padding}]
+}
+
+# reference shuffle branch height
+# The builder hangs the shuffle buffer on a leaf of the main tree and builds a tree of three
+# levels below it, so the shuffle registers arrive about 80 ps after any other branch could, and
+# the builder pads every other branch with delay buffers to meet them. The shuffle buffer is moved
+# up to the ungated net whose arrival brings the shuffle registers' mean to the median unpadded
+# arrival of the other registers. The search widens from 40 um, as for the SRAM taps below.
+set shuffle_buffer [sta::sta_to_db_inst [lindex [get_cells shuffle_clock_buffer*] 0]]
+set shuffle_input [$shuffle_buffer findITerm A]
+set shuffle_nets [ungated_nets_below [[$shuffle_buffer findITerm Y] getNet]]
+set shuffle_registers {}
+set other_unpadded {}
+dict for {name time} $unpadded {
+    if {[string match u_ref_shuffle/* $name] && [[[[$block findInst $name] findITerm CLK] getNet] getName] in $shuffle_nets} {
+        lappend shuffle_registers $name
+    } else {
+        lappend other_unpadded $time
+    }
+}
+proc mean_of {names values} {
+    set sum 0.0
+    foreach name $names { set sum [expr {$sum + [dict get $values $name]}] }
+    return [expr {$sum / [llength $names]}]
+}
+set shuffle_target [median $other_unpadded]
+lassign [$shuffle_buffer getLocation] shuffle_x shuffle_y
+set shuffle_reach [expr {40 * $dbu}]
+set shuffle_best ""
+foreach pass {1 2 3} {
+    set shuffle_mean [mean_of $shuffle_registers $arrivals]
+    set shuffle_error [expr {$shuffle_mean - $shuffle_target}]
+    set net [$shuffle_input getNet]
+    puts [format "shuffle pass %d: %d registers at %.1f ps against %.1f ps, hung on %s" $pass \
+        [llength $shuffle_registers] [expr {$shuffle_mean * 1e12}] [expr {$shuffle_target * 1e12}] [$net getName]]
+    if {$shuffle_best eq "" || abs($shuffle_error) < abs([lindex $shuffle_best 0])} { set shuffle_best [list $shuffle_error $net] }
+    if {abs($shuffle_error) <= 10e-12 || $pass == 3} break
+    set wire [expr {[pin_arrival $shuffle_buffer A] - [net_arrival $net]}]
+    set wanted [expr {[pin_arrival $shuffle_buffer A] - $shuffle_error}]
+    set best ""
+    foreach limit [list $shuffle_reach [expr {2 * $shuffle_reach}] [expr {4 * $shuffle_reach}] 1e9] {
+        foreach candidate [ungated_nets $block] {
+            if {[$candidate getName] in $shuffle_nets} continue
+            if {[net_distance $candidate $shuffle_x $shuffle_y] > $limit} continue
+            set miss [expr {abs([net_arrival $candidate] + $wire - $wanted)}]
+            if {$best eq "" || $miss < [lindex $best 1]} { set best [list $candidate $miss] }
+        }
+        if {$best ne "" && [lindex $best 1] <= 10e-12} break
+    }
+    $shuffle_input disconnect
+    $shuffle_input connect [lindex $best 0]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals [register_arrivals]
+}
+if {[lindex $shuffle_best 1] ne [$shuffle_input getNet]} {
+    $shuffle_input disconnect
+    $shuffle_input connect [lindex $shuffle_best 1]
+    estimate_parasitics -placement
+}
+puts [format "reference shuffle branch: on %s, %.1f ps from its target" [[lindex $shuffle_best 1] getName] \
+    [expr {[lindex $shuffle_best 0] * 1e12}]]
+
+# delay buffer trim
+# With the shuffle branch raised, most of the builder's delay buffers pad branches that no longer
+# need them. Delay buffers are removed from the top down, in rounds, wherever every register below
+# stays at or after the median unpadded arrival, and the leaf balance below lifts any group that
+# remains early.
+walk_tree $block
+set arrivals [register_arrivals]
+set unpadded {}
+dict for {name padding} $tree_padding {
+    dict set unpadded $name [expr {[dict get $arrivals $name] - $padding}]
+}
+set trim_floor [median [dict values $unpadded]]
+set trimmed 0
+foreach round {1 2 3 4 5 6 7 8 9 10} {
+    set removed {}
+    set by_depth [lsort -integer -index 1 [lmap {name entry} $delay_buffers { list $name [llength [lindex $entry 1]] }]]
+    foreach pair $by_depth {
+        set name [lindex $pair 0]
+        lassign [dict get $delay_buffers $name] delay above below
+        if {![llength $below]} continue
+        set skip 0
+        foreach ancestor $above {
+            if {$ancestor in $removed} { set skip 1 }
+        }
+        if {$skip} continue
+        set earliest [tcl::mathfunc::min {*}[lmap register $below { dict get $arrivals $register }]]
+        if {$earliest - $delay < $trim_floor} continue
+        lappend removed $name
+    }
+    if {![llength $removed]} break
+    # remove_buffers strips every buffer of the design when given no instance, so the count is checked.
+    set before_removal [llength [$block getInsts]]
+    remove_buffers {*}$removed
+    if {$before_removal - [llength [$block getInsts]] != [llength $removed]} {
+        error "delay buffer trim: [llength $removed] buffers named, [expr {$before_removal - [llength [$block getInsts]]}] removed"
+    }
+    incr trimmed [llength $removed]
+    estimate_parasitics -placement
+    walk_tree $block
+    set arrivals [register_arrivals]
+}
+set times [dict values $arrivals]
+puts [format "delay buffer trim: %d of the builder's delay buffers removed, floor %.1f ps, registers from %.1f to %.1f ps" \
+    $trimmed [expr {$trim_floor * 1e12}] [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}]]
+set ungated [ungated_nets $block]
 
 # SRAM clock taps
 # Each SRAM gate is hung on the ungated tree net, driven from within 40 um of the gate, whose arrival

@@ -55,7 +55,29 @@ repair_design_fixed_flops -slew_margin 15 -cap_margin 15
 set delay_cell BUFx2_ASAP7_75t_R
 set launch_room 60.0
 set skewed 0
+
+# The register skew of each clock at SS is held to 50 ps, so a register is delayed only where it
+# stays within 45 ps of its clock's earliest register, taking the delay cell as 35 ps at SS.
+set skew_limit 45e-12
+set delay_estimate 35e-12
+proc register_clock_arrivals {} {
+    set arrivals {}
+    set latencies [::clock_arrival::latencies {fakeram_256x128 fakeram_256x64}]
+    dict for {clock pins} $latencies {
+        dict for {pin corners} $pins {
+            dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [list $clock [dict get $corners SS]]
+        }
+    }
+    return $arrivals
+}
+set earliest {}
+dict for {name entry} [register_clock_arrivals] {
+    lassign $entry clock time
+    if {![dict exists $earliest $clock] || $time < [dict get $earliest $clock]} { dict set earliest $clock $time }
+}
+set held {}
 foreach round {1 2 3} {
+    set clock_arrivals [register_clock_arrivals]
     set registers {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
         set inst [[get_property $path_end endpoint] instance]
@@ -69,6 +91,12 @@ foreach round {1 2 3} {
         set clock_pin [get_pins $name/CLK]
         set launch [find_timing_paths -from $clock_pin -path_delay max]
         if {[llength $launch] && [get_property [lindex $launch 0] slack] < $launch_room} continue
+        if {![dict exists $clock_arrivals $name]} continue
+        lassign [dict get $clock_arrivals $name] clock time
+        if {$time + $delay_estimate > [dict get $earliest $clock] + $skew_limit} {
+            dict set held $name 1
+            continue
+        }
         dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $name
     }
     if {![dict size $by_net]} break
@@ -89,7 +117,7 @@ foreach round {1 2 3} {
             -location [list [expr {$x_sum / $count / double($dbu)}] [expr {$y_sum / $count / double($dbu)}]] \
             -buffer_name eco_clock_delay_$skewed -net_name eco_clock_delayed_$skewed
     }
-    puts "useful skew, round $round: [dict size $by_net] leaf nets, [llength [concat {*}[dict values $by_net]]] registers delayed"
+    puts "useful skew, round $round: [dict size $by_net] leaf nets, [llength [concat {*}[dict values $by_net]]] registers delayed, [dict size $held] held back by the skew limit so far"
     report_worst_slack -max -digits 1
 }
 
