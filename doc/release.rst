@@ -67,6 +67,14 @@ Release history
        handshake that the port shows; the bench as signed off is the locked
        testbench with tests/tb.patch applied, and the faults check plants
        both faults again
+   * - 1.3.1
+     - commit e671ddc (RTL of f5e2a80), run 043-release-1.3.1
+     - views of e671ddc on the same build folder (run 043-release-1.3.1),
+       documents at the commit that adds run 043's record
+     - the tree stage raises the reference shuffle's branch and trims the
+       tree builder's delay buffers, and the ECO's useful skew stays within
+       the skew target (clk 364.8 ps of mean insertion and 52.5 ps of skew,
+       axil_clk 365.9 ps, against 429.7, 86.4 and 439.4 ps in release 1.3)
 
 Release 1.0 was reached over runs 019 to 027. From run 019-timing-eco on,
 the flow fixes each of its misses at the stage that caused it. Synthesis
@@ -155,15 +163,25 @@ applies to a copy under build/bench; the new case tests/cases/piece_edges
 joins the pieces run. The locked testbench as it stands fails every run at
 its first read of ID, which revision 2 changed.
 
+Release 1.3.1 (run 043-release-1.3.1) is a new layout of release 1.3's RTL
+on the same floorplan and placement. The tree builder pads every branch
+with delay buffers to meet its deepest one, and builds the reference
+shuffle's branch deepest. The tree stage hangs the shuffle's buffer higher
+up and removes the delay buffers that no branch needs, and the ECO round
+delays a register only where the skew target still holds (Specification of
+cotillion_mc, section Clock tree). The ECO stage files of release 1.2.1 run
+at commit 5e5cbff (eco/README.rst).
+
 The layout of a release is the build folder that its release run read, named
 by the SHA-256 checksums that run records: 6_final.odb 62850bfa... and
 6_final.gds f47b501f... for both 1.0 and 1.0.1, and 6_final.odb c938f56d...
 and 6_final.gds 71dcb1d9... for 1.1, and 6_final.odb a9dc41f4... and
 6_final.gds 280bc159... for 1.2, and 6_final.odb 2a05745a... and
 6_final.gds fa6cca7a... for 1.2.1 on its base 926e3320... and 3fd0f292...,
-and 6_final.odb bf1cedd0... and 6_final.gds eb967445... for 1.3 (runs
-033-release-1.1, 039-release-1.2, 041-release-1.2.1 and 042-release-1.3 give
-them in full). ``make signoff`` from a new clone of the same commits does not give
+6_final.odb bf1cedd0... and 6_final.gds eb967445... for 1.3, and
+6_final.odb ec43cff9... and 6_final.gds 5a7adc81... for 1.3.1 (runs
+033-release-1.1, 039-release-1.2, 041-release-1.2.1, 042-release-1.3 and
+043-release-1.3.1 give them in full). ``make signoff`` from a new clone of the same commits does not give
 that layout on every machine. In run 029-rebuild-new-machine, on another
 machine, every figure up to global routing equalled run 027-clean-signoff's.
 The first detailed route gave the same wire length and slack but a via count
@@ -215,10 +233,45 @@ those. ref_rsp_data[319:260] is now read by
 nothing, and signoff/cotillion_mc.toml lists it with its reason. rtl/ did
 not change between d3db60b and d0d9bb0, the commit of release 1.2's layout.
 
+Results of release 1.3.1
+------------------------
+
+The README's table gives the figures of release 1.3.1, measured by
+``signoff run signoff/cotillion_mc.toml`` and the project's checks on the
+layout of run 043-release-1.3.1, which gives each beside release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3.1
+   * - setup at SS, hold at FF
+     - +10.9 ps, +7.3 ps
+   * - worst setup path at SS
+     - ref_fetch's data walker ``queue_read`` to ``strip_unit_row[5]``
+   * - power on the workload at TT
+     - 47.73 mW (clock network 10.60 mW)
+   * - standard-cell area, placed cells, hold buffers
+     - 12,473.6 um2, 82,180, 2,353
+   * - signal wire, vias
+     - 429,257 um, 813,026
+   * - static IR drop
+     - 0.935% on VDD
+   * - clk and axil_clk mean insertion, clk skew at SS
+     - 364.8, 365.9 and 52.5 ps (targets 350 and 50 ps, missed)
+   * - spare cells
+     - 87 clusters, none in use; every function cell within 23.2 um of a
+       spare of each kind
+   * - the faults of release 1.2.1, planted again
+     - each fails its own bench run (faults 2 of 2)
+   * - the locked testbench as it stands
+     - fails all twelve runs at its first read of ID (``make bench-locked``,
+       not run again on this release, whose RTL is release 1.3's)
+
 Results of release 1.3
 ----------------------
 
-The README's table gives the figures of release 1.3, measured by
+These are the figures of release 1.3, measured by
 ``signoff run signoff/cotillion_mc.toml`` and the project's checks on the
 layout of run 042-release-1.3, which gives each beside release 1.2.1's.
 
@@ -252,7 +305,7 @@ layout of run 042-release-1.3, which gives each beside release 1.2.1's.
 Results of release 1.2.1
 ------------------------
 
-The README's table gives the figures of release 1.2.1, measured by
+These are the figures of release 1.2.1, measured by
 ``signoff run signoff/cotillion_mc_eco.toml`` on the patched layout against
 the patched RTL and testbench in run 041-release-1.2.1, which also gives the
 rebuilt base's figures beside release 1.2's.
@@ -286,8 +339,8 @@ rebuilt base's figures beside release 1.2's.
 Results of release 1.2
 ----------------------
 
-The README's table gives the figures of release 1.2, and run
-039-release-1.2 gives each beside release 1.1's. They were measured on the
+Run 039-release-1.2 gives the figures of release 1.2, each beside release
+1.1's. They were measured on the
 layout of that run, built by ``make signoff SIGNOFF_ARGS=--record`` from a
 new clone of d0d9bb0 (RTL of d3db60b) with build/ linked to an empty folder.
 ``make signoff`` in a clone of a2527ad beside the locked copy, on the same
@@ -682,6 +735,27 @@ under Layout and views and under Verification and flow were found on the
 layout of release 1.2 (run 039-release-1.2), and a figure measured on
 release 1.1's layout says so.
 
+Release 1.3.1
+~~~~~~~~~~~~~
+
+These are known of release 1.3.1 (run 043-release-1.3.1). Those of release
+1.3 below hold for it too, but for the clock trees, and the items under
+Layout and views and Verification and flow hold where they concern the flow
+and the checks.
+
+* ``make signoff`` from the new clone failed the record check alone, since
+  the power on the workload (47.73 mW) lay 2.1% under release 1.3's
+  recorded 48.76 mW. ``--record`` renewed runs/signoff.csv on the same
+  build folder, and the release run then passed the record check.
+* The ECO round logs a line for each round of useful skew only when it
+  delays a register, so the release build's log does not say how many
+  registers the skew limit held back. The final layout holds no delay
+  buffer of the round.
+* The release layout and an earlier trial of the same scripts on release
+  1.3's placement gave equal figures at every stage, but their databases
+  differ from the tree stage on, so the tree stage is still not known to
+  repeat at 12 threads.
+
 Release 1.3
 ~~~~~~~~~~~
 
@@ -709,12 +783,10 @@ concern the flow and the checks.
 * The bench drives the AXI4-Lite pins in those resets by writing the
   master's drive registers, and drives them again 1 ps after
   ``axil_rst_n`` falls, which can leave a glitch up to 1 ps wide.
-* The clk tree's skew at SS grew from 57.3 to 86.4 ps and its mean
-  insertion from 411.0 to 429.7 ps. At global route the tree spread over
-  41.2 ps, and the rest is the useful skew of the ECO round, which delayed
-  48 registers against 12 in release 1.2, because the routed database
-  missed setup by 34.8 ps on its extraction. That cause was read from the
-  round's log and not traced further.
+* Its clock trees are later and more skewed than release 1.2.1's: 429.7
+  and 439.4 ps of mean insertion on clk and axil_clk and 86.4 ps of skew
+  on clk at SS. Release 1.3.1 is the layout that mends them (run
+  043-release-1.3.1).
 * The tree stage does not repeat at 12 threads: a second build of the same
   commit matched through placement, differed from the tree stage on, and
   needed a second ECO round, in which it was stopped (run 042-release-1.3).
@@ -769,22 +841,23 @@ Layout and views
 ~~~~~~~~~~~~~~~~
 
 * The clock trees miss the derived targets of the specification at SS on
-  the sign-off SPEF (run 039-release-1.2): 410.9 ps of mean insertion on
-  clk and 408.6 ps on axil_clk against 350 ps, and 56.2 ps of skew on clk
-  against 50 ps (409.1, 412.5 and 60.4 ps in run 033-release-1.1, with
-  registers from 390.5 to 450.9 ps). The insertion is
-  set by the trunk from the pin to the root, five levels of the clock
-  gates' tree and two levels below each gate. The axil_clk tree is balanced
-  to clk's mean, so its mean insertion misses the 350 ps as well. The ECO's
-  useful skew delayed 12 registers in run 039-release-1.2 (11 in run
-  033-release-1.1, 87 in run 027-clean-signoff). The insertion target on
-  clk was missed by six trees (runs 019, 023, 025, 027, 032, whose figures
-  run 033-release-1.1 repeats, and 039) and the skew target by five (runs
-  019, 023, 027, 032 and 039). The
-  targets stand in signoff/pending, and ``make project-checks`` fails on
-  checks/clock_tree.tcl. clk's latest insertion in the models lies 55.2 ps
-  after axil_clk's at SS and 59.8 ps at FF in release 1.2 (58.0 ps at SS in
-  release 1.1), so the top balances the two clock pins to the
+  the sign-off SPEF (run 043-release-1.3.1): 364.8 ps of mean insertion on
+  clk and 365.9 ps on axil_clk against 350 ps, and 52.5 ps of skew on clk
+  against 50 ps, with registers from 344.2 to 396.7 ps. The tree stage
+  trims the builder's delay buffers down to the median unpadded arrival
+  (331.5 ps), so most registers keep one delay buffer of about 24 ps. The
+  latest registers lie on gated branches that keep one above an unpadded
+  arrival near 360 ps, because a register below the same buffer would
+  fall under that floor, and on lane 1's ``h_rounded`` branch, which
+  arrives at 390 ps with none. The axil_clk tree is balanced to clk's
+  mean, so its mean insertion misses the 350 ps as well. The insertion
+  target on clk was missed by the trees of runs 019, 023, 025, 027, 032,
+  033, 039, 041, 042 and 043 and the skew target by those of runs 019,
+  023, 027, 032, 033, 039, 041, 042 and 043. The targets stand in
+  signoff/pending, and ``make project-checks`` fails on
+  checks/clock_tree.tcl. clk's latest insertion in the models lies 49.9 ps
+  after axil_clk's at SS and 39.8 ps at FF in release 1.3.1 (55.2 and
+  59.8 ps in release 1.2), so the top balances the two clock pins to the
   mean register arrivals, not to the latest insertions (Integration of
   cotillion_mc, section Clocks).
 * The layout keeps 2,385 hold buffers (1.39% of cell area, run
@@ -919,6 +992,40 @@ Verification and flow
 
 Release record
 --------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.3.1
+   * - commits
+     - layout and views of e671ddc, built by ``make signoff`` and ``make
+       views check-views`` from a new clone with an empty build folder;
+       record and release runs of df9ce81 on the same build folder (the two
+       commits differ in runs/signoff.csv and signoff/pending alone);
+       documents at the commit that adds run 043's record
+   * - layout
+     - 6_final.odb ec43cff9..., 6_final.gds 5a7adc81... (run
+       043-release-1.3.1 gives them in full)
+   * - ``make signoff``
+     - SIGNOFF FAIL on the record check alone (power 47.725 mW against
+       48.762 recorded, 2.1% lower), 29 checks passed with lock 3 of 3 and
+       faults 2 of 2; the project's checks pass but the clock tree check
+       (364.8 and 365.9 ps of insertion, 52.5 ps of skew)
+   * - ``signoff run signoff/cotillion_mc.toml --record``
+     - SIGNOFF PASS, 29 checks, runs/signoff.csv renewed (27 minutes on
+       10 threads)
+   * - ``signoff run signoff/cotillion_mc.toml --release``
+     - SIGNOFF PASS: 30 checks, lock 3 of 3, faults 2 of 2 and record 17
+       of 17 among them, frozen, antenna, rebuilt and levels do not apply
+       (30 minutes on 8 threads, beside a second build)
+   * - ``make check-views``
+     - 46 of 46 items of checks/views.tcl, 6 of 6 judging readback runs and
+       4 of 4 models pass; ``make check-views-closed`` and ``make
+       check-models-perturbed`` fail only on what they move
+   * - open
+     - the clock tree's derived targets and LANES 3 and 5 (signoff/pending);
+       the locked testbench as it stands (``make bench-locked``)
 
 .. list-table::
    :header-rows: 1

@@ -1340,8 +1340,17 @@ tree, the scan chains are ordered by clock leaf, each leaf by position
 (run 037-scan-order-by-position), so that most scan hops stay on one leaf
 and need no hold buffer.
 
-The builder balances the gates' subtrees coarsely, and the mean arrivals of
-the leaf groups (the registers on one leaf net) spread over about 70 ps.
+The builder hangs the reference shuffle's buffer on a leaf of the main tree
+and builds three levels below it, and then pads every other branch with
+delay buffers to meet that deepest branch. The shuffle buffer is therefore
+moved up to the ungated tree net whose arrival brings the shuffle registers'
+mean to the median unpadded arrival of the other registers, where a
+register's unpadded arrival is its arrival less the builder's delay buffers
+above it. The builder's delay buffers are then removed from the top down, in
+rounds, wherever every register below stays at or after the median unpadded
+arrival of all registers. The builder balances the gates' subtrees coarsely,
+so the registers still spread over about 55 ps after the trim (338.9 to
+392.8 ps at SS in run 043-release-1.3.1).
 The clock pins of the SRAMs' own gates are taken off the net before
 the tree is built and then hung on the ungated tree net whose arrival comes
 closest to the target at the SRAM pin, first by the net driver's arrival and
@@ -1367,8 +1376,10 @@ command's extraction of the database before it. A round repairs slew and
 capacitance with the placement repair's margins, hangs each register that
 captures a failing setup path, and whose own launches have at least 60 ps to
 spare, behind a buffer on its leaf net, and repairs setup and hold in both
-modes. The second round runs only when the first round's result misses on
-its own extraction, and the router starts again with a cell's nets unrouted
+modes. Such a register is delayed only where it stays within 45 ps of its
+clock's earliest register at SS, with the buffer counted as 35 ps, so that
+the skew target still holds. The second round runs only when the first
+round's result misses on its own extraction, and the router starts again with a cell's nets unrouted
 when it stops on a pin without an access point. The final result is
 extracted again, and the stage fails unless setup, hold, slew, capacitance
 and fanout are met on that extraction.

@@ -12,21 +12,21 @@ cotillion_mc, and its releases in Releases of cotillion_mc.
 
 ![Routed cotillion_mc: shuffle (orange) under the reference pins, filter lanes (blue), compound unit (teal), blend lanes (purple) between the SRAM columns, output (magenta), job queue (green), scoreboard (dark green), keep-out (red)](doc/images/layout.png)
 
-The picture is the final database of release 1.3 (runs/042-release-1.3),
+The picture is the final database of release 1.3.1 (runs/043-release-1.3.1),
 drawn by flow/picture.py. The small grey marks on a regular grid are the
 spare cells, all of them free.
 
 ## Targets and results
 
-The figures are those of release 1.3, the layout of runs/042-release-1.3: revision 2 of the register map (ERROR bit 4 and the design revision in ID, which reads 0x434D0204) in the RTL, with two faults of release 1.2.1 mended (piece rows past a 4x4 pieces unit, and an AXI4-Lite write taken without a handshake at the port during an AXI4-Lite reset). They were measured by `make signoff` from an empty build folder on the RTL and flow of f5e2a80, with the testbench as signed off, which is the locked testbench with tests/tb.patch applied.
+The figures are those of release 1.3.1, the layout of runs/043-release-1.3.1. Its RTL is that of release 1.3: revision 2 of the register map (ERROR bit 4 and the design revision in ID, which reads 0x434D0204), with two faults of release 1.2.1 mended (piece rows past a 4x4 pieces unit, and an AXI4-Lite write taken without a handshake at the port during an AXI4-Lite reset). Its tree stage raises the reference shuffle's branch and trims the tree builder's delay buffers, and its ECO round keeps the useful skew within the skew target. They were measured by `make signoff` from a new clone of e671ddc with an empty build folder, with the testbench as signed off, which is the locked testbench with tests/tb.patch applied, and the record and release runs followed on the same build folder at df9ce81.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +5.1 ps | sign-off slack |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +7.5 ps at FF | sign-off slack |
+| setup at SS, 5% OCV, 25 ps uncertainty | WNS >= 0 | +10.9 ps | sign-off slack |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +7.3 ps at FF | sign-off slack |
 | slew and capacitance | Liberty and SDC limits | pass | sign-off electrical |
-| clock slew | at most 60 ps at TT | 50.2 ps | sign-off clocks |
-| port register skew | within 5% of the period | clk 20.8 ps | sign-off clocks |
+| clock slew | at most 60 ps at TT | 47.0 ps | sign-off clocks |
+| port register skew | within 5% of the period | clk 22.1 ps | sign-off clocks |
 | 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench |
 | sustained workload, cycles beyond 92 per block and the model's overlap cycles | 0 | 0 | sign-off bench |
 | bench on the RTL and both netlists | all pass | 16 of 16, 24 of 24 gate-level | sign-off bench, gatesim |
@@ -35,19 +35,19 @@ The figures are those of release 1.3, the layout of runs/042-release-1.3: revisi
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
 | RTL against the final netlist | every output, register and macro input | pass in the functional mode | sign-off rtl |
 | DRC, LVS, routing | clean | pass (DRC on 84 of the 418 windows) | sign-off drc, lvs, routing |
-| static IR drop | 3% per rail | 0.93% VDD | sign-off ir |
-| power on the workload at TT | at most 50.0 mW | 48.76 mW | sign-off power, goals |
-| cells without buffers and ties | at most 150,000 | 71,238 (82,675 placed) | sign-off size |
-| clock trees at SS | insertion at most 350 ps, skew at most 50 ps | missed (clk 429.7 ps insertion and 86.4 ps skew, axil_clk 439.4 ps insertion) | checks/clock_tree.tcl |
+| static IR drop | 3% per rail | 0.94% VDD | sign-off ir |
+| power on the workload at TT | at most 50.0 mW | 47.73 mW | sign-off power, goals |
+| cells without buffers and ties | at most 150,000 | 71,238 (82,180 placed) | sign-off size |
+| clock trees at SS | insertion at most 350 ps, skew at most 50 ps | missed (clk 364.8 ps insertion and 52.5 ps skew, axil_clk 365.9 ps insertion) | checks/clock_tree.tcl |
 | SLVT share | at most 35% of cells | 0% | checks/targets.tcl |
-| hold buffers | under 8% of cell area | 1.50% (2,585) | checks/targets.tcl |
+| hold buffers | under 8% of cell area | 1.38% (2,353) | checks/targets.tcl |
 | spare cells | 87 clusters; every cell within 30 um of a free spare of each kind | 87 clusters, 1,218 spares, none in use, 23.2 um | checks/spares.py |
 | outline | 1:1 to 1.3:1, wider than tall | 219.024 x 187.920 um, 1.166:1 | checks/targets.tcl |
 | keep-out | no cell, no M1 to M5 shape | none on M1 to M7 | `make check-keepout` |
 | scan | 16 chains, shift through each | 16 chains, 12,691 flops, 883 shifts pass | checks/scan_shift |
 | unknown outputs after reset | none | none, on the RTL and the final netlist | checks/xcheck |
 | hand-off views | every item passes | every item, 6 of 6 readbacks, 4 of 4 models | `make check-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with lock and faults | `make signoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record check alone, whose power lay 2.1% under release 1.3's recorded figure; 29 checks pass with lock and faults, and `--record` then renewed runs/signoff.csv | `make signoff` |
 | release | SIGNOFF PASS | SIGNOFF PASS, 30 checks with lock, faults and record | `signoff run signoff/cotillion_mc.toml --release` |
 
 The SRAM views are typical only, so the SRAM timing and the SRAMs' share of
@@ -110,9 +110,9 @@ on the testbench as signed off (the locked testbench with tests/tb.patch
 applied under build/bench by `make bench-sources`), and the four-state reset
 check, takes the flow through global placement and scan stitching with its
 constraint and floorplan checks, and runs `signoff run --early` on that
-database. A clean clone of 3b8f3a2 with an empty environment passed 6 of 6 steps in 571 s (9.5 minutes) on an idle machine (784 s at ee2f421 beside a flow on 12 threads). The sign-off command's lock check
+database. A clean clone of df9ce81 with an empty environment passed 6 of 6 steps in 771 s (12.9 minutes) beside a flow on 12 threads (571 s at 3b8f3a2 on an idle machine). The sign-off command's lock check
 does not apply in such a clone, since no locked copy lies beside it, and it
-passed in runs/042-release-1.3.
+passed in runs/043-release-1.3.1.
 
 | target | does |
 |---|---|
