@@ -746,15 +746,18 @@ and the checks.
 * ``make signoff`` from the new clone failed the record check alone, since
   the power on the workload (47.73 mW) lay 2.1% under release 1.3's
   recorded 48.76 mW. ``--record`` renewed runs/signoff.csv on the same
-  build folder, and the release run then passed the record check.
+  build folder, and the release run then passed the record check. A second
+  ``make signoff`` from a new clone of df9ce81 gave SIGNOFF PASS with 30
+  checks on a layout that differs from routing on (run 043-release-1.3.1).
 * The ECO round logs a line for each round of useful skew only when it
   delays a register, so the release build's log does not say how many
   registers the skew limit held back. The final layout holds no delay
   buffer of the round.
 * The release layout and an earlier trial of the same scripts on release
   1.3's placement gave equal figures at every stage, but their databases
-  differ from the tree stage on, so the tree stage is still not known to
-  repeat at 12 threads.
+  differ from the tree stage on, and the second build's routed database
+  missed setup by 7.1 ps where the release's missed by 6.7 ps, so the flow
+  is still not known to repeat from the tree stage on at 12 threads.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -1011,7 +1014,9 @@ Release record
      - SIGNOFF FAIL on the record check alone (power 47.725 mW against
        48.762 recorded, 2.1% lower), 29 checks passed with lock 3 of 3 and
        faults 2 of 2; the project's checks pass but the clock tree check
-       (364.8 and 365.9 ps of insertion, 52.5 ps of skew)
+       (364.8 and 365.9 ps of insertion, 52.5 ps of skew); a second build
+       from a new clone of df9ce81: SIGNOFF PASS, 30 checks with record 17
+       of 17, on a layout that is not the release
    * - ``signoff run signoff/cotillion_mc.toml --record``
      - SIGNOFF PASS, 29 checks, runs/signoff.csv renewed (27 minutes on
        10 threads)

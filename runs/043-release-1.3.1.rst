@@ -186,6 +186,26 @@ df9ce81 on the same build folder then gave, in 30 minutes on 8 threads::
      - 99.49%, 98.59%; 29 of 30, 19 of 20
      - 99.49%, 98.59%; 29 of 30, 19 of 20
 
+Second build
+------------
+
+A second new clone, of df9ce81 with the renewed record, ran ``make signoff`` from an empty build
+folder beside the release runs. It matched the release build through the tree stage's log and the
+trees at global route, and its routed database missed setup by 7.1 ps on its extraction (6.7 ps in
+the release build), so the layouts differ from routing on (6_final.odb 8f8d2626..., 6_final.gds
+157abd30...). One ECO round met timing, and the sign-off command gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=12474 wire_length_um=4.2925e+05 power_mw=47.726
+    setup_slack_ns=0.013049 hold_slack_ns=0.009104 ...
+    SIGNOFF PASS cotillion_mc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The clock tree check on its sign-off SPEF gave 365.2 ps of mean insertion on clk, 52.6 ps of skew
+and 366.0 ps on axil_clk, and the project's other checks passed as in the release build (scan 16
+chains and 883 shifts, 2,362 hold buffers, spares none in use, the netlist X check, the mutant
+proofs 10 of 10), so the make ended with the clock tree check's failure alone (117 minutes). This layout is not the release; it shows that ``make
+signoff`` from a clean checkout of df9ce81 passes the sign-off command.
+
 Views
 -----
 

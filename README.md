@@ -47,7 +47,7 @@ The figures are those of release 1.3.1, the layout of runs/043-release-1.3.1. It
 | scan | 16 chains, shift through each | 16 chains, 12,691 flops, 883 shifts pass | checks/scan_shift |
 | unknown outputs after reset | none | none, on the RTL and the final netlist | checks/xcheck |
 | hand-off views | every item passes | every item, 6 of 6 readbacks, 4 of 4 models | `make check-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record check alone, whose power lay 2.1% under release 1.3's recorded figure; 29 checks pass with lock and faults, and `--record` then renewed runs/signoff.csv | `make signoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record check alone, whose power lay 2.1% under release 1.3's recorded figure; 29 checks pass with lock and faults, and `--record` then renewed runs/signoff.csv; a second build from a clean checkout of df9ce81 gave SIGNOFF PASS, 30 checks | `make signoff` |
 | release | SIGNOFF PASS | SIGNOFF PASS, 30 checks with lock, faults and record | `signoff run signoff/cotillion_mc.toml --release` |
 
 The SRAM views are typical only, so the SRAM timing and the SRAMs' share of
