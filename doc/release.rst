@@ -758,6 +758,11 @@ and the checks.
   differ from the tree stage on, and the second build's routed database
   missed setup by 7.1 ps where the release's missed by 6.7 ps, so the flow
   is still not known to repeat from the tree stage on at 12 threads.
+* flow/cts.tcl walks the tree below a net in two nearly equal procedures
+  (ungated_nets and ungated_nets_below), besides walk_clock, and computes
+  the unpadded arrivals twice. They were left as the release layout was
+  built, since a rewrite would need another build to show that the tree
+  stays the same.
 
 Release 1.3
 ~~~~~~~~~~~
