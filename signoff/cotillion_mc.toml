@@ -15,7 +15,7 @@ synth = "$flow/1_synth.v"
 odb = "$flow/$layout.odb"
 gds = "$flow/$layout.gds"
 
-# the two faults that the pieces and axil_reset runs were written against, planted again
+# the faults that the pieces, axil_reset and obmc runs were written against, planted again
 [[fault]]
 patch = "tests/faults/piece_row_wrap.patch"
 build = "make bench-sources"
@@ -25,3 +25,8 @@ fails = "bench:run/test=pieces"
 patch = "tests/faults/write_without_handshake.patch"
 build = "make bench-sources"
 fails = "bench:run/test=axil_reset"
+
+[[fault]]
+patch = "tests/faults/plane_base_reset.patch"
+build = "make bench-sources"
+fails = "bench:run/test=obmc"
