@@ -172,6 +172,18 @@ delays a register only where the skew target still holds (Specification of
 cotillion_mc, section Clock tree). The ECO stage files of release 1.2.1 run
 at commit 5e5cbff (eco/README.rst).
 
+After release 1.3.1, commit cfaf2c8 adds a check to the bench as signed off
+(run 044-span-base-test). The park span bases could be cleared at every write
+step instead of at reset and every run still passed, since a span is written
+and read through the same base and only the timing moves. The obmc run now
+fails where a job of its first two passes ends later than its cycle-model
+count after the job before it, and the faults check plants that fault as a
+third (tests/faults/plane_base_reset.patch, caught by the obmc run). The RTL,
+the flow and release 1.3.1's layout and views are unchanged. ``make signoff``
+from a new clone of cfaf2c8 gave SIGNOFF PASS with 30 checks, faults 3 of 3
+and record 17 of 17, on a layout that differs from release 1.3.1's from
+routing on, which is not a release.
+
 The layout of a release is the build folder that its release run read, named
 by the SHA-256 checksums that run records: 6_final.odb 62850bfa... and
 6_final.gds f47b501f... for both 1.0 and 1.0.1, and 6_final.odb c938f56d...
@@ -977,6 +989,11 @@ Verification and flow
 * The model of the scoreboard's own claim and release rules
   (park_rtl_rules) has two spans of one bank. Chroma, the span-base
   rotation and luma write pairing are left out (Protocol models).
+* Span bases that never advance change no unit, only the timing. Since
+  cfaf2c8 the obmc run times its first two passes against the cycle model
+  (run 044-span-base-test), under nominal conditions and on the obmc case's
+  jobs alone, so a stall that shows only under other cache latencies,
+  back-pressure or another order of blocks is not seen by it.
 * Since the SRAM clocks are gated (run 032-release-1.1-build), an idle SRAM
   holds its last read data instead of the model's unknown value, so the
   bench no longer shows a read that uses a bank's data in a cycle after no

@@ -44,3 +44,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 041-release-1.2.1,make signoff SIGNOFF_ARGS=--record on a rebuilt base from a new clone (base SIGNOFF PASS; revision 2 SIGNOFF PASS with 42 nets rerouted and no cell changed; release 1.2.1),9.3,0,7.5,0,0,12529
 042-release-1.3,make signoff from an empty build folder on the flow inputs of f5e2a80 (SIGNOFF PASS with lock and faults; record and release runs; revision 2 in the RTL and two faults of release 1.2.1 mended; release 1.3),5.1,0,7.5,0,0,12532
 043-release-1.3.1,make signoff from a new clone of e671ddc with an empty build folder (SIGNOFF FAIL on the record check alone: power 2.1% under release 1.3; record renewed and release run SIGNOFF PASS at df9ce81; clock trees clk 364.8 ps insertion and 52.5 ps skew; release 1.3.1),10.9,0,7.3,0,0,12474
+044-span-base-test,make signoff from a new clone of cfaf2c8 with an empty build folder (SIGNOFF PASS with 30 checks and faults 3 of 3; the obmc run timed against the cycle model and span bases that never advance planted; RTL and flow inputs of release 1.3.1; the layout differs from routing on and is not a release),10.9,0,8.9,0,0,12474

@@ -19,6 +19,11 @@ spare cells, all of them free.
 ## Targets and results
 
 The figures are those of release 1.3.1, the layout of runs/043-release-1.3.1. Its RTL is that of release 1.3: revision 2 of the register map (ERROR bit 4 and the design revision in ID, which reads 0x434D0204), with two faults of release 1.2.1 mended (piece rows past a 4x4 pieces unit, and an AXI4-Lite write taken without a handshake at the port during an AXI4-Lite reset). Its tree stage raises the reference shuffle's branch and trims the tree builder's delay buffers, and its ECO round keeps the useful skew within the skew target. They were measured by `make signoff` from a new clone of e671ddc with an empty build folder, with the testbench as signed off, which is the locked testbench with tests/tb.patch applied, and the record and release runs followed on the same build folder at df9ce81.
+Since then the bench as signed off also times the obmc run against the cycle model, and the faults
+check plants a third fault, span bases that never advance; `make signoff` from a new clone of
+cfaf2c8 gave SIGNOFF PASS with 30 checks and faults 3 of 3 on a layout built from the same flow
+inputs (runs/044-span-base-test), which differs from release 1.3.1's from routing on and is not a
+release.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -30,7 +35,7 @@ The figures are those of release 1.3.1, the layout of runs/043-release-1.3.1. It
 | 16x16 block, single reference, fractional motion | at most 92 cycles | 92 | sign-off bench |
 | sustained workload, cycles beyond 92 per block and the model's overlap cycles | 0 | 0 | sign-off bench |
 | bench on the RTL and both netlists | all pass | 16 of 16, 24 of 24 gate-level | sign-off bench, gatesim |
-| the mended faults, planted again | each fails the bench | 2 of 2 | sign-off faults |
+| planted faults: the two mended ones, and span bases that never advance | each fails the bench | 2 of 2 in release 1.3.1; 3 of 3 at cfaf2c8 (runs/044-span-base-test) | sign-off faults |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
 | RTL against the final netlist | every output, register and macro input | pass in the functional mode | sign-off rtl |
@@ -67,7 +72,8 @@ power, coverage, mutants, gate-level simulation, equivalence, crossings,
 clock and constraint checks, a `make signoff` from an empty build folder,
 the hand-off views, the RTL freeze with its outline, revision 2 of the
 register map, and the two faults of release 1.2.1 named above, each with a
-test that fails without its mend.
+test that fails without its mend, and a timing check of the obmc run against
+the cycle model, which fails when the park span bases never advance.
 
 Release 1.2.1 made revision 2 in metal alone on release 1.2's layout. Its
 scripts and patches (eco/, flow/eco_revision.tcl, flow/eco_metal.tcl,
@@ -110,9 +116,9 @@ on the testbench as signed off (the locked testbench with tests/tb.patch
 applied under build/bench by `make bench-sources`), and the four-state reset
 check, takes the flow through global placement and scan stitching with its
 constraint and floorplan checks, and runs `signoff run --early` on that
-database. A clean clone of df9ce81 with an empty environment passed 6 of 6 steps in 771 s (12.9 minutes) beside a flow on 12 threads (571 s at 3b8f3a2 on an idle machine). The sign-off command's lock check
+database. A clean clone of cfaf2c8 with an empty environment passed 6 of 6 steps in 922 s (15.4 minutes) beside a flow on 12 threads (runs/044-span-base-test; 571 s at 3b8f3a2 on an idle machine). The sign-off command's lock check
 does not apply in such a clone, since no locked copy lies beside it, and it
-passed in runs/043-release-1.3.1.
+passed in runs/043-release-1.3.1 and runs/044-span-base-test.
 
 | target | does |
 |---|---|
