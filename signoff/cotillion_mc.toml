@@ -15,7 +15,7 @@ synth = "$flow/1_synth.v"
 odb = "$flow/$layout.odb"
 gds = "$flow/$layout.gds"
 
-# the faults that the pieces, axil_reset and obmc runs were written against, planted again
+# planted faults, each with the bench run that catches it
 [[fault]]
 patch = "tests/faults/piece_row_wrap.patch"
 build = "make bench-sources"
