@@ -50,7 +50,10 @@ Runs
   at cfaf2c8: lock 3 of 3, design 14 of 14, bench 16 of 16, faults 3 of 3.
 - .ci/run from a clean clone of cfaf2c8 with an empty environment: 6 of 6 steps in 922 s
   (15.4 minutes), beside the build below on 12 threads; bench 16 of 16, coverage 99.49% of lines
-  and 98.59% of branches, mutants 29 of 30 and 19 of 20 in control, faults 3 of 3.
+  and 98.59% of branches, mutants 29 of 30 and 19 of 20 in control, faults 3 of 3. Again from a
+  clean clone of 0f78b2b (documents and a comment of the sign-off configuration changed since),
+  with no other run on the machine: 6 of 6 steps in 1,072 s (17.9 minutes), the same four checks
+  passing.
 - ``make signoff`` from a new clone of cfaf2c8 beside the locked copy, with build/ linked to an
   empty folder, on the flow's 12 threads: 194 minutes in all, 134 to GDS. Synthesis and every
   stage through 3_place gave release 1.3.1's files byte for byte (1_synth.v 56151f07...,

@@ -116,7 +116,7 @@ on the testbench as signed off (the locked testbench with tests/tb.patch
 applied under build/bench by `make bench-sources`), and the four-state reset
 check, takes the flow through global placement and scan stitching with its
 constraint and floorplan checks, and runs `signoff run --early` on that
-database. A clean clone of cfaf2c8 with an empty environment passed 6 of 6 steps in 922 s (15.4 minutes) beside a flow on 12 threads (runs/044-span-base-test; 571 s at 3b8f3a2 on an idle machine). The sign-off command's lock check
+database. A clean clone of 0f78b2b with an empty environment passed 6 of 6 steps in 1,072 s (17.9 minutes) with no other run on the machine, and one of cfaf2c8 in 922 s beside a flow on 12 threads (runs/044-span-base-test; 571 s at 3b8f3a2 on an idle machine). The sign-off command's lock check
 does not apply in such a clone, since no locked copy lies beside it, and it
 passed in runs/043-release-1.3.1 and runs/044-span-base-test.
 
